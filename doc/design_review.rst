@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it and reported the faults that they could show.
+The table keeps each finding with its failing case, its severity, the fix that the plan took, and the test or run that covers it.
+Findings R-1 to R-6 came from a second reading of the plan and were checked against the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With only queue heads competing, a channel behind a host write stream settles at 94% and mixed traffic at 78 to 82%.
+     - high
+     - Matching arbiter over the first four entries of each slot queue, round robin per bank, one accept per requester, tagged returns.
+     - crossbar cycle model; bench ``workload``
+   * - DR-2
+     - One full queue ring blocks the single ingress FIFO, the dry channel raises the stall, and nothing recovers.
+     - high
+     - Per-channel ``ingress_ready`` backed by host-side credits refilled from each ring's published head.
+     - bench case ``full_ring``
+   * - DR-3
+     - A transaction longer than its ring is never published, and a beat for a missing channel fills a ring nobody reads.
+     - high
+     - Oversize transactions and bad channels are dropped up to ``ingress_last`` and counted; small ring sizes are refused.
+     - bench case ``drops``
+   * - DR-4
+     - Four data registers allow 4 loads in 7 cycles, and a set-and-clear scoreboard gives the first of two loads to one register.
+     - high
+     - Loads straight into an 8-entry drive buffer, and a counting scoreboard.
+     - bench case ``loads_order``
+   * - DR-5
+     - Default rings start on multiples of 512 words, so channels in step meet in one bank on every access.
+     - medium
+     - Bank ``(addr[3:0] + addr[11:8]) mod 16``.
+     - crossbar cycle model; bench ``workload``
+   * - DR-6
+     - Up to four steps arrive after a channel runs dry, and ring state ignores words still in flight.
+     - high
+     - Minimum step spacing S = 2 and a stall watermark over loaded words and free sample entries.
+     - bench ``workload`` and case ``short_txn``
+   * - DR-7
+     - An odd-length record strands its last word, and a read requester waiting inside one slow record lets other rings fill.
+     - medium
+     - Records padded to even length, header last, tail published at record end, whole records in round robin.
+     - bench case ``records``
+   * - DR-8
+     - ``LOOP c0, 4`` around a taken branch decrements the counter for a flushed loop end, so the loop runs twice.
+     - medium
+     - Committed counter copies updated in execute restore the fetch-side counters on every flush.
+     - bench case ``loops_branches``
+   * - DR-9
+     - Four credits exactly cover the credit loop, and a grant at a pin channel must return to the spine centre in one cycle.
+     - low
+     - Matching at the spine centre, and a credit count with one cycle to spare.
+     - bench ``latency``; placed timing of E1 to E2
+   * - DR-10
+     - A closed clock gate blocks the synchronous reset, so a stopped channel keeps its pins and X stays after power-up.
+     - high
+     - Every clock gate is forced open while its domain is in reset.
+     - bench ``resets``; four-state simulation after reset
+   * - DR-11
+     - ``host_rst_n`` in mid-traffic overflows a slot queue or splits a transaction, and ``core_rst_n`` publishes half a transaction.
+     - high
+     - Stop and drain both host requesters, rewind unpublished tails, clear the FIFOs last, keep the ports closed until the drain is done.
+     - bench ``resets`` and ``reset_min``
+   * - DR-12
+     - With N = 7 pins fall off the edge and a 3-bit tag aliases the ninth requester; with N = 4 the pins miss their slices.
+     - medium
+     - N equal pin segments, N+2 requesters, widths derived from N.
+     - elaboration at N = 4, 6 and 7; floorplan and pin scripts at N = 4 and 7
+   * - DR-13
+     - Stacked bands give an outline of 1.11 to 1.25:1 at 47% utilization.
+     - high
+     - Microcode SRAMs in bank row A under their channel segments, a north band without macros, bands sized from cell areas.
+     - first floorplan run
+   * - DR-14
+     - A 16 um spine cannot hold its cells, and its centre is crossed by more signals than it has tracks.
+     - high
+     - A spine of about 30 um, with M6 over the spine side of each bank row kept free of straps.
+     - global-route overflow map of the first placed run
+   * - DR-15
+     - A 10 um south band starts at 60 to 84% utilization.
+     - high
+     - A south band of about 14 um for the host logic alone, with the register port at the west end of row B.
+     - per-band utilization of the first floorplan run
+   * - DR-16
+     - The crossbar and the total are under-counted (54,000 cells at N = 6).
+     - medium
+     - Estimates restated, and the first synthesis sets N.
+     - cell count per unit of the first synthesis
+   * - DR-17
+     - Ingress and egress carry only about 0.16 words per channel per core cycle, so queue data alone cannot keep a channel busy.
+     - low
+     - In the sustained workload, channels step at the minimum spacing and fill the other cycles with pattern reads.
+     - bench ``workload``
+   * - R-1
+     - A two-word transaction leaves fewer loaded words than the watermark, so the stall never falls and the response is never written.
+     - high
+     - The stall flag compares loaded words with the words still owed by the channel's BFM commands, not with the watermark alone.
+     - bench case ``short_txn``
+   * - R-2
+     - Two loads to one data register return out of order across banks, and the older value is left in the register.
+     - high
+     - Each register load carries a sequence number, and only the youngest load to a register writes it.
+     - bench case ``loads_order``
+   * - R-3
+     - A response record longer than its ring can never be published, so the ring fills and the stall holds for good.
+     - high
+     - A record is at most half its response ring; at that size it is published as a continuation part and the next part begins.
+     - bench case ``records``
+   * - R-4
+     - ``host_rst_n`` alone resets the credit counters to a full ring while words are still queued, and the response head stops inside a record.
+     - high
+     - Credits are reloaded from the published tail and head before ``ingress_ready`` rises, and the response head moves only at record ends.
+     - bench ``resets``
+   * - R-5
+     - A 129-beat transaction runs out of credits before its last beat, so the drop can never happen and the port blocks; a beat for channel 6 has no ready bit.
+     - high
+     - The host side counts transaction length, accepts and discards the rest of an illegal transaction, and gives its credits back; ``ingress_ready`` has 8 bits.
+     - bench case ``drops``
+   * - R-6
+     - A reset synchronizer cleared asynchronously feeds running logic of another domain, which can see the edge in different cycles or go metastable.
+     - high
+     - Cross-domain reset levels pass both edges through two-flop synchronizers without asynchronous clear.
+     - bench ``reset_min``; crossing check

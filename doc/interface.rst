@@ -1,0 +1,399 @@
+Sheffield-XTR interface
+=======================
+
+This document gives everything that you can see at the ports and registers of ``xtr``: the ports, the host framing, the register map, and the outcome wherever two requests can meet on one address or resource.
+N is ``NUM_CHANNELS``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north, at the segment boundary nearest the centre
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - north centre
+   * - ``emu_step``
+     - in
+     - 1
+     - core_clk
+     - north centre
+   * - ``emu_stall``
+     - out
+     - 1
+     - core_clk
+     - north centre
+   * - ``emu_drive``
+     - out
+     - 64 N
+     - core_clk
+     - north, segment c for bits ``64c`` to ``64c+63``
+   * - ``emu_sample``
+     - in
+     - 64 N
+     - core_clk
+     - north, segment c for bits ``64c`` to ``64c+63``
+   * - ``host_clk``
+     - in
+     - 1
+     -
+     - south
+   * - ``host_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+   * - ``ingress_valid``
+     - in
+     - 1
+     - host_clk
+     - south
+   * - ``ingress_ready``
+     - out
+     - 8
+     - host_clk
+     - south
+   * - ``ingress_data``
+     - in
+     - 128
+     - host_clk
+     - south
+   * - ``ingress_chan``
+     - in
+     - 3
+     - host_clk
+     - south
+   * - ``ingress_last``
+     - in
+     - 1
+     - host_clk
+     - south
+   * - ``egress_valid``
+     - out
+     - 1
+     - host_clk
+     - south
+   * - ``egress_ready``
+     - in
+     - 1
+     - host_clk
+     - south
+   * - ``egress_data``
+     - out
+     - 128
+     - host_clk
+     - south
+   * - ``egress_chan``
+     - out
+     - 3
+     - host_clk
+     - south
+   * - ``egress_last``
+     - out
+     - 1
+     - host_clk
+     - south
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - west
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+   * - ``reg_req``
+     - in
+     - 1
+     - cfg_clk
+     - west
+   * - ``reg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - west
+   * - ``reg_write``
+     - in
+     - 1
+     - cfg_clk
+     - west
+   * - ``reg_addr``
+     - in
+     - 16
+     - cfg_clk
+     - west
+   * - ``reg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - west
+   * - ``reg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - west
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - west
+   * - ``scan_mode``
+     - in
+     - 1
+     - test
+     - west
+   * - ``scan_in``
+     - in
+     - 16
+     - chain's clock
+     - west
+   * - ``scan_out``
+     - out
+     - 16
+     - chain's clock
+     - west
+
+In functional use ``scan_en`` and ``scan_mode`` must be held low.
+The RTL ties ``scan_out`` low, and the chains are stitched after placement: chains 0 to 12 are on ``core_clk``, 13 and 14 on ``host_clk``, and 15 on ``cfg_clk``.
+
+Emulator channels
+-----------------
+
+The step and stall rules are given in the specification's "Step and stall" section.
+In short, the sample of step k is ``emu_sample`` at the edge that samples ``emu_step`` high, and the word of step k is on ``emu_drive`` from two cycles after that edge until the next step replaces it.
+Steps must be at least two core cycles apart.
+After ``emu_stall`` rises, the emulator may still deliver the steps that it has already started, at most two, and must then wait until ``emu_stall`` is low.
+While ``core_clk`` is in reset, ``emu_drive`` is 0 and ``emu_stall`` is 1.
+
+Host ingress
+------------
+
+A beat transfers at a ``host_clk`` edge where ``ingress_valid`` and ``ingress_ready[ingress_chan]`` are both high.
+``ingress_data[63:0]`` is the earlier word of the beat and ``ingress_data[127:64]`` the later one.
+A transaction is the sequence of beats for one channel up to and including the beat with ``ingress_last`` high, so its length in words is twice its beat count.
+Beats of different channels may interleave, and each channel's beats keep their order.
+
+``ingress_ready[c]`` is high while channel c's queue ring has room for another beat, counting beats already accepted, and the ingress FIFO has room.
+A full ring therefore holds back only its own channel.
+For c of N or more, ``ingress_ready[c]`` is high whenever the FIFO has room, and such beats are accepted and dropped.
+
+A transaction is dropped, up to and including its last beat, when its channel is N or more or its length exceeds the queue ring size or ``MAX_TXN``.
+Each dropped transaction increments ``DROP_COUNT``.
+The beats of a dropped transaction are accepted, so the port never blocks on it, and the ring space it took is given back.
+
+Host egress
+-----------
+
+A beat transfers at a ``host_clk`` edge where ``egress_valid`` and ``egress_ready`` are both high.
+Each response record is sent whole, as consecutive beats with ``egress_chan`` set to its channel, and ``egress_last`` high on its final beat.
+Word ``2i`` of the record is ``egress_data[63:0]`` of beat i and word ``2i+1`` is ``egress_data[127:64]``, so the header is in the low half of the first beat.
+Records of different channels never interleave.
+The channels with published records are served in round robin, one record each.
+The header format is given in the specification's "Response records" section.
+
+Register port
+-------------
+
+A transfer follows a four-phase handshake on ``cfg_clk``.
+The master sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``.
+The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` valid for a read.
+The master drops ``reg_req``, and the block then drops ``reg_ack``.
+The master must hold address, write flag and data while ``reg_req`` is high, and must not raise ``reg_req`` again until ``reg_ack`` is low.
+``reg_rdata`` is 0 when ``reg_ack`` is low.
+
+Register addresses are word addresses.
+Bits 15:12 select a page: page 0 holds the global registers and page ``c+1`` the registers of channel c.
+An address that maps to nothing reads 0 and ignores writes.
+
+Global registers (page 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - ``0x5854_0100 + N``
+     - block identifier, version and channel count
+   * - 0x0001
+     - ``MAX_TXN``
+     - RW
+     - 256
+     - largest transaction in words (32 to 1,024); a write above the smallest queue ring size is refused, so every queue ring can hold the largest transaction
+   * - 0x0002
+     - ``STATUS``
+     - RO
+     - 0
+     - bit c: channel c running; bit 8+c: channel c halted or in error
+   * - 0x0003
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0
+     - dropped ingress transactions, saturating at 0xFFFF
+   * - 0x0004
+     - ``STEP_COUNT``
+     - RO, write clears
+     - 0
+     - steps seen, modulo 2^32
+   * - 0x0005
+     - ``STALL_COUNT``
+     - RO, write clears
+     - 0
+     - core cycles with ``emu_stall`` high, modulo 2^32
+   * - 0x0006
+     - ``PERF_CTRL``
+     - WO
+     -
+     - write 1: clear every performance counter and start counting; write 2: stop counting (the counters hold)
+   * - 0x0007
+     - ``CYCLE_COUNT``
+     - RO
+     - 0
+     - core cycles counted since ``PERF_CTRL`` started them, modulo 2^32
+   * - 0x0010 + r
+     - ``ACCESS_COUNT`` r
+     - RO
+     - 0
+     - crossbar accesses of requester r (responses returned) since ``PERF_CTRL`` started them, modulo 2^32
+   * - 0x0020 + r
+     - ``LATENCY`` r
+     - RO
+     - 0x0000_00FF
+     - bits 7:0 least and bits 15:8 greatest latency in core cycles, from the request register (E0) to the response register (E6), of the requests of requester r that were probed since ``PERF_CTRL`` cleared them
+
+Requester r is channel r for r below N, the host write requester for N and the host read requester for N+1.
+The latency probe of a requester measures one request at a time: the first request that issues while no probe is pending, up to its response (same tag and kind).
+The figure is exact while the requester has one request outstanding, which is how the testbench's latency run uses it.
+
+Channel registers (page ``c+1``, offsets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 enable; bit 1 restart (write 1: the sequencer starts again at address 0 with its pipeline, drive buffer, BFM queue and loop counters cleared, and the halted and error bits cleared; reads 0)
+   * - 0x001
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 running, bit 1 halted, bit 2 illegal instruction, bit 3 stall flag, bit 4 refused write, bits 15:8 program counter of the instruction in execute
+   * - 0x002
+     - ``QBASE``
+     - RW
+     - ``512c``
+     - queue ring base word address
+   * - 0x003
+     - ``QSIZE``
+     - RW
+     - 256
+     - queue ring size in words
+   * - 0x004
+     - ``RBASE``
+     - RW
+     - ``512c + 256``
+     - response ring base word address
+   * - 0x005
+     - ``RSIZE``
+     - RW
+     - 256
+     - response ring size in words
+   * - 0x006
+     - ``QHEAD``
+     - RO
+     - 0
+     - published queue head
+   * - 0x007
+     - ``QTAIL``
+     - RO
+     - 0
+     - published queue tail
+   * - 0x008
+     - ``RHEAD``
+     - RO
+     - 0
+     - published response head
+   * - 0x009
+     - ``RTAIL``
+     - RO
+     - 0
+     - published response tail
+   * - 0x00A
+     - ``UNDERRUN``
+     - RO, write clears
+     - 0
+     - underrun steps, saturating at 0xFFFF
+   * - 0x00B
+     - ``OVERRUN``
+     - RO, write clears
+     - 0
+     - lost samples, saturating at 0xFFFF
+   * - 0x100 to 0x1FF
+     - ``UCODE``
+     - RW
+     - unknown
+     - microcode word ``offset - 0x100``
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requesters on one bank in one cycle
+     - the bank grants one of them by round robin over requesters; the other waits in its slot queue; both complete, and each requester sees its own requests to one bank in issue order
+   * - Two requests of one requester to one address
+     - performed in issue order, because no younger entry of a slot queue may pass an older one to the same bank
+   * - Host write to a queue word that the channel is reading
+     - cannot happen: the host write requester writes only positions between the published tail and the published head plus the ring size
+   * - Register write to the microcode of an enabled channel that is not halted
+     - refused: the write is acknowledged, the microcode is unchanged, and the channel's refused-write bit is set
+   * - Register read of the microcode of a running channel
+     - takes one fetch slot; the channel's program is unaffected except for one cycle of delay
+   * - Write to ``QBASE``, ``QSIZE``, ``RBASE`` or ``RSIZE`` while the channel is enabled, or while its queue ring holds words, or with a size below ``MAX_TXN`` for ``QSIZE``, or an invalid size
+     - refused: acknowledged, unchanged, refused-write bit set
+   * - ``CTRL`` enable cleared while the channel runs
+     - the sequencer and the BFM engine stop where they are (outstanding crossbar returns are still taken); steps are ignored by the channel and its pins hold; setting enable again resumes
+   * - A step while ``emu_stall`` is high
+     - served like any other step
+   * - A step while the channel is disabled or in reset
+     - ignored by that channel
+   * - A step that finds no loaded drive word
+     - underrun: pins hold, the command does not advance, ``UNDERRUN`` counts it
+   * - Ring size change
+     - only while the channel is disabled and its queue ring is empty (see above); ring positions continue, and the new size applies from the next access
+   * - ``core_rst_n`` alone in mid-transfer
+     - every channel, the crossbar, the rings and the registers are reset; the host side sees the reset, clears its FIFO sides and reloads every credit to the full ring, drops the rest of any transaction already started (up to its last beat), and keeps ``ingress_ready`` and ``egress_valid`` low until the core side is out of reset and the drain has been synchronized back; a record partly sent on egress is cut off without ``egress_last``
+   * - ``host_rst_n`` alone in mid-transfer
+     - the host side is reset; the core side stops both host requesters, waits for their outstanding requests, rewinds unpublished queue tails (a partly received transaction is lost), clears both FIFOs, and reloads the credits from the published pointers; queued transactions survive and a partly sent record is sent again whole
+   * - ``cfg_rst_n`` alone in mid-transfer
+     - the register port's handshake state is reset; an access in flight may or may not take effect; ``reg_ack`` is low until ``cfg_rst_n`` is released and the port is idle
+   * - An access in the first cycle after a reset ends
+     - accepted if the port is ready: ``ingress_ready`` and ``egress_valid`` rise only after the drain, and ``reg_ack`` answers a request raised in the first cfg cycle after release

@@ -1,0 +1,80 @@
+Reference model notes
+=====================
+
+The reference model (``model/xtr_ref.py``) predicts, step by step, what each channel drives and captures and what reaches the host.
+It has no core cycles.
+Instead it runs the microcode, the load returns, the steps and the host beats in many orders, and the test case generator (``model/gen_cases.py``) accepts a case only when every order gives the same drive words, egress beats and counts.
+An order may deliver up to two steps after a stall flag rises, as the emulator may.
+So a case whose result depends on timing, or that underruns, overruns or deadlocks, is refused before the testbench sees it.
+
+Where the specification leaves a rule open, the model follows the text below, which is proposed for the specification.
+
+BFM engine
+----------
+
+Step k compares the sample of step k with the word that step k - 1 drove, because that is what the design under test saw.
+The first step of a command drives its first word or its ready and completes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - A beat ends at the step where
+     - That step drives
+   * - ``DRIVE``
+     - every step
+     - the beat's word
+   * - ``SOURCE``
+     - the sample has bit 63 set while this command's word was driven
+     - the next beat's word with bit 63 set, or the idle word with bit 63 clear if ``waits`` is not 0 or the beat was the last
+   * - ``SINK``
+     - the sample has bit 63 set while this command's ready was driven
+     - the idle word with bit 63 set, or with bit 63 clear if ``waits`` is not 0 or the beat was the last
+   * - ``BURST``
+     - the step drives the beat's word (bit 63 set)
+     - the beat's word
+
+The wait states of a handshake beat begin at the step where it ends, so ``waits`` = w gives w steps with bit 63 clear and the next beat at step k + w.
+After the last beat a command ends at step k + max(w, 1) - 1, or for ``BURST`` at the end of its last wait state.
+Capture setting 2 captures at the steps in the second column.
+
+A step that finds the head of the drive buffer not loaded when it needs a word does nothing else: the pins hold, the command state does not change and no sample is captured.
+A command with a count of 0 or a reserved mode completes when it reaches the engine, without a step.
+``HALT`` and an illegal instruction stop the sequencer only, and the engine still runs the commands that are queued.
+``IDLE`` applies from the next step that drives the idle word.
+
+The stall flag counts as loaded the filled entries at the head of the drive buffer up to the first unfilled one.
+
+Sequencer
+---------
+
+The body of a loop with a count of 0 is skipped up to and including its end instruction.
+When the end instruction of a loop is reached with a count of 1, the loop falls through and its counter becomes inactive.
+Branch conditions 6 and 7 are never taken.
+Data registers are 0 after reset, but the test programs set every register before they use it.
+
+Records and host
+----------------
+
+A continuation part is closed at L - 1 words and padded, so every part is exactly L words with the padding flag set.
+Each part takes the next sequence number.
+
+An ingress beat that would take its transaction above the smaller of ``QSIZE`` and ``MAX_TXN`` marks the transaction as oversize.
+That beat is accepted even when the channel has no credit left, and the transaction is dropped up to its last beat.
+A write to ``MAX_TXN`` above the smallest queue ring size is refused, so that every ring can hold the largest transaction.
+
+Programs with timing-independent results
+----------------------------------------
+
+A channel with no BFM command is stepped without a stall, and the number of such idle steps depends on timing.
+A command that is queued while steps arrive and that owes words not yet loaded can be underrun by the two steps in flight.
+The test programs therefore keep these rules:
+
+* The first BFM command is queued within the first four instructions, and an ``IDLE`` that must hold from the first step comes before it.
+* Commands that drive words are queued before the first step, or after at least min(3, count) of their words have been pushed with ``DRV``.
+* One command covers every transaction that a channel plays, so that the engine never runs dry between transactions.
+* Loads run at least three words ahead of the stores of the samples that they produce, because a step needs three loaded words while more are owed.
+* ``END`` takes its user field from the instruction, so a program that plays many transactions stores the transaction's header in its record.
+
+The testbench starts stepping after every enable write has been acknowledged, and in the latency run it issues each step only after the previous access has returned.
+The register writes of a case go only to channels that receive no ingress, because a ring register write is refused while the queue ring holds words.

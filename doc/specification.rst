@@ -1,0 +1,430 @@
+Sheffield-XTR specification
+===========================
+
+Sheffield-XTR (level ``xtr``) is the transactor engine of the emulator host-interface chip.
+It takes transactions from one host link, keeps them in a banked transaction memory, and plays them out as cycle-accurate pin waveforms on ``NUM_CHANNELS`` emulator channels, one design cycle per step.
+Samples taken from the pins go back into the memory as response records and out to the host.
+The block is implemented flat in ASAP7 at 850 MHz, with 16 bank SRAMs (``fakeram_256x64``) and one microcode SRAM (``fakeram7_256x32``) per channel.
+
+What you see at the ports and registers is specified in the interface document.
+This document is the plan that the RTL, the testbench, the reference model and the flow are built from.
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Notes
+   * - ``NUM_CHANNELS`` (N)
+     - 6 planned, 4 to 7 allowed
+     - set once from the first synthesis (see the cell counts in the run records)
+   * - Crossbar requesters
+     - N + 2
+     - channels 0 to N-1, host write requester N, host read requester N+1
+   * - Banks
+     - 16
+     - 256 words of 64 bits each, 4,096 words in all
+   * - Word address
+     - 12 bits
+     - row ``addr[11:4]``, bank ``(addr[3:0] + addr[11:8]) mod 16``
+   * - Response tag
+     - 5 bits
+     - requester-local destination of a return
+   * - Microcode
+     - 256 words of 32 bits per channel
+     -
+   * - Data registers
+     - 4 of 64 bits per channel (``d0`` to ``d3``)
+     -
+   * - Loop counters
+     - 4 of 16 bits per channel (``c0`` to ``c3``)
+     -
+   * - Drive buffer
+     - 8 entries per channel
+     - allocated in program order
+   * - Sample buffer
+     - 4 entries per channel
+     -
+   * - Minimum step spacing S
+     - 2 core cycles
+     - one drive read and one sample write per step
+   * - Stall watermark W
+     - 3 steps
+     - steps that can arrive after ``emu_stall`` rises (2) plus one
+
+Units and data flow
+-------------------
+
+The block has five kinds of unit.
+Every unit but the host FIFOs' write side and the register port's handshake runs on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+   * - Channel (one per channel)
+     - ``xtr_chan``
+     - core_clk
+   * - Crossbar with the 16 banks
+     - ``xtr_xbar``
+     - core_clk
+   * - Host ingress and egress
+     - ``xtr_host``
+     - host_clk and core_clk
+   * - Register port and control
+     - ``xtr_regs``
+     - cfg_clk and core_clk
+   * - Step, stall, resets
+     - ``xtr_step_stall``, ``xtr_reset_sync``
+     - core_clk
+
+A transaction enters on the ingress port as 128-bit beats.
+The host write requester splits each beat into two word writes at the tail of the channel's queue ring and publishes the tail at the transaction's last beat.
+The channel's microcode reads queue words (``LDQ``), decodes them, loads drive words into its drive buffer, and issues BFM commands.
+On each step the BFM engine drives the next word onto the channel's pins and captures the pins into the sample buffer.
+The microcode stores samples into a response record in the channel's response ring and closes the record (``END``), which publishes it.
+The host read requester takes whole published records, in round robin over the channels, and sends them on the egress port.
+
+Transaction memory and rings
+----------------------------
+
+Each channel owns a queue ring and a response ring, each given by a base word address and a size in words.
+At reset channel c's queue ring is at word ``512*c`` and its response ring at ``512*c + 256``, each 256 words.
+A size is a power of two from 32 to 1,024 words.
+Rings may overlap other channels' rings only if you arrange that yourself.
+
+Ring positions are free-running 16-bit word counts.
+Position p of a ring lies at word address ``(base + (p mod size)) mod 4096``.
+Each ring has a published tail, written by its producer, and a published head, written by its consumer.
+The ring holds ``tail - head`` words (mod 65,536) and is full when that equals its size.
+
+The mapping of addresses to banks rotates every 256 words, so consecutive words go through all 16 banks and the default rings of different channels start in different banks.
+Channels that run the same microcode in step therefore meet in one bank only when their addresses happen to agree modulo the rotation.
+
+Publication rules:
+
+* A producer advances a published tail only when every write up to that position has been acknowledged by the crossbar.
+* A consumer advances a published head only when the read of every word up to that position has returned.
+* The host read requester advances a response head only at the end of a record, once every read of the record has returned, so a record is never half freed.
+* The host write requester publishes a queue tail at the transaction's last beat.
+* A channel publishes its response tail when it closes a record, after the record's header, which is written last, has been acknowledged.
+* The host read requester reads only whole published records.
+
+.. include:: spec_crossbar.rst
+
+.. include:: spec_protocol.rst
+
+Channel
+-------
+
+Each channel is a five-stage in-order pipeline (fetch, decode, execute, memory, writeback) over its own microcode SRAM, with a BFM engine that owns the channel's pin registers.
+
+Pipeline
+~~~~~~~~
+
+Fetch presents the program counter to the microcode SRAM, and the instruction is decoded in the next cycle.
+Decode reads the data registers and checks the scoreboard.
+Results of execute, memory and writeback are forwarded to decode, so an instruction that uses the result of the one before it does not wait.
+Branches are resolved in execute.
+A taken branch flushes the two younger instructions (in fetch and decode) and restores the fetch-side loop counters from their committed copies.
+Requests to the crossbar are issued in the memory stage, one per cycle, through the channel's crossbar port.
+
+The sequencer waits in decode for any of these reasons:
+
+* a source register has outstanding loads (the scoreboard count is not zero),
+* the destination register of an ALU instruction or a load has outstanding loads and the new write is not itself a load,
+* a register load would make its outstanding count exceed 3,
+* ``LDQ`` finds no published queue word that it has not already requested, or 8 queue reads are outstanding,
+* a drive-buffer load or ``DRV`` finds the drive buffer full (8 entries allocated),
+* ``STS`` finds the sample buffer empty, or a store finds the response ring full,
+* ``BFM`` finds the BFM command queue full (2 entries),
+* ``WAIT`` finds the BFM engine busy,
+* ``LOOP`` takes its count from a register that has outstanding loads.
+
+An instruction waiting for the crossbar port's credit waits in memory and holds the stages behind it.
+
+Data register loads and ordering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Loads into data registers are counted per register.
+Two loads to the same register may return in either order, because the crossbar may grant a younger request first when its bank is free.
+Each register load therefore carries a 3-bit sequence number, and only the youngest load issued to a register writes it.
+Every return decrements the count.
+So ``LDQ d0`` followed by ``LDQ d0`` and a use of ``d0`` always gives the second word.
+
+Drive-buffer loads allocate their entry in program order when they issue, and a return fills its entry by tag.
+The BFM engine takes entries in order, and an entry is "loaded" once it is filled.
+
+Loop counters
+~~~~~~~~~~~~~
+
+``LOOP c, end, count`` sets up a zero-overhead loop whose body runs from the instruction after ``LOOP`` to ``end`` inclusive, ``count`` times.
+A count of 0 skips the body.
+Fetch decides the loop: when it fetches ``end`` of an active loop whose fetch-side count is above 1, the next fetch is the body's first instruction and the count is decremented.
+The committed copy of each counter is updated when the loop-end instruction reaches execute, and every flush restores the fetch-side counters from the committed copies, so iterations that a branch flushed are never counted.
+``LOOP`` writes the fetch-side state in decode and refetches the next instruction, which costs one cycle per loop set-up.
+A loop whose count comes from a register waits in decode until the register has no outstanding load.
+Loops may nest four deep, one per counter.
+Nested loops must not end on the same instruction, and a branch must not be the last instruction of a loop body.
+If they do, the highest-numbered active counter ending there is applied, and a taken branch at a loop end goes to its target with the counter decremented.
+
+Instruction set
+~~~~~~~~~~~~~~~
+
+Instructions are 32 bits.
+Bits 31:28 hold the opcode.
+``rd`` is in bits 25:24 and ``ra`` in bits 23:22 wherever they appear.
+An instruction with an opcode not listed halts the channel with the illegal-instruction error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Mnemonic
+     - Fields
+     - Operation
+   * - 0
+     - ``NOP``
+     -
+     - nothing
+   * - 1
+     - ``LDQ``
+     - 27 drive, 25:24 rd
+     - load the next queue word into the drive buffer (bit 27 set) or into ``d[rd]``, and advance the queue read position
+   * - 2
+     - ``LDA``
+     - 27 drive, 25:24 rd, 23:22 ra, 11:0 offset
+     - load the word at ``(d[ra][11:0] + offset) mod 4096`` into the drive buffer or ``d[rd]``
+   * - 3
+     - ``STS``
+     -
+     - store the oldest sample buffer entry as the next word of the open record
+   * - 4
+     - ``STD``
+     - 23:22 ra
+     - store ``d[ra]`` as the next word of the open record
+   * - 5
+     - ``END``
+     - 15:0 user
+     - close the open record with the user field, pad it, write its header and publish it
+   * - 6
+     - ``ALU``
+     - 25:24 rd, 23:22 ra, 21:19 function, 15:0 imm
+     - ``d[rd] = f(d[ra], imm)``, see the ALU table
+   * - 7
+     - ``DRV``
+     - 23:22 ra
+     - push ``d[ra]`` into the drive buffer as a loaded entry
+   * - 8
+     - ``BFM``
+     - 27:25 mode, 24:23 capture, 19:16 waits, 15:0 count
+     - queue a BFM command
+   * - 9
+     - ``LOOP``
+     - 27:26 c, 25 from register, 23:22 ra, 21:14 end, 13:0 count
+     - start a loop on counter c with count ``imm`` or ``d[ra][15:0]``
+   * - 10
+     - ``BR``
+     - 27:25 condition, 23:22 ra, 7:0 target
+     - branch if the condition holds
+   * - 11
+     - ``WAIT``
+     -
+     - wait until the BFM command queue is empty and the engine is idle
+   * - 12
+     - ``HALT``
+     -
+     - stop fetching and set the halted status
+   * - 13
+     - ``IDLE``
+     - 23:22 ra
+     - set the idle drive word to ``d[ra]``
+
+ALU functions (``imm`` zero-extended unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Mnemonic
+     - Result
+   * - 0
+     - ``ADDI``
+     - ``d[ra] + sign-extended imm``
+   * - 1
+     - ``ANDI``
+     - ``d[ra] & imm``
+   * - 2
+     - ``ORI``
+     - ``d[ra] | imm``
+   * - 3
+     - ``XORI``
+     - ``d[ra] ^ imm``
+   * - 4
+     - ``SHLI``
+     - ``d[ra] << imm[5:0]``
+   * - 5
+     - ``SHRI``
+     - ``d[ra] >> imm[5:0]`` (logical)
+   * - 6
+     - ``INSI``
+     - ``{d[ra][47:0], imm}`` (shift left by 16 and insert)
+   * - 7
+     - ``ADD``
+     - ``d[ra] + d[imm[1:0]]``
+
+Branch conditions: 0 always, 1 ``d[ra] == 0``, 2 ``d[ra] != 0``, 3 ``d[ra][63] == 1``, 4 the queue has no published word that is not yet requested, 5 it has one.
+Conditions 4 and 5 are evaluated in execute.
+
+BFM engine
+~~~~~~~~~~
+
+The BFM engine runs one command at a time from a queue of two.
+A command gives a mode, a capture setting, a wait-state count (0 to 15) and a beat count (1 to 65,535; a count of 0 completes at once).
+With no command running, the engine drives the idle word (``IDLE``, 0 after reset) and captures nothing.
+In the handshake modes bit 63 of the pins carries the handshake and bits 62:0 the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - Behaviour on each step
+   * - 1
+     - ``DRIVE``
+     - drives the next drive word; the command ends after ``count`` steps
+   * - 2
+     - ``SOURCE``
+     - drives the beat's word with bit 63 set; the beat completes at a step whose sample has bit 63 set (ready), and the next beat's word is driven at that same step; after each beat, ``waits`` steps drive the idle word with bit 63 clear
+   * - 3
+     - ``SINK``
+     - drives the idle word with bit 63 set (ready); a step whose sample has bit 63 set (valid) accepts a beat; after each beat, ``waits`` steps drive bit 63 clear
+   * - 4
+     - ``BURST``
+     - drives each beat's word with bit 63 set for one step, then ``waits`` steps of the idle word with bit 63 clear; no handshake
+   * - 0, 5 to 7
+     - reserved
+     - complete at once
+
+Capture settings: 0 none, 1 every step while the command runs, 2 at each completed or accepted beat only, 3 as 1.
+A step is counted against a command only while that command runs, and a new command starts at the step after the previous one ended.
+
+A queued command that needs drive words starts only at a step where its first ``min(W, count)`` words are loaded.
+Until then the engine stays idle at each step, so the steps that arrive before ``emu_stall`` takes effect never find a new command short of words.
+
+A step that needs a drive word when the head of the drive buffer is not loaded is an underrun: the pins keep their value, the command does not advance, and the channel's underrun count is incremented.
+A capture into a full sample buffer is an overrun: the sample is lost and the overrun count is incremented.
+Neither happens when the emulator keeps to the step rules below.
+
+Response records
+~~~~~~~~~~~~~~~~
+
+A record is opened by the first store after reset or after the previous ``END``.
+Its first word is the header, which is written last, and the payload follows.
+``END`` pads the record to an even number of words with a zero word, writes the header, and publishes the record once the header is acknowledged.
+``END`` with no store before it publishes a record of two words (header and padding).
+
+A record, header and padding included, is at most half its response ring (L words).
+When a store finds the open record at L - 1 words, the channel first closes it as a part with the continuation flag set and the user field 0, publishes it, and opens the next part, so a response of any length never needs more than half the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 15:0
+     - length in words, header and padding included (even, at least 2)
+   * - 16
+     - continuation: more parts of this response follow
+   * - 17
+     - the last word is padding
+   * - 23:18
+     - 0
+   * - 31:24
+     - record sequence number of the channel, modulo 256
+   * - 47:32
+     - user field (``END`` immediate, 0 in a continuation part)
+   * - 50:48
+     - channel number
+   * - 63:51
+     - 0
+
+Step and stall
+--------------
+
+Step k is the k-th core cycle in which ``emu_step`` is sampled high, at edge T(k).
+The input is captured at the north edge and passed through one register per channel, so every channel acts on step k at edge T(k) + 2.
+The sample of step k is the value of ``emu_sample`` at edge T(k).
+The word that step k drives is on ``emu_drive`` from edge T(k) + 2 until step k+1 replaces it.
+The emulator must space steps at least S = 2 core cycles apart.
+
+Each channel raises a stall flag when either of these holds:
+
+* its running and queued BFM commands still owe drive words, and fewer than ``min(W, owed)`` of them are loaded,
+* a capturing command is running or queued and fewer than W sample entries are free.
+
+``emu_stall`` is the OR of the flags, registered at the north edge.
+From a step to the first step that the emulator can hold back after ``emu_stall`` rises is at most 5 core cycles, so at most two further steps arrive, and the watermark W = 3 covers them with one to spare.
+A step that arrives while ``emu_stall`` is high is served like any other.
+Because the flag counts only the words still owed, a short transaction, or the last words of a long one, is played out fully and the stall then falls.
+A channel with no BFM command is idle, drives its idle word and never stalls the emulator.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake sampled on ``cfg_clk``.
+The request, with the address and write data held by the master, crosses into ``core_clk`` through a two-flop synchronizer, and the register file answers there.
+The acknowledge, with the read data held, returns to ``cfg_clk`` the same way.
+A microcode access takes one fetch slot from its channel.
+The register map is in the interface document.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a synchronizer in each clock domain that it reaches.
+Flops other than the reset synchronizers have synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
+Where a reset of one domain controls logic of another domain that keeps running (the host requesters' stop inputs and the drain sequencer in ``core_clk``, the credit and FIFO control in ``host_clk``), both its assertion and its release pass through a two-flop synchronizer without asynchronous clear, so the logic sees one clean level in every flop.
+Every clock gate is forced open while its domain is in reset, so gated flops take their reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``core_rst_n``
+     - 20 ns
+     - 16 core cycles for the synchronizer, two gated edges and the drain, and 4 host cycles for the host side to see it
+   * - ``host_rst_n``
+     - 20 ns
+     - 8 host cycles, and at least 4 core cycles for the core side to see it and start the drain
+   * - ``cfg_rst_n``
+     - 40 ns
+     - 4 cfg cycles
+
+A reset of ``host_clk`` or ``core_clk`` first stops both host requesters, waits until their outstanding requests and credits have returned, discards returned data, rewinds each unpublished queue tail to its published tail, and only then clears both sides of both host FIFOs.
+``ingress_ready`` and ``egress_valid`` stay low until that drain has finished and been synchronized back.
+After a reset of ``host_clk`` alone, every credit counter is reloaded from its channel's published tail and head before ``ingress_ready`` rises, so transactions already queued survive. A record that was partly sent is sent again whole, because its response head had not moved.
+The interface document gives what each reset alone does at the ports.
+
+Clocks, crossings and test
+--------------------------
+
+``core_clk`` (1.176 ns), ``host_clk`` (2.5 ns) and ``cfg_clk`` (10 ns) are asynchronous to each other.
+Only the synchronizers, the two host FIFOs, the credit counts and the register handshake cross clocks.
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one core_clk period with ``set_false_path -hold``.
+
+Clock gates (ASAP7 ICG, test enable on ``scan_en``) sit behind the wrapper ``xtr_clock_gate``, one per channel.
+A channel's gate is open while the channel is enabled, while it has crossbar requests outstanding, and while ``core_clk`` is in reset.
+
+Scan chains stay within one clock domain, so shift needs no lockup latches: 13 ``core_clk`` chains, 2 ``host_clk`` chains and 1 ``cfg_clk`` chain, each under 1,000 flops, on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+No chain ends on a synchronizer's first stage.
+``scan_mode`` holds the reset synchronizers released and the clock gates open.
+The ``func`` and ``shift`` modes come from one constraint file with case analysis on ``scan_en`` and ``scan_mode``.
+
+.. include:: spec_floorplan.rst

@@ -1,0 +1,26 @@
+# Records at the part boundary of a 256-word ring
+#
+# 126 stores make 127 words, padded to 128. 127 stores make a 128-word
+# continuation part and a 2-word last part. 125 stores make 126 words.
+
+        ANDI    d1, d1, 0
+        ORI     d1, d1, 0x3300
+
+        LOOP    c0, first_end, 126
+        STD     d1
+first_end:
+        ADDI    d1, d1, 1
+        END     0x0330
+
+        LOOP    c0, second_end, 127
+        STD     d1
+second_end:
+        ADDI    d1, d1, 1
+        END     0x0331
+
+        LOOP    c0, third_end, 125
+        STD     d1
+third_end:
+        ADDI    d1, d1, 1
+        END     0x0332
+        HALT
