@@ -392,7 +392,7 @@ Where requests meet
    * - ``core_rst_n`` alone in mid-transfer
      - every channel, the crossbar, the rings and the registers are reset; the host side sees the reset, clears its FIFO sides and reloads every credit to the full ring, drops the rest of any transaction already started (up to its last beat), and keeps ``ingress_ready`` and ``egress_valid`` low until the core side is out of reset and the drain has been synchronized back; a record partly sent on egress is cut off without ``egress_last``
    * - ``host_rst_n`` alone in mid-transfer
-     - the host side is reset; the core side stops both host requesters, waits for their outstanding requests, rewinds unpublished queue tails (a partly received transaction is lost), clears both FIFOs, and reloads the credits from the published pointers; queued transactions survive and a partly sent record is sent again whole
+     - the host side is reset; the core side stops both host requesters, waits for their outstanding requests, rewinds unpublished queue tails (every transaction not yet published is lost, including whole ones still in the ingress FIFO), clears both FIFOs, and reloads the credits from the published pointers; queued transactions survive and a partly sent record is sent again whole
    * - ``cfg_rst_n`` alone in mid-transfer
      - the register port's handshake state is reset; an access in flight may or may not take effect; ``reg_ack`` is low until ``cfg_rst_n`` is released and the port is idle
    * - An access in the first cycle after a reset ends

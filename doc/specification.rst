@@ -110,7 +110,7 @@ Publication rules:
 
 * A producer advances a published tail only when every write up to that position has been acknowledged by the crossbar.
 * A consumer advances a published head only when the read of every word up to that position has returned.
-* The host read requester advances a response head only at the end of a record, once every read of the record has returned, so a record is never half freed.
+* The host read requester advances a response head only at the end of a record, once the record's last beat has left the egress port, so a record is never half freed and a record still in the egress FIFO at a host reset is sent again.
 * The host write requester publishes a queue tail at the transaction's last beat.
 * A channel publishes its response tail when it closes a record, after the record's header, which is written last, has been acknowledged.
 * The host read requester reads only whole published records.
@@ -118,6 +118,8 @@ Publication rules:
 .. include:: spec_crossbar.rst
 
 .. include:: spec_protocol.rst
+
+.. include:: spec_host.rst
 
 Channel
 -------
@@ -399,7 +401,7 @@ Every clock gate is forced open while its domain is in reset, so gated flops tak
      - Reason
    * - ``core_rst_n``
      - 20 ns
-     - 16 core cycles for the synchronizer, two gated edges and the drain, and 4 host cycles for the host side to see it
+     - 16 core cycles for the synchronizer and two gated edges, and 4 host cycles for the host side to see it
    * - ``host_rst_n``
      - 20 ns
      - 8 host cycles, and at least 4 core cycles for the core side to see it and start the drain

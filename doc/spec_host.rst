@@ -1,0 +1,318 @@
+Host ingress and egress
+-----------------------
+
+The host unit (``xtr_host``) joins the host link, on ``host_clk``, to the transaction memory, on ``core_clk``.
+Ingress beats cross into ``core_clk`` through an asynchronous FIFO and are written into the queue rings by the host write requester (crossbar requester N).
+The host read requester (requester N+1) reads published records from the response rings into a second asynchronous FIFO, which the egress port empties on ``host_clk``.
+A drain sequencer in ``core_clk`` and a link controller in ``host_clk`` take both sides through a reset of either domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``xtr_host_link``
+     - host_clk
+     - link state, drain acknowledge, ring size capture
+   * - ``xtr_host_ingress``
+     - host_clk
+     - ingress port registers, credits, drop tracking, ingress FIFO storage and write pointer
+   * - ``xtr_host_egress``
+     - host_clk
+     - egress port registers, egress FIFO fetch and sent pointers
+   * - ``xtr_host_write``
+     - core_clk
+     - ingress FIFO read side, host write requester, queue tail publication
+   * - ``xtr_host_read``
+     - core_clk
+     - host read requester, egress FIFO storage and write pointer, response head publication
+   * - ``xtr_host_drain``
+     - core_clk
+     - drain sequencer
+   * - ``xtr_host_config``
+     - core_clk
+     - ring size snapshot for ``host_clk``
+   * - ``xtr_host_gray_step``
+     - core_clk
+     - Gray-coded copy of one published queue pointer, one per head and tail of each channel
+
+FIFOs
+~~~~~
+
+Both FIFOs hold 8 beats in flip-flops and use 4-bit pointers that cross in Gray code through two-flop synchronizers.
+A slot is read in the other domain only after its write pointer has crossed, so the storage needs no synchronizer of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Entry bits
+     - Fields
+     - Written in
+     - Pointers sent back
+   * - ingress
+     - 133
+     - data (128), channel (3), last, drop mark
+     - host_clk, one beat per accepted beat
+     - read pointer (slots freed)
+   * - egress
+     - 132
+     - data (128), channel (3), last
+     - core_clk, one word per returned read
+     - fetch pointer (slots freed) and sent pointer (beats taken at the port)
+
+The ingress entry carries a drop mark beside the beat's data, channel and last flag.
+
+Ingress
+~~~~~~~
+
+The port registers capture ``ingress_valid``, ``ingress_data``, ``ingress_chan`` and ``ingress_last`` at every edge, together with the ``ingress_ready`` that the host saw.
+A beat is taken when both the captured valid and the captured ready of its channel are high.
+
+Each channel c below N has a credit count in ``host_clk`` made of two beat positions modulo 1,024: the beats accepted (A) and the published head (H).
+H comes from the channel's ``q_head_pub`` through a Gray-coded copy in ``core_clk`` that steps one beat per cycle towards the pointer, so only one bit changes at a time.
+``ingress_ready[c]`` is registered, so the beat that the host may send under the ready now shown is counted before it arrives:
+
+* ``ingress_ready[c]`` rises when A - H + 1 + r is at most the ring size in beats, where A includes the beat in the port register and r is 1 if ``ingress_ready[c]`` is high now,
+* and the FIFO will still have a free slot after the beat in the port register and one more beat.
+
+A channel can therefore fill its ring completely, with a gap of one cycle before its last beat.
+For c of N or more the ready needs only the FIFO room.
+
+Drops
+~~~~~
+
+The host side counts the beats of each channel's open transaction.
+A beat that would take the transaction past min(ring size, ``MAX_TXN``) makes the transaction a drop: a drop mark is written into the FIFO instead of the beat, the transaction's accepted beats are taken off A, and every further beat up to ``ingress_last`` is accepted and discarded.
+A transaction on a channel of N or more writes one drop mark at its first beat and is discarded up to its last beat.
+While a transaction is being discarded, its channel's ready does not wait for credits, so the port never blocks on it.
+Discarding runs at one beat every two cycles while the channel has no credit, because the ready must first fall to be sure that the next beat continues the transaction.
+
+When the host write requester reads a drop mark for channel c, it rewinds c's write position to the end of the last transaction whose last beat it has taken and pulses ``drop_event`` for one ``core_clk`` cycle.
+The writes already issued for the dropped beats are acknowledged and retired like any other write, but they never publish, and later writes overwrite them in order.
+
+Host write requester
+~~~~~~~~~~~~~~~~~~~~
+
+The write requester takes one FIFO entry into its first stage, looks up the channel's write position and computes both word addresses, and issues the beat's two words in two cycles from its second stage.
+The data is read from the FIFO slot at issue, so a slot is freed only after its second word has been issued.
+A beat therefore takes two ``core_clk`` cycles, which is 6% faster than the host rate.
+
+Each write carries one of 16 tags in issue order.
+A table of 16 entries records which write is the second word of a transaction's last beat, its channel and the tail position it completes.
+Entries retire in issue order once acknowledged, and a retiring entry that completes a transaction publishes its tail.
+So a tail is published only after every earlier write of the requester has been acknowledged, which is stronger than the publication rule asks.
+At most 16 writes are in flight.
+
+Host read requester
+~~~~~~~~~~~~~~~~~~~
+
+The read requester picks channels in round robin among those with a published record that has not been taken, skipping channels that already have a header waiting.
+It reads the header of the picked record into a header queue of three entries, and the header's length advances the channel's taken position.
+Headers come back in any order, since each entry has its own tag.
+When the current record has issued its last read and the oldest header has returned, that record starts.
+Its header word is written into its FIFO slot one cycle later, and its other words are read at one request per cycle.
+A header read goes before a body read in the same cycle.
+
+The egress FIFO has 16 word slots.
+A read is issued only for a slot in a beat less than 8 beats ahead of the host side's fetch pointer, and less than 12 beats ahead of the publication pointer.
+Returned words go straight into their slots by tag, and the write pointer passes a beat once both of its words are in.
+The channel and last flag of a beat are written when its second word is requested.
+
+A response head is published when the last beat of a record has been taken at the egress port.
+The sent pointer comes back from ``host_clk``.
+For each sent beat, the requester reads the beat's channel and last flag from a record of 16 beats that it keeps itself, counts the record's beats and, at its last beat, moves the channel's ``r_head_pub`` past the record.
+A record is therefore freed only once it has left the block, and a reset of either side never frees a record that was not sent whole.
+
+A record header with a length of 0 is read as a record of two words, so a damaged header cannot stop the requester.
+
+Ring sizes in host_clk
+~~~~~~~~~~~~~~~~~~~~~~
+
+The credits need each channel's ring size and transaction limit in beats.
+``xtr_host_config`` loads them into snapshot registers in ``core_clk`` and toggles a request, which crosses to ``host_clk`` through a two-flop synchronizer.
+The link controller captures the snapshot when it sees the toggle and toggles its acknowledge back.
+The snapshot is reloaded only after the acknowledge returns, so it is stable for two ``host_clk`` cycles before every capture.
+The loop repeats without a pause, so the ``host_clk`` copy is a few ``host_clk`` cycles old.
+The sizes change only while a channel is disabled with an empty queue, so a copy that old is harmless.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``u_ingress.ingress_storage``
+     - ``u_write`` first stage and ``u_write.u_port`` E0 write data
+     - FIFO slot, read after ``u_write.u_sync_ingress_wptr``
+   * - ``u_ingress.ingress_wptr_gray``
+     - ``u_write.u_sync_ingress_wptr``
+     - Gray pointer, 4 bits
+   * - ``u_write.ingress_rptr_gray``
+     - ``u_ingress.u_sync_ingress_rptr``
+     - Gray pointer, 4 bits
+   * - ``u_read.egress_storage``
+     - ``u_egress`` port registers
+     - FIFO slot, read after ``u_egress.u_sync_egress_wptr``
+   * - ``u_read.egress_wptr_gray``
+     - ``u_egress.u_sync_egress_wptr``
+     - Gray pointer, 4 bits
+   * - ``u_egress.egress_fetch_gray``
+     - ``u_read.u_sync_egress_fetch``
+     - Gray pointer, 4 bits
+   * - ``u_egress.egress_sent_gray``
+     - ``u_read.u_sync_egress_sent``
+     - Gray pointer, 4 bits
+   * - ``g_pointer[c].u_q_head_gray.gray``
+     - ``u_ingress.u_sync_q_head``
+     - Gray beat count, 10 bits a channel, one step a cycle
+   * - ``g_pointer[c].u_q_tail_gray.gray``
+     - ``u_ingress.u_sync_q_tail``
+     - Gray beat count, 10 bits a channel, one step a cycle
+   * - ``u_drain.drain_req``
+     - ``u_link.u_sync_drain_req``
+     - level of a four-phase handshake
+   * - ``u_link.drain_ack``
+     - ``u_drain.u_sync_drain_ack``
+     - level of a four-phase handshake
+   * - ``u_config.config_req``
+     - ``u_link.u_sync_config_req``
+     - toggle
+   * - ``u_link.config_ack``
+     - ``u_config.u_sync_config_ack``
+     - toggle
+   * - ``u_config.config_ring``, ``u_config.config_limit``
+     - ``u_link.ring_beats``, ``u_link.limit_beats``
+     - held data, captured after ``u_link.u_sync_config_req``
+
+Every path in the table is bounded by the specification's crossing constraint.
+The storage and snapshot paths have at least two cycles of the reading clock in hand, but they are constrained like the rest.
+
+Reset and drain
+~~~~~~~~~~~~~~~
+
+Pointers that the other domain reads are never cleared by the local reset alone, because the other domain could see them jump while it runs.
+The link controller freezes the ``host_clk`` pointers and acknowledges the drain, and the drain sequencer then sets the ``core_clk`` pointers equal to them.
+Only when both resets are asserted together, as at power-up, does ``host_rst`` clear the ``host_clk`` pointers.
+The Gray-coded pointer copies are loaded in the same cycle as the pointers.
+
+The drain sequencer in ``core_clk`` starts a drain on ``core_rst`` or on ``host_rst_at_core``.
+It raises ``drain_req``, stops taking FIFO entries and issuing reads, and drops every read that returns.
+Outstanding writes are still acknowledged and retired, so a transaction whose last write was issued before the reset is still published.
+It waits until no read or write is outstanding and then for three more cycles.
+It waits for ``drain_ack``, seen low first, so that an acknowledge left over from an earlier drain is ignored.
+Then, in one cycle, it rewinds every write position to its published tail and every taken record position to its published head, aligns its FIFO pointers to the ``host_clk`` ones, loads the Gray copies and drops ``drain_req``.
+
+The link controller in ``host_clk`` has four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Ports
+     - Leaves when
+   * - HOLD (after ``host_rst`` or while ``core_rst_at_host``)
+     - closed, pointers frozen, the fetch pointer set back to the sent pointer
+     - ``drain_req`` is seen high
+   * - ACK
+     - closed, ``drain_ack`` high from the second cycle
+     - ``drain_req`` is seen low
+   * - RELOAD
+     - closed
+     - three cycles have passed and two ring size snapshots have been captured
+   * - RUN
+     - open, with every credit count loaded from the published tail and head when it is entered
+     - ``drain_req`` is seen high, or ``core_rst_at_host`` rises
+
+Whenever the link is not staying in RUN, every open ingress transaction becomes a drop.
+So after a core reset the rest of a transaction already started is discarded up to its last beat, and no ``drop_event`` is counted for it.
+A drain request seen in RUN can only follow a core reset too short for ``core_rst_at_host``, and is handled the same way.
+
+After a core reset the published pointers are 0, so every credit is reloaded to the full ring.
+After a host reset the credits are reloaded from the published tails, which the drain left equal to the rewound write positions, and the published heads.
+A queue that holds 100 published beats of 128 therefore accepts exactly 28 more beats while its channel is stopped.
+
+These cycle counts were measured in the unit testbench with a reset of 20 ns and no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``host_rst_n`` alone
+     - ``core_rst_n`` alone
+   * - ports closed after the reset input falls
+     - next ``host_clk`` edge
+     - 2 to 3 ``host_clk`` cycles (5.3 ns), through ``core_rst_at_host``
+   * - drain started after the reset input falls
+     - about 3 ``core_clk`` cycles
+     - at once
+   * - outstanding accesses returned
+     - 6 to 7 ``core_clk`` cycles after the drain starts, longer under contention
+     - none survive the reset
+   * - ``drain_ack`` after the reset input rises
+     - 3.5 ``host_clk`` cycles
+     - 4.5 ``host_clk`` cycles
+   * - ``drain_req`` dropped
+     - 1 to 2 ``core_clk`` cycles after ``drain_ack``
+     - 1 to 2 ``core_clk`` cycles after ``drain_ack``
+   * - RUN entered
+     - 11 ``host_clk`` cycles after ``drain_req`` drops, 8 of them in RELOAD
+     - 11 ``host_clk`` cycles after ``drain_req`` drops, 8 of them in RELOAD
+   * - ``ingress_ready`` high after the reset input rises
+     - 16.5 ``host_clk`` cycles (41 ns)
+     - 17.7 ``host_clk`` cycles (44 ns)
+
+Beats taken in the ``host_clk`` cycles between ``core_rst_n`` falling and the ports closing are lost with the queues.
+A transaction that starts in that window is dropped whole.
+A beat shown on ``egress_valid`` at the edge where ``host_rst_n`` is low is not counted as taken, and an ingress beat at that edge is not accepted.
+
+After a host reset, every transaction not yet published at the reset is lost, including whole ones still in the ingress FIFO or waiting for their acknowledges.
+The host finds where to resume from ``QTAIL``.
+A record that was partly sent is sent again whole, and a record sent whole before the reset is not sent again.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The host unit needs no reset longer than its synchronizers give.
+``host_rst`` stays high for two ``host_clk`` edges after ``host_rst_n`` rises, which is four ``core_clk`` cycles and always reaches ``host_rst_at_core``.
+A core reset too short to reach ``core_rst_at_host`` still raises ``drain_req``, which has the same effect on the host side.
+The unit testbench passes resets of 0.1 ns to 20 ns, alone and together, at random points of random traffic.
+
+The 20 ns that the specification's reset table gives for ``core_rst_n`` and ``host_rst_n`` is therefore enough for this unit and need not change.
+The drain no longer has to fit in ``core_rst_n``: it runs after the release, and the ports stay closed until it has finished, about 45 ns after the release.
+The reason given for ``core_rst_n`` should say so.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (unit testbench, crossbar model)
+     - Ingress beats per host cycle
+     - Egress beats per host cycle
+   * - no bank contention, records of 16 words
+     - 100%
+     - 100%
+   * - no bank contention, records of 4 words
+     - 100%
+     - 100%
+   * - 1 read in 20 held 1 to 8 extra cycles, records of 16 words
+     - 100%
+     - 89%
+
+The egress loop, from a fetch in ``host_clk`` through the read and back to the port, is about 17 ``core_clk`` cycles, close to the 8 beats that the FIFO holds.
+A read held back by contention stalls the in-order write pointer, so the egress rate depends on how often the host read requester waits at a bank.
+The 5-bit tag limits the FIFO to 16 word slots and three header tags, so a deeper egress FIFO would need a wider tag.
+The testbench's sustained workload with the real crossbar gives the figure that counts.
+
+Size
+~~~~
+
+A synthesis of the unit alone at N = 6 (yosys and abc on the ASAP7 RVT cells at the slow corner, without placement or buffering) gives about 23,500 cells, 4,880 of them flip-flops.
+The two FIFOs' storage and the port registers make up about 2,400 of the flip-flops, the write acknowledge table, header queue and beat marks about 700, and the per-channel positions, pointer copies and their synchronizers about 1,100.
+The figure is an estimate and is well above the architecture plan's 5,000 cells for the host unit, so the south band must be sized from the first synthesis of the whole block.
