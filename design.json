@@ -91,12 +91,33 @@
   "bench": {
     "top": "xtr_tb",
     "files": [
+      "tb/xtr_tb_pkg.sv",
+      "tb/xtr_tb_regs.sv",
+      "tb/xtr_tb_ingress.sv",
+      "tb/xtr_tb_egress.sv",
+      "tb/xtr_tb_emu.sv",
       "tb/xtr_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 14,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=reset_min +seed=1",
+      "+test=mixed",
+      "+test=case +case=basic,short_txn",
+      "+test=case +case=bfm_modes",
+      "+test=case +case=loops_branches",
+      "+test=case +case=loads_order",
+      "+test=case +case=records",
+      "+test=case +case=drops",
+      "+test=case +case=full_ring"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/xtr_ref.py",
