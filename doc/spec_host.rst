@@ -270,7 +270,7 @@ Beats taken in the ``host_clk`` cycles between ``core_rst_n`` falling and the po
 A transaction that starts in that window is dropped whole.
 A beat shown on ``egress_valid`` at the edge where ``host_rst_n`` is low is not counted as taken, and an ingress beat at that edge is not accepted.
 
-After a host reset, every transaction not yet published at the reset is lost, including whole ones still in the ingress FIFO or waiting for their acknowledges.
+After a host reset, every transaction whose last write had not been issued at the reset is lost, including whole ones still in the ingress FIFO. A transaction whose last write was already issued is published once its writes are acknowledged.
 The host finds where to resume from ``QTAIL``.
 A record that was partly sent is sent again whole, and a record sent whole before the reset is not sent again.
 

@@ -112,7 +112,7 @@ Publication rules:
 * A consumer advances a published head only when the read of every word up to that position has returned.
 * The host read requester advances a response head only at the end of a record, once the record's last beat has left the egress port, so a record is never half freed and a record still in the egress FIFO at a host reset is sent again.
 * The host write requester publishes a queue tail at the transaction's last beat.
-* A channel publishes its response tail when it closes a record, after the record's header, which is written last, has been acknowledged.
+* A channel publishes its response tail when it closes a record, once every write of the record, the header included, has been acknowledged. The header is written last only because its length is known last.
 * The host read requester reads only whole published records.
 
 .. include:: spec_crossbar.rst
@@ -328,7 +328,7 @@ Response records
 
 A record is opened by the first store after reset or after the previous ``END``.
 Its first word is the header, which is written last, and the payload follows.
-``END`` pads the record to an even number of words with a zero word, writes the header, and publishes the record once the header is acknowledged.
+``END`` pads the record to an even number of words with a zero word, writes the header, and publishes the record once every write of the record has been acknowledged.
 ``END`` with no store before it publishes a record of two words (header and padding).
 
 A record, header and padding included, is at most half its response ring (L words).
