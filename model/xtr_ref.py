@@ -3,7 +3,7 @@
 import random
 from collections import deque
 
-NUM_CHANNELS = 6
+NUM_CHANNELS = 4
 MEMORY_WORDS = 4096
 MASK64 = (1 << 64) - 1
 BIT63 = 1 << 63
@@ -855,6 +855,7 @@ class Block:
         return "; ".join(parts)
 
 
-def simulate(used, programs, ingress=(), samples=None, steps=None, registers=(), policy="random", seed=1):
-    block = Block(used, programs, ingress, samples, steps, registers)
+def simulate(used, programs, ingress=(), samples=None, steps=None, registers=(), policy="random", seed=1,
+             num_channels=NUM_CHANNELS):
+    block = Block(used, programs, ingress, samples, steps, registers, num_channels)
     return block.run(policy, seed)
