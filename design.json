@@ -103,7 +103,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 14,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -175,7 +175,7 @@ Emulator channels
 The step and stall rules are given in the specification's "Step and stall" section.
 In short, the sample of step k is ``emu_sample`` at the edge that samples ``emu_step`` high, and the word of step k is on ``emu_drive`` from two cycles after that edge until the next step replaces it.
 Steps must be at least two core cycles apart.
-After ``emu_stall`` rises, the emulator may still deliver the steps that it has already started, at most two, and must then wait until ``emu_stall`` is low.
+If ``emu_stall`` is high after edge E, ``emu_step`` must be low at every edge from E+2 on until the emulator has seen ``emu_stall`` low again. The emulator therefore has one core cycle to react, and at most two steps arrive after the step that made a channel raise its flag.
 While ``core_clk`` is in reset, ``emu_drive`` is 0 and ``emu_stall`` is 1.
 
 Host ingress

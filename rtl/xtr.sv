@@ -2,7 +2,7 @@
 module xtr
   import xtr_pkg::*;
 #(
-  parameter int NUM_CHANNELS = 6
+  parameter int NUM_CHANNELS = 4
 ) (
   // emulator channels
   input  logic                         core_clk,

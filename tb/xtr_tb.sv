@@ -1,0 +1,1597 @@
+// Sheffield-XTR top-level testbench
+`timescale 1ns/1ps
+
+module xtr_tb;
+  import xtr_tb_pkg::*;
+
+  localparam int N = MAX_CHANNELS;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_STEPS = 32768;
+  localparam int MAX_EGRESS = 16384;
+  localparam int MAX_IDS = 4096;
+  localparam int ECHO_WORDS = 12;
+
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_CASE = 1;
+  localparam int CHECK_ECHO = 2;
+
+  // clocks and resets
+  real core_period;
+  real host_period;
+  real cfg_period;
+  logic core_clk;
+  logic host_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic host_rst_n;
+  logic cfg_rst_n;
+
+  initial begin
+    core_period = 1.176;
+    if ($value$plusargs("period_ns=%f", core_period)) ;
+    core_clk = 0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    host_period = 2.5;
+    if ($value$plusargs("host_period_ns=%f", host_period)) ;
+    host_clk = 0;
+    #0.313;
+    forever #(host_period / 2.0) host_clk = ~host_clk;
+  end
+
+  initial begin
+    cfg_period = 10.0;
+    if ($value$plusargs("cfg_period_ns=%f", cfg_period)) ;
+    cfg_clk = 0;
+    #0.771;
+    forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // design ports
+  logic           emu_step;
+  logic           emu_stall;
+  logic [64*N-1:0] emu_drive;
+  logic [64*N-1:0] emu_sample;
+  logic           ingress_valid;
+  logic [7:0]     ingress_ready;
+  logic [127:0]   ingress_data;
+  logic [2:0]     ingress_chan;
+  logic           ingress_last;
+  logic           egress_valid;
+  logic           egress_ready;
+  logic [127:0]   egress_data;
+  logic [2:0]     egress_chan;
+  logic           egress_last;
+  logic           reg_req;
+  logic           reg_ack;
+  logic           reg_write;
+  logic [15:0]    reg_addr;
+  logic [31:0]    reg_wdata;
+  logic [31:0]    reg_rdata;
+  logic [15:0]    scan_out;
+
+  xtr dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .emu_step      (emu_step),
+    .emu_stall     (emu_stall),
+    .emu_drive     (emu_drive),
+    .emu_sample    (emu_sample),
+    .host_clk      (host_clk),
+    .host_rst_n    (host_rst_n),
+    .ingress_valid (ingress_valid),
+    .ingress_ready (ingress_ready),
+    .ingress_data  (ingress_data),
+    .ingress_chan  (ingress_chan),
+    .ingress_last  (ingress_last),
+    .egress_valid  (egress_valid),
+    .egress_ready  (egress_ready),
+    .egress_data   (egress_data),
+    .egress_chan   (egress_chan),
+    .egress_last   (egress_last),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (16'h0),
+    .scan_out      (scan_out)
+  );
+
+  // port agents
+  logic         accept_valid;
+  logic [2:0]   accept_chan;
+  logic         accept_last;
+  logic [127:0] accept_data;
+  logic         beat_valid;
+  logic [2:0]   beat_chan;
+  logic         beat_first;
+  logic         beat_last;
+  logic [127:0] beat_data;
+  logic         cut_valid;
+  logic [2:0]   cut_chan;
+  logic         cut_host;
+
+  xtr_tb_regs u_regs (
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .core_rst_n (core_rst_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  xtr_tb_ingress u_ingress (
+    .host_clk      (host_clk),
+    .host_rst_n    (host_rst_n),
+    .core_rst_n    (core_rst_n),
+    .ingress_valid (ingress_valid),
+    .ingress_ready (ingress_ready),
+    .ingress_data  (ingress_data),
+    .ingress_chan  (ingress_chan),
+    .ingress_last  (ingress_last),
+    .accept_valid  (accept_valid),
+    .accept_chan   (accept_chan),
+    .accept_last   (accept_last),
+    .accept_data   (accept_data)
+  );
+
+  xtr_tb_egress u_egress (
+    .host_clk     (host_clk),
+    .host_rst_n   (host_rst_n),
+    .core_rst_n   (core_rst_n),
+    .egress_valid (egress_valid),
+    .egress_ready (egress_ready),
+    .egress_data  (egress_data),
+    .egress_chan  (egress_chan),
+    .egress_last  (egress_last),
+    .beat_valid   (beat_valid),
+    .beat_chan    (beat_chan),
+    .beat_first   (beat_first),
+    .beat_last    (beat_last),
+    .beat_data    (beat_data),
+    .cut_valid    (cut_valid),
+    .cut_chan     (cut_chan),
+    .cut_host     (cut_host)
+  );
+
+  xtr_tb_emu #(.N(N), .MAX_STEPS(MAX_STEPS)) u_emu (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .emu_step   (emu_step),
+    .emu_sample (emu_sample),
+    .emu_stall  (emu_stall),
+    .emu_drive  (emu_drive)
+  );
+
+  // run selection
+  string test;
+  string case_list;
+  int seed;
+  real timeout_us;
+  logic [31:0] rng;
+
+  function automatic logic [31:0] random32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  // watchdog, a few times the length of a passing run
+  initial begin
+    #(0.5);
+    case (test)
+      "workload": timeout_us = 250.0;
+      "latency": timeout_us = 250.0;
+      "resets": timeout_us = 400.0;
+      "reset_min": timeout_us = 800.0;
+      "mixed": timeout_us = 400.0;
+      default: timeout_us = 100.0;
+    endcase
+    if ($value$plusargs("timeout_us=%f", timeout_us)) ;
+    #(timeout_us * 1000.0);
+    $display("[%0t] ERROR watchdog: run %s did not finish in %0.0f us", $realtime, test, timeout_us);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // progress lines
+  function automatic void note(string message);
+    $display("[%0t] %s: %s", $realtime, test, message);
+  endfunction
+
+  // checking state
+
+  int check_mode;
+
+  // case files
+  logic [31:0]  case_config [64];
+  logic [47:0]  case_regs [256];
+  logic [31:0]  case_ucode [N][256];
+  logic [135:0] case_ingress [MAX_BEATS];
+  logic [63:0]  case_drive [N][MAX_STEPS];
+  logic [131:0] case_egress [N][MAX_EGRESS];
+  int case_drive_count [N];
+  int case_drive_checked [N];
+  int case_egress_count [N];
+  int case_egress_got [N];
+  int case_ingress_beats;
+
+  // echo traffic: self-describing queue words played back and sampled
+  int echo_epoch;
+  bit echo_flowing;
+  int echo_length [N];
+  bit echo_enabled [N];
+  bit echo_traffic [N];
+  bit echo_standby [N];
+  int echo_max_beats;
+  int echo_backlog;
+  int echo_next_id [N];
+  int echo_words [N][MAX_IDS];
+  byte echo_state [N][MAX_IDS];
+  byte echo_fate [N][MAX_IDS];
+  realtime echo_done_at [N][MAX_IDS];
+  int echo_expect_txn [N];
+  int echo_expect_word [N];
+  int echo_played [N];
+  int echo_record [N];
+  bit echo_skip_ok [N];
+  bit echo_resend [N];
+  int echo_skipped_records;
+  int echo_lost_txns;
+  bit rx_open [N];
+  int rx_record [N];
+  int rx_word [N];
+  bit host_reset_seen;
+  bit core_reset_seen;
+
+  localparam byte STATE_QUEUED = 0;
+  localparam byte STATE_STARTED = 1;
+  localparam byte STATE_DONE = 2;
+  localparam byte FATE_ALIVE = 0;
+  localparam byte FATE_MAYBE = 1;
+  localparam byte FATE_LOST = 2;
+
+  // measurement window at the host ports
+  bit window_open;
+  int window_host_cycles;
+  int window_ingress;
+  int window_egress;
+
+  initial begin
+    check_mode = CHECK_NONE;
+    echo_epoch = 0;
+    echo_flowing = 0;
+    echo_max_beats = 8;
+    echo_backlog = 12;
+    echo_skipped_records = 0;
+    echo_lost_txns = 0;
+    host_reset_seen = 0;
+    core_reset_seen = 0;
+    window_open = 0;
+    window_host_cycles = 0;
+    window_ingress = 0;
+    window_egress = 0;
+    case_ingress_beats = 0;
+    for (int c = 0; c < num_channels; c++) begin
+      echo_length[c] = 1;
+      echo_enabled[c] = 0;
+      echo_traffic[c] = 0;
+      echo_standby[c] = 0;
+      echo_next_id[c] = 0;
+      echo_expect_txn[c] = 0;
+      echo_expect_word[c] = 0;
+      echo_played[c] = 0;
+      echo_record[c] = 0;
+      echo_skip_ok[c] = 0;
+      echo_resend[c] = 0;
+      rx_open[c] = 0;
+      rx_record[c] = 0;
+      rx_word[c] = 0;
+      case_drive_count[c] = 0;
+      case_drive_checked[c] = 0;
+      case_egress_count[c] = 0;
+      case_egress_got[c] = 0;
+    end
+  end
+
+  // one number per channel, for progress lines
+  function automatic string per_channel(int values [N]);
+    string text;
+    text = "";
+    for (int c = 0; c < num_channels; c++) text = {text, $sformatf(" %0d", values[c])};
+    return text;
+  endfunction
+
+  // record length of an echo channel: header, payload, pad to even
+  function automatic int echo_record_words(int c);
+    return (echo_length[c] + 2) & ~1;
+  endfunction
+
+  function automatic int echo_records_due(int c);
+    return u_emu.step_count[c] > 3 ? (u_emu.step_count[c] - 3) / echo_length[c] : 0;
+  endfunction
+
+  function automatic int echo_user(int c);
+    return 16'hE000 | echo_length[c];
+  endfunction
+
+  // drive words
+
+  function automatic void echo_drive(int c, int step, logic [63:0] word);
+    int txn;
+    int index;
+    if (!queue_word_ok(word) || int'(word[59:56]) != c) begin
+      fail($sformatf("channel %0d step %0d drove 0x%016h, not a queue word of the channel",
+                     c, step, word));
+      return;
+    end
+    txn = int'(word[55:40]);
+    index = int'(word[39:32]);
+    if (txn != echo_expect_txn[c] || index != echo_expect_word[c]) begin
+      if (echo_expect_word[c] == 0 && index == 0 && txn > echo_expect_txn[c]) begin
+        for (int t = echo_expect_txn[c]; t < txn; t++)
+          if (echo_fate[c][t] == FATE_ALIVE) begin
+            fail($sformatf("channel %0d step %0d skipped transaction %0d, which must survive",
+                           c, step, t));
+            return;
+          end
+        echo_lost_txns += txn - echo_expect_txn[c];
+        echo_expect_txn[c] = txn;
+      end else begin
+        fail($sformatf("channel %0d step %0d drove transaction %0d word %0d, expected %0d word %0d",
+                       c, step, txn, index, echo_expect_txn[c], echo_expect_word[c]));
+        return;
+      end
+    end
+    if (index == 0 && echo_fate[c][txn] == FATE_LOST)
+      fail($sformatf("channel %0d step %0d plays transaction %0d, which a reset must have dropped",
+                     c, step, txn));
+    echo_played[c]++;
+    echo_expect_word[c]++;
+    if (echo_expect_word[c] >= echo_words[c][txn]) begin
+      echo_expect_word[c] = 0;
+      echo_expect_txn[c]++;
+    end
+  endfunction
+
+  function automatic void case_drive_check(int c, int step, logic [63:0] word);
+    if (step < case_drive_count[c]) begin
+      if (word !== case_drive[c][step])
+        fail($sformatf("channel %0d step %0d: emu_drive 0x%016h, expected 0x%016h",
+                       c, step, word, case_drive[c][step]));
+      case_drive_checked[c]++;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int c = 0; c < num_channels; c++)
+      if (u_emu.drive_valid[c]) begin
+        if (check_mode == CHECK_CASE) case_drive_check(c, u_emu.drive_step[c], u_emu.drive_word[c]);
+        else if (check_mode == CHECK_ECHO) echo_drive(c, u_emu.drive_step[c], u_emu.drive_word[c]);
+      end
+  end
+
+  // egress beats
+
+  function automatic void case_beat(int c, bit last, logic [127:0] data);
+    int index;
+    index = case_egress_got[c];
+    if (index >= case_egress_count[c]) begin
+      fail($sformatf("channel %0d egress beat %0d is beyond the %0d expected: 0x%032h",
+                     c, index, case_egress_count[c], data));
+      return;
+    end
+    if (data !== case_egress[c][index][127:0] || last !== case_egress[c][index][128])
+      fail($sformatf("channel %0d egress beat %0d: last %0b data 0x%032h, expected last %0b data 0x%032h",
+                     c, index, last, data, case_egress[c][index][128], case_egress[c][index][127:0]));
+    case_egress_got[c]++;
+  endfunction
+
+  function automatic void echo_word(int c, int position, logic [63:0] word);
+    logic [63:0] expected;
+    if (position <= echo_length[c])
+      expected = sample_word(c, echo_epoch, rx_record[c] * echo_length[c] + position - 1);
+    else
+      expected = '0;
+    if (word !== expected)
+      fail($sformatf("channel %0d record %0d word %0d: 0x%016h, expected 0x%016h",
+                     c, rx_record[c], position, word, expected));
+  endfunction
+
+  function automatic void echo_beat(int c, bit first, bit last, logic [127:0] data);
+    logic [63:0] header;
+    logic [63:0] expected;
+    int serial;
+    int ahead;
+    if (first) begin
+      header = data[63:0];
+      serial = int'(header[31:24]);
+      ahead = (serial - echo_record[c]) & 255;
+      if (ahead != 0) begin
+        if (echo_resend[c]) begin
+          fail($sformatf("channel %0d record %0d was cut off by a host reset and not sent again whole; record %0d followed",
+                         c, echo_record[c], serial));
+          return;
+        end
+        if (echo_skip_ok[c] && ahead < 32) begin
+          echo_skipped_records += ahead;
+          echo_record[c] += ahead;
+        end else begin
+          fail($sformatf("channel %0d record serial %0d, expected %0d",
+                         c, serial, echo_record[c] & 255));
+          return;
+        end
+      end
+      expected = record_header(echo_record_words(c), 0, (echo_length[c] + 1) % 2 == 1,
+                               echo_record[c] & 255, echo_user(c), c);
+      if (header !== expected)
+        fail($sformatf("channel %0d record %0d header 0x%016h, expected 0x%016h",
+                       c, echo_record[c], header, expected));
+      rx_open[c] = 1;
+      rx_record[c] = echo_record[c];
+      echo_word(c, 1, data[127:64]);
+      rx_word[c] = 2;
+    end else begin
+      if (!rx_open[c]) return;
+      echo_word(c, rx_word[c], data[63:0]);
+      echo_word(c, rx_word[c] + 1, data[127:64]);
+      rx_word[c] += 2;
+    end
+    if (last) begin
+      rx_open[c] = 0;
+      echo_record[c] = rx_record[c] + 1;
+      echo_skip_ok[c] = 0;
+      echo_resend[c] = 0;
+    end
+  endfunction
+
+  always @(posedge host_clk) begin
+    if (window_open) window_host_cycles++;
+    if (beat_valid) begin
+      if (window_open) window_egress++;
+      if (check_mode == CHECK_CASE) case_beat(int'(beat_chan), beat_last, beat_data);
+      else if (check_mode == CHECK_ECHO) echo_beat(int'(beat_chan), beat_first, beat_last, beat_data);
+    end
+    if (cut_valid) begin
+      if (check_mode == CHECK_ECHO) begin
+        rx_open[cut_chan] = 0;
+        if (cut_host) echo_resend[cut_chan] = 1;
+      end
+      if (check_mode == CHECK_CASE) fail($sformatf("record of channel %0d cut off", cut_chan));
+    end
+  end
+
+  // ingress acceptance and the effect of resets on transactions
+
+  function automatic void echo_accept(int c, bit last, logic [127:0] data);
+    int txn;
+    int index;
+    if (c >= num_channels) return;
+    txn = int'(data[55:40]);
+    index = int'(data[39:32]);
+    if (index == 0) echo_state[c][txn] = STATE_STARTED;
+    if (!core_rst_n || core_reset_seen) echo_fate[c][txn] = FATE_LOST;
+    if (last) begin
+      echo_state[c][txn] = STATE_DONE;
+      echo_done_at[c][txn] = $realtime;
+    end
+  endfunction
+
+  // A host reset loses the transaction in progress, and one whose last beat
+  // was still in the ingress FIFO may go either way.
+  function automatic void echo_host_reset();
+    for (int c = 0; c < num_channels; c++)
+      for (int t = 0; t < echo_next_id[c]; t++) begin
+        if (echo_state[c][t] == STATE_STARTED && echo_fate[c][t] == FATE_ALIVE)
+          echo_fate[c][t] = FATE_LOST;
+        if (echo_state[c][t] == STATE_DONE && echo_fate[c][t] == FATE_ALIVE
+            && $realtime - echo_done_at[c][t] < 100.0)
+          echo_fate[c][t] = FATE_MAYBE;
+      end
+    for (int c = 0; c < num_channels; c++) echo_skip_ok[c] = 1;
+  endfunction
+
+  // A core reset loses every transaction that the block had seen.
+  function automatic void echo_core_reset();
+    for (int c = 0; c < num_channels; c++) begin
+      for (int t = 0; t < echo_next_id[c]; t++)
+        if (echo_state[c][t] != STATE_QUEUED) echo_fate[c][t] = FATE_LOST;
+      echo_expect_txn[c] = echo_next_id[c];
+      for (int t = echo_next_id[c] - 1; t >= 0; t--)
+        if (echo_state[c][t] == STATE_QUEUED) echo_expect_txn[c] = t;
+        else break;
+      echo_expect_word[c] = 0;
+    end
+  endfunction
+
+  always @(posedge host_clk) begin
+    if (accept_valid) begin
+      if (window_open) window_ingress++;
+      if (check_mode == CHECK_ECHO) echo_accept(int'(accept_chan), accept_last, accept_data);
+    end
+    if (!host_rst_n && !host_reset_seen) begin
+      host_reset_seen = 1;
+      u_ingress.abandon_started();
+      if (check_mode == CHECK_ECHO) echo_host_reset();
+    end
+    if (host_rst_n) host_reset_seen = 0;
+    if (!core_rst_n) core_reset_seen = 1;
+    else if (core_reset_seen) begin
+      core_reset_seen = 0;
+      if (check_mode == CHECK_ECHO) echo_core_reset();
+    end
+  end
+
+  // queue one echo transaction
+  function automatic void echo_send(int c, int beats);
+    int txn;
+    txn = echo_next_id[c];
+    if (txn >= MAX_IDS) begin
+      fail($sformatf("channel %0d ran out of transaction ids", c));
+      return;
+    end
+    echo_next_id[c]++;
+    echo_words[c][txn] = 2 * beats;
+    echo_state[c][txn] = STATE_QUEUED;
+    echo_fate[c][txn] = FATE_ALIVE;
+    echo_done_at[c][txn] = 0;
+    for (int b = 0; b < beats; b++)
+      u_ingress.push(c, b == beats - 1, {queue_word(c, txn, 2 * b + 1), queue_word(c, txn, 2 * b)});
+  endfunction
+
+  // keep every echo channel with traffic supplied
+  always @(posedge host_clk) begin
+    if (check_mode == CHECK_ECHO && echo_flowing)
+      for (int c = 0; c < num_channels; c++)
+        if (echo_traffic[c] && u_ingress.backlog_chan(c) < echo_backlog)
+          echo_send(c, random_range(1, echo_max_beats));
+  end
+
+  // register and reset helpers
+
+  task automatic write_register(input logic [15:0] addr, input logic [31:0] data);
+    u_regs.write(addr, data);
+  endtask
+
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] data);
+    u_regs.read(addr, data);
+  endtask
+
+  task automatic expect_register(input logic [15:0] addr, input logic [31:0] value, input string what);
+    u_regs.expect_read(addr, value, what);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // assert the chosen resets together, each for its own length; the small
+  // offset keeps the assertion off the clock edge that a caller waited for
+  task automatic pulse_resets(input bit core, input bit host, input bit cfg,
+                              input real core_ns, input real host_ns, input real cfg_ns);
+    #(0.041);
+    fork
+      if (core) begin
+        core_rst_n = 0;
+        #(core_ns);
+        core_rst_n = 1;
+      end
+      if (host) begin
+        host_rst_n = 0;
+        #(host_ns);
+        host_rst_n = 1;
+      end
+      if (cfg) begin
+        cfg_rst_n = 0;
+        #(cfg_ns);
+        cfg_rst_n = 1;
+      end
+    join
+  endtask
+
+  // wait until the host ports have finished their drain
+  task automatic wait_ports_open(input string what);
+    int cycles;
+    cycles = 0;
+    while (ingress_ready[7] !== 1'b1) begin
+      @(posedge host_clk);
+      cycles++;
+      if (cycles > 2000) begin
+        fail($sformatf("%s: ingress_ready still low %0d host cycles after reset", what, cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reset_all();
+    echo_flowing = 0;
+    u_emu.run = 0;
+    for (int c = 0; c < num_channels; c++) u_emu.active[c] = 0;
+    pulse_resets(1, 1, 1, 100.0, 100.0, 100.0);
+    wait_ports_open("reset");
+  endtask
+
+  // load microcode through the UCODE window
+  task automatic load_program(input int c, input logic [31:0] words [256], input int count);
+    for (int i = 0; i < count; i++) write_register(chan_reg(c, CH_UCODE + 12'(i)), words[i]);
+  endtask
+
+  // quiet time on the drive pins around an enable change
+  task automatic pause_steps();
+    u_emu.run = 0;
+    wait_core(8);
+  endtask
+
+  task automatic wait_steps_done(input int limit_cycles, input string what);
+    int cycles;
+    cycles = 0;
+    while (u_emu.steps_left != 0) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > limit_cycles) begin
+        fail($sformatf("%s: %0d steps still owed after %0d core cycles (emu_stall %0b)",
+                       what, u_emu.steps_left, cycles, emu_stall));
+        return;
+      end
+    end
+  endtask
+
+  // echo traffic
+
+  logic [31:0] program_words [256];
+
+  // play every queue word and store one record per length samples
+  function automatic void echo_program(int length);
+    for (int i = 0; i < 256; i++) program_words[i] = op_nop();
+    program_words[0] = op_bfm(BFM_DRIVE, 1, 0, 16'hFFFF);
+    program_words[1] = op_ldq(1, 0);
+    program_words[2] = op_ldq(1, 0);
+    program_words[3] = op_ldq(1, 0);
+    program_words[4] = op_loop(0, 6, length);
+    program_words[5] = op_ldq(1, 0);
+    program_words[6] = op_sts();
+    program_words[7] = op_end(16'hE000 | length);
+    program_words[8] = op_br(0, 0, 4);
+  endfunction
+
+  // start a reset epoch: load every channel with traffic, enable and step the chosen ones
+  task automatic echo_start(input bit enable [N]);
+    check_mode = CHECK_ECHO;
+    for (int c = 0; c < num_channels; c++) begin
+      if (enable[c] || echo_traffic[c] || echo_standby[c]) begin
+        echo_program(echo_length[c]);
+        load_program(c, program_words, ECHO_WORDS);
+      end
+    end
+    echo_epoch++;
+    u_emu.sample_mode = SAMPLE_ECHO;
+    u_emu.restart(echo_epoch);
+    for (int c = 0; c < num_channels; c++) begin
+      echo_record[c] = 0;
+      echo_played[c] = 0;
+      echo_skip_ok[c] = 0;
+      echo_resend[c] = 0;
+      rx_open[c] = 0;
+      echo_enabled[c] = enable[c];
+    end
+    for (int c = 0; c < num_channels; c++)
+      if (enable[c]) write_register(chan_reg(c, CH_CTRL), 1);
+    wait_core(32);
+    for (int c = 0; c < num_channels; c++) u_emu.active[c] = enable[c];
+    u_emu.steps_left = -1;
+    u_emu.run = 1;
+    echo_flowing = 1;
+  endtask
+
+  // enable one more channel in the running epoch
+  task automatic echo_enable(input int c);
+    pause_steps();
+    write_register(chan_reg(c, CH_CTRL), 1);
+    wait_core(32);
+    echo_enabled[c] = 1;
+    u_emu.active[c] = 1;
+    u_emu.run = 1;
+  endtask
+
+  // Let every enabled channel play what it was sent, then check that all
+  // complete records arrived and nothing ran short or over. The channels
+  // step together, so traffic goes on until the slowest has caught up.
+  task automatic echo_settle(input string what, input int limit_ns);
+    int target [N];
+    int waited;
+    bit busy;
+    for (int c = 0; c < num_channels; c++) begin
+      target[c] = echo_next_id[c];
+      echo_traffic[c] = echo_enabled[c];
+    end
+
+    // every transaction sent so far played
+    waited = 0;
+    do begin
+      #(100.0);
+      waited += 100;
+      busy = 0;
+      for (int c = 0; c < num_channels; c++)
+        if (echo_enabled[c] && echo_expect_txn[c] < target[c]) busy = 1;
+      if (waited > limit_ns) begin
+        max_errors = error_count + num_channels + 1;
+        dump_channels();
+        for (int c = 0; c < num_channels; c++)
+          if (echo_enabled[c] && echo_expect_txn[c] < target[c])
+            fail($sformatf("%s: channel %0d stopped at transaction %0d word %0d of %0d sent (steps %0d, emu_stall %0b)",
+                           what, c, echo_expect_txn[c], echo_expect_word[c], target[c],
+                           u_emu.step_count[c], emu_stall));
+        return;
+      end
+    end while (busy);
+    for (int c = 0; c < num_channels; c++) echo_traffic[c] = 0;
+
+    // Steps have stopped at the stall. The program stores a sample only after
+    // loading the word three ahead, so the last three samples may stay in the
+    // sample buffer; every record before them must be out.
+    while (u_emu.cycle - u_emu.last_step_cycle < 64) #(50.0);
+    waited = 0;
+    do begin
+      #(100.0);
+      waited += 100;
+      busy = 0;
+      for (int c = 0; c < num_channels; c++)
+        if (echo_enabled[c] && echo_record[c] < echo_records_due(c)) busy = 1;
+      if (waited > limit_ns) begin
+        max_errors = error_count + num_channels + 1;
+        dump_channels();
+        for (int c = 0; c < num_channels; c++)
+          if (echo_enabled[c] && echo_record[c] < echo_records_due(c))
+            fail($sformatf("%s: channel %0d sent %0d records for %0d steps of %0d samples",
+                           what, c, echo_record[c], u_emu.step_count[c], echo_length[c]));
+        return;
+      end
+    end while (busy);
+    echo_counters(what);
+    note($sformatf("%s: settled, steps%s", what, per_channel(u_emu.step_count)));
+  endtask
+
+  // channel registers, printed when a phase gets stuck
+  task automatic dump_channels();
+    logic [31:0] value [10];
+    for (int c = 0; c < num_channels; c++) begin
+      read_register(chan_reg(c, CH_STATUS), value[0]);
+      read_register(chan_reg(c, CH_QHEAD), value[1]);
+      read_register(chan_reg(c, CH_QTAIL), value[2]);
+      read_register(chan_reg(c, CH_RHEAD), value[3]);
+      read_register(chan_reg(c, CH_RTAIL), value[4]);
+      read_register(chan_reg(c, CH_UNDERRUN), value[5]);
+      read_register(chan_reg(c, CH_OVERRUN), value[6]);
+      $display("channel %0d: STATUS 0x%08h QHEAD %0d QTAIL %0d RHEAD %0d RTAIL %0d UNDERRUN %0d OVERRUN %0d, %0d steps, %0d egress beats",
+               c, value[0], value[1], value[2], value[3], value[4], value[5], value[6],
+               u_emu.step_count[c], u_egress.received_chan[c]);
+    end
+  endtask
+
+  task automatic echo_counters(input string what);
+    for (int c = 0; c < num_channels; c++)
+      if (echo_enabled[c]) begin
+        expect_register(chan_reg(c, CH_UNDERRUN), 0, $sformatf("%s: UNDERRUN of channel %0d", what, c));
+        expect_register(chan_reg(c, CH_OVERRUN), 0, $sformatf("%s: OVERRUN of channel %0d", what, c));
+      end
+  endtask
+
+  // generated cases
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic require_file(input string path);
+    if (!file_exists(path)) fail($sformatf("case file %s is missing", path));
+  endtask
+
+  logic [63:0]  file_words64 [MAX_STEPS];
+  logic [131:0] file_words132 [MAX_EGRESS];
+  logic [31:0]  file_words32 [256];
+
+  int case_used;
+  int case_steps;
+  int case_spacing;
+
+  task automatic load_case(input string name);
+    string dir;
+    string path;
+    dir = {"tests/cases/", name, "/"};
+    path = {dir, "config.hex"};
+    require_file(path);
+    for (int i = 0; i < 64; i++) case_config[i] = '0;
+    $readmemh(path, case_config);
+    case_used = int'(case_config[0]);
+    case_steps = int'(case_config[1]);
+    case_spacing = int'(case_config[2]);
+    if (case_used < 1 || case_used > num_channels || case_steps > MAX_STEPS || case_spacing < 2)
+      fail($sformatf("case %s: config uses %0d channels, %0d steps, spacing %0d",
+                     name, case_used, case_steps, case_spacing));
+
+    for (int i = 0; i < 256; i++) case_regs[i] = '0;
+    if (case_config[5] != 0) begin
+      path = {dir, "regs.hex"};
+      require_file(path);
+      $readmemh(path, case_regs);
+    end
+
+    for (int i = 0; i < MAX_BEATS; i++) case_ingress[i] = {4'hF, 132'h0};
+    path = {dir, "ingress.hex"};
+    require_file(path);
+    $readmemh(path, case_ingress);
+    case_ingress_beats = 0;
+    while (case_ingress_beats < MAX_BEATS && case_ingress[case_ingress_beats][135:132] != 4'hF)
+      case_ingress_beats++;
+
+    for (int c = 0; c < num_channels; c++) begin
+      case_drive_count[c] = c < case_used ? int'(case_config[40 + c]) : 0;
+      case_egress_count[c] = c < case_used ? int'(case_config[32 + c]) : 0;
+      case_drive_checked[c] = 0;
+      case_egress_got[c] = 0;
+      if (c >= case_used) continue;
+
+      for (int i = 0; i < 256; i++) file_words32[i] = 32'hC000_0000;
+      path = $sformatf("%sucode_c%0d.hex", dir, c);
+      require_file(path);
+      $readmemh(path, file_words32);
+      for (int i = 0; i < 256; i++) case_ucode[c][i] = file_words32[i];
+
+      for (int i = 0; i < MAX_STEPS; i++) file_words64[i] = '0;
+      path = $sformatf("%ssample_c%0d.hex", dir, c);
+      require_file(path);
+      $readmemh(path, file_words64);
+      for (int i = 0; i < MAX_STEPS; i++) u_emu.sample_mem[c][i] = file_words64[i];
+
+      for (int i = 0; i < MAX_STEPS; i++) file_words64[i] = '0;
+      if (case_drive_count[c] > 0) begin
+        path = $sformatf("%sdrive_c%0d.hex", dir, c);
+        require_file(path);
+        $readmemh(path, file_words64);
+      end
+      for (int i = 0; i < MAX_STEPS; i++) case_drive[c][i] = file_words64[i];
+
+      for (int i = 0; i < MAX_EGRESS; i++) file_words132[i] = '0;
+      if (case_egress_count[c] > 0) begin
+        path = $sformatf("%segress_c%0d.hex", dir, c);
+        require_file(path);
+        $readmemh(path, file_words132);
+      end
+      for (int i = 0; i < MAX_EGRESS; i++) case_egress[c][i] = file_words132[i];
+    end
+  endtask
+
+  // microcode words up to the last one that differs from the fill, plus a margin
+  function automatic int program_length(int c);
+    int last;
+    last = 0;
+    for (int i = 0; i < 256; i++)
+      if (case_ucode[c][i] != 32'hC000_0000) last = i;
+    return last + 4 > 256 ? 256 : last + 4;
+  endfunction
+
+  // reset, load and start a case; single-step cases leave stepping to the caller
+  task automatic start_case(input string name, input bit single_step);
+    load_case(name);
+    note($sformatf("case %s: %0d channels, %0d steps at spacing %0d, %0d ingress beats",
+                   name, case_used, case_steps, case_spacing, case_ingress_beats));
+    reset_all();
+    check_mode = CHECK_CASE;
+    expect_register(REG_ID, id_value(), "ID");
+
+    for (int c = 0; c < case_used; c++) begin
+      for (int i = 0; i < 256; i++) program_words[i] = case_ucode[c][i];
+      load_program(c, program_words, program_length(c));
+    end
+    for (int i = 0; i < int'(case_config[5]); i++)
+      write_register(case_regs[i][47:32], case_regs[i][31:0]);
+    for (int c = 0; c < case_used; c++) write_register(chan_reg(c, CH_CTRL), 1);
+
+    // host ports
+    u_ingress.clear();
+    u_ingress.strict_order = 1;
+    u_ingress.density = int'(case_config[4]);
+    if (case_config[3] == 1) u_egress.ready_mode = READY_ALWAYS;
+    else u_egress.set_pattern(case_config[3]);
+    for (int i = 0; i < case_ingress_beats; i++)
+      u_ingress.push(int'(case_ingress[i][135:132]), case_ingress[i][128], case_ingress[i][127:0]);
+
+    // emulator
+    u_emu.sample_mode = SAMPLE_FILE;
+    u_emu.spacing = case_spacing;
+    u_emu.restart(0);
+    wait_core(32);
+    for (int c = 0; c < num_channels; c++) u_emu.active[c] = c < case_used;
+    u_emu.steps_left = single_step ? 0 : case_steps;
+    u_emu.run = 1;
+  endtask
+
+  // wait for the expected outputs of a case, then compare its counters
+  task automatic finish_case(input string name, input int limit_ns);
+    int waited;
+    bit busy;
+    logic [31:0] value;
+    waited = 0;
+    do begin
+      #(200.0);
+      waited += 200;
+      busy = u_emu.steps_left != 0 || u_ingress.backlog() != 0;
+      for (int c = 0; c < case_used; c++)
+        if (case_egress_got[c] < case_egress_count[c]) busy = 1;
+      if (waited > limit_ns) begin
+        fail($sformatf("case %s: %0d steps owed, %0d ingress beats unsent, egress beats%s of%s, emu_stall %0b",
+                       name, u_emu.steps_left, u_ingress.backlog(), per_channel(case_egress_got),
+                       per_channel(case_egress_count), emu_stall));
+        return;
+      end
+    end while (busy);
+
+    // nothing more may arrive
+    #(1000.0);
+    for (int c = 0; c < case_used; c++)
+      if (case_drive_checked[c] != case_drive_count[c])
+        fail($sformatf("case %s: channel %0d checked %0d drive words of %0d",
+                       name, c, case_drive_checked[c], case_drive_count[c]));
+    for (int c = 0; c < case_used; c++) begin
+      expect_register(chan_reg(c, CH_UNDERRUN), case_config[16 + c], $sformatf("case %s UNDERRUN %0d", name, c));
+      expect_register(chan_reg(c, CH_OVERRUN), case_config[24 + c], $sformatf("case %s OVERRUN %0d", name, c));
+    end
+    expect_register(REG_DROP_COUNT, case_config[6], $sformatf("case %s DROP_COUNT", name));
+    read_register(REG_STEP_COUNT, value);
+    if (value != 32'(u_emu.total_steps))
+      fail($sformatf("case %s: STEP_COUNT %0d, %0d steps given", name, value, u_emu.total_steps));
+    note($sformatf("case %s passed: %0d steps, egress beats%s", name, u_emu.total_steps,
+                   per_channel(case_egress_got)));
+    u_emu.total_steps = 0;
+  endtask
+
+  task automatic run_case(input string name);
+    start_case(name, 0);
+    finish_case(name, 60000);
+  endtask
+
+  // runs
+
+  // directed cases named by +case, one after another
+  task automatic run_cases();
+    string name;
+    name = "";
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i == case_list.len() || case_list[i] == ",") begin
+        if (name.len() > 0) run_case(name);
+        name = "";
+      end else begin
+        name = {name, string'(case_list[i])};
+      end
+    end
+  endtask
+
+  // sustained workload with the throughput figures
+  task automatic run_workload();
+    logic [31:0] cycles;
+    logic [31:0] accesses;
+    real lowest;
+    real percent;
+    start_case("workload", 0);
+    fork
+      begin
+        wait (u_emu.total_steps >= case_steps / 8);
+        write_register(REG_PERF_CTRL, 1);
+        window_host_cycles = 0;
+        window_ingress = 0;
+        window_egress = 0;
+        window_open = 1;
+        note("measurement window open");
+        wait (u_emu.total_steps >= case_steps * 7 / 8 || u_ingress.backlog() < case_ingress_beats / 8);
+        write_register(REG_PERF_CTRL, 2);
+        window_open = 0;
+        note("measurement window closed");
+      end
+      finish_case("workload", 180000);
+    join
+
+    read_register(REG_CYCLE_COUNT, cycles);
+    lowest = 100.0;
+    for (int c = 0; c < case_used; c++) begin
+      read_register(REG_ACCESS_COUNT + 16'(c), accesses);
+      percent = cycles == 0 ? 0.0 : 100.0 * real'(accesses) / real'(cycles);
+      note($sformatf("channel %0d: %0d accesses in %0d core cycles, %0.2f%%", c, accesses, cycles, percent));
+      if (percent < lowest) lowest = percent;
+    end
+    for (int r = num_channels; r < num_channels + 2; r++) begin
+      read_register(REG_ACCESS_COUNT + 16'(r), accesses);
+      note($sformatf("requester %0d: %0d accesses", r, accesses));
+    end
+    note($sformatf("host window: %0d host cycles, %0d ingress beats, %0d egress beats",
+                   window_host_cycles, window_ingress, window_egress));
+    $display("FIGURE channel_access_pct %0.2f", lowest);
+    $display("FIGURE ingress_beat_pct %0.2f",
+             window_host_cycles == 0 ? 0.0 : 100.0 * real'(window_ingress) / real'(window_host_cycles));
+    $display("FIGURE egress_beat_pct %0.2f",
+             window_host_cycles == 0 ? 0.0 : 100.0 * real'(window_egress) / real'(window_host_cycles));
+  endtask
+
+  // latency of every requester and bank pair, and register collisions
+
+  int latency_table [MAX_REQ][16];
+
+  task automatic probe_latency(input int r, input int bank, input string what);
+    logic [31:0] value;
+    read_register(REG_LATENCY + 16'(r), value);
+    if (value[7:0] == 8'hFF || value[7:0] != value[15:8])
+      fail($sformatf("%s: LATENCY %0d reads 0x%08h after one request to bank %0d", what, r, value, bank));
+    latency_table[r][bank] = int'(value[15:8]);
+  endtask
+
+  task automatic poll_register(input logic [15:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < 50; i++) begin
+      read_register(addr, data);
+      if (data == value) return;
+    end
+    fail($sformatf("%s: register 0x%04h reads 0x%08h, waited for 0x%08h", what, addr, data, value));
+  endtask
+
+  // pick a ring base near the default so that position maps to bank
+  function automatic int base_for_bank(int region, int position, int bank);
+    for (int x = 0; x < 16; x++)
+      if (bank_of(12'(region + x + position % 256)) == 4'(bank)) return region + x;
+    return region;
+  endfunction
+
+  task automatic run_latency();
+    logic [31:0] value;
+    logic [31:0] cycles;
+    logic [31:0] accesses;
+    int position;
+    int base;
+    int records;
+    int high;
+    int low;
+    string line;
+
+    // channel requesters: the latency case steps one access at a time
+    start_case("latency", 1);
+    for (int j = 0; j < case_steps; j++) begin
+      if (j < 16 * case_used) write_register(REG_PERF_CTRL, 1);
+      u_emu.steps_left = 1;
+      wait_steps_done(20000, $sformatf("latency step %0d", j));
+      wait_core(40);
+      if (j < 16 * case_used) probe_latency(j / 16, j % 16, $sformatf("channel %0d", j / 16));
+    end
+    finish_case("latency", 50000);
+
+    // register map after reset
+    reset_all();
+    check_mode = CHECK_NONE;
+    note("register reset values");
+    expect_register(REG_ID, id_value(), "ID");
+    expect_register(REG_MAX_TXN, 256, "MAX_TXN");
+    expect_register(REG_STATUS, 0, "STATUS");
+    expect_register(REG_DROP_COUNT, 0, "DROP_COUNT");
+    expect_register(REG_CYCLE_COUNT, 0, "CYCLE_COUNT");
+    expect_register(REG_LATENCY, 32'hFF, "LATENCY");
+    for (int c = 0; c < num_channels; c++) begin
+      expect_register(chan_reg(c, CH_CTRL), 0, "CTRL");
+      expect_register(chan_reg(c, CH_QBASE), 512 * c, "QBASE");
+      expect_register(chan_reg(c, CH_QSIZE), 256, "QSIZE");
+      expect_register(chan_reg(c, CH_RBASE), 512 * c + 256, "RBASE");
+      expect_register(chan_reg(c, CH_RSIZE), 256, "RSIZE");
+      expect_register(chan_reg(c, CH_QTAIL), 0, "QTAIL");
+      expect_register(chan_reg(c, CH_RHEAD), 0, "RHEAD");
+    end
+    expect_register(16'h0008, 0, "unmapped global address");
+    expect_register(chan_reg(num_channels, CH_QBASE), 0, "page of a channel that does not exist");
+    write_register(chan_reg(num_channels, CH_QBASE), 32'h55);
+    expect_register(chan_reg(num_channels, CH_QBASE), 0, "write to a page of a channel that does not exist");
+
+    // channels beyond those of the latency case: one read of each bank
+    for (int c = case_used; c < num_channels; c++) begin
+      note($sformatf("channel %0d requester", c));
+      for (int i = 0; i < 256; i++) program_words[i] = op_halt();
+      program_words[0] = op_alu(3, 3, 1, 0);
+      program_words[2] = op_alu(2, 1, 0, 0);
+      for (int bank = 0; bank < 16; bank++) begin
+        program_words[1] = op_lda(0, 1, 3, bank);
+        load_program(c, program_words, bank == 0 ? 5 : 2);
+        write_register(REG_PERF_CTRL, 1);
+        write_register(chan_reg(c, CH_CTRL), 3);
+        wait_core(64);
+        probe_latency(c, bank, $sformatf("channel %0d", c));
+      end
+      write_register(chan_reg(c, CH_CTRL), 0);
+    end
+
+    // host write requester: one beat into each bank, queue base set per bank
+    note("host write requester");
+    for (int i = 0; i < 256; i++) program_words[i] = op_halt();
+    program_words[0] = op_loop(0, 1, 16383);
+    program_words[1] = op_ldq(0, 0);
+    program_words[2] = op_br(0, 0, 0);
+    program_words[3] = op_nop();
+    program_words[4] = op_nop();
+    load_program(0, program_words, 5);
+    u_ingress.clear();
+    u_ingress.strict_order = 0;
+    u_ingress.density = 100;
+    for (int bank = 0; bank < 16; bank++) begin
+      write_register(chan_reg(0, CH_CTRL), 0);
+      read_register(chan_reg(0, CH_QTAIL), value);
+      position = int'(value);
+      expect_register(chan_reg(0, CH_QHEAD), value, "QHEAD of a drained queue");
+      base = base_for_bank(0, position, bank);
+      write_register(chan_reg(0, CH_QBASE), base);
+      expect_register(chan_reg(0, CH_QBASE), base, "QBASE of a disabled channel with an empty queue");
+      write_register(chan_reg(0, CH_CTRL), 1);
+      write_register(REG_PERF_CTRL, 1);
+      u_ingress.push(0, 1, {queue_word(0, bank, 1), queue_word(0, bank, 0)});
+      poll_register(chan_reg(0, CH_QHEAD), position + 2, "queue consumed");
+      probe_latency(host_write_req(), bank, "host write");
+    end
+    write_register(chan_reg(0, CH_CTRL), 0);
+
+    // host read requester: one record with its header in each bank
+    note("host read requester");
+    for (int i = 0; i < 256; i++) program_words[i] = op_halt();
+    program_words[0] = op_end(16'h1234);
+    load_program(1, program_words, 3);
+    for (int bank = 0; bank < 16; bank++) begin
+      write_register(chan_reg(1, CH_CTRL), 0);
+      read_register(chan_reg(1, CH_RTAIL), value);
+      position = int'(value);
+      base = base_for_bank(768, position, bank);
+      write_register(chan_reg(1, CH_RBASE), base);
+      expect_register(chan_reg(1, CH_RBASE), base, "RBASE of a disabled channel");
+      write_register(REG_PERF_CTRL, 1);
+      records = u_egress.records;
+      write_register(chan_reg(1, CH_CTRL), 3);
+      for (int i = 0; i < 2000 && u_egress.records == records; i++) @(posedge host_clk);
+      if (u_egress.records == records) fail($sformatf("no record from channel 1 for bank %0d", bank));
+      probe_latency(host_read_req(), bank, "host read");
+    end
+    write_register(chan_reg(1, CH_CTRL), 0);
+
+    // table and figures
+    high = 0;
+    low = 1000;
+    $display("latency in core cycles, requester by bank");
+    line = "requester ";
+    for (int bank = 0; bank < 16; bank++) line = {line, $sformatf("%4d", bank)};
+    $display("%s", line);
+    for (int r = 0; r < num_channels + 2; r++) begin
+      line = r < num_channels ? $sformatf("channel %0d ", r) : (r == num_channels ? "host wr   " : "host rd   ");
+      for (int bank = 0; bank < 16; bank++) begin
+        line = {line, $sformatf("%4d", latency_table[r][bank])};
+        if (latency_table[r][bank] > high) high = latency_table[r][bank];
+        if (latency_table[r][bank] < low) low = latency_table[r][bank];
+      end
+      $display("%s", line);
+    end
+    $display("FIGURE bank_latency_max %0d", high);
+    $display("FIGURE bank_latency_min %0d", low);
+
+    // One channel alone issues a read every cycle. Register loads alone cannot
+    // do it, since each register holds at most three loads, so every other
+    // load goes to the drive buffer and the steps drain it.
+    note("single requester rate");
+    for (int i = 0; i < 256; i++) program_words[i] = op_halt();
+    program_words[0] = op_alu(3, 3, 1, 0);
+    program_words[1] = op_bfm(BFM_DRIVE, 0, 0, 16'hFFFF);
+    program_words[2] = op_loop(0, 8, 16383);
+    program_words[3] = op_lda(0, 0, 3, 0);
+    program_words[4] = op_lda(1, 0, 3, 1);
+    program_words[5] = op_lda(0, 1, 3, 2);
+    program_words[6] = op_lda(1, 0, 3, 3);
+    program_words[7] = op_lda(0, 2, 3, 4);
+    program_words[8] = op_lda(1, 0, 3, 5);
+    program_words[9] = op_halt();
+    program_words[10] = op_nop();
+    load_program(2, program_words, 11);
+    write_register(chan_reg(2, CH_CTRL), 1);
+    u_emu.restart(0);
+    u_emu.active[2] = 1;
+    u_emu.spacing = 2;
+    u_emu.steps_left = -1;
+    u_emu.run = 1;
+    #(200.0);
+    write_register(REG_PERF_CTRL, 1);
+    #(400.0);
+    write_register(REG_PERF_CTRL, 2);
+    read_register(REG_CYCLE_COUNT, cycles);
+    read_register(REG_ACCESS_COUNT + 16'd2, accesses);
+    note($sformatf("channel 2 alone: %0d accesses in %0d core cycles", accesses, cycles));
+    if (cycles == 0 || real'(accesses) < 0.95 * real'(cycles))
+      fail($sformatf("a single channel reached %0d accesses in %0d core cycles", accesses, cycles));
+    pause_steps();
+    u_emu.active[2] = 0;
+    write_register(chan_reg(2, CH_CTRL), 0);
+
+    // collisions on the register port
+    note("register collisions");
+    for (int i = 0; i < 256; i++) program_words[i] = op_halt();
+    program_words[0] = op_br(0, 0, 0);
+    program_words[1] = op_nop();
+    program_words[2] = op_nop();
+    load_program(1, program_words, 3);
+    load_program(2, program_words, 3);
+    write_register(chan_reg(1, CH_CTRL), 3);
+    write_register(chan_reg(2, CH_CTRL), 3);
+    expect_register(chan_reg(1, CH_UCODE), op_br(0, 0, 0), "microcode read of a running channel");
+    read_register(chan_reg(1, CH_STATUS), value);
+    if (!value[ST_RUNNING] || value[ST_REFUSED])
+      fail($sformatf("STATUS of a running channel reads 0x%08h", value));
+    write_register(chan_reg(1, CH_UCODE + 12'd2), 32'h1234_5678);
+    expect_register(chan_reg(1, CH_UCODE + 12'd2), op_nop(), "microcode after a write to a running channel");
+    read_register(chan_reg(1, CH_STATUS), value);
+    if (!value[ST_REFUSED]) fail("microcode write to a running channel did not set the refused bit");
+
+    write_register(chan_reg(2, CH_QBASE), 12'h123);
+    expect_register(chan_reg(2, CH_QBASE), 512 * 2, "QBASE after a write to an enabled channel");
+    write_register(chan_reg(2, CH_RSIZE), 64);
+    expect_register(chan_reg(2, CH_RSIZE), 256, "RSIZE after a write to an enabled channel");
+    read_register(chan_reg(2, CH_STATUS), value);
+    if (!value[ST_REFUSED]) fail("ring write to an enabled channel did not set the refused bit");
+
+    write_register(chan_reg(0, CH_QSIZE), 100);
+    expect_register(chan_reg(0, CH_QSIZE), 256, "QSIZE after an invalid size");
+    write_register(chan_reg(0, CH_QSIZE), 128);
+    expect_register(chan_reg(0, CH_QSIZE), 256, "QSIZE after a size below MAX_TXN");
+    read_register(chan_reg(0, CH_STATUS), value);
+    if (!value[ST_REFUSED]) fail("refused QSIZE write did not set the refused bit");
+
+    write_register(chan_reg(3, CH_RSIZE), 64);
+    expect_register(chan_reg(3, CH_RSIZE), 64, "RSIZE of a disabled channel");
+    write_register(chan_reg(3, CH_RBASE), 12'h7C0);
+    expect_register(chan_reg(3, CH_RBASE), 12'h7C0, "RBASE of a disabled channel");
+    read_register(chan_reg(3, CH_STATUS), value);
+    if (value[ST_REFUSED]) fail("accepted ring writes set the refused bit");
+    write_register(chan_reg(1, CH_CTRL), 0);
+    write_register(chan_reg(2, CH_CTRL), 0);
+  endtask
+
+  // resets
+
+  // register read in the first cfg cycle after a reset ends
+  task automatic first_cycle_read(input string what);
+    logic [31:0] data;
+    bit done;
+    u_regs.access_now(0, REG_ID, '0, data, done);
+    if (!done || data != id_value())
+      fail($sformatf("%s: ID read in the first cycle after reset gave 0x%08h", what, data));
+  endtask
+
+  task automatic core_reset_and_restart(input real length, input string what);
+    bit all [N];
+    u_emu.run = 0;
+    for (int c = 0; c < num_channels; c++) u_emu.active[c] = 0;
+    fork
+      pulse_resets(1, 0, 0, length, 0.0, 0.0);
+      begin
+        @(posedge core_rst_n);
+        first_cycle_read(what);
+      end
+    join
+    wait_ports_open(what);
+    for (int c = 0; c < num_channels; c++) all[c] = echo_enabled[c] || echo_traffic[c];
+    echo_start(all);
+  endtask
+
+  task automatic echo_lengths(input int low, input int high);
+    for (int c = 0; c < num_channels; c++) echo_length[c] = random_range(low, high);
+  endtask
+
+  task automatic run_resets();
+    bit all [N];
+    logic [63:0] held;
+    int last;
+    last = num_channels - 1;
+    for (int c = 0; c < num_channels; c++) begin
+      all[c] = 1;
+      echo_traffic[c] = 1;
+    end
+    echo_lengths(1, 6);
+    u_ingress.strict_order = 0;
+    u_ingress.hold_beat = 1;
+    note("echo traffic on every channel");
+    echo_start(all);
+    #(4000.0);
+
+    // stop the last channel with a word on its pins, then reset the core under it
+    pause_steps();
+    write_register(chan_reg(last, CH_CTRL), 0);
+    echo_enabled[last] = 0;
+    echo_traffic[last] = 0;
+    u_emu.active[last] = 0;
+    u_emu.run = 1;
+    #(1000.0);
+    held = emu_drive[64*last +: 64];
+    if (held == '0) fail("stopped channel 5 holds no drive word accepted_before the core reset");
+    note($sformatf("core_rst_n alone in mid-traffic, channel %0d stopped", last));
+    echo_traffic[last] = 1;
+    core_reset_and_restart(CORE_RESET_NS, "core reset");
+    #(4000.0);
+
+    note("host_rst_n alone in mid-traffic");
+    fork
+      pulse_resets(0, 1, 0, 0.0, HOST_RESET_NS, 0.0);
+      begin
+        @(posedge host_rst_n);
+        first_cycle_read("host reset");
+      end
+    join
+    #(4000.0);
+
+    note("cfg_rst_n alone during a register access");
+    fork
+      begin
+        logic [31:0] data;
+        bit done;
+        u_regs.access(1, REG_STEP_COUNT, 0, data, done);
+      end
+      begin
+        #(25.0);
+        pulse_resets(0, 0, 1, 0.0, 0.0, CFG_RESET_NS);
+        first_cycle_read("cfg reset");
+      end
+    join
+    #(3000.0);
+    echo_settle("resets", 60000);
+    note($sformatf("%0d transactions and %0d records lost to resets", echo_lost_txns, echo_skipped_records));
+  endtask
+
+  // one reset event at the minimum lengths, then the block back in use
+  task automatic min_reset(input bit core, input bit host, input bit cfg, input string what);
+    if (core) begin
+      u_emu.run = 0;
+      for (int c = 0; c < num_channels; c++) u_emu.active[c] = 0;
+    end
+    pulse_resets(core, host, cfg, CORE_RESET_NS, HOST_RESET_NS, CFG_RESET_NS);
+    if (!u_regs.busy) first_cycle_read(what);
+    if (core || host) wait_ports_open(what);
+    if (core) begin
+      bit used [N];
+      for (int c = 0; c < num_channels; c++) used[c] = echo_traffic[c] || echo_enabled[c];
+      echo_start(used);
+    end
+  endtask
+
+  // the block works again: a short transaction through to its response
+  task automatic recovered(input string what);
+    echo_settle(what, 30000);
+  endtask
+
+  task automatic run_reset_min();
+    bit used [N];
+    int kind;
+    int delay;
+    int stride;
+    logic [31:0] data;
+    int accepted_before;
+    for (int c = 0; c < num_channels; c++) used[c] = (c == 0 || c == 3);
+    echo_length[0] = 1;
+    echo_length[3] = 3;
+    u_ingress.strict_order = 0;
+    u_ingress.hold_beat = 1;
+    echo_traffic[0] = 1;
+    echo_traffic[3] = 1;
+    echo_start(used);
+
+    // from a random state, each reset alone and all together
+    for (int round = 0; round < 10; round++) begin
+      for (int c = 0; c < num_channels; c++) echo_traffic[c] = used[c];
+      u_egress.ready_mode = READY_RANDOM;
+      u_egress.ready_pct = random_range(30, 100);
+      #(real'(random_range(200, 2000)));
+      kind = round % 5;
+      case (kind)
+        0: min_reset(1, 0, 0, "core alone");
+        1: min_reset(0, 1, 0, "host alone");
+        2: min_reset(0, 0, 1, "cfg alone");
+        3: min_reset(1, 1, 1, "all together");
+        default: begin
+          fork
+            min_reset(1, 0, 0, "core with host");
+            begin
+              #(real'(random_range(0, 15)) + 0.17);
+              pulse_resets(0, 1, 0, 0.0, HOST_RESET_NS, 0.0);
+            end
+          join
+        end
+      endcase
+      u_egress.ready_mode = READY_ALWAYS;
+      recovered($sformatf("round %0d", round));
+    end
+
+    // each cycle of an ingress beat's crossing, until well after its publication
+    for (int which = 0; which < 2; which++)
+      for (delay = 0; delay < 20; delay++) begin
+        accepted_before = u_ingress.accepted_chan[0];
+        echo_send(0, 1);
+        wait (u_ingress.accepted_chan[0] != accepted_before);
+        wait_core(delay);
+        #(0.21);
+        if (which == 0) min_reset(0, 1, 0, $sformatf("host reset %0d core cycles into a beat", delay));
+        else min_reset(1, 0, 0, $sformatf("core reset %0d core cycles into a beat", delay));
+        recovered($sformatf("beat crossing %0d", delay));
+      end
+    note("ingress crossing swept");
+
+    // each cycle of a register access's four phases, every other one for the
+    // core reset because each of those reloads the microcode
+    for (int which = 0; which < 2; which++) begin
+      stride = which == 0 ? 1 : 2;
+      for (delay = 0; delay < 80; delay += stride) begin
+        fork
+          begin
+            bit done;
+            u_regs.access(1, chan_reg(1, CH_RBASE), 32'h400 + delay, data, done);
+          end
+          begin
+            @(posedge reg_req);
+            wait_core(delay);
+            #(0.23);
+            if (which == 0) min_reset(0, 0, 1, $sformatf("cfg reset %0d core cycles into an access", delay));
+            else min_reset(1, 0, 0, $sformatf("core reset %0d core cycles into an access", delay));
+          end
+        join
+        read_register(chan_reg(1, CH_RBASE), data);
+        if (data != 32'h400 + delay && data != 32'h400 + delay - stride && data != 512 + 256)
+          fail($sformatf("RBASE of channel 1 reads 0x%08h after a reset cut its write", data));
+        if (delay % 10 == 0 || which == 1) recovered($sformatf("access crossing %0d", delay));
+      end
+    end
+    note("register crossing swept");
+    recovered("reset_min");
+  endtask
+
+  // mixed traffic
+
+  task automatic run_mixed();
+    bit all [N];
+    bit some [N];
+    int accepted_before;
+    int played;
+    int steps;
+    u_ingress.strict_order = 0;
+
+    // identical channels from the same step
+    note("six identical channels in step");
+    for (int c = 0; c < num_channels; c++) begin
+      all[c] = 1;
+      echo_traffic[c] = 1;
+      echo_length[c] = 4;
+    end
+    echo_start(all);
+    #(5000.0);
+    echo_settle("in step", 60000);
+
+    // odd and even records, one slow channel (0), a slow egress, a queue that runs dry, a full response ring
+    reset_all();
+    note("mixed record lengths with a slow egress");
+    echo_length[0] = 13;
+    echo_length[1] = 1;
+    echo_length[2] = 2;
+    echo_length[3] = 3;
+    echo_length[4] = 5;
+    echo_length[5] = 8;
+    echo_length[6] = 4;
+    for (int c = 0; c < num_channels; c++) echo_traffic[c] = 1;
+    u_egress.ready_mode = READY_RANDOM;
+    u_egress.ready_pct = 60;
+    echo_start(all);
+    #(5000.0);
+    note("queues run dry at the minimum step spacing");
+    u_ingress.density = 4;
+    #(4000.0);
+    u_ingress.density = 100;
+    #(2000.0);
+    note("response rings fill while egress is held");
+    u_egress.ready_mode = READY_HOLD;
+    #(6000.0);
+    steps = u_emu.total_steps;
+    #(1000.0);
+    if (u_emu.total_steps != steps || !emu_stall)
+      fail("steps went on with every response ring full");
+    u_egress.ready_mode = READY_ALWAYS;
+    #(3000.0);
+    echo_settle("slow egress", 100000);
+
+    // one full ring while another channel is dry
+    reset_all();
+    note("full queue ring beside a dry channel");
+    for (int c = 0; c < num_channels; c++) begin
+      some[c] = c != 1;
+      echo_standby[c] = c == 1;
+      echo_traffic[c] = c >= 2;
+      echo_length[c] = 2;
+    end
+    echo_start(some);
+    accepted_before = u_ingress.accepted_chan[1];
+    for (int i = 0; i < 20; i++) echo_send(1, 8);
+    #(3000.0);
+    if (u_ingress.accepted_chan[1] - accepted_before != 128)
+      fail($sformatf("channel 1 accepted %0d beats into its 256-word ring", u_ingress.accepted_chan[1] - accepted_before));
+    if (ingress_ready[1]) fail("ingress_ready[1] is high with ring 1 full");
+    if (!emu_stall) fail("emu_stall is low with channel 0 dry");
+    played = echo_played[0];
+    echo_traffic[0] = 1;
+    #(3000.0);
+    if (echo_played[0] - played < 100) fail($sformatf("channel 0 played only %0d words beside a full ring",
+                                                       echo_played[0] - played));
+    if (ingress_ready[1]) fail("ingress_ready[1] rose while channel 1 was disabled");
+    echo_traffic[1] = 1;
+    echo_enable(1);
+    #(3000.0);
+    echo_settle("full ring", 60000);
+  endtask
+
+  initial begin
+    logic [31:0] id;
+    core_rst_n = 0;
+    host_rst_n = 0;
+    cfg_rst_n = 0;
+    test = "workload";
+    case_list = "";
+    seed = 1;
+    if ($value$plusargs("test=%s", test)) ;
+    if ($value$plusargs("case=%s", case_list)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("max_errors=%d", max_errors)) ;
+    if ($value$plusargs("stall_lag=%d", u_emu.lag)) ;
+    rng = mix32(32'(seed) ^ 32'h1357_9bdf) | 32'h1;
+    u_ingress.rng = mix32(32'(seed) + 32'h2468) | 32'h1;
+    u_emu.rng = mix32(32'(seed) + 32'h9e37) | 32'h1;
+    note($sformatf("seed %0d, core_clk %0.3f ns, host_clk %0.3f ns, cfg_clk %0.3f ns",
+                   seed, core_period, host_period, cfg_period));
+
+    // first reset, after which the port checks apply; the ID gives the channel count
+    #(1.0);
+    reset_all();
+    u_regs.read(REG_ID, id);
+    if (id[31:8] != ID_PREFIX || id[7:0] < 4 || id[7:0] > MAX_CHANNELS)
+      fail($sformatf("ID reads 0x%08h", id));
+    else
+      num_channels = int'(id[7:0]);
+    note($sformatf("%0d channels", num_channels));
+    u_regs.armed = 1;
+    u_ingress.armed = 1;
+    u_egress.armed = 1;
+    u_emu.armed = 1;
+
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "resets": run_resets();
+      "reset_min": run_reset_min();
+      "mixed": run_mixed();
+      "case": run_cases();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("FIGURE cycles %0d", u_emu.cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d error(s)", error_count);
+    $finish;
+  end
+
+endmodule
