@@ -12,37 +12,7 @@ Where the specification leaves a rule open, the model follows the text below, wh
 BFM engine
 ----------
 
-Step k compares the sample of step k with the word that step k - 1 drove, because that is what the design under test saw.
-The first step of a command drives its first word or its ready and completes nothing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - A beat ends at the step where
-     - That step drives
-   * - ``DRIVE``
-     - every step
-     - the beat's word
-   * - ``SOURCE``
-     - the sample has bit 63 set while this command's word was driven
-     - the next beat's word with bit 63 set, or the idle word with bit 63 clear if ``waits`` is not 0 or the beat was the last
-   * - ``SINK``
-     - the sample has bit 63 set while this command's ready was driven
-     - the idle word with bit 63 set, or with bit 63 clear if ``waits`` is not 0 or the beat was the last
-   * - ``BURST``
-     - the step drives the beat's word (bit 63 set)
-     - the beat's word
-
-The wait states of a handshake beat begin at the step where it ends, so ``waits`` = w gives w steps with bit 63 clear and the next beat at step k + w.
-After the last beat a command ends at step k + max(w, 1) - 1, or for ``BURST`` at the end of its last wait state.
-Capture setting 2 captures at the steps in the second column.
-
-A step that finds the head of the drive buffer not loaded when it needs a word does nothing else: the pins hold, the command state does not change and no sample is captured.
-A command with a count of 0 or a reserved mode completes when it reaches the engine, without a step.
-``HALT`` and an illegal instruction stop the sequencer only, and the engine still runs the commands that are queued.
-``IDLE`` applies from the next step that drives the idle word.
-
+The model plays the BFM commands by the rules of the specification (Channel, BFM engine).
 The stall flag counts as loaded the filled entries at the head of the drive buffer up to the first unfilled one.
 
 Sequencer

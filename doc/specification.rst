@@ -287,41 +287,75 @@ BFM engine
 ~~~~~~~~~~
 
 The BFM engine runs one command at a time from a queue of two.
-A command gives a mode, a capture setting, a wait-state count (0 to 15) and a beat count (1 to 65,535; a count of 0 completes at once).
-With no command running, the engine drives the idle word (``IDLE``, 0 after reset) and captures nothing.
-In the handshake modes bit 63 of the pins carries the handshake and bits 62:0 the data.
+A command gives a mode, a capture setting, a wait-state count w (0 to 15) and a beat count (1 to 65,535).
+A command with a count of 0 or a reserved mode (0, 5 to 7) is not queued and completes at once.
+With no command running, the engine drives the idle word and captures nothing.
+The idle word is 0 after reset, and ``IDLE`` changes it from the next step that drives it.
+In the handshake modes (``SOURCE`` and ``SINK``) bit 63 of the pins carries the handshake and bits 62:0 the data.
+
+Step k tests the sample of step k against the word that step k - 1 drove, because that is the word the emulator answered.
+Each mode ends its beats at the steps given below, and such a step drives the word in the last column.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Name
-     - Behaviour on each step
+     - A beat ends at step k when
+     - Step k drives
    * - 1
      - ``DRIVE``
-     - drives the next drive word; the command ends after ``count`` steps
+     - every step
+     - the next drive word
    * - 2
      - ``SOURCE``
-     - drives the beat's word with bit 63 set; the beat completes at a step whose sample has bit 63 set (ready), and the next beat's word is driven at that same step; after each beat, ``waits`` steps drive the idle word with bit 63 clear
+     - the sample has bit 63 set (ready) and step k - 1 drove this beat's word
+     - the next beat's drive word with bit 63 set, or the idle word with bit 63 clear if w is not 0 or the beat was the last
    * - 3
      - ``SINK``
-     - drives the idle word with bit 63 set (ready); a step whose sample has bit 63 set (valid) accepts a beat; after each beat, ``waits`` steps drive bit 63 clear
+     - the sample has bit 63 set (valid) and step k - 1 drove this command's ready
+     - the idle word with bit 63 set (ready), or with bit 63 clear if w is not 0 or the beat was the last
    * - 4
      - ``BURST``
-     - drives each beat's word with bit 63 set for one step, then ``waits`` steps of the idle word with bit 63 clear; no handshake
-   * - 0, 5 to 7
-     - reserved
-     - complete at once
+     - every step that is not a wait state
+     - the next drive word with bit 63 set
 
-Capture settings: 0 none, 1 every step while the command runs, 2 at each completed or accepted beat only, 3 as 1.
-A step is counted against a command only while that command runs, and a new command starts at the step after the previous one ended.
+The other steps of a ``SOURCE`` command drive the beat's word with bit 63 set, and those of a ``SINK`` command drive the idle word with bit 63 set.
+These are the first step of the command, the first step after wait states, and every step whose sample has bit 63 clear.
 
-A queued command that needs drive words starts only at a step where its first ``min(W, count)`` words are loaded.
+Wait states drive the idle word with bit 63 clear, and they follow the last beat as well.
+In ``SOURCE`` and ``SINK`` the w wait states of a beat that ends at step k are steps k to k + w - 1, so the next beat starts at step k + w.
+In ``BURST`` they are steps k + 1 to k + w, and the next beat is driven at step k + w + 1.
+A command whose last beat ends at step k therefore ends at these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - The command ends at step
+   * - ``DRIVE``
+     - k
+   * - ``SOURCE``, ``SINK``
+     - k + max(w, 1) - 1
+   * - ``BURST``
+     - k + w
+
+Capture settings: 0 none, 1 and 3 every step of the command (wait states included), 2 every step at which a beat ends.
+A capture stores the sample of that step.
+
+A command waiting in the queue starts at the step after the previous command ended, so back-to-back commands run without a gap whatever the memory latency.
+After a step at which no command ran, a command that needs drive words (``DRIVE``, ``SOURCE``, ``BURST``) starts only at a step where its first ``min(W, count)`` words are loaded.
 Until then the engine stays idle at each step, so the steps that arrive before ``emu_stall`` takes effect never find a new command short of words.
+The stall flag counts a command's words only from the cycle in which it is queued.
+A command that follows another directly therefore never underruns at its first steps if you queue it before the previous command starts, or after pushing its first ``min(W, count)`` words with ``DRV``.
 
-A step that needs a drive word when the head of the drive buffer is not loaded is an underrun: the pins keep their value, the command does not advance, and the channel's underrun count is incremented.
+A step that needs a drive word when the head of the drive buffer is not loaded is an underrun.
+The pins keep their value, the command does not advance, nothing is captured, and the channel's underrun count is incremented.
+A command that underruns at its first step has still started, so it runs at the next step without waiting for words.
 A capture into a full sample buffer is an overrun: the sample is lost and the overrun count is incremented.
 Neither happens when the emulator keeps to the step rules below.
+
+``HALT`` and the illegal-instruction error stop the sequencer only, and the engine still runs the commands that are queued.
 
 Response records
 ~~~~~~~~~~~~~~~~

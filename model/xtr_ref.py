@@ -153,6 +153,8 @@ class Channel:
         self.beats = 0
         self.taken = 0
         self.gap = 0
+        self.chained = False
+        self.ended = False
         self.idle = 0
         self.pins = 0
         self.underrun = 0
@@ -235,7 +237,7 @@ class Channel:
     def capturing(self):
         if self.command is not None and self.command.capture:
             return True
-        return any(command.capture and not command.instant() for command in self.commands)
+        return any(command.capture for command in self.commands)
 
     def stall_flag(self):
         if not self.enabled:
@@ -247,13 +249,9 @@ class Channel:
 
     # BFM engine
 
-    def settle(self):
-        while self.command is None and self.commands and self.commands[0].instant():
-            self.commands.popleft()
-
     def finish(self):
         self.command = None
-        self.settle()
+        self.ended = True
 
     def capture(self, sample):
         if len(self.samples) >= SAMPLE_ENTRIES:
@@ -310,7 +308,20 @@ class Channel:
             self.phase = "gap"
 
     def engine_step(self, sample):
+        # an underrun step keeps the mark of a command that ended just before
+        underruns = self.underrun
+        self.ended = False
+        self.command_step(sample)
+        if self.underrun == underruns:
+            self.chained = self.ended
+
+    def command_step(self, sample):
         if self.command is None and self.commands:
+            # after idle steps, wait for the words that the steps in flight may need
+            first = self.commands[0]
+            if not self.chained and self.loaded_words() < min(WATERMARK, first.words()):
+                self.pins = self.idle
+                return
             self.command = self.commands.popleft()
             self.phase = "next"
             self.beats = 0
@@ -515,10 +526,12 @@ class Channel:
             self.drive.append([self.d[ra], True])
 
         elif opcode == 8:
-            if len(self.commands) >= COMMAND_ENTRIES:
-                return False
-            self.commands.append(Command(word))
-            self.settle()
+            # commands without beats complete at once and take no queue entry
+            command = Command(word)
+            if not command.instant():
+                if len(self.commands) >= COMMAND_ENTRIES:
+                    return False
+                self.commands.append(command)
 
         elif opcode == 9:
             counter = (word >> 26) & 3
@@ -765,7 +778,6 @@ class Block:
             samples = self.samples.get(c)
             sample = samples[k] if samples is not None and k < len(samples) else 0
             channel.engine_step(sample)
-            channel.settle()
             self.drive_log[c].append(channel.pins)
         self.steps += 1
         return True

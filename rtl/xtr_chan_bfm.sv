@@ -56,6 +56,7 @@ module xtr_chan_bfm
   logic [15:0]       beats;
   logic [1:0]        phase;
   logic [3:0]        wait_left;
+  logic              chained;
 
   logic [WORD_W-1:0] idle_word;
   logic [WORD_W-1:0] sample_pin;
@@ -111,8 +112,9 @@ module xtr_chan_bfm
   assign handshake = sample_delay[63];
 
   // the command that this step serves
-  // A queued command starts only once the words for the steps that may still arrive are loaded.
-  assign start_ready = loaded_run >= owed_first;
+  // A command that follows another starts at the next step, so back-to-back commands keep
+  // their timing. After idle steps it waits until the steps still in flight cannot underrun it.
+  assign start_ready = chained || loaded_run >= owed_first;
   assign starting = !running && queue_used != 2'd0 && start_ready;
   assign current = running || starting;
   assign cur_mode = running ? mode : queued[0][24:22];
@@ -285,6 +287,16 @@ module xtr_chan_bfm
       beats <= next_beats;
       phase <= next_phase;
       wait_left <= next_wait_left;
+    end
+  end
+
+  // mark a step that ended a command
+  // An underrun step leaves the mark, so a command that underruns at its first step keeps its place.
+  always_ff @(posedge gated_clk) begin
+    if (rst || clear) begin
+      chained <= 1'b0;
+    end else if (step_act && !underrun) begin
+      chained <= current && finish;
     end
   end
 

@@ -1077,6 +1077,53 @@ module chan_tb;
     end
   endtask
 
+  // a command that follows another starts at the next step even when its later words are slow
+  task automatic test_chain();
+    logic [31:0] code[$];
+    logic [63:0] expected[$];
+    int          first;
+
+    $display("test chain");
+    reset_all();
+    for (int i = 0; i < 6; i++) begin
+      queue_push(64'h8100 + 64'(i));
+    end
+    slow_serial = '{3, 4, 5};
+    slow_cycles = 30;
+    step_on = 1'b1;
+    code = '{
+      i_loop(0, 0, 0, 1, 3),
+      i_ldq(1, 0),
+      i_bfm(BFM_DRIVE, 0, 0, 2),
+      i_bfm(BFM_DRIVE, 0, 0, 4),
+      i_loop(0, 0, 0, 5, 3),
+      i_ldq(1, 0),
+      i_wait(),
+      i_halt()
+    };
+    load_program(code);
+    run_until_halted(1000);
+    settle(20);
+    check(underruns == 0, $sformatf("no underrun (%0d)", underruns));
+    check(stall_seen, "stall flag rose while the slow words were loading");
+    first = 0;
+    while (first < drive_log.size() && drive_log[first] == 64'h0) begin
+      first++;
+    end
+    for (int i = 0; i < 6; i++) begin
+      expected.push_back(64'h8100 + 64'(i));
+    end
+    expected.push_back(64'h0);
+    check(drive_log.size() >= first + expected.size(),
+          $sformatf("%0d steps logged after %0d idle steps", drive_log.size(), first));
+    foreach (expected[i]) begin
+      if (first + i < drive_log.size()) begin
+        check(drive_log[first + i] == expected[i],
+              $sformatf("chain: step %0d drives %h, expected %h", first + i, drive_log[first + i], expected[i]));
+      end
+    end
+  endtask
+
   // samples lost when nothing stores them and the steps ignore the stall
   task automatic test_overrun();
     logic [31:0] code[$];
@@ -1250,6 +1297,7 @@ module chan_tb;
     test_underrun();
     test_stall_short();
     test_stall_stream();
+    test_chain();
     test_overrun();
     test_control();
     test_disable_in_flight();

@@ -19,6 +19,6 @@ for args in "+seed=1" "+seed=2 +gate_open" "+seed=3" "+seed=4 +gate_open"; do
   echo "run $args"
   "$out/obj/chan_tb" $args > "$out/run.log" 2>&1 || true
   cat "$out/run.log"
-  tail -1 "$out/run.log" | grep -q "CHAN TB PASS" || status=1
+  grep -q "^CHAN TB PASS" "$out/run.log" || status=1
 done
 exit $status
