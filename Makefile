@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 THREADS ?= 4
 
-.PHONY: all cases check-cases model-test model bench function early floorplan-check ci signoff clean
+.PHONY: all cases check-cases model-test model function early ci clean
 
 all: place
 
@@ -28,11 +28,8 @@ function:
 
 include flow/Makefile.flow
 
-early: place
-	signoff run signoff/xtr.toml --early build/flow/place.odb --out build/signoff/early
-
-floorplan-check: place
-	$(PYTHON) flow/check_floorplan.py build/flow/place.odb
+early: global-place
+	signoff run signoff/xtr.toml --early build/flow/global_place.odb --out build/signoff/early
 
 ci:
 	bash .ci/run

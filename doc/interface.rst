@@ -188,6 +188,7 @@ Beats of different channels may interleave, and each channel's beats keep their 
 
 ``ingress_ready[c]`` is high while channel c's queue ring has room for another beat, counting beats already accepted, and the ingress FIFO has room.
 A full ring therefore holds back only its own channel.
+While ``ingress_ready[ingress_chan]`` is low, the host may withdraw its beat or present a beat of another channel instead, and it must not wait on a full ring while it holds back beats that other channels need, because a ring is freed only when its channel can play.
 For c of N or more, ``ingress_ready[c]`` is high whenever the FIFO has room, and such beats are accepted and dropped.
 
 A transaction is dropped, up to and including its last beat, when its channel is N or more or its length exceeds the queue ring size or ``MAX_TXN``.

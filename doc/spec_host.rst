@@ -72,12 +72,19 @@ A beat is taken when both the captured valid and the captured ready of its chann
 
 Each channel c below N has a credit count in ``host_clk`` made of two beat positions modulo 1,024: the beats accepted (A) and the published head (H).
 H comes from the channel's ``q_head_pub`` through a Gray-coded copy in ``core_clk`` that steps one beat per cycle towards the pointer, so only one bit changes at a time.
-``ingress_ready[c]`` is registered, so the beat that the host may send under the ready now shown is counted before it arrives:
+``ingress_ready`` is driven straight from a register, because the port leaves only part of the ``host_clk`` cycle inside the block.
+At every edge the register is loaded with the ready for the next beat, counting every beat accepted up to and including that edge.
+The beat that transfers at the edge is not yet in the port register, so it is read from the port inputs (``ingress_valid``, ``ingress_chan``, ``ingress_last`` and the ready now shown).
+For each channel the credit logic prepares three next values, for no beat of that channel, a beat that is not its last, and its last beat, and the port inputs only select one of them.
+The input path to the ready register is therefore a channel decode and a three-way select.
 
-* ``ingress_ready[c]`` rises when A - H + 1 + r is at most the ring size in beats, where A includes the beat in the port register and r is 1 if ``ingress_ready[c]`` is high now,
-* and the FIFO will still have a free slot after the beat in the port register and one more beat.
+``ingress_ready[c]`` is high in the next cycle when both of these hold:
 
-A channel can therefore fill its ring completely, with a gap of one cycle before its last beat.
+* A - H + 1 is at most the ring size in beats, where A counts every beat accepted up to this edge,
+* the FIFO still has a free slot after every beat accepted up to this edge that is not discarded.
+
+So the ready falls only at an edge where a beat is accepted, or when the link leaves RUN, and rises again once freed ring space or FIFO slots have crossed.
+A channel fills its ring completely at the full beat rate, whichever channels the host presents while it waits.
 For c of N or more the ready needs only the FIFO room.
 
 Drops
@@ -87,7 +94,7 @@ The host side counts the beats of each channel's open transaction.
 A beat that would take the transaction past min(ring size, ``MAX_TXN``) makes the transaction a drop: a drop mark is written into the FIFO instead of the beat, the transaction's accepted beats are taken off A, and every further beat up to ``ingress_last`` is accepted and discarded.
 A transaction on a channel of N or more writes one drop mark at its first beat and is discarded up to its last beat.
 While a transaction is being discarded, its channel's ready does not wait for credits, so the port never blocks on it.
-Discarding runs at one beat every two cycles while the channel has no credit, because the ready must first fall to be sure that the next beat continues the transaction.
+The last beat of a discarded transaction is seen at the port, so the ready that follows it already asks for a credit again, and discarding runs at the full beat rate.
 
 When the host write requester reads a drop mark for channel c, it rewinds c's write position to the end of the last transaction whose last beat it has taken and pulses ``drop_event`` for one ``core_clk`` cycle.
 The writes already issued for the dropped beats are acknowledged and retired like any other write, but they never publish, and later writes overwrite them in order.

@@ -112,8 +112,9 @@ module xtr_host_ingress
   logic [INGRESS_PORTS-1:0] dropping_next;
   logic [INGRESS_PORTS-1:0] write_mark;
   logic [INGRESS_PORTS-1:0] write_data;
-  logic [INGRESS_PORTS-1:0] credit_ok;
-  logic [INGRESS_PORTS-1:0] drop_ok;
+  logic [INGRESS_PORTS-1:0] ready_idle;
+  logic [INGRESS_PORTS-1:0] ready_more;
+  logic [INGRESS_PORTS-1:0] ready_end;
 
   // follow the published heads
   always_ff @(posedge clk) begin
@@ -131,7 +132,10 @@ module xtr_host_ingress
       logic [BEATS_W-1:0]  open_after;
       logic [BEATS_W-1:0]  limit;
       logic [BEATS_W-1:0]  ring;
-      logic [BEATS_W:0]    used;
+      logic                over_next;
+      logic                free_one;
+      logic                free_two;
+      logic                free_mark;
       hit = take && in_chan == c[CHAN_ID_W-1:0];
       if (c < NUM_CHANNELS) begin
         limit = limit_beats[c*BEATS_W +: BEATS_W];
@@ -169,17 +173,29 @@ module xtr_host_ingress
           open_next[c] = open_after;
         end
 
-        // A beat may already be on its way under the ready now shown, so a channel needs one
-        // credit beyond it. Beats that will be dropped need no credit.
-        used = {1'b0, accepted_next[c] - head[c]} + 1'b1 + ingress_ready[c];
-        credit_ok[c] = used <= {1'b0, ring};
-        drop_ok[c] = !ingress_ready[c] && (dropping_next[c] || open_next[c] >= limit);
+        // Prepare the next ready for each kind of beat that the port can take at this edge, so
+        // the port inputs only select one. Beats that will be dropped need no credit.
+        over_next = open_next[c] >= limit;
+        free_one = {1'b0, accepted_next[c] - head[c]} + 11'd1 <= {1'b0, ring};
+        free_two = {1'b0, accepted_next[c] - head[c]} + 11'd2 <= {1'b0, ring};
+        free_mark = {1'b0, accepted_next[c] - open_next[c] - head[c]} + 11'd1 <= {1'b0, ring};
+        ready_idle[c] = free_one || dropping_next[c] || over_next;
+        ready_more[c] = free_two || dropping_next[c] || over_next
+                        || {1'b0, open_next[c]} + 11'd1 >= {1'b0, limit};
+        if (dropping_next[c]) begin
+          ready_end[c] = free_one;
+        end else if (over_next) begin
+          ready_end[c] = free_mark;
+        end else begin
+          ready_end[c] = free_two;
+        end
       end else begin
         write_data[c] = 1'b0;
         write_mark[c] = hit && !dropping[c];
         dropping_next[c] = hit ? !in_last : dropping[c];
-        credit_ok[c] = 1'b0;
-        drop_ok[c] = 1'b1;
+        ready_idle[c] = 1'b1;
+        ready_more[c] = 1'b1;
+        ready_end[c] = 1'b1;
       end
     end
   end
@@ -232,18 +248,38 @@ module xtr_host_ingress
     end
   end
 
-  // keep room for this beat, one in flight and the next
+  // beat taken at this edge, straight from the port
+  // The ready register must count the beat that transfers at the same edge, or it would have
+  // to hold a credit back for a beat that may never come and fall without a beat taken.
+  logic [INGRESS_PORTS-1:0] arrive;
+  logic                     arrive_write;
+  logic [INGRESS_PORTS-1:0] ready_next;
+
+  assign arrive = ingress_valid ? ingress_ready & (INGRESS_PORTS'(1) << ingress_chan) : '0;
+  assign arrive_write = (arrive & ~dropping_next) != '0;
+
+  // keep room for the arriving beat and the next
   assign used_next = wptr_next - gray_to_bin4(rptr_sync);
-  assign fifo_ok = {1'b0, used_next} + {4'd0, ingress_ready != '0} < 5'(DEPTH);
+  assign fifo_ok = arrive_write ? used_next < 4'(DEPTH - 1) : used_next < 4'(DEPTH);
+
+  always_comb begin
+    for (int c = 0; c < INGRESS_PORTS; c++) begin
+      if (!arrive[c]) begin
+        ready_next[c] = ready_idle[c];
+      end else if (ingress_last) begin
+        ready_next[c] = ready_end[c];
+      end else begin
+        ready_next[c] = ready_more[c];
+      end
+    end
+  end
 
   // ready, registered at the port
   always_ff @(posedge clk) begin
     if (rst) begin
       ingress_ready <= '0;
     end else begin
-      for (int c = 0; c < INGRESS_PORTS; c++) begin
-        ingress_ready[c] <= run && run_next && fifo_ok && (credit_ok[c] || drop_ok[c]);
-      end
+      ingress_ready <= (run && run_next && fifo_ok) ? ready_next : '0;
     end
   end
 

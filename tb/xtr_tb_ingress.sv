@@ -152,8 +152,8 @@ module xtr_tb_ingress (
     round = (round + 1 + int'(next_random() % 3)) % 8;
 
     // next beat, presented through a reset as well so that it meets the
-    // first cycle after one
-    if (hold_beat && ingress_valid && !accept_now && pending[int'(ingress_chan)].size() > 0)
+    // first cycle after one; a beat whose ring is full gives way to other channels
+    if (hold_beat && ingress_valid && !accept_now && pending[int'(ingress_chan)].size() > 0 && (ingress_ready == '0 || ingress_ready[ingress_chan]))
       c = int'(ingress_chan);
     else
       c = choose();

@@ -3,8 +3,8 @@
 set -e
 cd "$(dirname "$0")/../../.."
 
-out=build/host/unit
-tests="basic rate host_reset core_reset order sweep"
+out=${OUT:-build/host/unit}
+tests="basic rate host_reset core_reset order ready sweep"
 
 echo "building xtr_host_tb in $out"
 mkdir -p "$out"

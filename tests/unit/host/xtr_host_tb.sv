@@ -206,6 +206,7 @@ module xtr_host_tb;
   int        response_rd [2] = '{0, 0};
   int        response_wr [2] = '{0, 0};
   int        contention_pct = 20;
+  int        hold_pct = 0;
 
   function automatic bit in_window(input int offset, input int first, input int count,
                                    input int size);
@@ -261,6 +262,7 @@ module xtr_host_tb;
       for (int r = 0; r < 2; r++) begin
         request_t request;
         int       chosen;
+        bit       held;
 
         // take new requests
         if (xbar_req_valid[r]) begin
@@ -283,11 +285,12 @@ module xtr_host_tb;
           end
         end
 
-        // start the oldest request that may go
+        // start the oldest request that may go, unless the crossbar is held this cycle
         chosen = -1;
+        held = $urandom_range(99) < hold_pct;
         for (int i = 0; i < pending_count[r] && chosen < 0; i++) begin
           bit blocked;
-          blocked = pending[r][i].start > core_tick;
+          blocked = pending[r][i].start > core_tick || held;
           for (int j = 0; j < i; j++) begin
             if (bank_of(pending[r][j].addr) == bank_of(pending[r][i].addr)) begin
               blocked = 1'b1;
@@ -356,6 +359,7 @@ module xtr_host_tb;
   int  send_pct = 100;
   bit  send_blocked_too = 1'b0;
   bit  host_sending = 1'b1;
+  int  alternate [2] = '{-1, -1};
 
   function automatic logic [63:0] queue_word(input int c, input int seq, input int index,
                                              input int words);
@@ -421,12 +425,22 @@ module xtr_host_tb;
   endtask
 
   logic [7:0] ready_shown = '0;
+  logic       link_open_shown = 1'b0;
 
   always @(negedge host_clk) begin
+    bit taken;
     host_tick++;
+    taken = ingress_valid && ready_shown[ingress_chan] && host_rst_n;
+
+    // a ready falls only at an edge that took a beat, unless the link closes
+    if (link_open_shown && host_rst_n && !taken && (ready_shown & ~ingress_ready) != '0) begin
+      fail($sformatf("ingress_ready fell from %02h to %02h with no beat taken", ready_shown,
+                     ingress_ready));
+    end
+    link_open_shown = dut.run_next;
 
     // count the beat taken at the last edge, under the ready shown before it
-    if (ingress_valid && ready_shown[ingress_chan] && host_rst_n) begin
+    if (taken) begin
       int c;
       int seq;
       c = int'(ingress_chan);
@@ -446,7 +460,26 @@ module xtr_host_tb;
 
     // choose the next beat
     ingress_valid = 1'b0;
-    if (host_sending && $urandom_range(99) < send_pct) begin
+    if (host_sending && alternate[0] >= 0) begin
+      int c;
+      int seq;
+      int words;
+
+      // alternate between two channels whatever their ready shows
+      c = alternate[host_tick % 2];
+      if (!sending(c)) begin
+        c = alternate[1 - host_tick % 2];
+      end
+      if (sending(c)) begin
+        seq = sending_seq(c);
+        words = txn_words[c][seq];
+        ingress_valid = 1'b1;
+        ingress_chan = 3'(c);
+        ingress_last = 2 * (send_beat[c] + 1) == words;
+        ingress_data = {queue_word(c, seq, 2 * send_beat[c] + 1, words),
+                        queue_word(c, seq, 2 * send_beat[c], words)};
+      end
+    end else if (host_sending && $urandom_range(99) < send_pct) begin
       int candidates [$];
       candidates.delete();
       for (int c = 0; c < 8; c++) begin
@@ -482,6 +515,7 @@ module xtr_host_tb;
   // queue consumers, one per channel
   int  q_head [N];
   bit  consume_on [N];
+  int  consume_stop [N];
   int  consume_pct = 50;
   int  cons_seq [N];
   int  cons_index [N];
@@ -546,7 +580,7 @@ module xtr_host_tb;
       if (core_rst) begin
         q_head[c] = 0;
         cons_index[c] = 0;
-      end else if (consume_on[c] && q_head[c] != q_tail(c)
+      end else if (consume_on[c] && q_head[c] != q_tail(c) && q_head[c] != consume_stop[c]
                    && $urandom_range(99) < consume_pct) begin
         check_queue_word(c, memory[(qbase_of[c] + (q_head[c] & (qsize_of[c] - 1))) & 4095]);
         q_head[c] = (q_head[c] + 1) & 16'hffff;
@@ -902,6 +936,7 @@ module xtr_host_tb;
       qsize_of[c] = 256;
       rsize_of[c] = 256;
       consume_on[c] = 1'b1;
+      consume_stop[c] = -1;
       produce_on[c] = 1'b0;
       cons_last[c] = -1;
       txn_end_pos[c] = '{default: -1};
@@ -1175,6 +1210,83 @@ module xtr_host_tb;
     end
   endtask
 
+  task automatic test_ready();
+    longint start;
+    int     cycles;
+    int     taken;
+    $display("ready: ingress_ready falls only with a beat taken, and every credit is used");
+    qsize_of[0] = 64;
+    qsize_of[1] = 64;
+    qsize_of[2] = 64;
+    for (int c = 0; c < 3; c++) begin
+      consume_on[c] = 1'b0;
+    end
+
+    // let the new ring sizes reach host_clk
+    wait_host(50);
+
+    // fill two queues from a host that alternates between them
+    for (int k = 0; k < 40; k++) begin
+      add_txn(0, 1);
+      add_txn(1, 1);
+    end
+    alternate = '{0, 1};
+    wait_host(200);
+    $display("  alternating host: queues 0 and 1 hold %0d and %0d of 64 words", q_tail(0),
+             q_tail(1));
+    if (q_tail(0) != 64 || q_tail(1) != 64) begin
+      fail("a queue did not fill completely");
+    end
+
+    // free queue 0 one beat at a time
+    for (int k = 1; k <= 4; k++) begin
+      consume_stop[0] = 2 * k;
+      consume_on[0] = 1'b1;
+      wait_host(40);
+      if (q_tail(0) != 64 + 2 * k) begin
+        fail($sformatf("queue 0 took %0d words after %0d beats were freed", q_tail(0) - 64, k));
+      end
+    end
+    $display("  queue 0 took every beat freed one at a time, tail %0d", q_tail(0));
+
+    // an oversize transaction into a full queue is discarded at the full beat rate
+    add_txn(2, 40);
+    add_txn(2, 1);
+    alternate = '{2, 2};
+    start = host_tick;
+    while (sending(2) && host_tick - start < 400) begin
+      wait_host(1);
+    end
+    cycles = int'(host_tick - start);
+    wait_host(20);
+    $display("  41 beats into queue 2 in %0d host cycles, tail %0d", cycles, q_tail(2));
+    if (cycles > 42 || q_tail(2) != 2) begin
+      fail("the dropped transaction held the port back");
+    end
+
+    // a nearly full FIFO under random traffic
+    alternate = '{-1, -1};
+    hold_pct = 80;
+    send_pct = 50;
+    for (int k = 0; k < 150; k++) begin
+      add_txn($urandom_range(7, 3), $urandom_range(8, 1));
+    end
+    taken = beats_sent;
+    wait_host(3000);
+    $display("  crossbar held 80%% of cycles: %0d beats in 3000 host cycles", beats_sent - taken);
+    hold_pct = 0;
+    send_pct = 100;
+    for (int c = 0; c < 3; c++) begin
+      consume_on[c] = 1'b1;
+      consume_stop[c] = -1;
+    end
+    wait_quiet(40000);
+    check_all_received();
+    if (drops_seen != drops_expected) begin
+      fail($sformatf("%0d drops counted, %0d expected", drops_seen, drops_expected));
+    end
+  endtask
+
   task automatic test_sweep();
     int kind;
     int reset_ps;
@@ -1251,6 +1363,7 @@ module xtr_host_tb;
       "host_reset": test_host_reset();
       "core_reset": test_core_reset();
       "order": test_order();
+      "ready": test_ready();
       "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
