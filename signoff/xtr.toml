@@ -31,3 +31,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement; the RTL ties scan_out low"
+
+# clocks and asynchronous resets in functional mode: the same driver and load as the data ports
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
