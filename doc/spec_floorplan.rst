@@ -1,0 +1,219 @@
+Floorplan, pins, power grid and constraints
+-------------------------------------------
+
+The block is laid out in five horizontal bands that follow the data flow from the emulator pins on the north edge to the host link on the south edge.
+The channel logic sits under its pins, the banks sit in two rows on either side of the crossbar spine, and the host logic sits on the south edge.
+The flow scripts in ``flow/`` build the floorplan from the netlist by query, so every size below follows from the macros' sizes, the channel count N and the cell area of each unit.
+
+.. code-block:: text
+
+    north: emu pins, N segments; core_clk, core_rst_n, emu_step and emu_stall at the centre boundary
+    +--------------------------------------------------------------------------------+
+    | north band: pin registers and channel 0 .. N-1 logic, no macros                |
+    |--------------------------------------------------------------------------------|
+    |uc0| B0>|<B1 |uc1| B2>|<B3 |uc2| B4>|<B5 |uc3|uc4| B6>|<B7 |uc5|   row A        |
+    |======================= crossbar spine (queues, matching, return) ==============|
+    |reg| B8>|<B9 |   | B10>|<B11|   | B12>|<B13|      | B14>|<B15|      row B       |
+    |--------------------------------------------------------------------------------|
+    | south band: ingress FIFO, credits, host write | egress FIFO, host read         |
+    +--------------------------------------------------------------------------------+
+    south: ingress_* west of host_clk, egress_* east of it      west: reg_*, cfg_*, scan_*
+
+Bands
+~~~~~
+
+Each band is sized from the cell area of the units that it holds, taken from the first synthesis of the full RTL, at 47% utilization of the rows left by the macros and their keep-outs.
+The width comes from row A, which must hold eight banks in four facing pairs and N microcode macros.
+Where that width would give an outline flatter than 1.3:1, the height sets it instead, and the core is widened in steps of ten sites until the aspect reaches 1.3:1.
+
+.. list-table:: Band sizes, from the first synthesis of the full RTL (run ``first_floorplan``)
+   :header-rows: 1
+
+   * - Band
+     - Units
+     - Cell area (um2)
+     - Height (um)
+   * - North
+     - channels, step and stall, resets
+     - 11,579
+     - 83.16
+   * - Row A
+     - banks 0 to 7, microcode macros
+     - (macros)
+     - 44.28
+   * - Spine
+     - crossbar
+     - 6,340
+     - 32.94
+   * - Row B
+     - banks 8 to 15, register port at the west end
+     - 1,005
+     - 44.28
+   * - South
+     - host ingress and egress
+     - 3,201
+     - 23.22
+
+The core is 297.00 by 227.88 um (aspect 1.30) inside a 2.16 um margin, for N = 6.
+The spine is at least 30 um tall, because at least 1,130 signals cross its centre, and it also takes the crossbar cells that do not fit in the logic columns of rows A and B.
+The register port takes the logic column at the west end of row B, and what does not fit there is counted into the spine.
+
+Macros
+~~~~~~
+
+Every pin of both SRAM macros lies on one vertical M4 edge, so the macros are never rotated by 90 degrees.
+Banks come in facing pairs whose pin edges open into an 8 um channel, which holds no cells.
+Every other macro edge has a 1.08 um halo (four rows), and the outer macros sit flush with the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Row
+     - Orientation
+   * - Even banks 0 to 6
+     - A
+     - MY (pins east)
+   * - Odd banks 1 to 7
+     - A
+     - R0 (pins west)
+   * - Even banks 8 to 14
+     - B
+     - R180 (pins east)
+   * - Odd banks 9 to 15
+     - B
+     - MX (pins west)
+   * - Microcode macro of channel c
+     - A
+     - MY or R0, pins toward the open side of its slot
+
+Each microcode macro has a slot of 14.15 um, which holds the macro, its halo and a pin channel of 4.7 um.
+The floorplan script tries every order of the N slots and four pairs along row A, moves each slot toward its own channel's pin segment, and keeps the order whose worst microcode macro lies nearest its segment centre (20.6 um of 24.75 um at N = 6).
+Row B repeats the pairs of row A at the same x positions, so the gaps under the microcode slots become logic columns of at least 14 um, wide enough to get taps.
+Rows narrower than 14 um are removed, so no cell can be placed where no tap reaches it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Order
+   * - North
+     - M5
+     - ``emu_drive``, ``emu_sample``
+     - channel c in the c-th of N equal segments, drive and sample bits interleaved, bit order west to east
+   * - North
+     - M5
+     - ``emu_step``, ``core_clk``, ``core_rst_n``, ``emu_stall``
+     - at the segment boundary nearest the centre, in that order, 0.4 um apart
+   * - South
+     - M5
+     - ``ingress_*``, ``host_clk``, ``host_rst_n``, ``egress_*``
+     - ingress in the west half, egress in the east half, clock and reset at the centre
+   * - West
+     - M4
+     - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
+     - beside row B, where the register port logic sits
+   * - West
+     - M4
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - beside the spine, each chain's input next to its output
+
+The north pin order file, which goes to chip integration, is written by ``flow/north_pin_order.py`` from the placed pins.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, also the macro grid onto the SRAMs' M4 rails
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps, none over the spine half of either bank row
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical straps
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - chip grid, whose straps are the block's power pins
+     - 1.6
+     - 21.6
+
+The vias between M6 and M7 are spaced at 0.34 by 0.08 um and those between M8 and M9 at 0.114 um, because the kit's rule deck wants wider cut spacing than the grid generator's default.
+M6 over the half of each bank row nearest the spine carries no straps, so that the return buses can use it.
+Signals are routed on M2 to M7, and M1 carries only the cells' own pins and rails.
+
+Constraints
+~~~~~~~~~~~
+
+One constraint file (``flow/sdc/xtr.sdc``) serves both modes.
+The sign-off command sets ``SIGNOFF_MODE`` to ``func`` or ``shift``, and the flow leaves it unset.
+Times are in ps and loads in fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``func``
+     - ``shift``
+     - Flow
+   * - ``core_clk``, ``host_clk``, ``cfg_clk`` periods
+     - 1176, 2500, 10000
+     - 10000 each
+     - as ``func``
+   * - Uncertainty, setup and hold
+     - 35 and 8
+     - 35 and 8
+     - 35 and 8
+   * - Derates on cells and nets
+     - 0.95 early, 1.05 late (SRAMs 0.90 and 1.10)
+     - as ``func``
+     - as ``func``
+   * - ``scan_en``, ``scan_mode``
+     - held at 0
+     - held at 1
+     - free, half a core_clk period
+   * - ``scan_in``
+     - held at 0
+     - 5000 against the chain's clock
+     - half the chain clock's period
+
+.. list-table:: Port budgets (``func``), against the mean clock arrival at the port registers
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``emu_*``
+     - core_clk
+     - 765 (minimum 0)
+   * - ``ingress_*``, ``egress_*``
+     - host_clk
+     - 900 (minimum 0)
+   * - ``reg_*``
+     - cfg_clk
+     - 5000 (minimum 0)
+   * - ``scan_out``
+     - chain's clock
+     - half the period
+
+In ``shift`` every port has 5000 in and out against its own clock.
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
+The resets and every path between clocks are bounded by ``set_max_delay -ignore_clock_latency 1176`` and have no hold check, because each of them ends in a synchronizer or in data that a synchronized handshake holds still.

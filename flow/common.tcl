@@ -1,0 +1,38 @@
+# Kit and settings shared by the stages
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(XTR_BUILD)
+set_thread_count 4
+
+# Technology, cells and macros, unless a stage database brought them
+if {![ord::db_has_tech]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/fakeram7_256x32.lef
+}
+
+# Silence the kit's known output-pin timing groups
+suppress_message STA 1212
+
+# Read the cells before the macros, so that times are in ps and loads in fF.
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+
+# Cells kept out of mapping and repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Wire parasitics
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Routing layers
+set_routing_layers -signal M2-M7 -clock M4-M7
