@@ -92,6 +92,8 @@ A requester sees only its port.
 
 Between the ports and ``xtr_xbar`` the requests (``req_*``) and responses (``rsp_*``) are flat vectors, with requester r in bits ``r*W +: W``.
 ``req_credit[r]`` is a registered pulse that returns one credit to requester r.
+The host requesters take their responses from the port's E6 register.
+A channel takes the crossbar's E5 outputs (``rsp_*``) instead and writes each response straight into its destination, which is then its E6 register, so its port's response outputs are left open.
 
 Bank mapping
 ~~~~~~~~~~~~

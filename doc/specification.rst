@@ -142,13 +142,14 @@ The sequencer waits in decode for any of these reasons:
 * the destination register of an ALU instruction or a load has outstanding loads and the new write is not itself a load,
 * a register load would make its outstanding count exceed 3,
 * ``LDQ`` finds no published queue word that it has not already requested, or 8 queue reads are outstanding,
-* a drive-buffer load or ``DRV`` finds the drive buffer full (8 entries allocated),
+* a drive-buffer load or ``DRV`` finds the drive buffer full (8 entries allocated, not counting an entry that a step takes in the same cycle),
 * ``STS`` finds the sample buffer empty, or a store finds the response ring full,
 * ``BFM`` finds the BFM command queue full (2 entries),
 * ``WAIT`` finds the BFM engine busy,
 * ``LOOP`` takes its count from a register that has outstanding loads.
 
 An instruction waiting for the crossbar port's credit waits in memory and holds the stages behind it.
+So does an ``LDA`` while all 8 address read slots are busy. Each outstanding ``LDA`` holds one slot, which its tag names, until its return.
 
 Data register loads and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,6 +161,7 @@ Every return decrements the count.
 So ``LDQ d0`` followed by ``LDQ d0`` and a use of ``d0`` always gives the second word.
 
 Drive-buffer loads allocate their entry in program order when they issue, and a return fills its entry by tag.
+Every return is written into its destination at E6, so a load that leaves the memory stage in cycle t is in its register or drive buffer entry from cycle t + 7 when no other requester delays it.
 The BFM engine takes entries in order, and an entry is "loaded" once it is filled.
 
 Loop counters

@@ -493,6 +493,14 @@ module xtr_chan
     .w_data     (w_data)
   );
 
+  // Returns go straight into their destinations (drive buffer, data registers, read tables,
+  // record counts), which act as the E6 registers. The port's response register would cost the
+  // drive buffer a cycle that it does not have at the minimum step spacing.
+  assign resp_valid = xbar_rsp_valid;
+  assign resp_write = xbar_rsp_write;
+  assign resp_tag = xbar_rsp_tag;
+  assign resp_rdata = xbar_rsp_rdata;
+
   // crossbar requester port, on the ungated clock
   xtr_xbar_port #(
     .TAG_W  (TAG_W),
@@ -506,10 +514,10 @@ module xtr_chan
     .issue_addr    (issue_addr),
     .issue_wdata   (issue_wdata),
     .issue_tag     (issue_tag),
-    .resp_valid    (resp_valid),
-    .resp_write    (resp_write),
-    .resp_tag      (resp_tag),
-    .resp_rdata    (resp_rdata),
+    .resp_valid    (),
+    .resp_write    (),
+    .resp_tag      (),
+    .resp_rdata    (),
     .xbar_req_valid(xbar_req_valid),
     .xbar_req_write(xbar_req_write),
     .xbar_req_addr (xbar_req_addr),

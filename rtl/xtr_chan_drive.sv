@@ -32,8 +32,10 @@ module xtr_chan_drive
   logic [3:0]             used;
   logic [2:0]             loaded_from_head;
 
+  // An entry that a step takes in this cycle can be allocated again in the same cycle, so a full
+  // buffer refills without a bubble. The allocation then lands on the old head.
   assign alloc_index = head + 3'(used);
-  assign full = used == 4'(DRIVE_DEPTH);
+  assign full = used == 4'(DRIVE_DEPTH) && !pop;
   assign head_loaded = loaded[head];
   assign head_data = data[head];
 

@@ -51,12 +51,20 @@ module xtr_chan_loads
   logic        retire;
   logic        issue_queue;
   logic        issue_slot;
-  logic [2:0]  slot_table_pointer;
 
   assign queue_ready = queue_claim_pos != q_tail_pub;
   assign queue_room = queue_inflight != 4'd8;
-  assign slot = slot_table_pointer;
-  assign slot_free = !slot_busy[slot_table_pointer];
+  assign slot_free = !(&slot_busy);
+
+  // take the lowest free address read slot
+  always_comb begin
+    slot = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (!slot_busy[i]) begin
+        slot = 3'(i);
+      end
+    end
+  end
 
   assign issue_queue = issued && !issue_write && !issue_tag[3];
   assign issue_slot = issued && !issue_write && issue_tag[3];
@@ -104,16 +112,12 @@ module xtr_chan_loads
   // Restart marks the reads in flight dead: they still retire, but write nothing.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      slot_table_pointer <= '0;
       slot_busy <= '0;
       for (int i = 0; i < 8; i++) begin
         queue_table[i] <= '0;
         slot_table[i] <= '0;
       end
     end else begin
-      if (issue_slot) begin
-        slot_table_pointer <= slot_table_pointer + 1'b1;
-      end
       for (int i = 0; i < 8; i++) begin
         if (clear) begin
           queue_table[i][7] <= 1'b0;
@@ -122,7 +126,7 @@ module xtr_chan_loads
         if (issue_queue && issue_tag[2:0] == 3'(i)) begin
           queue_table[i] <= {1'b1, issue_dest};
         end
-        if (issue_slot && slot_table_pointer == 3'(i)) begin
+        if (issue_slot && slot == 3'(i)) begin
           slot_table[i] <= {1'b1, issue_dest};
           slot_busy[i] <= 1'b1;
         end else if (read_return && resp_tag[3] && resp_tag[2:0] == 3'(i)) begin
