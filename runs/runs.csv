@@ -1,4 +1,8 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,notes
-first_floorplan,synthesis,,,,,,22018,"157675 cells, 30137 flops, N = 6, LVT only"
-first_floorplan,global placement,-52.326,-629413,-0.012,,,22188,"legal, unbuffered; core 299.16 x 229.50 um; bands at 0.46 to 0.47"
-first_floorplan,repair_design,-1.590,-12966,,,,,"13878 buffers; worst path core_rst fan-out into channel fetch"
+first_floorplan,synthesis,,,,,,22018,"N = 6, 157675 cells, 30137 flops, LVT only"
+first_floorplan,global placement,-52.326,-629413,-0.012,,,22188,"first floorplan, core 299.16 x 229.50 um, legal, unbuffered"
+first_floorplan,repair_design,-1.590,-12966,,,,,"first floorplan, 13878 buffers; worst path core_rst fan-out"
+first_floorplan,global placement,-49.121,-629642,0.005,,,,"second floorplan, core 297.00 x 227.88 um, bands 0.42 to 0.51"
+first_floorplan,repair_design,-1.270,-9929,,,,,"second floorplan, 13751 buffers; worst path crossbar E1 to E2"
+first_floorplan,repair_timing,-0.988,-7212,,,,,"100 passes then last gasp, stopped after 40 min; crossbar E1 to E2"
+ci_n4,global placement,-34.923,-304913,0.005,,,16116,"N = 4, 116221 cells, commit 71331c8; unbuffered, before repair; bands at 0.38 to 0.50"
