@@ -11,9 +11,9 @@ The flow scripts in ``flow/`` build the floorplan from the netlist by query, so 
     +--------------------------------------------------------------------------------+
     | north band: pin registers and channel 0 .. N-1 logic, no macros                |
     |--------------------------------------------------------------------------------|
-    |uc0| B0>|<B1 |uc1| B2>|<B3 |uc2| B4>|<B5 |uc3|uc4| B6>|<B7 |uc5|   row A        |
+    | B0>|<B1 |uc0| B2>|<B3 |uc1| B4>|<B5 |uc2|uc3| B6>|<B7 |          row A (N = 4) |
     |======================= crossbar spine (queues, matching, return) ==============|
-    |reg| B8>|<B9 |   | B10>|<B11|   | B12>|<B13|      | B14>|<B15|      row B       |
+    | B8>|<B9 |reg| B10>|<B11|   | B12>|<B13|      | B14>|<B15|          row B        |
     |--------------------------------------------------------------------------------|
     | south band: ingress FIFO, credits, host write | egress FIFO, host read         |
     +--------------------------------------------------------------------------------+
@@ -24,9 +24,9 @@ Bands
 
 Each band is sized from the cell area of the units that it holds, taken from the first synthesis of the full RTL, at 47% utilization of the rows left by the macros and their keep-outs.
 The width comes from row A, which must hold eight banks in four facing pairs and N microcode macros.
-Where that width would give an outline flatter than 1.3:1, the height sets it instead, and the core is widened in steps of ten sites until the aspect reaches 1.3:1.
+Where the bands at that width stack to an outline narrower than 1.3:1, the core is widened in steps of 1.08 um until the aspect reaches 1.3:1, and the bands are sized again at each step.
 
-.. list-table:: Band sizes, from the first synthesis of the full RTL (run ``first_floorplan``)
+.. list-table:: Band sizes at N = 4, from the synthesis of run ``four_channel_placement``
    :header-rows: 1
 
    * - Band
@@ -35,28 +35,29 @@ Where that width would give an outline flatter than 1.3:1, the height sets it in
      - Height (um)
    * - North
      - channels, step and stall, resets
-     - 11,579
-     - 83.16
+     - 7,714
+     - 61.56
    * - Row A
      - banks 0 to 7, microcode macros
      - (macros)
      - 44.28
    * - Spine
      - crossbar
-     - 6,340
-     - 32.94
+     - 4,773
+     - 30.24
    * - Row B
      - banks 8 to 15, register port at the west end
-     - 1,005
+     - 767
      - 44.28
    * - South
      - host ingress and egress
-     - 3,201
-     - 23.22
+     - 2,963
+     - 23.76
 
-The core is 297.00 by 227.88 um (aspect 1.30) inside a 2.16 um margin, for N = 6.
+The core is 266.76 by 204.12 um (aspect 1.31) inside a 2.16 um margin.
+The first synthesis, at N = 6, gave a core of 297.00 by 227.88 um with a spine of 32.94 um (run ``first_floorplan``).
 The spine is at least 30 um tall, because at least 1,130 signals cross its centre, and it also takes the crossbar cells that do not fit in the logic columns of rows A and B.
-The register port takes the logic column at the west end of row B, and what does not fit there is counted into the spine.
+The register port takes the westmost logic column of row B, nearest its pins, and what does not fit there is counted into the spine.
 
 Macros
 ~~~~~~
@@ -88,7 +89,7 @@ Every other macro edge has a 1.08 um halo (four rows), and the outer macros sit 
      - MY or R0, pins toward the open side of its slot
 
 Each microcode macro has a slot of 14.15 um, which holds the macro, its halo and a pin channel of 4.7 um.
-The floorplan script tries every order of the N slots and four pairs along row A, moves each slot toward its own channel's pin segment, and keeps the order whose worst microcode macro lies nearest its segment centre (20.6 um of 24.75 um at N = 6).
+The floorplan script tries every order of the N slots and four pairs along row A, moves each slot toward its own channel's pin segment, and keeps the order whose worst microcode macro lies nearest its segment centre (19.1 um of 33.3 um at N = 4).
 Row B repeats the pairs of row A at the same x positions, so the gaps under the microcode slots become logic columns of at least 14 um, wide enough to get taps.
 Rows narrower than 14 um are removed, so no cell can be placed where no tap reaches it.
 

@@ -97,8 +97,9 @@ if {$stage eq "global"} {
   # Buffer, repair setup and legalize
   estimate_parasitics -placement
   repair_design
-  # Repair the worst tenth of the violating endpoints, to bound the run time.
-  repair_timing -setup -repair_tns 10 -max_utilization 70
+  # Repair the worst path only, in at most 100 passes and without the last-gasp phase, to bound
+  # the run time.
+  repair_timing -setup -repair_tns 0 -max_passes 100 -skip_last_gasp -max_utilization 70
   global_connect
   detailed_placement
   check_placement -verbose
@@ -112,6 +113,21 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
+
+# Report the SLVT share of the cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $master]} {
+    incr slvt
+  }
+}
+utl::info FLW 10 [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
 
 # Report the worst path of each crossbar stage, from edge E0 to edge E6

@@ -1,7 +1,7 @@
 First synthesis, floorplan and global placement
 ===============================================
 
-This run sized the bands and the outline from the first synthesis of the full RTL at N = 6, and placed the design once to check the floorplan targets.
+These runs sized the bands and the outline from the first synthesis of the full RTL at N = 6, and placed the design to check the floorplan targets.
 It used ``make flow-ci`` stages on a fixed copy of the RTL taken while the RTL was still changing, with 4 threads.
 
 Synthesis
@@ -51,43 +51,53 @@ Yosys mapped the design to the LVT cells of the slow corner, with each unit of t
 After flattening and clean-up the netlist has 157,675 cells in 22,018 um2, with 30,137 flops.
 That is more than three times the planned 48,000 cells and over the 96,000 of the locked limits, and the flop count is twice the plan's 14,000.
 The crossbar's slot queues (8 entries of 85 bits for 8 requesters) and the host FIFOs hold most of the difference, so the count does not come from the mapping.
-At N = 4 (below) the count is still far above the limit, so the channel count alone cannot bring the design to size.
+At N = 4 the count is still 114,735 (see the channel count runs), so the channel count alone cannot bring the design to size.
 
 Floorplan
 ---------
+
+The first floorplan spread the spare width evenly along row A:
 
 ::
 
     floorplan: cell area per band: north 11579 um2, spine 6340 um2, south 3201 um2, register 1005 um2
     floorplan: core 299.16 x 229.50 um, aspect 1.30, row A needs 259.29 um
     floorplan: row A order u0 p0 u1 p1 u2 u3 p2 u4 p3 u5, microcode at most 17.9 um from its segment centre
-    floorplan: 1342 row segments kept, none under 14.0 um
 
-Row A needs 259.29 um, but at that width the bands came to an aspect below 1.3:1, so the core was widened to 299.16 um.
-The band heights are in the specification's floorplan section.
+Row A needs 259.29 um, but at that width the bands came to an aspect below 1.3:1, so the core was widened.
+After the change to the row order that the seven-channel run called for (see the channel count runs), the floorplan counts the logic columns of row A too, and the spine came down from 35.10 to 32.94 um:
+
+::
+
+    floorplan: core 297.00 x 227.88 um, aspect 1.30, row A needs 259.29 um
+    floorplan: row A order u0 p0 u1 p1 u2 p2 u3 u4 p3 u5, microcode at most 20.6 um from its segment centre
+    floorplan: 1500 row segments kept, none under 14.0 um
+
+The band heights of this second floorplan are in the specification's floorplan section.
 
 Global placement
 ----------------
 
-Timing-driven global placement and legalization took 21 minutes for 163,345 instances.
-The placer kept every band close to the target:
+Timing-driven global placement and legalization took 21 to 24 minutes for about 163,000 instances, and the whole ``make flow-ci`` 34 minutes including synthesis.
+On the first floorplan the check failed once, because it held row B to the core edges, where row B has logic columns and not macros.
+The check now holds only row A to the core edges.
+On the second floorplan the placer kept every band close to the target:
 
 ::
 
-    check_floorplan: starting utilization 0.464 (synthesis area over rows), placed 0.465
-    check_floorplan:   band south     3288.6 um2 of cells in    6946.5 um2 of rows: 0.473
-    check_floorplan:   band row_b     2594.4 um2 of cells in    5518.7 um2 of rows: 0.470
-    check_floorplan:   band spine     4914.9 um2 of cells in   10500.5 um2 of rows: 0.468
-    check_floorplan:   band north    11387.1 um2 of cells in   24716.6 um2 of rows: 0.461
+    check_floorplan: starting utilization 0.464 (synthesis area over rows), placed 0.468
+    check_floorplan:   band south     3155.2 um2 of cells in    6896.3 um2 of rows: 0.458
+    check_floorplan:   band row_b     2292.3 um2 of cells in    5423.1 um2 of rows: 0.423
+    check_floorplan:   band spine     4872.9 um2 of cells in    9783.2 um2 of rows: 0.498
+    check_floorplan:   band row_a      427.4 um2 of cells in     834.5 um2 of rows: 0.512
+    check_floorplan:   band north    11528.1 um2 of cells in   24698.5 um2 of rows: 0.467
+    3626 passed, 0 failed
 
-The first check failed because it held row B to the core edges, where row B has logic columns, not macros.
-The check now holds only row A to the core edges, and passes with 3,626 items.
+Timing after buffering and repair
+---------------------------------
 
-Timing after buffering
-----------------------
-
-``repair_design`` on the legal placement inserted 13,878 buffers and left a worst slack of -1.59 ns (TNS -12,966 ns) against the 1.176 ns period at the slow corner.
-The worst paths per unit, before ``repair_timing``:
+``repair_design`` on the legal placement of the first floorplan inserted 13,878 buffers and left a worst slack of -1.59 ns (TNS -12,966 ns) against the 1.176 ns period at the slow corner.
+The worst paths per unit at that point:
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +125,21 @@ The worst paths per unit, before ``repair_timing``:
      - performance probe
 
 The other crossbar stages met with margin: E0 to E1 +0.15 ns, E2 to E3 +0.64 ns, E3 to E4 +0.47 ns, E4 to E5 +0.84 ns, E5 to E6 +0.89 ns.
-The placement cannot close the first three rows of the table, which need RTL changes: a registered copy of ``core_rst`` in each unit, and fewer logic levels in the crossbar's match and take and in the channel's loop decision.
+
+On the second floorplan, ``repair_design`` left -1.27 ns, with the crossbar's E1 to E2 path worst (``u_xbar.command_wdata[0][56]``).
+``repair_timing`` on the worst path then gained 3 ps a pass:
+
+::
+
+       0* | ... | -1270.404 | -1073852.1 | -9929495.0 |  18217 | u_xbar.command_wdata\[0\]\[56\]$_DFFE_PP_/D
+     100* | ... | -1050.159 |  -956492.6 | -8943675.0 |  18217 | g_chan\[5\].u_chan.u_fetch.fetch_count\[2\]\[12\]$_SDFFCE_PN0P_/D
+     801+ | ... |  -988.397 |  -887963.2 | -7211673.0 |  18160 | u_xbar.command_wdata\[1\]\[478\]$_DFFE_PP_/D
+
+It was stopped after 40 minutes at -0.99 ns, where the last-gasp phase had stalled.
+A first attempt, which repaired the worst tenth of all violating endpoints, had printed no second line after 35 minutes and was stopped too, so the placement stage now repairs the worst path in at most 100 passes without the last-gasp phase.
+
+Placement cannot close these paths: the miss is close to a whole period, and the paths are long in logic levels, not in wire.
+They need RTL changes: a registered copy of ``core_rst`` in each unit, and fewer logic levels in the crossbar's match and take and in the channel's loop decision.
 
 Checks of the flow itself
 -------------------------

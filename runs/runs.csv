@@ -6,3 +6,6 @@ first_floorplan,global placement,-49.121,-629642,0.005,,,,"second floorplan, cor
 first_floorplan,repair_design,-1.270,-9929,,,,,"second floorplan, 13751 buffers; worst path crossbar E1 to E2"
 first_floorplan,repair_timing,-0.988,-7212,,,,,"100 passes then last gasp, stopped after 40 min; crossbar E1 to E2"
 ci_n4,global placement,-34.923,-304913,0.005,,,16116,"N = 4, 116221 cells, commit 71331c8; unbuffered, before repair; bands at 0.38 to 0.50"
+four_channel_placement,synthesis,,,,,,16112,"N = 4, 117996 cells, 21705 flops, LVT only"
+four_channel_placement,global placement,-34.261,-313250,0.005,,,16311,"core 266.76 x 204.12 um, legal, unbuffered, bands 0.38 to 0.51"
+four_channel_placement,placement,-0.715,-2493,0.005,,,18125,"repair_design and 100 passes of repair_timing; SLVT 1.0%; crossbar queue update worst"

@@ -19,7 +19,7 @@ The picture is the global placement of the CI flow at N = 4 (drawn by `flow/pict
 | Host ingress beats per host cycle | at least 95% | 95.2% | bench `test=workload`, commit 6902806 |
 | Host egress beats per host cycle | at least 95% | 90.7% (open) | bench `test=workload`, commit 6902806 |
 | Cells, planned size 48,000 (limit 96,000, synthesis at most 1.5 times) | nearest 48,000 with N in 4 to 7 | 116,221 at N = 4 (157,675 at N = 6) | CI flow synthesis at commit 71331c8; `runs/first_floorplan.rst` |
-| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -1.59 ns after buffering at N = 6 (open) | `runs/first_floorplan.rst` |
+| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -0.715 ns at N = 4 after buffering and bounded repair (open) | `runs/four_channel_placement.rst` |
 | Routed setup and hold at SS and FF, both modes | met | not run yet | |
 
 ## What is closed and what is open
@@ -29,7 +29,7 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 Open items stand in `signoff/pending` with their figures.
 The main ones are these:
 
-* Placed timing is far from the period. The crossbar's E0 to E1 and E1 to E2 stages (slot-queue writes and the two-round matching) and the core reset's fan-out set the worst paths, and the placer spreads the crossbar over row B and the spine instead of keeping it at the spine centre.
+* Placed timing is far from the period. The crossbar's E0 to E1 and E1 to E2 stages (slot-queue writes and the two-round matching) the core reset's fan-out, the host write position and the channel's loop decision at fetch set the worst paths, and the placer spreads the crossbar over row B and the spine instead of keeping it at the spine centre.
 * The sustained workload reaches 93.2% for the lowest channel and 90.7% on egress, against 95%. The 8-entry drive buffer and the 8-beat egress FIFO each cover their loop with almost no slack (`runs/workload_throughput.rst`).
 * The design is 116,221 cells at N = 4, above the planned 48,000 and the 96,000 of the limits, though within the 1.5 times that synthesis may reach. The crossbar's slot queues and the host FIFOs hold most of the excess.
 * Mutants do not run yet: on the RTL as Yosys reads it, ten of the twelve bench runs fail with no mutant on.
