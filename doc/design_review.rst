@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan.
-They worked concrete cases through it and reported the faults that they could show.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it.
+Only faults shown by a failing case were kept.
 The table keeps each finding with its failing case, its severity, the fix that the plan took, and the test or run that covers it.
 Findings R-1 to R-6 came from a second reading of the plan and were checked against the design as built.
 
