@@ -27,6 +27,7 @@ function:
 	signoff run signoff/xtr.toml --only lock,design,bench --out build/signoff/function
 
 include flow/Makefile.flow
+include checks/Makefile.checks
 
 early: global-place
 	signoff run signoff/xtr.toml --early build/flow/global_place.odb --out build/signoff/early
