@@ -43,8 +43,8 @@ Parameters and sizes
      - 4 of 16 bits per channel (``c0`` to ``c3``)
      -
    * - Drive buffer
-     - 8 entries per channel
-     - allocated in program order
+     - 12 entries per channel
+     - allocated in program order, sized in "Data register loads and ordering"
    * - Sample buffer
      - 4 entries per channel
      -
@@ -142,7 +142,7 @@ The sequencer waits in decode for any of these reasons:
 * the destination register of an ALU instruction or a load has outstanding loads and the new write is not itself a load,
 * a register load would make its outstanding count exceed 3,
 * ``LDQ`` finds no published queue word that it has not already requested, or 8 queue reads are outstanding,
-* a drive-buffer load or ``DRV`` finds the drive buffer full (8 entries allocated, not counting an entry that a step takes in the same cycle),
+* a drive-buffer load or ``DRV`` finds the drive buffer full (12 entries allocated, not counting an entry that a step takes in the same cycle),
 * ``STS`` finds the sample buffer empty, or a store finds the response ring full,
 * ``BFM`` finds the BFM command queue full (2 entries),
 * ``WAIT`` finds the BFM engine busy,
@@ -150,6 +150,13 @@ The sequencer waits in decode for any of these reasons:
 
 An instruction waiting for the crossbar port's credit waits in memory and holds the stages behind it.
 So does an ``LDA`` while all 8 address read slots are busy. Each outstanding ``LDA`` holds one slot, which its tag names, until its return.
+
+The issue decision in decode depends only on registers, the step, and the instruction from the microcode SRAM.
+The conditions that compare the published pointers and the ring size with the channel's own positions are kept as flags computed a cycle ahead, for the positions as they are and as the issue of that cycle leaves them, and the issue selects between the two in the next cycle.
+The published queue tail reaches these flags one cycle after it changes, and the published response head two cycles after, because both come from the host band.
+An ``LDQ``, a branch on condition 4 or 5, or a store into a full response ring can therefore act up to that much later than the publication, and never earlier.
+Most of the state that an issued instruction changes takes the change at the next edge, and every reader sees the changed value in the meantime, so this is not visible at the ports.
+That state is the queue read position, the record position, length and sequence number, the scoreboard counts, the drive and sample buffer pointers, the BFM command slots, the halted and illegal-instruction flags, the program counter shown for execute, and the fetch-side loop counters and bounds.
 
 Data register loads and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,6 +170,13 @@ So ``LDQ d0`` followed by ``LDQ d0`` and a use of ``d0`` always gives the second
 Drive-buffer loads allocate their entry in program order when they issue, and a return fills its entry by tag.
 Every return is written into its destination at E6, so a load that leaves the memory stage in cycle t is in its register or drive buffer entry from cycle t + 7 when no other requester delays it.
 The BFM engine takes entries in order, and an entry is "loaded" once it is filled.
+
+The drive buffer is sized so that drive loads keep pace with steps at the minimum spacing while the crossbar delays some of them.
+When the buffer is full, a drive load issued in decode allocates the entry that a step takes in the same cycle, as the twelfth entry.
+Without contention it is loaded 9 cycles later (two cycles to the memory stage and seven to E6).
+Nine more steps at the minimum spacing bring it to the third place, where the stall watermark first counts it, 19 cycles after that step.
+A crossbar delay of up to 10 cycles therefore raises no stall flag.
+With 8 entries the margin was 2 cycles, and the slot queue backlog of a channel that issues every cycle exceeded it often enough to hold the sustained workload below its goal.
 
 Loop counters
 ~~~~~~~~~~~~~

@@ -81,7 +81,6 @@ module xtr_chan
   logic [1:0]        d_loop_counter;
   logic              d_retire;
   logic              loop_issue;
-  logic [1:0]        loop_counter;
   logic [PC_W-1:0]   loop_end;
   logic [LOOP_W-1:0] loop_count;
   logic              halt_issue;
@@ -95,43 +94,44 @@ module xtr_chan
   logic [1:0]        load_reg;
 
   // execute stage
-  logic              e_valid;
-  logic [WORD_W-1:0] e_a;
-  logic [WORD_W-1:0] e_b;
-  logic [2:0]        e_func;
-  logic [1:0]        e_rd;
-  logic              e_alu;
-  logic              e_branch;
-  logic [2:0]        e_cond;
-  logic [PC_W-1:0]   e_target;
-  logic              e_loop_hit;
-  logic [1:0]        e_loop_counter;
-  logic              e_loop_set;
-  logic [1:0]        e_loop_set_counter;
-  logic              e_drv;
-  logic              e_idle;
-  logic              e_req;
-  logic              e_write;
-  logic              e_lda;
-  logic [TAG_W-1:0]  e_tag;
-  logic [6:0]        e_dest;
-  logic [1:0]        e_base_sel;
-  logic [ADDR_W-1:0] e_offset;
-  logic              e_forward;
-  logic [WORD_W-1:0] e_result;
-  logic              flush;
-  logic [PC_W-1:0]   flush_target;
-  logic              flush_step;
-  logic [1:0]        flush_step_counter;
-  logic              commit_step;
-  logic [1:0]        commit_step_counter;
-  logic              commit_set;
-  logic [1:0]        commit_set_counter;
-  logic [LOOP_W-1:0] commit_set_count;
-  logic              drv_write;
-  logic [2:0]        drv_index;
-  logic [WORD_W-1:0] drv_data;
-  logic              idle_write;
+  logic                     e_valid;
+  logic [WORD_W-1:0]        e_a;
+  logic [WORD_W-1:0]        e_b;
+  logic [5:0]               e_shift;
+  logic [2:0]               e_func;
+  logic [1:0]               e_rd;
+  logic                     e_alu;
+  logic                     e_branch;
+  logic [2:0]               e_cond;
+  logic [PC_W-1:0]          e_target;
+  logic                     e_loop_hit;
+  logic [1:0]               e_loop_counter;
+  logic                     e_loop_set;
+  logic [1:0]               e_loop_set_counter;
+  logic                     e_drv;
+  logic                     e_idle;
+  logic                     e_req;
+  logic                     e_write;
+  logic                     e_lda;
+  logic [TAG_W-1:0]         e_tag;
+  logic [5:0]               e_dest;
+  logic [1:0]               e_base_sel;
+  logic [ADDR_W-1:0]        e_offset;
+  logic                     e_forward;
+  logic [WORD_W-1:0]        e_result;
+  logic                     flush;
+  logic [PC_W-1:0]          flush_target;
+  logic                     flush_step;
+  logic [1:0]               flush_step_counter;
+  logic                     commit_step;
+  logic [1:0]               commit_step_counter;
+  logic                     commit_set;
+  logic [1:0]               commit_set_counter;
+  logic [LOOP_W-1:0]        commit_set_count;
+  logic                     drv_write;
+  logic [DRIVE_INDEX_W-1:0] drv_index;
+  logic [WORD_W-1:0]        drv_data;
+  logic                     idle_write;
 
   // memory and writeback stages
   logic              m_valid;
@@ -143,7 +143,7 @@ module xtr_chan
   logic              m_lda;
   logic [ADDR_W-1:0] m_addr;
   logic [TAG_W-1:0]  m_tag;
-  logic [6:0]        m_dest;
+  logic [5:0]        m_dest;
   logic              m_forward;
   logic              w_valid;
   logic [1:0]        w_rd;
@@ -163,37 +163,37 @@ module xtr_chan
   logic [WORD_W-1:0] resp_rdata;
 
   // loads
-  logic [POS_W-1:0]  queue_claim_pos;
-  logic              queue_ready;
-  logic              queue_room;
-  logic              queue_claim;
-  logic              retire_pending;
-  logic              slot_free;
-  logic [2:0]        slot;
-  logic              reg_return;
-  logic [1:0]        reg_return_index;
-  logic [2:0]        reg_return_seq;
-  logic              drive_fill;
-  logic [2:0]        drive_fill_index;
-  logic [WORD_W-1:0] return_data;
-  logic              write_ack;
-  logic              write_ack_parity;
+  logic [POS_W-1:0]         queue_claim_pos;
+  logic                     queue_ready;
+  logic                     queue_room;
+  logic                     queue_claim;
+  logic                     retire_pending;
+  logic                     slot_free;
+  logic [2:0]               slot;
+  logic                     reg_return;
+  logic [1:0]               reg_return_index;
+  logic [2:0]               reg_return_seq;
+  logic                     drive_fill;
+  logic [DRIVE_INDEX_W-1:0] drive_fill_index;
+  logic [WORD_W-1:0]        return_data;
+  logic                     write_ack;
+  logic                     write_ack_parity;
 
   // drive and sample buffers
-  logic              drive_alloc;
-  logic [2:0]        drive_alloc_index;
-  logic              drive_full;
-  logic              drive_pop;
-  logic              head_loaded;
-  logic [WORD_W-1:0] head_data;
-  logic [1:0]        loaded_run;
-  logic              sample_push;
-  logic [WORD_W-1:0] sample_push_data;
-  logic              sample_pop;
-  logic              sample_empty;
-  logic              sample_full;
-  logic              sample_short;
-  logic [WORD_W-1:0] sample_head;
+  logic                     drive_alloc;
+  logic [DRIVE_INDEX_W-1:0] drive_alloc_index;
+  logic                     drive_full;
+  logic                     drive_pop;
+  logic                     head_loaded;
+  logic [WORD_W-1:0]        head_data;
+  logic [1:0]               loaded_run;
+  logic                     sample_push;
+  logic [WORD_W-1:0]        sample_push_data;
+  logic                     sample_pop;
+  logic                     sample_empty;
+  logic                     sample_full;
+  logic                     sample_short;
+  logic [WORD_W-1:0]        sample_head;
 
   // records
   logic              rec_store;
@@ -289,7 +289,6 @@ module xtr_chan
     .d_loop_counter     (d_loop_counter),
     .d_retire           (d_retire),
     .loop_issue         (loop_issue),
-    .loop_counter       (loop_counter),
     .loop_end           (loop_end),
     .loop_count         (loop_count),
     .flush              (flush),
@@ -321,7 +320,6 @@ module xtr_chan
     .d_loop_counter    (d_loop_counter),
     .d_retire          (d_retire),
     .loop_issue        (loop_issue),
-    .loop_counter      (loop_counter),
     .loop_end          (loop_end),
     .loop_count        (loop_count),
     .halt_issue        (halt_issue),
@@ -369,6 +367,7 @@ module xtr_chan
     .e_pc              (exec_pc),
     .e_a               (e_a),
     .e_b               (e_b),
+    .e_shift           (e_shift),
     .e_func            (e_func),
     .e_rd              (e_rd),
     .e_alu             (e_alu),
@@ -415,6 +414,7 @@ module xtr_chan
     .e_valid            (e_valid),
     .e_a                (e_a),
     .e_b                (e_b),
+    .e_shift            (e_shift),
     .e_func             (e_func),
     .e_rd               (e_rd),
     .e_alu              (e_alu),
@@ -531,6 +531,7 @@ module xtr_chan
   );
 
   xtr_chan_loads u_loads (
+    .clk             (clk),
     .gated_clk       (gated_clk),
     .rst             (rst),
     .clear           (clear),
@@ -564,6 +565,7 @@ module xtr_chan
   assign q_read_pos = queue_claim_pos;
 
   xtr_chan_record u_record (
+    .clk             (clk),
     .gated_clk       (gated_clk),
     .rst             (rst),
     .rec_store       (rec_store),
@@ -606,6 +608,7 @@ module xtr_chan
   xtr_chan_sample u_sample (
     .gated_clk(gated_clk),
     .rst      (rst),
+    .step     (step),
     .push     (sample_push),
     .push_data(sample_push_data),
     .pop      (sample_pop),

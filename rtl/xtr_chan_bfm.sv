@@ -44,9 +44,22 @@ module xtr_chan_bfm
   localparam logic [1:0] PHASE_ACTIVE = 2'd1;
   localparam logic [1:0] PHASE_WAIT = 2'd2;
 
-  // queued command: mode, capture, waits, count
-  logic [24:0]       queued [BFM_QUEUE_DEPTH];
-  logic [1:0]        queue_used;
+  // queued command: mode, capture, waits, count, and the drive words it owes up to the watermark
+  logic [24:0]                slot_command [BFM_QUEUE_DEPTH];
+  logic [1:0]                 slot_owed [BFM_QUEUE_DEPTH];
+  logic [BFM_QUEUE_DEPTH-1:0] slot_valid;
+  logic                       head_slot;
+  logic                       tail_slot;
+  logic [24:0]                staged_command;
+  logic [1:0]                 staged_owed;
+  logic                       push_last;
+  logic                       push_slot;
+  logic [24:0]                slot_view [BFM_QUEUE_DEPTH];
+  logic [1:0]                 owed_view [BFM_QUEUE_DEPTH];
+  logic [24:0]                queued [BFM_QUEUE_DEPTH];
+  logic [1:0]                 queued_owed [BFM_QUEUE_DEPTH];
+  logic                       queue_any;
+  logic                       queue_both;
 
   // running command
   logic              running;
@@ -78,9 +91,10 @@ module xtr_chan_bfm
   logic [WORD_W-1:0] idle_clear;
   logic [WORD_W-1:0] word_valid;
 
+  logic              run_takes;
+  logic              start_takes;
   logic              drive_load;
   logic [WORD_W-1:0] drive_next;
-  logic              take_word;
   logic              capture_now;
   logic              underrun;
   logic              finish;
@@ -115,7 +129,7 @@ module xtr_chan_bfm
   // A command that follows another starts at the next step, so back-to-back commands keep
   // their timing. After idle steps it waits until the steps still in flight cannot underrun it.
   assign start_ready = chained || loaded_run >= owed_first;
-  assign starting = !running && queue_used != 2'd0 && start_ready;
+  assign starting = !running && queue_any && start_ready;
   assign current = running || starting;
   assign cur_mode = running ? mode : queued[0][24:22];
   assign cur_capture = running ? capture_mode : queued[0][21:20];
@@ -133,7 +147,6 @@ module xtr_chan_bfm
   always_comb begin
     drive_load = 1'b0;
     drive_next = idle_word;
-    take_word = 1'b0;
     capture_now = 1'b0;
     underrun = 1'b0;
     finish = 1'b0;
@@ -159,7 +172,6 @@ module xtr_chan_bfm
           if (head_loaded) begin
             drive_load = 1'b1;
             drive_next = head_data;
-            take_word = 1'b1;
             capture_now = capture_beat;
             next_beats = cur_beats - 1'b1;
             finish = cur_beats == 16'd1;
@@ -172,7 +184,6 @@ module xtr_chan_bfm
           if (head_loaded) begin
             drive_load = 1'b1;
             drive_next = word_valid;
-            take_word = 1'b1;
             capture_now = capture_beat;
             next_beats = cur_beats - 1'b1;
             if (cur_waits != 4'd0) begin
@@ -191,8 +202,7 @@ module xtr_chan_bfm
             if (head_loaded) begin
               drive_load = 1'b1;
               drive_next = word_valid;
-              take_word = 1'b1;
-              capture_now = capture_every;
+                capture_now = capture_every;
               next_beats = cur_beats - 1'b1;
               next_phase = PHASE_ACTIVE;
             end else begin
@@ -216,8 +226,7 @@ module xtr_chan_bfm
             if (head_loaded) begin
               drive_load = 1'b1;
               drive_next = word_valid;
-              take_word = 1'b1;
-              capture_now = capture_beat;
+                capture_now = capture_beat;
               next_beats = cur_beats - 1'b1;
             end else begin
               underrun = 1'b1;
@@ -266,7 +275,16 @@ module xtr_chan_bfm
 
   // An underrun leaves the pins and the command as they are.
   assign dequeue = step_act && starting && !underrun;
-  assign pop = step_act && take_word;
+  // A step takes a drive word exactly where the command case above loads one from the head.
+  // The same condition is written flat here from registers, because the drive buffer's full
+  // flag, and with it the decode wait, depends on it in the same cycle.
+  assign run_takes = running && phase != PHASE_WAIT
+                  && (mode == BFM_DRIVE || mode == BFM_BURST
+                   || (mode == BFM_SOURCE && (phase == PHASE_NEXT
+                                           || (handshake && waits == 4'd0 && beats != 16'd0))));
+  assign start_takes = starting && (queued[0][24:22] == BFM_DRIVE || queued[0][24:22] == BFM_SOURCE
+                                 || queued[0][24:22] == BFM_BURST);
+  assign pop = step_act && head_loaded && (run_takes || start_takes);
   assign capture = step_act && current && !underrun && capture_now && !sample_full;
   assign capture_data = sample_delay;
 
@@ -318,28 +336,68 @@ module xtr_chan_bfm
   end
 
   // two-entry command queue
-  always_ff @(posedge gated_clk) begin
-    if (rst || clear) begin
-      queue_used <= '0;
-      queued[0] <= '0;
-      queued[1] <= '0;
-    end else begin
-      if (dequeue) begin
-        queued[0] <= queued[1];
-      end
-      if (push) begin
-        if (queue_used - 2'(dequeue) == 2'd0) begin
-          queued[0] <= command;
-        end else begin
-          queued[1] <= command;
-        end
-      end
-      queue_used <= queue_used + 2'(push) - 2'(dequeue);
+  // Commands stay in their slot and a head and a tail bit move over them, so a push writes
+  // one slot whatever a step dequeues in the same cycle. The command is written into its slot
+  // at the edge after the push, from a staging register that loads every cycle, and the engine
+  // reads it from there in the meantime.
+  always_comb begin
+    for (int k = 0; k < BFM_QUEUE_DEPTH; k++) begin
+      slot_view[k] = (push_last && push_slot == 1'(k)) ? staged_command : slot_command[k];
+      owed_view[k] = (push_last && push_slot == 1'(k)) ? staged_owed : slot_owed[k];
     end
   end
 
-  assign queue_full = queue_used == 2'(BFM_QUEUE_DEPTH);
-  assign idle = queue_used == 2'd0 && !running;
+  assign queued[0] = slot_view[head_slot];
+  assign queued[1] = slot_view[!head_slot];
+  assign queued_owed[0] = owed_view[head_slot];
+  assign queued_owed[1] = owed_view[!head_slot];
+  assign queue_any = |slot_valid;
+  assign queue_both = &slot_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || clear) begin
+      slot_valid <= '0;
+      head_slot <= 1'b0;
+      tail_slot <= 1'b0;
+      push_last <= 1'b0;
+    end else begin
+      if (dequeue) begin
+        head_slot <= !head_slot;
+      end
+      if (push) begin
+        tail_slot <= !tail_slot;
+      end
+      for (int k = 0; k < BFM_QUEUE_DEPTH; k++) begin
+        if (push && tail_slot == 1'(k)) begin
+          slot_valid[k] <= 1'b1;
+        end else if (dequeue && head_slot == 1'(k)) begin
+          slot_valid[k] <= 1'b0;
+        end
+      end
+      push_last <= push;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || clear) begin
+      slot_command[0] <= '0;
+      slot_command[1] <= '0;
+      slot_owed[0] <= '0;
+      slot_owed[1] <= '0;
+    end else begin
+      slot_command <= slot_view;
+      slot_owed <= owed_view;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    staged_command <= command;
+    staged_owed <= owed_by(command[24:22], command[15:0]);
+    push_slot <= tail_slot;
+  end
+
+  assign queue_full = queue_both;
+  assign idle = !queue_any && !running;
 
   // drive words still owed, counted up to the watermark
   function automatic logic [1:0] owed_by(input logic [2:0] command_mode, input logic [15:0] count);
@@ -358,14 +416,14 @@ module xtr_chan_bfm
   endfunction
 
   assign owed_running = running ? owed_by(mode, beats) : 2'd0;
-  assign owed_first = queue_used != 2'd0 ? owed_by(queued[0][24:22], queued[0][15:0]) : 2'd0;
-  assign owed_second = queue_used == 2'd2 ? owed_by(queued[1][24:22], queued[1][15:0]) : 2'd0;
+  assign owed_first = queue_any ? queued_owed[0] : 2'd0;
+  assign owed_second = queue_both ? queued_owed[1] : 2'd0;
   assign owed_sum = 3'(owed_running) + 3'(owed_first) + 3'(owed_second);
   assign owed = owed_sum > 3'd3 ? 2'd3 : owed_sum[1:0];
 
   assign capturing = (running && capture_mode != CAPTURE_NONE)
-                  || (queue_used != 2'd0 && queued[0][21:20] != CAPTURE_NONE)
-                  || (queue_used == 2'd2 && queued[1][21:20] != CAPTURE_NONE);
+                  || (queue_any && queued[0][21:20] != CAPTURE_NONE)
+                  || (queue_both && queued[1][21:20] != CAPTURE_NONE);
 
   // The flag is combinational from registers, because the stall round trip has no cycle to spare.
   assign stall_flag = (loaded_run < owed) || (capturing && sample_short);

@@ -26,6 +26,10 @@ module xtr_chan_control (
 );
 
   logic       restart_pending;
+  logic       halted_base;
+  logic       illegal_base;
+  logic       halt_last;
+  logic       illegal_last;
   logic [5:0] outstanding;
 
   // Restart lets the instructions past decode finish, so every claimed queue word and
@@ -35,23 +39,30 @@ module xtr_chan_control (
   assign fetch_enable = enable && issue_enable;
   assign running = enable && !halted;
 
+  // A HALT or an illegal instruction sets its flag at the edge after it issues, from a
+  // register, and the flag reads as set in the meantime.
+  assign halted = halted_base || halt_last;
+  assign illegal = illegal_base || illegal_last;
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       restart_pending <= 1'b0;
-      halted <= 1'b0;
-      illegal <= 1'b0;
+      halted_base <= 1'b0;
+      illegal_base <= 1'b0;
+      halt_last <= 1'b0;
+      illegal_last <= 1'b0;
     end else begin
       restart_pending <= (restart || restart_pending) && !pipe_empty;
       if (restart) begin
-        halted <= 1'b0;
-        illegal <= 1'b0;
+        halted_base <= 1'b0;
+        illegal_base <= 1'b0;
+        halt_last <= 1'b0;
+        illegal_last <= 1'b0;
       end else begin
-        if (halt_issue) begin
-          halted <= 1'b1;
-        end
-        if (illegal_issue) begin
-          illegal <= 1'b1;
-        end
+        halted_base <= halted;
+        illegal_base <= illegal;
+        halt_last <= halt_issue;
+        illegal_last <= illegal_issue;
       end
     end
   end

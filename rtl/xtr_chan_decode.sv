@@ -22,7 +22,6 @@ module xtr_chan_decode
 
   // loop set-up and stop
   output logic                            loop_issue,
-  output logic [1:0]                      loop_counter,
   output logic [PC_W-1:0]                 loop_end,
   output logic [LOOP_W-1:0]               loop_count,
   output logic                            halt_issue,
@@ -53,7 +52,7 @@ module xtr_chan_decode
 
   // drive buffer
   input  logic                            drive_full,
-  input  logic [2:0]                      drive_alloc_index,
+  input  logic [DRIVE_INDEX_W-1:0]        drive_alloc_index,
   output logic                            drive_alloc,
 
   // sample buffer
@@ -88,6 +87,7 @@ module xtr_chan_decode
   output logic [PC_W-1:0]                 e_pc,
   output logic [WORD_W-1:0]               e_a,
   output logic [WORD_W-1:0]               e_b,
+  output logic [5:0]                      e_shift,
   output logic [2:0]                      e_func,
   output logic [1:0]                      e_rd,
   output logic                            e_alu,
@@ -104,7 +104,7 @@ module xtr_chan_decode
   output logic                            e_write,
   output logic                            e_lda,
   output logic [TAG_W-1:0]                e_tag,
-  output logic [6:0]                      e_dest,
+  output logic [5:0]                      e_dest,
   output logic [1:0]                      e_base_sel,
   output logic [ADDR_W-1:0]               e_offset
 );
@@ -142,11 +142,10 @@ module xtr_chan_decode
   logic        is_load;
   logic        load_to_reg;
   logic        load_to_drive;
-  logic        uses_a;
-  logic        uses_b;
-  logic [1:0]  count_a;
-  logic [1:0]  count_b;
-  logic [1:0]  count_d;
+  logic        load_wait;
+  logic        store_wait;
+  logic        sts_wait;
+  logic        end_wait;
   logic        bfm_real;
   logic        record_op;
   logic        uop_store;
@@ -156,6 +155,12 @@ module xtr_chan_decode
   logic        hazard;
   logic        d_issue;
 
+  logic [NUM_DATA_REGS-1:0] reg_busy;
+  logic [NUM_DATA_REGS-1:0] reg_full;
+  logic                     pc_issued;
+  logic [PC_W-1:0]          pc_staged;
+  logic [PC_W-1:0]          pc_kept;
+
   logic [WORD_W-1:0] operand_a;
   logic [WORD_W-1:0] operand_b;
   logic [WORD_W-1:0] header_word;
@@ -164,7 +169,7 @@ module xtr_chan_decode
   logic [9:0]        queue_mask;
   logic [9:0]        response_mask;
   logic [ADDR_W-1:0] offset_value;
-  logic [6:0]        dest_value;
+  logic [5:0]        dest_value;
 
   // fields
   assign opcode = d_instr[31:28];
@@ -197,16 +202,17 @@ module xtr_chan_decode
   assign load_to_reg = is_load && !to_drive;
   assign load_to_drive = is_load && to_drive;
 
-  // register sources
-  assign uses_a = is_lda || is_std || is_alu || is_drv || is_idle || (is_loop && from_reg)
-               || (is_br && (cond == BR_EQZ || cond == BR_NEZ || cond == BR_NEG));
-  assign uses_b = is_alu && alu_func == ALU_ADD;
-  assign count_a = rf_count[ra*2 +: 2];
-  assign count_b = rf_count[rb*2 +: 2];
-  assign count_d = rf_count[rd*2 +: 2];
-
   // BFM commands with no beats or a reserved mode complete at once and are not queued
-  assign bfm_real = (d_instr[15:0] != 16'd0)
+  // The beat count is tested in nibbles that are kept through synthesis, so that the test
+  // stays two gates deep. It comes straight from the microcode SRAM late in the cycle and
+  // decides the issue, and a mapper would otherwise chain the OR.
+  (* keep *) logic [3:0] count_nibble;
+
+  for (genvar n = 0; n < 4; n++) begin : g_nibble
+    assign count_nibble[n] = |d_instr[4*n +: 4];
+  end
+
+  assign bfm_real = (|count_nibble)
                  && (d_instr[27:25] == BFM_DRIVE || d_instr[27:25] == BFM_SOURCE
                   || d_instr[27:25] == BFM_SINK || d_instr[27:25] == BFM_BURST);
 
@@ -221,46 +227,57 @@ module xtr_chan_decode
   assign last_uop = !record_op || uop_store || (is_end && uop_header);
 
   // wait conditions
+  // The issue decision is built in levels that are kept through synthesis: the scoreboard
+  // flags of the named registers, the wait of each opcode, and three groups of those. The
+  // instruction comes straight from the microcode SRAM late in the cycle, and a mapper that
+  // cannot see that would otherwise chain the terms behind it.
+  (* keep *) logic        busy_a;
+  (* keep *) logic        busy_b;
+  (* keep *) logic        busy_d;
+  (* keep *) logic        full_d;
+  (* keep *) logic [11:0] op_wait;
+  (* keep *) logic [2:0]  wait_group;
+
   always_comb begin
-    hazard = 1'b0;
-    if (uses_a && count_a != 2'd0) begin
-      hazard = 1'b1;
+    for (int r = 0; r < NUM_DATA_REGS; r++) begin
+      reg_busy[r] = rf_count[r*2 +: 2] != 2'd0;
+      reg_full[r] = rf_count[r*2 +: 2] == 2'd3;
     end
-    if (uses_b && count_b != 2'd0) begin
-      hazard = 1'b1;
-    end
-    if (is_alu && count_d != 2'd0) begin
-      hazard = 1'b1;
-    end
-    if (load_to_reg && count_d == 2'd3) begin
-      hazard = 1'b1;
-    end
-    if (is_ldq && !(queue_ready && queue_room)) begin
-      hazard = 1'b1;
-    end
-    if ((load_to_drive || is_drv) && drive_full) begin
-      hazard = 1'b1;
-    end
-    if (is_sts && uop_store && sample_empty) begin
-      hazard = 1'b1;
-    end
-    if ((uop_store || uop_pad) && rec_blocked) begin
-      hazard = 1'b1;
-    end
-    if (is_bfm && bfm_real && bfm_full) begin
-      hazard = 1'b1;
-    end
-    if (is_wait && !bfm_idle) begin
-      hazard = 1'b1;
-    end
+    store_wait = rec_at_limit ? (rec_words[0] && rec_blocked) : rec_blocked;
+    sts_wait = rec_at_limit ? (rec_words[0] && rec_blocked) : (sample_empty || rec_blocked);
+    end_wait = rec_words[0] && rec_blocked;
   end
+
+  assign busy_a = reg_busy[ra];
+  assign busy_b = reg_busy[rb];
+  assign busy_d = reg_busy[rd];
+  assign full_d = reg_full[rd];
+  assign load_wait = to_drive ? drive_full : full_d;
+
+  assign op_wait[0] = is_ldq && (!(queue_ready && queue_room) || load_wait);
+  assign op_wait[1] = is_lda && (busy_a || load_wait);
+  assign op_wait[2] = is_sts && sts_wait;
+  assign op_wait[3] = is_std && (busy_a || store_wait);
+  assign op_wait[4] = is_end && end_wait;
+  assign op_wait[5] = is_alu && (busy_a || busy_d || (alu_func == ALU_ADD && busy_b));
+  assign op_wait[6] = is_drv && (busy_a || drive_full);
+  assign op_wait[7] = is_bfm && bfm_full && bfm_real;
+  assign op_wait[8] = is_loop && from_reg && busy_a;
+  assign op_wait[9] = is_br && busy_a && (cond == BR_EQZ || cond == BR_NEZ || cond == BR_NEG);
+  assign op_wait[10] = is_wait && !bfm_idle;
+  assign op_wait[11] = is_idle && busy_a;
+
+  for (genvar g = 0; g < 3; g++) begin : g_wait
+    assign wait_group[g] = |op_wait[4*g +: 4];
+  end
+
+  assign hazard = |wait_group;
 
   assign d_issue = d_valid && issue_enable && advance && !flush && !hazard;
   assign d_retire = d_issue && last_uop;
 
   // side effects of issue
   assign loop_issue = d_issue && is_loop;
-  assign loop_counter = d_instr[27:26];
   assign loop_end = d_instr[21:14];
   assign loop_count = from_reg ? operand_a[LOOP_W-1:0] : {2'b00, d_instr[13:0]};
   assign halt_issue = d_issue && (is_halt || is_illegal);
@@ -353,9 +370,9 @@ module xtr_chan_decode
 
   // destination of a load or DRV: drive entry, or register and sequence number
   always_comb begin
-    dest_value = {1'b0, 1'b0, rd, rf_seq[rd*3 +: 3] + 1'b1};
+    dest_value = {1'b0, rd, rf_seq[rd*3 +: 3] + 1'b1};
     if (load_to_drive || is_drv) begin
-      dest_value = {1'b1, drive_alloc_index, 3'd0};
+      dest_value = {1'b1, (5 - DRIVE_INDEX_W)'(0), drive_alloc_index};
     end
   end
 
@@ -363,19 +380,34 @@ module xtr_chan_decode
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       e_valid <= 1'b0;
-      e_pc <= '0;
     end else if (advance) begin
       e_valid <= d_issue;
-      if (d_issue) begin
-        e_pc <= d_pc;
-      end
     end
+  end
+
+  // The program counter shown for execute is the last one issued. It is staged every cycle
+  // and kept at the next edge, so the issue reaches one flop here.
+  assign e_pc = pc_issued ? pc_staged : pc_kept;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      pc_issued <= 1'b0;
+      pc_kept <= '0;
+    end else begin
+      pc_issued <= d_issue;
+      pc_kept <= e_pc;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    pc_staged <= d_pc;
   end
 
   always_ff @(posedge gated_clk) begin
     if (advance) begin
       e_a <= a_value;
       e_b <= b_value;
+      e_shift <= imm[5:0];
       e_func <= alu_func;
       e_rd <= rd;
       e_alu <= is_alu;

@@ -2,70 +2,71 @@
 module xtr_chan_execute
   import xtr_pkg::*;
 (
-  input  logic                gated_clk,
-  input  logic                rst,
-  input  logic                advance,
+  input  logic                     gated_clk,
+  input  logic                     rst,
+  input  logic                     advance,
 
   // execute stage
-  input  logic                e_valid,
-  input  logic [WORD_W-1:0]   e_a,
-  input  logic [WORD_W-1:0]   e_b,
-  input  logic [2:0]          e_func,
-  input  logic [1:0]          e_rd,
-  input  logic                e_alu,
-  input  logic                e_branch,
-  input  logic [2:0]          e_cond,
-  input  logic [PC_W-1:0]     e_target,
-  input  logic                e_loop_hit,
-  input  logic [1:0]          e_loop_counter,
-  input  logic                e_loop_set,
-  input  logic [1:0]          e_loop_set_counter,
-  input  logic                e_drv,
-  input  logic                e_idle,
-  input  logic                e_req,
-  input  logic                e_write,
-  input  logic                e_lda,
-  input  logic [TAG_W-1:0]    e_tag,
-  input  logic [6:0]          e_dest,
-  input  logic [1:0]          e_base_sel,
-  input  logic [ADDR_W-1:0]   e_offset,
+  input  logic                     e_valid,
+  input  logic [WORD_W-1:0]        e_a,
+  input  logic [WORD_W-1:0]        e_b,
+  input  logic [5:0]               e_shift,
+  input  logic [2:0]               e_func,
+  input  logic [1:0]               e_rd,
+  input  logic                     e_alu,
+  input  logic                     e_branch,
+  input  logic [2:0]               e_cond,
+  input  logic [PC_W-1:0]          e_target,
+  input  logic                     e_loop_hit,
+  input  logic [1:0]               e_loop_counter,
+  input  logic                     e_loop_set,
+  input  logic [1:0]               e_loop_set_counter,
+  input  logic                     e_drv,
+  input  logic                     e_idle,
+  input  logic                     e_req,
+  input  logic                     e_write,
+  input  logic                     e_lda,
+  input  logic [TAG_W-1:0]         e_tag,
+  input  logic [5:0]               e_dest,
+  input  logic [1:0]               e_base_sel,
+  input  logic [ADDR_W-1:0]        e_offset,
 
-  input  logic [ADDR_W-1:0]   qbase,
-  input  logic [ADDR_W-1:0]   rbase,
-  input  logic                queue_ready,
+  input  logic [ADDR_W-1:0]        qbase,
+  input  logic [ADDR_W-1:0]        rbase,
+  input  logic                     queue_ready,
 
   // forwarding
-  output logic                e_forward,
-  output logic [WORD_W-1:0]   e_result,
+  output logic                     e_forward,
+  output logic [WORD_W-1:0]        e_result,
 
   // branch and loop commit
-  output logic                flush,
-  output logic [PC_W-1:0]     flush_target,
-  output logic                flush_step,
-  output logic [1:0]          flush_step_counter,
-  output logic                commit_step,
-  output logic [1:0]          commit_step_counter,
-  output logic                commit_set,
-  output logic [1:0]          commit_set_counter,
-  output logic [LOOP_W-1:0]   commit_set_count,
+  output logic                     flush,
+  output logic [PC_W-1:0]          flush_target,
+  output logic                     flush_step,
+  output logic [1:0]               flush_step_counter,
+  output logic                     commit_step,
+  output logic [1:0]               commit_step_counter,
+  output logic                     commit_set,
+  output logic [1:0]               commit_set_counter,
+  output logic [LOOP_W-1:0]        commit_set_count,
 
   // drive buffer and idle word writes
-  output logic                drv_write,
-  output logic [2:0]          drv_index,
-  output logic [WORD_W-1:0]   drv_data,
-  output logic                idle_write,
+  output logic                     drv_write,
+  output logic [DRIVE_INDEX_W-1:0] drv_index,
+  output logic [WORD_W-1:0]        drv_data,
+  output logic                     idle_write,
 
   // memory stage
-  output logic                m_valid,
-  output logic                m_alu,
-  output logic [1:0]          m_rd,
-  output logic [WORD_W-1:0]   m_data,
-  output logic                m_req,
-  output logic                m_write,
-  output logic                m_lda,
-  output logic [ADDR_W-1:0]   m_addr,
-  output logic [TAG_W-1:0]    m_tag,
-  output logic [6:0]          m_dest
+  output logic                     m_valid,
+  output logic                     m_alu,
+  output logic [1:0]               m_rd,
+  output logic [WORD_W-1:0]        m_data,
+  output logic                     m_req,
+  output logic                     m_write,
+  output logic                     m_lda,
+  output logic [ADDR_W-1:0]        m_addr,
+  output logic [TAG_W-1:0]         m_tag,
+  output logic [5:0]               m_dest
 );
 
   logic [WORD_W-1:0] sum;
@@ -73,17 +74,44 @@ module xtr_chan_execute
   logic [ADDR_W-1:0] base;
   logic [ADDR_W-1:0] address;
 
-  // ALU
-  assign sum = e_a + e_b;
+  // ALU adder
+  // The adder is a Kogge-Stone tree whose levels are kept through synthesis. The forwarding loop
+  // from execute back into decode has no spare time, and a mapper that trades depth for area
+  // would otherwise turn the carries into a long ripple. Group terms that reach bit 0 need no
+  // propagate, and bit 63 needs no carry out.
+  (* keep *) logic [WORD_W-2:0] carry_gen [7];
+  (* keep *) logic [WORD_W-2:0] carry_prop [7];
 
+  assign carry_gen[0] = e_a[WORD_W-2:0] & e_b[WORD_W-2:0];
+  assign carry_prop[0] = e_a[WORD_W-2:0] ^ e_b[WORD_W-2:0];
+
+  for (genvar level = 0; level < 6; level++) begin : g_prefix
+    localparam int SPAN = 1 << level;
+    for (genvar i = 0; i < WORD_W - 1; i++) begin : g_bit
+      if (i >= SPAN) begin : g_gen
+        assign carry_gen[level + 1][i] = carry_gen[level][i] | (carry_prop[level][i] & carry_gen[level][i - SPAN]);
+      end else begin : g_gen_pass
+        assign carry_gen[level + 1][i] = carry_gen[level][i];
+      end
+      if (i >= 2 * SPAN) begin : g_prop
+        assign carry_prop[level + 1][i] = carry_prop[level][i] & carry_prop[level][i - SPAN];
+      end else begin : g_prop_pass
+        assign carry_prop[level + 1][i] = carry_prop[level][i];
+      end
+    end
+  end
+
+  assign sum = {e_a[WORD_W-1] ^ e_b[WORD_W-1], carry_prop[0]} ^ {carry_gen[6], 1'b0};
+
+  // ALU result
   always_comb begin
     case (e_func)
       ALU_ADDI: e_result = sum;
       ALU_ANDI: e_result = e_a & e_b;
       ALU_ORI:  e_result = e_a | e_b;
       ALU_XORI: e_result = e_a ^ e_b;
-      ALU_SHLI: e_result = e_a << e_b[5:0];
-      ALU_SHRI: e_result = e_a >> e_b[5:0];
+      ALU_SHLI: e_result = e_a << e_shift;
+      ALU_SHRI: e_result = e_a >> e_shift;
       ALU_INSI: e_result = {e_a[47:0], e_b[15:0]};
       default:  e_result = sum;
     endcase
@@ -119,7 +147,7 @@ module xtr_chan_execute
   assign commit_set_count = e_a[LOOP_W-1:0];
 
   assign drv_write = advance && e_valid && e_drv;
-  assign drv_index = e_dest[5:3];
+  assign drv_index = e_dest[DRIVE_INDEX_W-1:0];
   assign drv_data = e_a;
   assign idle_write = advance && e_valid && e_idle;
 

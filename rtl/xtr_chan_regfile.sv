@@ -27,28 +27,38 @@ module xtr_chan_regfile
 );
 
   logic [WORD_W-1:0] data [NUM_DATA_REGS];
+  logic [1:0]        count_base [NUM_DATA_REGS];
+  logic [2:0]        seq_base [NUM_DATA_REGS];
   logic [1:0]        count [NUM_DATA_REGS];
   logic [2:0]        seq [NUM_DATA_REGS];
+  logic              load_last;
+  logic [1:0]        load_reg_last;
+
+  // A load is added to its register's count and sequence number at the edge after it issues,
+  // so those adders are enabled from registers. Decode and the returns see the sums.
+  always_comb begin
+    for (int r = 0; r < NUM_DATA_REGS; r++) begin
+      count[r] = count_base[r] + 2'(load_last && load_reg_last == 2'(r));
+      seq[r] = seq_base[r] + 3'(load_last && load_reg_last == 2'(r));
+    end
+  end
 
   // Every return decrements the count, but only the youngest load issued to the
   // register writes it, so two loads that return out of order leave the later value.
   always_ff @(posedge gated_clk) begin
     if (rst || clear) begin
+      load_last <= 1'b0;
+      load_reg_last <= 2'd0;
       for (int r = 0; r < NUM_DATA_REGS; r++) begin
-        count[r] <= 2'd0;
-        seq[r] <= 3'd0;
+        count_base[r] <= 2'd0;
+        seq_base[r] <= 3'd0;
       end
     end else begin
+      load_last <= load_issue;
+      load_reg_last <= load_reg;
       for (int r = 0; r < NUM_DATA_REGS; r++) begin
-        if (load_issue && load_reg == 2'(r) && !(return_valid && return_reg == 2'(r))) begin
-          count[r] <= count[r] + 1'b1;
-        end
-        if (!(load_issue && load_reg == 2'(r)) && return_valid && return_reg == 2'(r)) begin
-          count[r] <= count[r] - 1'b1;
-        end
-        if (load_issue && load_reg == 2'(r)) begin
-          seq[r] <= seq[r] + 1'b1;
-        end
+        count_base[r] <= count[r] - 2'(return_valid && return_reg == 2'(r));
+        seq_base[r] <= seq[r];
       end
     end
   end

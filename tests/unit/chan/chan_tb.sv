@@ -727,6 +727,49 @@ module chan_tb;
     check(underruns == 0, "no underrun");
   endtask
 
+  // the drive buffer takes DRIVE_DEPTH loads ahead of the steps, and the next load waits
+  task automatic test_drive_depth();
+    logic [31:0] code[$];
+    logic [63:0] expected[$];
+    int          half;
+
+    $display("test drive depth");
+    reset_all();
+    half = DRIVE_DEPTH / 2;
+    for (int i = 0; i <= half; i++) begin
+      queue_push(64'h1800 + 64'(i));
+    end
+    memory[12'h300] = 64'h1900;
+    code = '{
+      i_bfm(BFM_DRIVE, 0, 0, DRIVE_DEPTH + 1),
+      i_loop(0, 0, 0, 2, half),
+      i_ldq(1, 0),
+      i_loop(1, 0, 0, 4, half),
+      i_lda(1, 0, 0, 12'h300),
+      i_ldq(1, 0),
+      i_wait(),
+      i_halt()
+    };
+    load_program(code);
+    enable = 1'b1;
+    settle(60);
+    check(request_cycles.size() == DRIVE_DEPTH,
+          $sformatf("%0d loads before the first step (%0d)", DRIVE_DEPTH, request_cycles.size()));
+    check(!halted, "the last load waits for a free entry");
+    step_on = 1'b1;
+    run_until_halted(500);
+    settle(20);
+    for (int i = 0; i < half; i++) begin
+      expected.push_back(64'h1800 + 64'(i));
+    end
+    for (int i = 0; i < half; i++) begin
+      expected.push_back(64'h1900);
+    end
+    expected.push_back(64'h1800 + 64'(half));
+    check_drive(expected, "depth");
+    check(underruns == 0, "no underrun");
+  endtask
+
   // DRIVE with capture on every step, then the samples stored
   task automatic test_drive_capture();
     logic [31:0] code[$];
@@ -1289,6 +1332,7 @@ module chan_tb;
     test_loops();
     test_loads();
     test_stream();
+    test_drive_depth();
     test_drive_capture();
     test_source();
     test_sink();
