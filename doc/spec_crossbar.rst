@@ -29,13 +29,13 @@ Every access goes through the same registers, whatever its bank and requester.
      - ``xtr_xbar_queue``
      - spine centre
    * - E2
-     - bank command register (owner and slot), grant register
-     - ``xtr_xbar``, ``xtr_xbar_return``
+     - bank command registers
+     - ``xtr_xbar``
      - spine centre
    * - E3
-     - SRAM captures address and data
-     - ``xtr_bank_ram``
-     - bank
+     - SRAM captures address and data, return select register
+     - ``xtr_bank_ram``, ``xtr_xbar_return``
+     - bank, spine centre
    * - E4
      - return register of the granted requester
      - ``xtr_xbar_return``
@@ -52,10 +52,34 @@ Every access goes through the same registers, whatever its bank and requester.
 An entry can be matched in the cycle after it is written, so an access that meets no contention takes exactly 6 core cycles from E0 to E6 for every bank and requester.
 Contention only holds the entry in its queue for whole cycles.
 
-The bank command register at E2 holds, for each bank, a valid bit and the requester that owns the access, and for each requester the queue slot of its taken entry.
-The row, write flag and data go from that slot to the SRAM pins in the cycle after E2, through a select by these registers, so no 64-bit select sits on the matching path.
-The grant register at E2 holds, for each requester, which bank it was granted, its tag and whether it is a write.
-It moves to E3 beside the SRAM access, and at E4 it selects the granted bank's read data for that requester, so the return path has no search.
+The bank command registers at E2 hold only selects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``command_valid``
+     - one per bank
+     - the bank performs an access at E3
+   * - ``command_taken``
+     - one per requester
+     - the requester's entry was taken, which is also the credit pulse ``req_credit``
+   * - ``command_bank``
+     - 16 per requester, one-hot
+     - the bank granted to the requester, which also tells each bank its owner
+   * - ``command_slot``
+     - 8 per requester, one-hot
+     - the queue slot of the taken entry
+   * - ``command_write_slot``
+     - 8 per requester, one-hot
+     - the same slot for a write, zero for a read
+
+In the cycle after E2 the row, write flag, data and tag are read from that slot and selected for each bank by its owner, so no wide select sits on the matching path.
+The data has its own select, so the 64-bit select does not load the others, and a read gives the SRAM zero data.
+At E3 the return pipeline registers, for each requester, the granted bank as a one-hot select (cleared for a write), the tag and the write flag.
+At E4 that select picks the granted bank's read data, so the return path has no search.
 
 Ports
 ~~~~~
@@ -99,33 +123,38 @@ Bank mapping
 ~~~~~~~~~~~~
 
 Word address ``addr[11:0]`` is in bank ``(addr[3:0] + addr[11:8]) mod 16`` at row ``addr[11:4]``.
-The slot queue decodes the bank into a one-hot vector when it writes the entry, so the matching arbiter reads it from a register.
+The slot queue decodes the bank into a one-hot vector when an entry enters the first four positions, so the matching arbiter reads it from a register.
 
 Slot queues
 ~~~~~~~~~~~
 
-Each slot queue holds up to 8 entries in age order, and an entry leaves from any of the first four positions.
-The entries behind it close up in the same cycle and a new request is written behind the last entry kept.
-Only the bank, tag, write flag and slot number of an entry move with its position.
-The row, write flag and data stay in one of 8 fixed slots from the cycle the request arrives until the cycle after it is taken.
-A slot is freed when its entry is taken, and a new request goes into the lowest slot that was free before that edge.
-So the earliest request written into a freed slot arrives at the same edge at which the SRAM captures the slot's old contents.
-An entry bids for its bank when it is among the first four of its queue and no older entry of its queue targets the same bank.
+Each slot queue holds up to 8 entries.
+The row, write flag, data, tag and bank number of an entry stay in one of 8 fixed slots from the cycle the request arrives until the cycle after it is taken, when the bank command reads them.
+A new request goes into the lowest free slot.
+A slot is freed at the E3 edge of its access, and the entry's credit returns later than that, so a queue never runs out of slots.
+
+The age order is kept in 8 positions, position 0 the oldest, which hold only a valid bit and the slot number.
+The first four positions, the window, also hold the bank as a one-hot vector.
+When an entry is taken the positions behind it close up in the same cycle, and a new request is written behind the last entry kept.
+
+An entry can be taken when it is in the window and no older entry of its queue targets the same bank.
+The entry at position 0, the head, bids in round one of the matching and the other three window entries bid in round two.
+The head is the oldest entry, and in round two the entries of one requester on one bank are granted together and the oldest is taken, so the same-bank rule needs no bank compare in the queue.
 Entries behind a blocked entry can therefore go first, unless they need the same bank.
-The RTL lets every one of the first four entries bid and leaves the same-bank rule to the accept step below, which gives the same grants without a bank compare in the queue.
 
 Matching
 ~~~~~~~~
 
-The arbiter runs two rounds of grant and accept in the cycle between E1 and E2.
+The arbiter runs two rounds in the cycle between E1 and E2.
 
-#. Grant: each bank picks, by round robin over the requesters, one requester that has a bidding entry for it. The round starts at the requester after the one that last took the bank in round one.
-#. Accept: a requester granted by several banks takes its oldest granted entry. The other grants to it are void.
-#. Round two repeats grant and accept for the banks that were not taken and the requesters that took nothing, in the same round-robin order.
+#. Round one: each queue head bids for its bank. Each bank that a head bids for grants one head by round robin over the requesters, starting at the requester after the one it granted last in round one. A granted head is taken. A requester bids with one entry only, so round one needs no accept step.
+#. Round two: the banks that no head bid for are offered to the requesters whose head was not granted. Each such bank grants, in the same round-robin order, one requester with an entry for it in positions 1 to 3. A requester granted by several banks takes its oldest granted entry, and the other grants to it are void.
 
-A bank's order moves on only when its round-one grant is accepted.
-So a requester that keeps bidding for a bank is granted it after at most N + 1 accepted grants to other requesters, and no requester starves.
-Because entries of one requester on one bank are granted together and the oldest is taken, a bank serves each requester's entries in the order they were issued.
+A bank's order moves on only with a round-one grant.
+While a head waits, its bank is bid for by a head in every cycle, so the bank grants in round one in every cycle and passes over each other requester at most once.
+A head therefore waits at most N + 1 cycles, and since every entry reaches the head of its queue unless it is taken before, no requester starves.
+Round two uses only banks that no head wants, so it never delays a head.
+Because a bank takes a requester's oldest entry for that bank, it serves each requester's entries in the order they were issued.
 
 Credits
 ~~~~~~~
@@ -174,7 +203,7 @@ The behavioural model ``tb/models/fakeram_256x64.sv`` follows these rules and re
 Reset
 ~~~~~
 
-``rst`` clears the positions and slot busy bits of every slot queue, every port's E0 valid bit, credit count (to 8) and E6 valid bit, the credit registers, the bank command valid bits, the grant, select and return valid bits from E2 to E5, and the round-robin order of every bank, which restarts at requester 0.
+``rst`` clears the positions and slot busy bits of every slot queue, every port's E0 valid bit, credit count (to 8) and E6 valid bit, the bank command valid and taken bits at E2, the select and return valid bits from E3 to E5, and the round-robin order of every bank, which restarts at requester 0.
 A reset of one cycle is enough.
 Requests in flight are lost without a response.
 A write whose bank command was registered before the first reset edge is still performed by its bank at that edge, so you can't assume it was dropped.
@@ -213,32 +242,41 @@ The goals are at least 95% of cycles granted for every channel, at least 95% of 
      - 85.3 / 98.0
      - 85.3 / 98.8
    * - first four, two rounds
-     - 6
-     - 100.0 / 100.0
-     - 99.9 / 100.0
-     - 98.1 / 100.0
-     - 96.2 / 100.0
-     - 96.9 / 100.0
-   * - first four, two rounds
      - 8
      - 99.9 / 100.0
      - 99.9 / 100.0
      - 98.8 / 99.6
      - 98.0 / 100.0
      - 98.2 / 99.9
+   * - heads, then one round
+     - 6
+     - 100.0 / 100.0
+     - 100.0 / 100.0
+     - 97.5 / 99.7
+     - 96.1 / 100.0
+     - 97.7 / 100.0
+   * - heads, then one round
+     - 8
+     - 100.0 / 100.0
+     - 100.0 / 100.0
+     - 98.7 / 99.7
+     - 97.8 / 99.9
+     - 99.0 / 100.0
 
 One round of grant and accept misses the channel goal in every case but sequential streams, because a requester granted by several banks voids all but one of those grants.
-The second round gives those banks to requesters that got nothing, and it brings every case above the goals.
-Eight entries and credits keep at least 3 points of margin in every case, where six leave 1.2.
-Accepting the oldest granted entry does as well as a round-robin accept and needs less logic, and it keeps each bank's order by itself.
-At N = 4 and N = 7 the lowest channel share is 99.3% and 96.8% (random banks), and both host rates stay at or above 99.4%.
+A second round gives those banks to requesters that got nothing, and it brings every case above the goals.
+Taking only the heads in round one does as well as two full rounds (at most 0.2 points lower, and 0.8 points higher in the sustained workload), and it needs no accept step before round two.
+Eight entries and credits keep almost 3 points of margin in every case, where six leave 1.1.
+At N = 4 and N = 7 the lowest channel share is 99.4% and 96.1% (random banks), and both host rates stay at or above 99.3%.
 
 Timing
 ~~~~~~
 
-The two rounds of grant and accept lie between E1 and E2, so this is the deepest stage of the crossbar.
-Its endpoints are the small E2 registers, the credit registers, the positions of each queue (31 bits each) and the round-robin state.
-The queue keeps each entry's bank as a one-hot register, and each bank keeps its round-robin order as a precedence matrix (one bit for each pair of requesters), so a grant is an AND-OR of the bids and no adder, comparator or priority encoder sits on that path.
+Matching lies between E1 and E2, so this is the deepest stage of the crossbar.
+Its endpoints are the E2 registers, the queue positions and the round-robin orders.
+The window keeps each entry's bank as a one-hot register, and each bank keeps its round-robin order as a precedence matrix (one bit for each pair of requesters), so a round-one grant is an AND-OR of registered bits and no adder, comparator or priority encoder sits on that path.
+What round two needs besides round one's result is found from registers alongside round one: for each window entry, whether a head bids for its bank, and which requesters bid for the same bank and come before this one there.
+Round one's result then only masks these, so no select from banks back to entries follows it.
+The granted positions steer each queue position through one 2:1 select, whose inputs (close up, or keep and append) are prepared from registers.
 E2 to E3 holds the slot select, the owner select and the wire from the spine centre to the bank pins.
-The slot register that a new request overwrites at E3 feeds the SRAM inputs that capture at the same edge, so those paths need their hold margin, which the SRAM clock running ahead of the register clock provides.
 E3 to E4 holds the 218 ps SRAM output delay, the wire back to the spine centre and a 16-way AND-OR select by the registered grant.

@@ -280,7 +280,7 @@ class Requester:
 
 class Crossbar:
     def __init__(self, sources, credits, depth, accept="oldest", window=WINDOW,
-                 loop_extra=0, iterations=2):
+                 loop_extra=0, iterations=2, arbiter="heads"):
         self.requesters = [Requester(r, s, credits, depth, loop_extra)
                            for r, s in enumerate(sources)]
         self.count = len(sources)
@@ -288,6 +288,7 @@ class Crossbar:
         self.accept = accept
         self.window = window
         self.iterations = iterations
+        self.arbiter = arbiter
         self.returns = []
         self.bank_log = [[] for _ in range(BANKS)]
         self.cycle = 0
@@ -309,7 +310,22 @@ class Crossbar:
         accepted = []
         busy_banks = set()
         busy_requesters = set()
-        for iteration in range(self.iterations):
+        rounds = self.iterations
+        if self.arbiter == "heads":
+            # grant each head bank to one queue head, round one
+            for bank in range(BANKS):
+                pointer = self.bank_pointer[bank]
+                for k in range(self.count):
+                    r = (pointer + k) % self.count
+                    queue = self.requesters[r].queue
+                    if queue and queue[0].bank == bank:
+                        self.bank_pointer[bank] = (r + 1) % self.count
+                        accepted.append((r, bank, 0))
+                        busy_banks.add(bank)
+                        busy_requesters.add(r)
+                        break
+            rounds -= 1
+        for iteration in range(rounds):
             grants = [[] for _ in range(self.count)]
             for bank in range(BANKS):
                 if bank in busy_banks:
@@ -330,7 +346,7 @@ class Crossbar:
                     bank = min(banks, key=lambda b: (b - requester.accept_pointer) % BANKS)
                     if iteration == 0:
                         requester.accept_pointer = (bank + 1) % BANKS
-                if iteration == 0:
+                if iteration == 0 and self.arbiter == "rounds":
                     self.bank_pointer[bank] = (r + 1) % self.count
                 accepted.append((r, bank, requests[r][bank]))
                 busy_banks.add(bank)
@@ -438,9 +454,10 @@ CASES = {
 }
 
 
-def run_case(case, channels, credits, depth, accept, window, iterations, cycles, seed):
+def run_case(case, channels, credits, depth, accept, window, iterations, cycles, seed,
+             arbiter="heads"):
     xbar = Crossbar(make_sources(case, channels, seed), credits, depth, accept, window,
-                    iterations=iterations)
+                    iterations=iterations, arbiter=arbiter)
     xbar.run(cycles)
     fault = check_order(xbar)
     if fault:
@@ -466,15 +483,15 @@ def goals_met(result):
 
 
 def table_cases(args):
-    print("Traffic cases, N=%d, Q=%d, credits=%d, accept=%s, window=%d, iterations=%d, %d cycles"
-          % (args.channels, args.depth, args.credits, args.accept, args.window,
+    print("Traffic cases, N=%d, Q=%d, credits=%d, arbiter=%s, accept=%s, window=%d, rounds=%d, %d cycles"
+          % (args.channels, args.depth, args.credits, args.arbiter, args.accept, args.window,
              args.iterations, args.cycles))
     print("%-4s %-22s %8s %8s %8s %8s %7s %6s %5s"
           % ("case", "traffic", "chan min", "host wr", "host rd", "lat avg", "lat max", "queue", "goal"))
     all_met = True
     for case in args.cases:
         result = run_case(case, args.channels, args.credits, args.depth, args.accept,
-                          args.window, args.iterations, args.cycles, args.seed)
+                          args.window, args.iterations, args.cycles, args.seed, args.arbiter)
         met = goals_met(result)
         all_met = all_met and met
         print("%-4s %-22s %7.1f%% %7.1f%% %7.1f%% %8.2f %7d %6d %5s"
@@ -487,20 +504,21 @@ def table_cases(args):
 def table_sweep(args):
     print("Sweep, N=%d, %d cycles: lowest channel %% / lowest host %% per case"
           % (args.channels, args.cycles))
-    header = "%-7s %-7s %-6s %-6s" % ("accept", "window", "iter", "Q=C")
+    header = "%-8s %-7s %-7s %-6s %-6s" % ("arbiter", "accept", "window", "rounds", "Q=C")
     for case in args.cases:
         header += " %13s" % ("(%s)" % case)
     print(header)
-    rows = [("oldest", 1, 1, 8)]
-    for accept in ("oldest", "rr"):
-        for iterations in (1, 2):
-            for depth in (4, 5, 6, 8):
-                rows.append((accept, WINDOW, iterations, depth))
-    for accept, window, iterations, depth in rows:
-        line = "%-7s %-7d %-6d %-6d" % (accept, window, iterations, depth)
+    rows = [("rounds", "oldest", 1, 1, 8)]
+    for arbiter, counts in (("rounds", (1, 2)), ("heads", (2,))):
+        for accept in ("oldest", "rr"):
+            for iterations in counts:
+                for depth in (4, 5, 6, 8):
+                    rows.append((arbiter, accept, WINDOW, iterations, depth))
+    for arbiter, accept, window, iterations, depth in rows:
+        line = "%-8s %-7s %-7d %-6d %-6d" % (arbiter, accept, window, iterations, depth)
         for case in args.cases:
             result = run_case(case, args.channels, depth, depth, accept, window,
-                              iterations, args.cycles, args.seed)
+                              iterations, args.cycles, args.seed, arbiter)
             host = min(result["host_write"], result["host_read"])
             mark = " " if goals_met(result) else "*"
             line += " %5.1f/%5.1f%s" % (result["channel_min"], host, mark)
@@ -520,7 +538,7 @@ def table_latency(args):
             sources = [Idle() for _ in range(count)]
             sources[r] = Single(False, addr)
             xbar = Crossbar(sources, args.credits, args.depth, args.accept, args.window,
-                            iterations=args.iterations)
+                            iterations=args.iterations, arbiter=args.arbiter)
             for _ in range(20):
                 xbar.step()
             latency = xbar.requesters[r].latencies[0]
@@ -538,7 +556,8 @@ def table_latency(args):
             sources = [Idle() for _ in range(count)]
             sources[0] = Stream([queue_base(0)])
             xbar = Crossbar(sources, credits, max(credits, args.depth), args.accept,
-                            args.window, loop_extra=extra, iterations=args.iterations)
+                            args.window, loop_extra=extra, iterations=args.iterations,
+                            arbiter=args.arbiter)
             xbar.run(2000)
             line += " %11.1f%%" % (100.0 * xbar.requesters[0].granted / 2000) if extra == 0 \
                 else " %17.1f%%" % (100.0 * xbar.requesters[0].granted / 2000)
@@ -571,6 +590,7 @@ def main():
     parser.add_argument("--channels", type=int, default=6)
     parser.add_argument("--depth", type=int, default=8)
     parser.add_argument("--credits", type=int, default=8)
+    parser.add_argument("--arbiter", choices=["heads", "rounds"], default="heads")
     parser.add_argument("--accept", choices=["oldest", "rr"], default="oldest")
     parser.add_argument("--window", type=int, default=WINDOW)
     parser.add_argument("--iterations", type=int, default=2)

@@ -21,22 +21,26 @@ module xtr_xbar
 
   localparam int WINDOW = XBAR_LOOKAHEAD;
   localparam int DEPTH = XBAR_QUEUE_DEPTH;
+  localparam int BIDS = WINDOW - 1;
 
-  logic [NUM_REQ*WINDOW-1:0]    bid_valid;
-  logic [NUM_REQ*WINDOW*16-1:0] bid_bank;
-  logic [NUM_REQ*WINDOW-1:0]    take;
+  logic [NUM_REQ*16-1:0]        head_bank;
+  logic [NUM_REQ*BIDS*16-1:0]   bid_bank;
+  logic [NUM_REQ*WINDOW-1:0]    granted;
+  logic [NUM_REQ-1:0]           taken;
   logic [NUM_REQ*16-1:0]        accept_bank;
   logic [15:0]                  bank_accept;
-  logic [NUM_REQ-1:0]           taken;
   logic [NUM_REQ*DEPTH-1:0]     take_slot;
-  logic [NUM_REQ-1:0]           take_write;
-  logic [NUM_REQ*TAG_W-1:0]     take_tag;
-  logic [NUM_REQ*DEPTH-1:0]     read_slot;
+  logic [NUM_REQ*DEPTH-1:0]     take_write_slot;
   logic [NUM_REQ-1:0]           read_write;
   logic [NUM_REQ*8-1:0]         read_row;
   logic [NUM_REQ*64-1:0]        read_wdata;
+  logic [NUM_REQ*TAG_W-1:0]     read_tag;
   logic [15:0]                  command_valid;
   logic [NUM_REQ-1:0]           command_owner [16];
+  logic [NUM_REQ*DEPTH-1:0]     command_slot;
+  logic [NUM_REQ*DEPTH-1:0]     command_write_slot;
+  logic [NUM_REQ-1:0]           command_taken;
+  logic [NUM_REQ*16-1:0]        command_bank;
   logic [15:0]                  command_write;
   logic [7:0]                   command_row   [16];
   logic [63:0]                  command_wdata [16];
@@ -49,26 +53,26 @@ module xtr_xbar
       .DEPTH (DEPTH),
       .WINDOW(WINDOW)
     ) u_queue (
-      .clk       (clk),
-      .rst       (rst),
-      .push      (req_valid[r]),
-      .push_write(req_write[r]),
-      .push_addr (req_addr[r*12 +: 12]),
-      .push_wdata(req_wdata[r*64 +: 64]),
-      .push_tag  (req_tag[r*TAG_W +: TAG_W]),
-      .bid_valid (bid_valid[r*WINDOW +: WINDOW]),
-      .bid_bank  (bid_bank[r*WINDOW*16 +: WINDOW*16]),
-      .take      (take[r*WINDOW +: WINDOW]),
-      .take_slot (take_slot[r*DEPTH +: DEPTH]),
-      .take_write(take_write[r]),
-      .take_tag  (take_tag[r*TAG_W +: TAG_W]),
-      .read_slot (read_slot[r*DEPTH +: DEPTH]),
-      .read_write(read_write[r]),
-      .read_row  (read_row[r*8 +: 8]),
-      .read_wdata(read_wdata[r*64 +: 64])
+      .clk            (clk),
+      .rst            (rst),
+      .push           (req_valid[r]),
+      .push_write     (req_write[r]),
+      .push_addr      (req_addr[r*12 +: 12]),
+      .push_wdata     (req_wdata[r*64 +: 64]),
+      .push_tag       (req_tag[r*TAG_W +: TAG_W]),
+      .head_bank      (head_bank[r*16 +: 16]),
+      .bid_bank       (bid_bank[r*BIDS*16 +: BIDS*16]),
+      .granted        (granted[r*WINDOW +: WINDOW]),
+      .take_slot      (take_slot[r*DEPTH +: DEPTH]),
+      .take_write_slot(take_write_slot[r*DEPTH +: DEPTH]),
+      .read_valid     (command_taken[r]),
+      .read_slot      (command_slot[r*DEPTH +: DEPTH]),
+      .read_write_slot(command_write_slot[r*DEPTH +: DEPTH]),
+      .read_write     (read_write[r]),
+      .read_row       (read_row[r*8 +: 8]),
+      .read_wdata     (read_wdata[r*64 +: 64]),
+      .read_tag       (read_tag[r*TAG_W +: TAG_W])
     );
-
-    assign taken[r] = |take[r*WINDOW +: WINDOW];
   end
 
   // matching
@@ -78,43 +82,44 @@ module xtr_xbar
   ) u_match (
     .clk        (clk),
     .rst        (rst),
-    .bid_valid  (bid_valid),
+    .head_bank  (head_bank),
     .bid_bank   (bid_bank),
-    .take       (take),
+    .granted    (granted),
+    .taken      (taken),
     .accept_bank(accept_bank),
     .bank_valid (bank_accept)
   );
 
-  // return a credit for every entry taken
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      req_credit <= '0;
-    end else begin
-      req_credit <= taken;
-    end
-  end
-
   // E2 bank command registers
-  // They hold the grant, that is which requester owns each bank and which slot each
-  // requester's taken entry sits in. The row and data are selected from the slot after E2, so
-  // no 64-bit select hangs on the matching path.
+  // They hold only one-hot selects: the bank and slot of each requester's taken entry, which also
+  // tell each bank its owner. Row, data, write flag and tag are read from the slot after E2.
   always_ff @(posedge clk) begin
     if (rst) begin
       command_valid <= '0;
-      read_slot <= '0;
-      for (int b = 0; b < 16; b++) begin
-        command_owner[b] <= '0;
-      end
+      command_taken <= '0;
     end else begin
       command_valid <= bank_accept;
-      read_slot <= take_slot;
-      for (int b = 0; b < 16; b++) begin
-        for (int r = 0; r < NUM_REQ; r++) begin
-          command_owner[b][r] <= accept_bank[r*16+b];
-        end
+      command_taken <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_slot <= take_slot;
+    command_write_slot <= take_write_slot;
+    command_bank <= accept_bank;
+  end
+
+  // read each bank's owner from the granted banks
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      for (int r = 0; r < NUM_REQ; r++) begin
+        command_owner[b][r] = command_bank[r*16+b];
       end
     end
   end
+
+  // return a credit for every entry taken
+  assign req_credit = command_taken;
 
   // select each bank's row and data
   always_comb begin
@@ -149,10 +154,10 @@ module xtr_xbar
   ) u_return (
     .clk        (clk),
     .rst        (rst),
-    .grant_valid(taken),
-    .grant_write(take_write),
-    .grant_tag  (take_tag),
-    .grant_bank (accept_bank),
+    .grant_valid(command_taken),
+    .grant_write(read_write),
+    .grant_tag  (read_tag),
+    .grant_bank (command_bank),
     .bank_rdata (bank_rdata),
     .rsp_valid  (rsp_valid),
     .rsp_write  (rsp_write),

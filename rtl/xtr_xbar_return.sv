@@ -5,7 +5,7 @@ module xtr_xbar_return #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
-  // accepted grants, before E2
+  // E2 grant and the taken entry's slot
   input  logic [NUM_REQ-1:0]       grant_valid,
   input  logic [NUM_REQ-1:0]       grant_write,
   input  logic [NUM_REQ*TAG_W-1:0] grant_tag,
@@ -19,10 +19,6 @@ module xtr_xbar_return #(
   output logic [NUM_REQ*64-1:0]    rsp_rdata
 );
 
-  logic [NUM_REQ-1:0]       e2_valid;
-  logic [NUM_REQ-1:0]       e2_write;
-  logic [NUM_REQ*TAG_W-1:0] e2_tag;
-  logic [NUM_REQ*16-1:0]    e2_bank;
   logic [NUM_REQ-1:0]       e3_valid;
   logic [NUM_REQ-1:0]       e3_write;
   logic [NUM_REQ*TAG_W-1:0] e3_tag;
@@ -33,37 +29,22 @@ module xtr_xbar_return #(
   logic [NUM_REQ*64-1:0]    e4_rdata;
   logic [NUM_REQ*64-1:0]    read_data;
 
-  // E2 grant registers
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      e2_valid <= '0;
-    end else begin
-      e2_valid <= grant_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    e2_write <= grant_write;
-    e2_tag <= grant_tag;
-    e2_bank <= grant_bank;
-  end
-
   // E3 bank select, cleared for writes so that an acknowledge carries zero data
   always_ff @(posedge clk) begin
     if (rst) begin
       e3_valid <= '0;
       e3_select <= '0;
     end else begin
-      e3_valid <= e2_valid;
+      e3_valid <= grant_valid;
       for (int r = 0; r < NUM_REQ; r++) begin
-        e3_select[r*16 +: 16] <= e2_bank[r*16 +: 16] & {16{e2_valid[r] & ~e2_write[r]}};
+        e3_select[r*16 +: 16] <= grant_bank[r*16 +: 16] & {16{grant_valid[r] & ~grant_write[r]}};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    e3_write <= e2_write;
-    e3_tag <= e2_tag;
+    e3_write <= grant_write;
+    e3_tag <= grant_tag;
   end
 
   // select the granted bank's read data

@@ -1,8 +1,9 @@
 Crossbar cycle model runs
 =========================
 
-These runs set the crossbar's arbiter, slot queue depth and credit count before the RTL was written.
+These runs set the crossbar's arbiter, slot queue depth and credit count before the RTL was written, and checked the arbiter again when its first round was cut to the queue heads for timing.
 The model (``model/xbar_cycle.py``) steps the port, slot queues, matching arbiter, credit loop and return pipeline cycle by cycle.
+``--arbiter rounds`` selects rounds of grant and accept over the whole window, and ``--arbiter heads`` (the default) a first round of queue heads only, followed by rounds of grant and accept.
 Channels offer a request every cycle.
 The host write requester is fed by one 128-bit beat per 400 MHz host cycle through an 8-beat FIFO, and the host read requester drains into an 8-beat FIFO at the same rate, with 3 core cycles for each crossing.
 Five traffic cases were run: (a) sequential streams over each channel's own rings, (b) channels in step with the same offsets from their own ring bases, (c) random mix of queue reads and response writes, (d) random addresses, and (e) the sustained workload, in which each channel alternates a step access (drive read from its queue ring, or sample write into its response ring) with a pattern read of its rings.
@@ -15,7 +16,7 @@ The first run used the arbiter as planned, with one round of grant and accept.
 
 ::
 
-    python3 model/xbar_cycle.py cases --iterations 1
+    python3 model/xbar_cycle.py cases --arbiter rounds --iterations 1
 
     case traffic                chan min  host wr  host rd  lat avg lat max  queue  goal
     a    sequential streams        99.9%    91.6%    91.4%     9.98      27      8  MISS
@@ -123,20 +124,21 @@ A star marks a missed goal.
      - 97.7 / 99.9
      - 98.8 / 100.0
 
-The full sweep, with depths 4, 5, 6 and 8 for both accept rules and both round counts, is printed by the command above.
+The full sweep, with depths 4, 5, 6 and 8 for both accept rules and both round counts, is printed by the command above, together with the arbiter of heads first that is described further down.
 
 Chosen configuration
 --------------------
 
 Two rounds, oldest-first accept, slot queue depth 8 and 8 credits.
+The first RTL was built this way, and its first round was later cut to the queue heads (see Heads in round one).
 Depth 6 meets the goals with 1.2 points to spare in case (d), and depth 8 keeps 3 points, which is the architecture's planned size.
 Oldest-first accept is as good as round robin and needs only a four-way priority pick, and it keeps per-bank order without the queue comparing banks.
 
 ::
 
-    python3 model/xbar_cycle.py cases --channels 4
-    python3 model/xbar_cycle.py cases --channels 6
-    python3 model/xbar_cycle.py cases --channels 7
+    python3 model/xbar_cycle.py cases --arbiter rounds --channels 4
+    python3 model/xbar_cycle.py cases --arbiter rounds --channels 6
+    python3 model/xbar_cycle.py cases --arbiter rounds --channels 7
 
 .. list-table:: Lowest channel share, host write and host read rates (percent)
    :header-rows: 1
@@ -169,6 +171,69 @@ Oldest-first accept is as good as round robin and needs only a four-way priority
 A second seed (``--seed 2``) at N = 6 gives the same figures within 0.2 points.
 The highest latency seen under load is 31 cycles at N = 6 and 33 at N = 7.
 
+Heads in round one
+------------------
+
+Synthesis of the first RTL put both rounds of grant and accept, the accept's select from banks back to entries and the queue update in one cycle, at -424 ps in the synthesis timing proxy (see the run record on crossbar timing).
+In the new arbiter only the queue heads bid in round one.
+Each head bank is granted to one head by round robin, with no accept step, and round two is one round of grant and accept for the other three window entries on the banks and requesters left.
+The round-robin orders move in round one only, so a waiting head is passed over by each other requester at most once.
+
+::
+
+    python3 model/xbar_cycle.py cases --channels 4
+    python3 model/xbar_cycle.py cases --channels 6
+    python3 model/xbar_cycle.py cases --channels 7
+
+    Traffic cases, N=6, Q=8, credits=8, arbiter=heads, accept=oldest, window=4, rounds=2, 20000 cycles
+    case traffic                chan min  host wr  host rd  lat avg lat max  queue  goal
+    a    sequential streams       100.0%   100.0%   100.0%     7.56      11      4   met
+    b    channels in step         100.0%   100.0%   100.0%     7.80      11      5   met
+    c    mixed read and write      98.6%   100.0%    99.7%     9.45      18      8   met
+    d    random banks              97.9%   100.0%    99.9%     9.44      20      8   met
+    e    sustained workload        99.0%   100.0%   100.0%     9.33      17      7   met
+    RESULT goals met
+
+.. list-table:: Lowest channel share, host write and host read rates (percent), heads in round one
+   :header-rows: 1
+
+   * - Case
+     - N = 4
+     - N = 6
+     - N = 7
+   * - (a) sequential streams
+     - 100.0 / 100.0 / 100.0
+     - 100.0 / 100.0 / 100.0
+     - 100.0 / 100.0 / 100.0
+   * - (b) channels in step
+     - 100.0 / 100.0 / 100.0
+     - 100.0 / 100.0 / 100.0
+     - 100.0 / 100.0 / 100.0
+   * - (c) mixed read and write
+     - 99.7 / 100.0 / 100.0
+     - 98.6 / 100.0 / 99.7
+     - 97.8 / 100.0 / 99.3
+   * - (d) random banks
+     - 99.4 / 100.0 / 100.0
+     - 97.9 / 100.0 / 99.9
+     - 96.1 / 100.0 / 99.8
+   * - (e) sustained workload
+     - 99.8 / 100.0 / 100.0
+     - 99.0 / 100.0 / 100.0
+     - 98.0 / 100.0 / 100.0
+
+Every case meets the goals at every channel count.
+Against two full rounds the lowest channel share is at most 0.7 points lower (case (d), N = 7) and up to 0.7 points higher (case (e), N = 6).
+The highest latency under load falls from 29 to 17 cycles in case (e) at N = 6 and from 33 to 22 in case (d) at N = 7, because a head waits for at most N + 1 other grants.
+A second seed (``--seed 2``) at N = 6 gives the same figures within 0.2 points.
+In the sweep, depth 6 meets the goals with 1.1 points to spare and depth 8 with 2.8.
+
+::
+
+    heads    oldest  4       2      6      100.0/100.0  100.0/100.0   97.5/ 99.7   96.1/100.0   97.7/100.0
+    heads    oldest  4       2      8      100.0/100.0  100.0/100.0   98.7/ 99.7   97.8/ 99.9   99.0/100.0
+    heads    rr      4       2      8      100.0/100.0  100.0/100.0   98.8/ 99.8   97.7/100.0   98.7/100.0
+
 Latency and credit loop
 -----------------------
 
@@ -193,8 +258,7 @@ What the model leaves out
 
 The model has no channel stalls, drive buffer limits or ring-full conditions, so channels offer without pause.
 Host transactions are fixed at 16 words and host read records at 16 words, and the host FIFO crossings are a fixed 3-cycle delay rather than Gray-pointer synchronizers.
-Timing of the two-round arbiter is not modelled.
-It must be checked on the placed design, because it doubles the logic depth of the E1 to E2 stage.
+Timing is not modelled, and the run record on crossbar timing gives it for the RTL.
 
 Trial synthesis of the RTL
 --------------------------

@@ -103,7 +103,9 @@ module xtr_xbar_tb;
   end
 
   for (genvar r = 0; r < NUM_REQ; r++) begin : g_overflow
-    assign queue_overflow[r] = dut.g_queue[r].u_queue.push & ~((|dut.g_queue[r].u_queue.insert) & (|dut.g_queue[r].u_queue.allocate));
+    assign queue_overflow[r] = dut.g_queue[r].u_queue.push
+                               & ((dut.g_queue[r].u_queue.valid[XBAR_QUEUE_DEPTH-1] & ~dut.g_queue[r].u_queue.any_take)
+                                  | ~(|dut.g_queue[r].u_queue.allocate));
   end
 
   // scoreboard state
