@@ -5,6 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 Only faults shown by a failing case were kept.
 The table keeps each finding with its failing case, its severity, the fix that the plan took, and the test or run that covers it.
 Findings R-1 to R-6 came from a second reading of the plan and were checked against the design as built.
+Rows R-7 onward record later changes of the architecture, each worked through against the failing case that called for it.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,13 @@ Findings R-1 to R-6 came from a second reading of the plan and were checked agai
      - high
      - Cross-domain reset levels pass both edges through two-flop synchronizers without asynchronous clear.
      - bench ``reset_min``; crossing check
+   * - R-7
+     - With 8 drive buffer entries, a watermark of 3 and a step every 2 cycles, a refill load is needed 11 cycles after it is allocated and takes 9 without contention, so a slot queue backlog of 3 cycles raises the stall. The sustained workload gave 93.2% per channel against the 95% goal.
+     - high
+     - The drive buffer has 12 entries. The watermark rule is unchanged, and the load destination field and buffer index follow the new size.
+     - bench ``workload``; channel unit test of the drive buffer depth
+   * - R-8
+     - Two rounds of grant and accept, the take and the queue close-up in one cycle end 0.71 ns late at the slow corner after placement, on every queue of the crossbar.
+     - high
+     - Round one grants queue heads only, without an accept step, and round two runs one grant and accept for the other window entries from inputs found beside round one. Positions carry only slot and bank, and the E2 registers hold one-hot selects. The round-robin orders move in round one only, so a waiting head is passed over by each other requester at most once.
+     - crossbar cycle model at N = 4, 6 and 7; crossbar unit test; bench ``latency`` and ``workload``
