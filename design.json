@@ -33,6 +33,7 @@
     "rtl/xtr_regs_file.sv",
     "rtl/xtr_regs_port.sv",
     "rtl/xtr_reset.sv",
+    "rtl/xtr_reset_copy.sv",
     "rtl/xtr_reset_sync.sv",
     "rtl/xtr_step_stall.sv",
     "rtl/xtr_sync2.sv",

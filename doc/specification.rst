@@ -443,6 +443,13 @@ Flops other than the reset synchronizers have synchronous resets, because no ASA
 Where a reset of one domain controls logic of another domain that keeps running (the host requesters' stop inputs and the drain sequencer in ``core_clk``, the credit and FIFO control in ``host_clk``), both its assertion and its release pass through a two-flop synchronizer without asynchronous clear, so the logic sees one clean level in every flop.
 Every clock gate is forced open while its domain is in reset, so gated flops take their reset value.
 
+The ``core_clk`` reset reaches nearly every flop on the die, so its synchronizer drives one registered copy per unit instead: one for each channel, the crossbar, the core side of the host link, the core side of the register port, and step and stall.
+Every copy is a single flop, so all units enter and leave reset at the same edge, one cycle after the synchronizer.
+After ``core_rst_n`` falls, every unit is reset at the second ``core_clk`` edge, and ``emu_drive`` and ``emu_stall`` hold their reset values from that edge on.
+After ``core_rst_n`` rises, the units are still reset at the third edge and run from the fourth.
+The copies are kit flip-flops inside ``xtr_reset_copy``, because synthesis would merge equal inferred flops back into one.
+The ``host_clk`` and ``cfg_clk`` resets reach a few hundred flops within their own bands, so they are taken straight from their synchronizers.
+
 .. list-table::
    :header-rows: 1
 
@@ -451,7 +458,7 @@ Every clock gate is forced open while its domain is in reset, so gated flops tak
      - Reason
    * - ``core_rst_n``
      - 20 ns
-     - 16 core cycles for the synchronizer and two gated edges, and 4 host cycles for the host side to see it
+     - 16 core cycles for the synchronizer, the unit's reset copy and two gated edges, and 4 host cycles for the host side to see it
    * - ``host_rst_n``
      - 20 ns
      - 8 host cycles, and at least 4 core cycles for the core side to see it and start the drain

@@ -47,6 +47,10 @@ module xtr
   localparam int HOST_READ = NUM_CHANNELS + 1;
 
   logic                        core_rst;
+  logic                        regs_core_rst;
+  logic                        step_rst;
+  logic                        host_core_rst;
+  logic                        xbar_rst;
   logic                        host_rst;
   logic                        cfg_rst;
   logic                        host_rst_at_core;
@@ -117,13 +121,39 @@ module xtr
     .core_rst_at_cfg (core_rst_at_cfg)
   );
 
+  // One registered copy of core_rst per unit keeps the reset nets local. Every unit leaves
+  // reset one edge after the synchronizer, at the same edge as every other unit.
+  xtr_reset_copy u_regs_reset (
+    .clk   (core_clk),
+    .rst_in(core_rst),
+    .rst   (regs_core_rst)
+  );
+
+  xtr_reset_copy u_step_reset (
+    .clk   (core_clk),
+    .rst_in(core_rst),
+    .rst   (step_rst)
+  );
+
+  xtr_reset_copy u_host_reset (
+    .clk   (core_clk),
+    .rst_in(core_rst),
+    .rst   (host_core_rst)
+  );
+
+  xtr_reset_copy u_xbar_reset (
+    .clk   (core_clk),
+    .rst_in(core_rst),
+    .rst   (xbar_rst)
+  );
+
   // register port and control
   xtr_regs #(.NUM_CHANNELS(NUM_CHANNELS)) u_regs (
     .cfg_clk        (cfg_clk),
     .cfg_rst        (cfg_rst),
     .core_rst_at_cfg(core_rst_at_cfg),
     .core_clk       (core_clk),
-    .core_rst       (core_rst),
+    .core_rst       (regs_core_rst),
     .cfg_rst_at_core(cfg_rst_at_core),
     .reg_req        (reg_req),
     .reg_ack        (reg_ack),
@@ -169,7 +199,7 @@ module xtr
   // step and stall
   xtr_step_stall #(.NUM_CHANNELS(NUM_CHANNELS)) u_step_stall (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (step_rst),
     .emu_step   (emu_step),
     .emu_stall  (emu_stall),
     .step       (step),
@@ -179,6 +209,7 @@ module xtr
   );
 
   // channels
+  // Each channel registers its own copies of core_rst, one for each of its parts.
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_chan
     xtr_chan #(.CHANNEL(c)) u_chan (
       .clk           (core_clk),
@@ -233,7 +264,7 @@ module xtr
     .host_rst          (host_rst),
     .core_rst_at_host  (core_rst_at_host),
     .core_clk          (core_clk),
-    .core_rst          (core_rst),
+    .core_rst          (host_core_rst),
     .host_rst_at_core  (host_rst_at_core),
     .ingress_valid     (ingress_valid),
     .ingress_ready     (ingress_ready),
@@ -280,7 +311,7 @@ module xtr
   // crossbar and banks
   xtr_xbar #(.NUM_CHANNELS(NUM_CHANNELS)) u_xbar (
     .clk       (core_clk),
-    .rst       (core_rst),
+    .rst       (xbar_rst),
     .req_valid (xbar_req_valid),
     .req_write (xbar_req_write),
     .req_addr  (xbar_req_addr),

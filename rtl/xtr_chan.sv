@@ -222,9 +222,22 @@ module xtr_chan
     .gated_clk  (gated_clk)
   );
 
+  // Give each part its own registered copy of the reset, so that no reset net spans the
+  // channel. The top feeds the synchronizer's output, so every part leaves reset one edge after
+  // it, as the other units do.
+  logic [12:0] part_rst;
+
+  for (genvar part = 0; part < 13; part++) begin : g_reset
+    xtr_reset_copy u_copy (
+      .clk   (clk),
+      .rst_in(rst),
+      .rst   (part_rst[part])
+    );
+  end
+
   xtr_chan_control u_control (
     .gated_clk      (gated_clk),
-    .rst            (rst),
+    .rst            (part_rst[0]),
     .scan_mode      (scan_mode),
     .enable         (enable),
     .restart        (restart),
@@ -249,7 +262,7 @@ module xtr_chan
   // microcode SRAM and its window, on the ungated clock
   xtr_chan_window u_window (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (part_rst[1]),
     .ucode_req   (ucode_req),
     .ucode_write (ucode_write),
     .ucode_addr  (ucode_addr),
@@ -278,7 +291,7 @@ module xtr_chan
   xtr_chan_fetch u_fetch (
     .clk                (clk),
     .gated_clk          (gated_clk),
-    .rst                (rst),
+    .rst                (part_rst[2]),
     .clear              (clear),
     .fetch_enable       (fetch_enable),
     .window_cycle       (window_cycle),
@@ -309,7 +322,7 @@ module xtr_chan
     .CHANNEL(CHANNEL)
   ) u_decode (
     .gated_clk         (gated_clk),
-    .rst               (rst),
+    .rst               (part_rst[3]),
     .issue_enable      (issue_enable),
     .advance           (advance),
     .flush             (flush),
@@ -391,7 +404,7 @@ module xtr_chan
 
   xtr_chan_regfile u_regfile (
     .gated_clk   (gated_clk),
-    .rst         (rst),
+    .rst         (part_rst[4]),
     .clear       (clear),
     .load_issue  (load_issue),
     .load_reg    (load_reg),
@@ -409,7 +422,7 @@ module xtr_chan
 
   xtr_chan_execute u_execute (
     .gated_clk          (gated_clk),
-    .rst                (rst),
+    .rst                (part_rst[5]),
     .advance            (advance),
     .e_valid            (e_valid),
     .e_a                (e_a),
@@ -466,7 +479,7 @@ module xtr_chan
 
   xtr_chan_memory u_memory (
     .gated_clk  (gated_clk),
-    .rst        (rst),
+    .rst        (part_rst[6]),
     .run        (enable),
     .m_valid    (m_valid),
     .m_alu      (m_alu),
@@ -507,7 +520,7 @@ module xtr_chan
     .CREDITS(XBAR_CREDITS)
   ) u_xbar_port (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (part_rst[7]),
     .issue_valid   (issue_valid),
     .issue_ready   (issue_ready),
     .issue_write   (issue_write),
@@ -533,7 +546,7 @@ module xtr_chan
   xtr_chan_loads u_loads (
     .clk             (clk),
     .gated_clk       (gated_clk),
-    .rst             (rst),
+    .rst             (part_rst[8]),
     .clear           (clear),
     .queue_claim     (queue_claim),
     .q_tail_pub      (q_tail_pub),
@@ -567,7 +580,7 @@ module xtr_chan
   xtr_chan_record u_record (
     .clk             (clk),
     .gated_clk       (gated_clk),
-    .rst             (rst),
+    .rst             (part_rst[9]),
     .rec_store       (rec_store),
     .rec_pad         (rec_pad),
     .rec_header      (rec_header),
@@ -588,7 +601,7 @@ module xtr_chan
 
   xtr_chan_drive u_drive (
     .gated_clk  (gated_clk),
-    .rst        (rst),
+    .rst        (part_rst[10]),
     .clear      (clear),
     .alloc      (drive_alloc),
     .alloc_index(drive_alloc_index),
@@ -607,7 +620,7 @@ module xtr_chan
 
   xtr_chan_sample u_sample (
     .gated_clk(gated_clk),
-    .rst      (rst),
+    .rst      (part_rst[11]),
     .step     (step),
     .push     (sample_push),
     .push_data(sample_push_data),
@@ -621,7 +634,7 @@ module xtr_chan
   xtr_chan_bfm u_bfm (
     .clk           (clk),
     .gated_clk     (gated_clk),
-    .rst           (rst),
+    .rst           (part_rst[12]),
     .clear         (clear),
     .run           (enable),
     .step          (step),

@@ -242,9 +242,13 @@ module xtr_host_ingress
     end
   end
 
+  // Write each entry under its own decoded enable. Yosys writes a store at a variable offset
+  // as a part-select at a negative offset, and Verilator reads every bit of that as unknown.
   always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      ingress_storage[wptr[2:0]*ENTRY_W +: ENTRY_W] <= entry;
+    for (int e = 0; e < 8; e++) begin
+      if (fifo_write && wptr[2:0] == 3'(e)) begin
+        ingress_storage[e*ENTRY_W +: ENTRY_W] <= entry;
+      end
     end
   end
 

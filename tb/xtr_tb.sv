@@ -588,6 +588,7 @@ module xtr_tb;
     #(0.041);
     fork
       if (core) begin
+        u_emu.reset_fall = $realtime;
         core_rst_n = 0;
         #(core_ns);
         core_rst_n = 1;
@@ -960,6 +961,7 @@ module xtr_tb;
     read_register(REG_STEP_COUNT, value);
     if (value != 32'(u_emu.total_steps))
       fail($sformatf("case %s: STEP_COUNT %0d, %0d steps given", name, value, u_emu.total_steps));
+    expect_register(REG_STALL_COUNT, u_emu.stall_counted, $sformatf("case %s STALL_COUNT", name));
     note($sformatf("case %s passed: %0d steps, egress beats%s", name, u_emu.total_steps,
                    per_channel(case_egress_got)));
     u_emu.total_steps = 0;
@@ -1040,6 +1042,8 @@ module xtr_tb;
     read_register(REG_LATENCY + 16'(r), value);
     if (value[7:0] == 8'hFF || value[7:0] != value[15:8])
       fail($sformatf("%s: LATENCY %0d reads 0x%08h after one request to bank %0d", what, r, value, bank));
+    else if (int'(value[15:8]) != BANK_LATENCY)
+      fail($sformatf("%s: %0d cycles for one request to bank %0d, expected %0d", what, value[15:8], bank, BANK_LATENCY));
     latency_table[r][bank] = int'(value[15:8]);
   endtask
 
@@ -1104,6 +1108,7 @@ module xtr_tb;
     expect_register(chan_reg(num_channels, CH_QBASE), 0, "page of a channel that does not exist");
     write_register(chan_reg(num_channels, CH_QBASE), 32'h55);
     expect_register(chan_reg(num_channels, CH_QBASE), 0, "write to a page of a channel that does not exist");
+    check_size_rules();
 
     // channels beyond those of the latency case: one read of each bank
     for (int c = case_used; c < num_channels; c++) begin
@@ -1267,6 +1272,176 @@ module xtr_tb;
     if (value[ST_REFUSED]) fail("accepted ring writes set the refused bit");
     write_register(chan_reg(1, CH_CTRL), 0);
     write_register(chan_reg(2, CH_CTRL), 0);
+
+    run_sequencer_check();
+  endtask
+
+  // write ring sizes and MAX_TXN on disabled channels with empty queues
+  task automatic check_size_rules();
+    int sizes [15] = '{16, 32, 48, 64, 96, 128, 256, 384, 512, 640, 768, 1023, 1024, 1536, 2048};
+    int max_txn [8] = '{16, 31, 32, 100, 256, 257, 1024, 2048};
+    bit valid;
+    int c;
+    note("ring size and MAX_TXN rules");
+
+    // response ring sizes: a power of two from 32 to 1,024 words
+    for (int i = 0; i < 15; i++) begin
+      c = i % num_channels;
+      valid = sizes[i] >= MIN_RING_WORDS && sizes[i] <= MAX_RING_WORDS && (sizes[i] & (sizes[i] - 1)) == 0;
+      write_register(chan_reg(c, CH_RSIZE), sizes[i]);
+      expect_register(chan_reg(c, CH_RSIZE), valid ? sizes[i] : 256, $sformatf("RSIZE after a write of %0d", sizes[i]));
+      write_register(chan_reg(c, CH_RSIZE), 256);
+    end
+    write_register(chan_reg(1, CH_RSIZE), 32'h0001_0040);
+    expect_register(chan_reg(1, CH_RSIZE), 256, "RSIZE after a write with bits above 10");
+
+    // queue ring sizes: also at least MAX_TXN
+    write_register(chan_reg(2, CH_QSIZE), 128);
+    expect_register(chan_reg(2, CH_QSIZE), 256, "QSIZE below MAX_TXN");
+    write_register(chan_reg(2, CH_QSIZE), 768);
+    expect_register(chan_reg(2, CH_QSIZE), 256, "QSIZE of 768");
+
+    // MAX_TXN: 32 to 1,024 words and at most the smallest queue ring
+    for (int i = 0; i < 8; i++) begin
+      valid = max_txn[i] >= MIN_RING_WORDS && max_txn[i] <= 256;
+      write_register(REG_MAX_TXN, max_txn[i]);
+      expect_register(REG_MAX_TXN, valid ? max_txn[i] : 256, $sformatf("MAX_TXN after a write of %0d", max_txn[i]));
+      write_register(REG_MAX_TXN, 256);
+    end
+    write_register(REG_MAX_TXN, 32'h0001_0040);
+    expect_register(REG_MAX_TXN, 256, "MAX_TXN after a write with bits above 10");
+    for (int i = 0; i < num_channels; i++) write_register(chan_reg(i, CH_QSIZE), 1024);
+    write_register(REG_MAX_TXN, 1024);
+    expect_register(REG_MAX_TXN, 1024, "MAX_TXN of 1,024 with every queue ring at 1,024");
+    write_register(REG_MAX_TXN, 1025);
+    expect_register(REG_MAX_TXN, 1024, "MAX_TXN after a write of 1,025");
+    write_register(chan_reg(0, CH_QSIZE), 512);
+    expect_register(chan_reg(0, CH_QSIZE), 1024, "QSIZE below MAX_TXN of 1,024");
+    write_register(REG_MAX_TXN, 256);
+    for (int i = 0; i < num_channels; i++) write_register(chan_reg(i, CH_QSIZE), 256);
+    for (int i = 0; i < num_channels; i++) expect_register(chan_reg(i, CH_QSIZE), 256, "QSIZE restored");
+  endtask
+
+  // queue words of the sequencer check
+  function automatic logic [63:0] sequencer_word(int c, int run, int k);
+    logic [31:0] key;
+    key = {8'hC0, 4'(c), 4'(run), 16'(k)};
+    return {mix32(key), mix32(key ^ 32'h0f0f_0f0f)};
+  endfunction
+
+  // Run one program on every channel, then restart it, and check both records. Each load is
+  // followed by a load to another register before it returns, and every counter loops once
+  // without and once with a taken branch in its body, so that the restore after a flush is seen.
+  task automatic run_sequencer_check();
+    localparam int PROGRAM_WORDS = 46;
+    logic [63:0] words [6];
+    logic [63:0] record [8];
+    int waited;
+    bit busy;
+    note("sequencer check on every channel");
+    reset_all();
+
+    for (int i = 0; i < 256; i++) program_words[i] = op_halt();
+    program_words[0] = op_ldq(0, 0);
+    program_words[1] = op_ldq(0, 1);
+    program_words[2] = op_ldq(0, 2);
+    program_words[3] = op_ldq(0, 3);
+    program_words[4] = op_ldq(0, 0);
+    program_words[5] = op_ldq(0, 1);
+    program_words[6] = op_std(2);
+    program_words[7] = op_alu(2, 3, ALU_ADD, 0);
+    program_words[8] = op_std(0);
+    program_words[9] = op_std(1);
+    program_words[10] = op_std(2);
+    program_words[11] = op_std(3);
+    program_words[12] = op_alu(3, 3, ALU_ANDI, 0);
+    program_words[13] = op_alu(1, 1, ALU_ANDI, 0);
+    program_words[14] = op_loop(0, 18, 3);
+    program_words[15] = op_alu(1, 1, ALU_ADDI, 1);
+    program_words[16] = op_loop(3, 17, 4);
+    program_words[17] = op_alu(1, 1, ALU_ADDI, 16);
+    program_words[18] = op_alu(1, 1, ALU_ADDI, 256);
+    program_words[19] = op_loop(1, 21, 2);
+    program_words[20] = op_alu(1, 1, ALU_ADDI, 4096);
+    program_words[21] = op_alu(1, 1, ALU_ADDI, 8192);
+    program_words[22] = op_loop(2, 24, 3);
+    program_words[23] = op_alu(1, 1, ALU_ADDI, 2);
+    program_words[24] = op_alu(1, 1, ALU_ADDI, 3);
+    program_words[25] = op_std(1);
+    program_words[26] = op_alu(2, 2, ALU_ANDI, 0);
+    program_words[27] = op_alu(0, 3, ALU_ADDI, 5);
+    program_words[28] = op_loop_reg(2, 35, 0);
+    program_words[29] = op_alu(2, 2, ALU_ADDI, 1);
+    program_words[30] = op_br(0, 0, 32);
+    program_words[31] = op_alu(2, 2, ALU_ADDI, 100);
+    program_words[32] = op_loop(0, 34, 2);
+    program_words[33] = op_br(0, 0, 34);
+    program_words[34] = op_alu(2, 2, ALU_ADDI, 10);
+    program_words[35] = op_alu(2, 2, ALU_ADDI, 1000);
+    program_words[36] = op_loop(1, 39, 2);
+    program_words[37] = op_br(0, 0, 39);
+    program_words[38] = op_alu(2, 2, ALU_ADDI, 100);
+    program_words[39] = op_alu(2, 2, ALU_ADDI, 20000);
+    program_words[40] = op_loop(3, 42, 3);
+    program_words[41] = op_br(0, 0, 42);
+    program_words[42] = op_alu(2, 2, ALU_ADDI, 7);
+    program_words[43] = op_std(2);
+    program_words[44] = op_end(16'h5E00);
+    program_words[45] = op_halt();
+    for (int c = 0; c < num_channels; c++) load_program(c, program_words, PROGRAM_WORDS);
+
+    // expected records, two per channel
+    check_mode = CHECK_CASE;
+    case_used = num_channels;
+    for (int c = 0; c < num_channels; c++) begin
+      case_drive_count[c] = 0;
+      case_egress_count[c] = 8;
+      case_egress_got[c] = 0;
+      for (int run = 0; run < 2; run++) begin
+        for (int k = 0; k < 6; k++) words[k] = sequencer_word(c, run, k);
+        record[0] = record_header(8, 0, 0, run, 16'h5E00, c);
+        record[1] = words[2];
+        record[2] = words[4];
+        record[3] = words[5];
+        record[4] = words[3] + words[4];
+        record[5] = words[3];
+        record[6] = 3 * (1 + 4 * 16 + 256) + 2 * (4096 + 8192) + 3 * (2 + 3);
+        record[7] = 5 * (1 + 2 * 10 + 1000) + 2 * 20000 + 3 * 7;
+        for (int b = 0; b < 4; b++)
+          case_egress[c][run * 4 + b] = {3'b0, b == 3, record[2 * b + 1], record[2 * b]};
+      end
+    end
+
+    // one oversize transaction per channel, then the program's own
+    write_register(REG_MAX_TXN, 32);
+    expect_register(REG_MAX_TXN, 32, "MAX_TXN of 32");
+    u_ingress.clear();
+    u_ingress.strict_order = 1;
+    u_ingress.density = 100;
+    for (int c = 0; c < num_channels; c++)
+      for (int i = 0; i < 17; i++) u_ingress.push(c, i == 16, {64'(i), 64'hD0D0_0000 + 64'(c)});
+
+    for (int run = 0; run < 2; run++) begin
+      for (int c = 0; c < num_channels; c++) begin
+        for (int k = 0; k < 6; k += 2)
+          u_ingress.push(c, k == 4, {sequencer_word(c, run, k + 1), sequencer_word(c, run, k)});
+      end
+      for (int c = 0; c < num_channels; c++) write_register(chan_reg(c, CH_CTRL), run == 0 ? 1 : 3);
+      waited = 0;
+      do begin
+        #(200.0);
+        waited += 200;
+        busy = 0;
+        for (int c = 0; c < num_channels; c++) if (case_egress_got[c] < 4 * (run + 1)) busy = 1;
+        if (waited > 20000) begin
+          fail($sformatf("sequencer check run %0d: egress beats%s", run, per_channel(case_egress_got)));
+          return;
+        end
+      end while (busy);
+      note($sformatf("sequencer check run %0d: records of every channel correct", run));
+    end
+    expect_register(REG_DROP_COUNT, num_channels, "DROP_COUNT after one oversize transaction per channel");
+    check_mode = CHECK_NONE;
   endtask
 
   // resets

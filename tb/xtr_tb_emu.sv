@@ -32,6 +32,7 @@ module xtr_tb_emu #(
   int step_count [N];
   int total_steps;
   int stall_cycles;
+  int stall_counted;
   int rises;
   int cycle;
   int last_step_cycle;
@@ -44,6 +45,7 @@ module xtr_tb_emu #(
   logic [64*N-1:0] drive_seen;
   int reset_edges;
   int reset_quiet;
+  realtime reset_fall;
   logic [31:0] rng;
 
   // drive events for the checkers, valid from one negedge to the next
@@ -63,6 +65,7 @@ module xtr_tb_emu #(
     epoch = 0;
     total_steps = 0;
     stall_cycles = 0;
+    stall_counted = 0;
     rises = 0;
     cycle = 0;
     last_step_cycle = -100;
@@ -72,6 +75,7 @@ module xtr_tb_emu #(
     drive_seen = '0;
     reset_edges = 0;
     reset_quiet = 0;
+    reset_fall = 0;
     rng = 32'h0bad_cafe;
     emu_step = 0;
     emu_sample = '0;
@@ -115,11 +119,20 @@ module xtr_tb_emu #(
     return int'(rng % 100) < gap_pct;
   endfunction
 
+  // Count only the edges after the fall, which the testbench records as it drives the reset,
+  // because an edge at the same instant may see the reset or not.
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     if (emu_stall) stall_cycles <= stall_cycles + 1;
-    reset_edges <= core_rst_n ? 0 : reset_edges + 1;
+    if (core_rst_n) reset_edges <= 0;
+    else if ($realtime > reset_fall) reset_edges <= reset_edges + 1;
     reset_quiet <= !core_rst_n ? 0 : (reset_quiet < 8 ? reset_quiet + 1 : reset_quiet);
+  end
+
+  // stall cycles as STALL_COUNT counts them, which leaves out the stall forced by reset
+  always @(posedge core_clk) begin
+    if (!core_rst_n) stall_counted <= 0;
+    else if (emu_stall && reset_quiet >= 8) stall_counted <= stall_counted + 1;
   end
 
   // Decisions are taken at the falling edge, where emu_stall already holds

@@ -32,6 +32,7 @@ package xtr_tb_pkg;
   localparam logic [15:0] REG_STATUS = 16'h0002;
   localparam logic [15:0] REG_DROP_COUNT = 16'h0003;
   localparam logic [15:0] REG_STEP_COUNT = 16'h0004;
+  localparam logic [15:0] REG_STALL_COUNT = 16'h0005;
   localparam logic [15:0] REG_PERF_CTRL = 16'h0006;
   localparam logic [15:0] REG_CYCLE_COUNT = 16'h0007;
   localparam logic [15:0] REG_ACCESS_COUNT = 16'h0010;
@@ -58,6 +59,18 @@ package xtr_tb_pkg;
 
   // BFM mode
   localparam int BFM_DRIVE = 1;
+
+  // ALU functions
+  localparam int ALU_ADDI = 0;
+  localparam int ALU_ANDI = 1;
+  localparam int ALU_ADD = 7;
+
+  // uncontended crossbar latency, request register to response register
+  localparam int BANK_LATENCY = 6;
+
+  // queue and transaction sizes in words
+  localparam int MIN_RING_WORDS = 32;
+  localparam int MAX_RING_WORDS = 1024;
 
   // egress ready patterns
   localparam int READY_ALWAYS = 0;
@@ -112,6 +125,10 @@ package xtr_tb_pkg;
     return {4'h3, 28'h0};
   endfunction
 
+  function automatic logic [31:0] op_std(int ra);
+    return {4'h4, 4'h0, 2'(ra), 22'h0};
+  endfunction
+
   function automatic logic [31:0] op_end(int user);
     return {4'h5, 12'h0, 16'(user)};
   endfunction
@@ -126,6 +143,10 @@ package xtr_tb_pkg;
 
   function automatic logic [31:0] op_loop(int counter, int last, int count);
     return {4'h9, 2'(counter), 1'b0, 1'b0, 2'b0, 8'(last), 14'(count)};
+  endfunction
+
+  function automatic logic [31:0] op_loop_reg(int counter, int last, int ra);
+    return {4'h9, 2'(counter), 1'b1, 1'b0, 2'(ra), 8'(last), 14'h0};
   endfunction
 
   function automatic logic [31:0] op_br(int cond, int ra, int target);

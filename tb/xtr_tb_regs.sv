@@ -40,11 +40,13 @@ module xtr_tb_regs (
   // drop the request at once when the master itself is reset
   always @(negedge cfg_rst_n) reg_req <= 0;
 
-  // one four-phase access; done is 0 when a cfg reset cut it short
+  // One four-phase access; done is 0 when a cfg reset cut it short. The master drives and
+  // samples the port at the falling edge, because a task that wakes on the rising edge races
+  // with the flops that sample the port at that edge.
   task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit done);
-    @(posedge cfg_clk);
-    while (!cfg_rst_n || busy) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    while (!cfg_rst_n || busy) @(negedge cfg_clk);
     busy = 1;
     reg_addr <= addr;
     reg_write <= write;
@@ -56,7 +58,7 @@ module xtr_tb_regs (
   // raise the request at once, for an access in the first cycle after a reset
   task automatic access_now(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done);
-    while (busy) @(posedge cfg_clk);
+    while (busy) @(negedge cfg_clk);
     busy = 1;
     reg_addr = addr;
     reg_write = write;
@@ -78,7 +80,7 @@ module xtr_tb_regs (
     rdata = '0;
     cycles = 0;
     do begin
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
       cycles++;
       if (!cfg_rst_n) return;
       if (cycles > TIMEOUT_CYCLES) begin
@@ -92,7 +94,7 @@ module xtr_tb_regs (
     reg_req <= 0;
     cycles = 0;
     do begin
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
       cycles++;
       if (!cfg_rst_n) return;
       if (cycles > TIMEOUT_CYCLES) begin

@@ -8,7 +8,7 @@ cd "$root"
 echo "building channel unit testbench"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module chan_tb \
   --Mdir "$out/obj" -o chan_tb \
-  rtl/xtr_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv \
+  rtl/xtr_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/DFFHQNx1_ASAP7_75t_L.sv rtl/xtr_reset_copy.sv tb/models/fakeram7_256x32.sv \
   rtl/xtr_clock_gate.sv rtl/xtr_xbar_port.sv rtl/xtr_ucode_ram.sv \
   rtl/xtr_chan_window.sv rtl/xtr_chan_fetch.sv rtl/xtr_chan_decode.sv rtl/xtr_chan_regfile.sv \
   rtl/xtr_chan_execute.sv rtl/xtr_chan_memory.sv rtl/xtr_chan_loads.sv rtl/xtr_chan_record.sv \
