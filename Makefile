@@ -4,9 +4,9 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 THREADS ?= 4
 
-.PHONY: all cases check-cases model-test model function early ci clean
+.PHONY: all cases check-cases model-test model function early signoff ci clean
 
-all: place
+all: gds
 
 # test cases from the reference model
 cases:
@@ -31,6 +31,17 @@ include checks/Makefile.checks
 
 early: global-place
 	signoff run signoff/xtr.toml --early build/flow/global_place.odb --out build/signoff/early
+
+# Everything to GDS, then the whole sign-off, the final database's floorplan and scan targets and the
+# project's own checks. Each runs even if one before it fails, and any failure fails the target. The
+# checks are made through a copy of MAKE, because make -n runs every line that names MAKE itself.
+CHECKS_MAKE := $(MAKE)
+signoff: gds
+	@status=0; \
+	signoff run signoff/xtr.toml || status=1; \
+	$(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW_BUILD)/final.odb || status=1; \
+	$(CHECKS_MAKE) checks || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run

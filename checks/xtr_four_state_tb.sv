@@ -31,7 +31,7 @@ module xtr_four_state_tb #(
   logic            reg_req = 1'b0;
   logic            reg_ack;
   logic [31:0]     reg_rdata;
-  logic [15:0]     scan_out;
+  logic [31:0]     scan_out;
 
   xtr #(.NUM_CHANNELS(N)) dut (
     .core_clk     (core_clk),
@@ -62,7 +62,7 @@ module xtr_four_state_tb #(
     .reg_rdata    (reg_rdata),
     .scan_en      (1'b0),
     .scan_mode    (1'b0),
-    .scan_in      (16'd0),
+    .scan_in      (32'd0),
     .scan_out     (scan_out)
   );
 

@@ -157,17 +157,19 @@ Ports
      - west
    * - ``scan_in``
      - in
-     - 16
+     - 32
      - chain's clock
      - west
    * - ``scan_out``
      - out
-     - 16
+     - 32
      - chain's clock
      - west
 
 In functional use ``scan_en`` and ``scan_mode`` must be held low.
-The RTL ties ``scan_out`` low, and the chains are stitched after placement: chains 0 to 12 are on ``core_clk``, 13 and 14 on ``host_clk``, and 15 on ``cfg_clk``.
+The RTL ties ``scan_out`` low, and the chains are stitched after placement.
+The lowest chain numbers are on ``core_clk``, the next on ``host_clk`` and the last on ``cfg_clk``, and the count for each clock follows its flop count, so that no chain holds 1,000 flops or more.
+The flow writes the chains, their clocks and their lengths to ``chains.txt`` beside the database.
 
 Emulator channels
 -----------------

@@ -25,6 +25,8 @@ PAIR_CHANNEL = 8.0
 UCODE_CHANNEL_MIN = 4.0
 HALO = 1.0
 CENTRE_WINDOW = 2.0
+CHAIN_LIMIT = 999
+FIRST_STAGE = re.compile(r"\.first_stage(\\?\[\d+\\?\])?\$")
 SPINE_MIN = 30.0
 TOP_SIGNAL_LAYER = "M7"
 LAYER_OF_EDGE = {"north": "M5", "south": "M5", "west": "M4"}
@@ -208,7 +210,7 @@ cell_area = 0.0
 band_cells = {band: 0.0 for band in plan["bands"]}
 for inst in insts:
     master = inst.getMaster()
-    if master.isBlock():
+    if master.isBlock() or master.getType() == "CORE_SPACER":
         continue
     x0, y0, x1, y1 = box_um(inst.getBBox())
     area = (x1 - x0) * (y1 - y0)
@@ -286,6 +288,115 @@ for net in block.getNets():
     for swire in net.getSWires():
         check(False, f"signal net {net.getName()} has special wiring")
 
-say("scan chains are stitched after placement and are not judged here")
+# Scan flops, their enable and the chains
+say("scan")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.getIoType() == "OUTPUT":
+            return iterm
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm
+    return None
+
+
+def is_repeater(inst):
+    return re.match(r"(BUF|INV|HB\d)", inst.getMaster().getName()) is not None
+
+
+port_of_net = {}
+
+
+def source_port(net, through_gates=False):
+    """Port that drives a net through repeaters (and clock gates), or None."""
+    key = (None if net is None else net.getId(), through_gates)
+    if key not in port_of_net:
+        port_of_net[key] = source_port_uncached(net, through_gates)
+    return port_of_net[key]
+
+
+def source_port_uncached(net, through_gates):
+    for _ in range(64):
+        source = None if net is None else driver(net)
+        if source is None:
+            return None
+        if isinstance(source, odb.dbBTerm):
+            return source.getName()
+        cell = source.getInst()
+        if through_gates and cell.getMaster().getName().startswith("ICG"):
+            net = cell.findITerm("CLK").getNet()
+        elif is_repeater(cell):
+            net = next(iterm for iterm in cell.getITerms() if iterm.isInputSignal()).getNet()
+        else:
+            return None
+    return None
+
+
+def clock_of(inst):
+    return source_port(inst.findITerm("CLK").getNet(), through_gates=True)
+
+
+def next_in_chain(net):
+    """Scan inputs and scan outputs that a net reaches through repeaters."""
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        found += [bterm for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if iterm.getIoType() != "INPUT":
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().getName().startswith("SDF") and iterm.getMTerm().getName() == "SI":
+                found.append(inst)
+            elif is_repeater(inst):
+                pending.append(next(term for term in inst.getITerms() if term.getIoType() == "OUTPUT").getNet())
+    return found
+
+
+plain = [inst for inst in insts if re.fullmatch(r"DFF[HL]QNx\d_ASAP7_75t_\w+", inst.getMaster().getName())]
+check(not plain, f"{len(plain)} flops with a scan twin are not scan flops")
+scan_flops = [inst for inst in insts if inst.getMaster().getName().startswith("SDF")]
+enable_off = [inst for inst in scan_flops if source_port(inst.findITerm("SE").getNet()) != "scan_en"]
+check(not enable_off, f"{len(enable_off)} scan flops have their SE off scan_en")
+unstitched = [inst for inst in scan_flops
+              if inst.findITerm("SI").getNet() is None or inst.findITerm("SI").getNet() == inst.findITerm("D").getNet()]
+say(f"{len(scan_flops)} scan flops, {len(unstitched)} not stitched")
+if len(unstitched) == len(scan_flops):
+    say("chains are not stitched at this stage")
+else:
+    check(not unstitched, f"{len(unstitched)} scan flops are in no chain")
+    in_chain = set()
+    chains = 0
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
+            continue
+        members = []
+        step = next_in_chain(bterm.getNet())
+        while len(step) == 1 and not isinstance(step[0], odb.dbBTerm) and step[0].getId() not in in_chain:
+            members.append(step[0])
+            in_chain.add(step[0].getId())
+            step = next_in_chain(step[0].findITerm("QN").getNet())
+        if not members:
+            continue
+        chains += 1
+        name = bterm.getName()
+        if not check(len(step) == 1 and isinstance(step[0], odb.dbBTerm),
+                     f"chain from {name} forks or stops after {len(members)} flops"):
+            continue
+        clocks = {clock_of(inst) for inst in members}
+        check(len(clocks) == 1 and None not in clocks, f"chain from {name} mixes clocks {sorted(map(str, clocks))}")
+        check(len(members) <= CHAIN_LIMIT, f"chain from {name} holds {len(members)} flops, over {CHAIN_LIMIT}")
+        check(not FIRST_STAGE.search(members[-1].getName()),
+              f"chain from {name} ends on the synchronizer stage {members[-1].getName()}")
+        check(step[0].getName() == name.replace("scan_in", "scan_out"), f"chain from {name} ends on {step[0].getName()}")
+    check(len(in_chain) == len(scan_flops), f"{len(scan_flops) - len(in_chain)} scan flops are reached by no chain")
+    say(f"{chains} chains hold {len(in_chain)} scan flops")
 print(f"{checked - len(failures)} passed, {len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -17,14 +17,25 @@ if {![ord::db_has_tech]} {
 # Silence the kit's known output-pin timing groups
 suppress_message STA 1212
 
-# Read the cells before the macros, so that times are in ps and loads in fF.
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
-  }
+# Read the cells before the macros, so that times are in ps and loads in fF. A stage that times
+# the fast corner too sets corners to {slow fast} before it sources this file; the others time the
+# slow corner alone.
+if {[info exists corners]} {
+  define_corners {*}$corners
+} else {
+  set corners {}
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
+  set letters [dict get {slow SS fast FF} $corner]
+  set target [expr {[llength $corners] ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$target [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${letters}_nldm_2*.lib*]] 0]
+    }
+  }
+  read_liberty {*}$target $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty {*}$target $platform/lib/NLDM/fakeram7_256x32.lib
+}
 
 # Cells kept out of mapping and repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

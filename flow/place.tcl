@@ -2,9 +2,9 @@
 
 set stage $::env(XTR_PLACE_STAGE)
 if {$stage in {global check}} {
-  read_db $::env(XTR_BUILD)/pdn.odb
+  read_db $::env(XTR_BUILD)/scan.odb
 } else {
-  read_db $::env(XTR_BUILD)/global_place.odb
+  read_db $::env(XTR_BUILD)/chains.odb
 }
 source flow/common.tcl
 set block [ord::get_db_block]

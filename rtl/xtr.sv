@@ -37,9 +37,9 @@ module xtr
   input  logic                         scan_en,
   input  logic                         scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]                  scan_in,
+  input  logic [31:0]                  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [15:0]                  scan_out
+  output logic [31:0]                  scan_out
 );
 
   localparam int NUM_REQ = NUM_CHANNELS + 2;

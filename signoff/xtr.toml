@@ -30,7 +30,7 @@ vars = { SIGNOFF_MODE = "shift" }
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and chains stitched after placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in before placement and the chains stitched after it; the RTL ties scan_out low"
 
 # clocks and asynchronous resets in functional mode: the same driver and load as the data ports
 [[timing.port]]

@@ -70,7 +70,7 @@ module xtr_tb;
   logic [15:0]    reg_addr;
   logic [31:0]    reg_wdata;
   logic [31:0]    reg_rdata;
-  logic [15:0]    scan_out;
+  logic [31:0]    scan_out;
 
   xtr dut (
     .core_clk      (core_clk),
@@ -101,7 +101,7 @@ module xtr_tb;
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
     .scan_mode     (1'b0),
-    .scan_in       (16'h0),
+    .scan_in       (32'h0),
     .scan_out      (scan_out)
   );
 

@@ -65,17 +65,40 @@ proc port_budget {clock inputs outputs delay} {
   }
 }
 
-# Scan chains by clock: 13 on core_clk, 2 on host_clk, 1 on cfg_clk
-set chains [dict create core_clk {0 12} host_clk {13 14} cfg_clk {15 15}]
-set scan_inputs {}
-set scan_outputs {}
-dict for {clock range} $chains {
-  lassign $range first last
-  dict set scan_inputs $clock {}
-  dict set scan_outputs $clock {}
-  for {set chain $first} {$chain <= $last} {incr chain} {
-    dict lappend scan_inputs $clock "scan_in\[$chain\]"
-    dict lappend scan_outputs $clock "scan_out\[$chain\]"
+# Scan ports by the clock of their chain. The chains are stitched after placement, so the clock is
+# found in the netlist, back from each scan output through repeaters to the last flop and on to its
+# clock port. A port whose chain is not stitched yet gets no budget.
+proc scan_chain_clock {port} {
+  set net [get_nets -quiet $port]
+  set side data
+  for {set step 0} {$step < 64 && $net ne ""} {incr step} {
+    set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$source eq ""} {
+      set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+      return [expr {$side eq "clock" && $ports ne "" ? [get_full_name $ports] : ""}]
+    }
+    set cell [get_cells -of_objects $source]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {$side eq "data" && [string match SDF* $master]} {
+      set side clock
+      set net [get_nets -quiet -of_objects [get_pins $name/CLK]]
+    } elseif {[regexp {^(BUF|INV|HB[0-9])} $master] || ($side eq "clock" && [string match ICG* $master])} {
+      set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input && name != SE && name != ENA"]]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+set scan_inputs [dict create core_clk {} host_clk {} cfg_clk {}]
+set scan_outputs [dict create core_clk {} host_clk {} cfg_clk {}]
+foreach port [get_ports -quiet {scan_out[*]}] {
+  set name [get_full_name $port]
+  set clock [scan_chain_clock $name]
+  if {[dict exists $scan_inputs $clock]} {
+    dict lappend scan_outputs $clock $name
+    dict lappend scan_inputs $clock [string map {scan_out scan_in} $name]
   }
 }
 

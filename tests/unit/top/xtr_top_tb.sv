@@ -35,7 +35,7 @@ module xtr_top_tb;
   logic [15:0]         reg_addr = '0;
   logic [31:0]         reg_wdata = '0;
   logic [31:0]         reg_rdata;
-  logic [15:0]         scan_out;
+  logic [31:0]         scan_out;
 
   int errors = 0;
 
@@ -72,7 +72,7 @@ module xtr_top_tb;
     .reg_rdata    (reg_rdata),
     .scan_en      (1'b0),
     .scan_mode    (1'b0),
-    .scan_in      (16'd0),
+    .scan_in      (32'd0),
     .scan_out     (scan_out)
   );
 
@@ -144,7 +144,7 @@ module xtr_top_tb;
       $display("FAIL %s: host port open in reset (ingress_ready %h, egress_valid %b)", when, ingress_ready, egress_valid);
       errors++;
     end
-    if (scan_out !== 16'd0) begin
+    if (scan_out !== 32'd0) begin
       $display("FAIL scan_out is not tied low");
       errors++;
     end

@@ -1,0 +1,40 @@
+# Xtr global routing
+
+set corners {slow fast}
+read_db $::env(XTR_BUILD)/cts.odb
+source flow/common.tcl
+set ::clock_tree_built 1
+read_sdc flow/sdc/xtr.sdc
+set_propagated_clock [all_clocks]
+
+# Route signals on M2 to M7, and the clock nets above the leaves on M4 to M7. M1 carries only the
+# cells' pins. Held to M6 and M7, those clock nets kept the router repairing overflow for over ten
+# minutes on a test copy, where M4 to M7 routed it without overflow in four.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route, and keep the database of a congested result for inspection
+if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_file $build/congestion.rpt} message]} {
+  write_db $build/global_route_failed.odb
+  utl::error FLW 30 "global routing failed: $message"
+}
+
+# Repair antennas, which the kit's rules rarely call for
+if {[check_antennas -report_file $build/antenna_global.rpt]} {
+  repair_antennas -iterations 5
+  check_antennas -report_file $build/antenna_global.rpt
+}
+
+# Report
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -corner $corner -path_delay min_max -format slack_only
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+write_db $build/global_route.odb
