@@ -9,3 +9,8 @@ ci_n4,global placement,-34.923,-304913,0.005,,,16116,"N = 4, 116221 cells, commi
 four_channel_placement,synthesis,,,,,,16112,"N = 4, 117996 cells, 21705 flops, LVT only"
 four_channel_placement,global placement,-34.261,-313250,0.005,,,16311,"core 266.76 x 204.12 um, legal, unbuffered, bands 0.38 to 0.51"
 four_channel_placement,placement,-0.715,-2493,0.005,,,18125,"repair_design and 100 passes of repair_timing; SLVT 1.0%; crossbar queue update worst"
+crossbar_timing,placement,-0.704,,,,,,"commit 3bbb345 plus the crossbar change, N = 4; worst crossbar slack +36.5 ps, worst paths in the channels"
+core_reset_copies,placement,-0.721,-2796,,,,30767,"commit 3bbb345 plus one core_rst copy per unit; channel reset nets still buffered as chains"
+scan_to_routing,placement,-1.397,-17508,0.011,,,32655,"commit 3bbb345 with scan flops and 16 chains of up to 1,527 flops; repair_design and repair_timing"
+scan_to_routing,clock tree,-1.305,-17819,0.009,,,33747,"trunk on M4 to M7, wide rule on the upper three levels, repair at SS and FF"
+scan_to_routing,global route,-1.992,-25766,-0.018,0,,33747,"1.58 m of wire, no antenna violations; detailed routing stopped at 20% of its first pass on memory (32.7 GB)"
