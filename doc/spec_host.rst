@@ -40,27 +40,36 @@ A drain sequencer in ``core_clk`` and a link controller in ``host_clk`` take bot
 FIFOs
 ~~~~~
 
-Both FIFOs hold 8 beats in flip-flops and use 4-bit pointers that cross in Gray code through two-flop synchronizers.
+Both FIFOs keep their beats in flip-flops, and their pointers cross in Gray code through two-flop synchronizers.
+Each pointer has one bit more than the slot index, so that a full FIFO differs from an empty one, and the depths are powers of two, so that the Gray code stays a one-bit step across the wrap.
 A slot is read in the other domain only after its write pointer has crossed, so the storage needs no synchronizer of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - FIFO
+     - Beats
+     - Pointer bits
      - Entry bits
      - Fields
      - Written in
      - Pointers sent back
    * - ingress
+     - 8
+     - 4
      - 133
      - data (128), channel (3), last, drop mark
      - host_clk, one beat per accepted beat
      - read pointer (slots freed)
    * - egress
+     - 16
+     - 5
      - 132
      - data (128), channel (3), last
      - core_clk, one word per returned read
      - fetch pointer (slots freed) and sent pointer (beats taken at the port)
+
+The egress FIFO is twice as deep as the ingress FIFO because its loop is longer (see "Throughput" below).
 
 The ingress entry carries a drop mark beside the beat's data, channel and last flag.
 
@@ -71,7 +80,7 @@ The port registers capture ``ingress_valid``, ``ingress_data``, ``ingress_chan``
 A beat is taken when both the captured valid and the captured ready of its channel are high.
 
 Each channel c below N has a credit count in ``host_clk`` made of two beat positions modulo 1,024: the beats accepted (A) and the published head (H).
-H comes from the channel's ``q_head_pub`` through a Gray-coded copy in ``core_clk`` that steps one beat per cycle towards the pointer, so only one bit changes at a time.
+H comes from the channel's ``q_head_pub`` through a Gray-coded copy in ``core_clk`` that registers the pointer and then steps one beat per cycle towards it, so only one bit changes at a time.
 ``ingress_ready`` is driven straight from a register, because the port leaves only part of the ``host_clk`` cycle inside the block.
 At every edge the register is loaded with the ready for the next beat, counting every beat accepted up to and including that edge.
 The beat that transfers at the edge is not yet in the port register, so it is read from the port inputs (``ingress_valid``, ``ingress_chan``, ``ingress_last`` and the ready now shown).
@@ -103,6 +112,8 @@ Host write requester
 ~~~~~~~~~~~~~~~~~~~~
 
 The write requester takes one FIFO entry into its first stage, looks up the channel's write position and computes both word addresses, and issues the beat's two words in two cycles from its second stage.
+The first stage takes the next entry in the cycle after it empties, and the channel's write position is advanced from the second stage one cycle after the lookup.
+Both fit in the two cycles that a beat spends in the second stage, so neither costs rate.
 The data is read from the FIFO slot at issue, so a slot is freed only after its second word has been issued.
 A beat therefore takes two ``core_clk`` cycles, which is 6% faster than the host rate.
 
@@ -122,14 +133,22 @@ When the current record has issued its last read and the oldest header has retur
 Its header word is written into its FIFO slot one cycle later, and its other words are read at one request per cycle.
 A header read goes before a body read in the same cycle.
 
-The egress FIFO has 16 word slots.
-A read is issued only for a slot in a beat less than 8 beats ahead of the host side's fetch pointer, and less than 12 beats ahead of the publication pointer.
-Returned words go straight into their slots by tag, and the write pointer passes a beat once both of its words are in.
+The egress FIFO has 32 word slots, two for each of its 16 beats.
+A word is read only for a beat that meets all three of these limits:
+
+* less than 16 beats ahead of the host side's fetch pointer, so its slot is free,
+* less than 8 beats ahead of the FIFO write pointer, which is the oldest beat still waiting for a word,
+* less than 24 beats ahead of the publication pointer, so its record mark (below) is free.
+
+The requester decides in the cycle before a read whether the beat has room, from pointers that can only be late, so a late pointer only holds a read back.
+The 5-bit tag of a body read carries the beat modulo 8 and the word within the beat.
+Because every word in flight belongs to one of the 8 beats from the write pointer on, the tag and the write pointer name the slot of a returned word exactly.
+Returned words go straight into their slots, and the write pointer passes a beat once both of its words are in.
 The channel and last flag of a beat are written when its second word is requested.
 
 A response head is published when the last beat of a record has been taken at the egress port.
 The sent pointer comes back from ``host_clk``.
-For each sent beat, the requester reads the beat's channel and last flag from a record of 16 beats that it keeps itself, counts the record's beats and, at its last beat, moves the channel's ``r_head_pub`` past the record.
+For each sent beat, the requester reads the beat's channel and last flag from a record of 32 beats that it keeps itself, counts the record's words and, at its last beat, moves the channel's ``r_head_pub`` past the record.
 A record is therefore freed only once it has left the block, and a reset of either side never frees a record that was not sent whole.
 
 A record header with a length of 0 is read as a record of two words, so a damaged header cannot stop the requester.
@@ -167,13 +186,13 @@ Crossings
      - FIFO slot, read after ``u_egress.u_sync_egress_wptr``
    * - ``u_read.egress_wptr_gray``
      - ``u_egress.u_sync_egress_wptr``
-     - Gray pointer, 4 bits
+     - Gray pointer, 5 bits
    * - ``u_egress.egress_fetch_gray``
      - ``u_read.u_sync_egress_fetch``
-     - Gray pointer, 4 bits
+     - Gray pointer, 5 bits
    * - ``u_egress.egress_sent_gray``
      - ``u_read.u_sync_egress_sent``
-     - Gray pointer, 4 bits
+     - Gray pointer, 5 bits
    * - ``g_pointer[c].u_q_head_gray.gray``
      - ``u_ingress.u_sync_q_head``
      - Gray beat count, 10 bits a channel, one step a cycle
@@ -213,6 +232,10 @@ Outstanding writes are still acknowledged and retired, so a transaction whose la
 It waits until no read or write is outstanding and then for three more cycles.
 It waits for ``drain_ack``, seen low first, so that an acknowledge left over from an earlier drain is ignored.
 Then, in one cycle, it rewinds every write position to its published tail and every taken record position to its published head, aligns its FIFO pointers to the ``host_clk`` ones, loads the Gray copies and drops ``drain_req``.
+The Gray copies load the pointers as registered one cycle earlier, so a queue head that moved in that cycle is loaded one step behind and is caught up by stepping.
+
+The requesters issue from a registered copy of the running state, so they stop one cycle after the drain starts, and a request issued in that cycle is counted and retired like the earlier ones.
+The crossbar port of each requester is reset from its own registered copy of ``core_rst``, one cycle after the requester, so a request issued in the first cycle of a core reset reaches the crossbar while the crossbar is in reset and is lost with everything else.
 
 The link controller in ``host_clk`` has four states.
 
@@ -310,16 +333,26 @@ Throughput
      - 100%
    * - 1 read in 20 held 1 to 8 extra cycles, records of 16 words
      - 100%
-     - 89%
+     - 100%
 
-The egress loop, from a fetch in ``host_clk`` through the read and back to the port, is about 17 ``core_clk`` cycles, close to the 8 beats that the FIFO holds.
-A read held back by contention stalls the in-order write pointer, so the egress rate depends on how often the host read requester waits at a bank.
-The 5-bit tag limits the FIFO to 16 word slots and three header tags, so a deeper egress FIFO would need a wider tag.
+The egress FIFO depth follows from its loop.
+A beat slot is busy from the first read of the beat, through the write pointer's crossing to ``host_clk``, the fetch at the port and the fetch pointer's crossing back, until the slot is free again.
+In the sustained workload this took 15 to 25 ``core_clk`` cycles, 17 typically, and the registered fetch pointer and the early room decision add two more, so the longest loop is about 27 cycles.
+A beat lasts 2.125 ``core_clk`` cycles at the host rate, so the FIFO needs 27 / 2.125, or about 13 beats, to keep the port busy.
+The next power of two is 16 beats, which last 34 cycles and leave 7 cycles for contention beyond the longest loop measured.
+With 8 beats (17 cycles) the typical loop had no slack, so a read held back at a bank stalled the port, and the unit testbench gave 89% in the last case above.
+
+A read held back by contention stops the in-order write pointer, and the 8-beat tag window lets later reads run up to 16 words ahead of it.
+The 5-bit tag stays as it is, so the crossbar and the other requesters are not widened.
 The testbench's sustained workload with the real crossbar gives the figure that counts.
+In it egress can only carry the records that the channels publish, which is 97.1% of the port's peak times the channel rate, so egress reaches 95% only when the channels reach about 98%.
 
 Size
 ~~~~
 
-A synthesis of the unit alone at N = 6 (yosys and abc on the ASAP7 RVT cells at the slow corner, without placement or buffering) gives about 23,500 cells, 4,880 of them flip-flops.
-The two FIFOs' storage and the port registers make up about 2,400 of the flip-flops, the write acknowledge table, header queue and beat marks about 700, and the per-channel positions, pointer copies and their synchronizers about 1,100.
-The figure is an estimate and is well above the architecture plan's 5,000 cells for the host unit, so the south band must be sized from the first synthesis of the whole block.
+A synthesis of the unit alone at N = 6 (yosys and abc on the ASAP7 RVT cells at the slow corner, without placement or buffering) gave about 23,500 cells, 4,880 of them flip-flops, with an egress FIFO of 8 beats.
+The two FIFOs' storage and the port registers made up about 2,400 of the flip-flops, the write acknowledge table, header queue and beat marks about 700, and the per-channel positions, pointer copies and their synchronizers about 1,100.
+
+In the flow's synthesis of the whole block at N = 4 the unit has 27,119 cells (3,840 um2), 5,931 of them flip-flops.
+The egress FIFO of 16 beats accounts for about 1,100 of these flip-flops and their selects, and the unit had 21,141 cells (2,963 um2) with 8 beats.
+The figures are estimates and well above the architecture plan's 5,000 cells for the host unit, so the south band must be sized from the synthesis of the whole block.

@@ -385,8 +385,10 @@ module xtr_chan_bfm
       slot_owed[0] <= '0;
       slot_owed[1] <= '0;
     end else begin
-      slot_command <= slot_view;
-      slot_owed <= owed_view;
+      for (int k = 0; k < BFM_QUEUE_DEPTH; k++) begin
+        slot_command[k] <= slot_view[k];
+        slot_owed[k] <= owed_view[k];
+      end
     end
   end
 

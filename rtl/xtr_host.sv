@@ -90,10 +90,10 @@ module xtr_host
   logic [8*INGRESS_ENTRY_W-1:0]      ingress_storage;
   logic [3:0]                        ingress_wptr_gray;
   logic [3:0]                        ingress_rptr_gray;
-  logic [8*EGRESS_ENTRY_W-1:0]       egress_storage;
-  logic [3:0]                        egress_wptr_gray;
-  logic [3:0]                        egress_fetch_gray;
-  logic [3:0]                        egress_sent_gray;
+  logic [16*EGRESS_ENTRY_W-1:0]      egress_storage;
+  logic [4:0]                        egress_wptr_gray;
+  logic [4:0]                        egress_fetch_gray;
+  logic [4:0]                        egress_sent_gray;
   logic [NUM_CHANNELS*10-1:0]        q_head_gray;
   logic [NUM_CHANNELS*10-1:0]        q_tail_gray;
 

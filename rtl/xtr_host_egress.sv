@@ -14,44 +14,44 @@ module xtr_host_egress
   output logic [CHAN_ID_W-1:0]               egress_chan,
   output logic                               egress_last,
   // FIFO, written in core_clk
-  input  logic [8*(BEAT_W+CHAN_ID_W+1)-1:0]  egress_storage,
-  input  logic [3:0]                         egress_wptr_gray,
-  output logic [3:0]                         egress_fetch_gray,
-  output logic [3:0]                         egress_sent_gray
+  input  logic [16*(BEAT_W+CHAN_ID_W+1)-1:0] egress_storage,
+  input  logic [4:0]                         egress_wptr_gray,
+  output logic [4:0]                         egress_fetch_gray,
+  output logic [4:0]                         egress_sent_gray
 );
 
   localparam int ENTRY_W = BEAT_W + CHAN_ID_W + 1;
 
-  function automatic logic [3:0] gray_to_bin4(input logic [3:0] gray);
-    logic [3:0] bin;
-    bin[3] = gray[3];
-    for (int i = 2; i >= 0; i--) begin
+  function automatic logic [4:0] gray_to_bin5(input logic [4:0] gray);
+    logic [4:0] bin;
+    bin[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
       bin[i] = bin[i+1] ^ gray[i];
     end
     return bin;
   endfunction
 
-  logic [3:0]          wptr_sync;
-  logic [3:0]          wptr;
-  logic [3:0]          fetch;
-  logic [3:0]          fetch_next;
-  logic [3:0]          sent;
-  logic [3:0]          sent_next;
+  logic [4:0]          wptr_sync;
+  logic [4:0]          wptr;
+  logic [4:0]          fetch;
+  logic [4:0]          fetch_next;
+  logic [4:0]          sent;
+  logic [4:0]          sent_next;
   logic                transfer;
   logic                load;
   logic [ENTRY_W-1:0]  entry;
 
-  xtr_sync2 #(.WIDTH(4)) u_sync_egress_wptr (
+  xtr_sync2 #(.WIDTH(5)) u_sync_egress_wptr (
     .clk(clk),
     .d  (egress_wptr_gray),
     .q  (wptr_sync)
   );
 
-  assign wptr = gray_to_bin4(wptr_sync);
+  assign wptr = gray_to_bin5(wptr_sync);
 
   // Count beats taken at the port. A beat shown at the edge where the reset asserts is not taken.
   assign transfer = egress_valid && egress_ready && !rst;
-  assign sent_next = sent + {3'd0, transfer};
+  assign sent_next = sent + {4'd0, transfer};
 
   always_ff @(posedge clk) begin
     if (pointer_rst) begin
@@ -67,13 +67,13 @@ module xtr_host_egress
   // Outside RUN the fetch pointer falls back to the sent pointer, so an entry shown but not taken
   // is given back before the drain aligns both sides.
   assign load = run && run_next && (!egress_valid || egress_ready) && fetch != wptr;
-  assign entry = egress_storage[fetch[2:0]*ENTRY_W +: ENTRY_W];
+  assign entry = egress_storage[fetch[3:0]*ENTRY_W +: ENTRY_W];
 
   always_comb begin
     if (!run_next) begin
       fetch_next = sent_next;
     end else if (load) begin
-      fetch_next = fetch + 4'd1;
+      fetch_next = fetch + 5'd1;
     end else begin
       fetch_next = fetch;
     end

@@ -9,31 +9,31 @@ module xtr_host_gray_step #(
   output logic [WIDTH-1:0] gray
 );
 
-  logic [WIDTH-1:0] bin;
-  logic [WIDTH-1:0] bin_next;
+  logic [WIDTH-1:0] target_held;
+  logic [WIDTH-1:0] count;
+  logic [WIDTH-1:0] count_next;
 
-  // decode the register
-  always_comb begin
-    bin[WIDTH-1] = gray[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) begin
-      bin[i] = bin[i+1] ^ gray[i];
-    end
+  // Register the pointer first, because it comes from across the die. The copy then trails the
+  // pointer by one more cycle, which only delays a credit.
+  always_ff @(posedge clk) begin
+    target_held <= target;
   end
 
-  // Step one count per cycle towards the pointer, so the register changes one bit at a time.
+  // Step one count per cycle towards the pointer, so the Gray register changes one bit at a time.
   // The drain loads it directly while the host side ignores it.
   always_comb begin
     if (load) begin
-      bin_next = target;
-    end else if (run && bin != target) begin
-      bin_next = bin + 1'b1;
+      count_next = target_held;
+    end else if (run && count != target_held) begin
+      count_next = count + 1'b1;
     end else begin
-      bin_next = bin;
+      count_next = count;
     end
   end
 
   always_ff @(posedge clk) begin
-    gray <= bin_next ^ (bin_next >> 1);
+    count <= count_next;
+    gray <= count_next ^ (count_next >> 1);
   end
 
 endmodule

@@ -16,10 +16,10 @@ module xtr_host_read
   output logic [NUM_CHANNELS*POS_W-1:0]         r_head_pub,
   output logic                                  idle,
   // egress FIFO, read in host_clk
-  output logic [8*(BEAT_W+CHAN_ID_W+1)-1:0]     egress_storage,
-  output logic [3:0]                            egress_wptr_gray,
-  input  logic [3:0]                            egress_fetch_gray,
-  input  logic [3:0]                            egress_sent_gray,
+  output logic [16*(BEAT_W+CHAN_ID_W+1)-1:0]    egress_storage,
+  output logic [4:0]                            egress_wptr_gray,
+  input  logic [4:0]                            egress_fetch_gray,
+  input  logic [4:0]                            egress_sent_gray,
   // crossbar requester
   output logic                                  xbar_req_valid,
   output logic                                  xbar_req_write,
@@ -36,45 +36,53 @@ module xtr_host_read
   localparam int ENTRY_W = BEAT_W + CHAN_ID_W + 1;
   localparam int SEL_W = $clog2(NUM_CHANNELS);
   localparam int PAIRS_W = 10;
+  // A ring holds at most 1,024 words, so read positions are kept modulo 2,048.
+  localparam int READ_POS_W = 11;
   // Headers are read ahead into a queue of their own, one per channel, so that short records of
   // different channels follow each other without waiting for each header's round trip.
   localparam int HEADERS = 3;
   // Slots may run at most this many beats ahead of the publication pointer, so that the
-  // per-beat record marks, kept for 16 beats, are never overwritten before they are used.
-  localparam logic [3:0] MARK_WINDOW = 4'd12;
+  // per-beat record marks, kept for 32 beats, are never overwritten before they are used.
+  localparam logic [4:0] MARK_WINDOW = 5'd24;
 
-  function automatic logic [3:0] gray_to_bin4(input logic [3:0] gray);
-    logic [3:0] bin;
-    bin[3] = gray[3];
-    for (int i = 2; i >= 0; i--) begin
+  function automatic logic [4:0] gray_to_bin5(input logic [4:0] gray);
+    logic [4:0] bin;
+    bin[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
       bin[i] = bin[i+1] ^ gray[i];
     end
     return bin;
   endfunction
 
   // host side pointers
-  logic [3:0] fetch_sync;
-  logic [3:0] sent_sync;
-  logic [3:0] fetch;
-  logic [3:0] sent;
+  logic [4:0] fetch_sync;
+  logic [4:0] sent_sync;
+  logic [4:0] fetch;
+  logic [4:0] sent;
 
-  xtr_sync2 #(.WIDTH(4)) u_sync_egress_fetch (
+  xtr_sync2 #(.WIDTH(5)) u_sync_egress_fetch (
     .clk(clk),
     .d  (egress_fetch_gray),
     .q  (fetch_sync)
   );
 
-  xtr_sync2 #(.WIDTH(4)) u_sync_egress_sent (
+  xtr_sync2 #(.WIDTH(5)) u_sync_egress_sent (
     .clk(clk),
     .d  (egress_sent_gray),
     .q  (sent_sync)
   );
 
-  assign fetch = gray_to_bin4(fetch_sync);
-  assign sent = gray_to_bin4(sent_sync);
+  // Decode both pointers into registers. The drain aligns to them only after the host side has
+  // held them still for several cycles.
+  always_ff @(posedge clk) begin
+    fetch <= gray_to_bin5(fetch_sync);
+    sent <= gray_to_bin5(sent_sync);
+  end
 
   // ring state
-  logic [POS_W-1:0]        read_pos [NUM_CHANNELS];
+  logic [ADDR_W-1:0]       ring_base [NUM_CHANNELS];
+  logic [9:0]              ring_mask [NUM_CHANNELS];
+  logic [READ_POS_W-1:0]   read_pos [NUM_CHANNELS];
   logic [NUM_CHANNELS-1:0] eligible;
   logic [NUM_CHANNELS-1:0] busy;
 
@@ -84,13 +92,14 @@ module xtr_host_read
   logic [SEL_W-1:0]       pick_chan;
   logic                   pick1_valid;
   logic [SEL_W-1:0]       pick1_chan;
+  logic [NUM_CHANNELS-1:0] pick1_select;
   logic                   pick2_valid;
   logic [SEL_W-1:0]       pick2_chan;
-  logic [POS_W-1:0]       pick2_pos;
+  logic [READ_POS_W-1:0]  pick2_pos;
   logic [ADDR_W-1:0]      pick2_base;
   logic [9:0]             pick2_mask;
   logic [ADDR_W-1:0]      pick2_addr;
-  logic [POS_W-1:0]       sel_pos;
+  logic [READ_POS_W-1:0]  sel_pos;
   logic [ADDR_W-1:0]      sel_base;
   logic [9:0]             sel_mask;
 
@@ -98,7 +107,7 @@ module xtr_host_read
   logic [HEADERS-1:0]     header_used;
   logic [HEADERS-1:0]     header_back;
   logic [SEL_W-1:0]       header_chan [HEADERS];
-  logic [POS_W-1:0]       header_pos [HEADERS];
+  logic [READ_POS_W-1:0]  header_pos [HEADERS];
   logic [ADDR_W-1:0]      header_base [HEADERS];
   logic [9:0]             header_mask [HEADERS];
   logic [WORD_W-1:0]      header_word [HEADERS];
@@ -108,28 +117,33 @@ module xtr_host_read
   logic                   header_issue;
   logic                   header_return;
   logic [1:0]             return_entry;
-  logic [PAIRS_W-1:0]     return_pairs;
+  logic                   return_short;
   logic [PAIRS_W-1:0]     next_pairs;
 
   // record being read
   logic                   body_valid;
   logic [SEL_W-1:0]       body_chan;
-  logic [4:0]             body_slot;
-  logic [POS_W-1:0]       body_pos;
+  logic [5:0]             body_slot;
+  logic [9:0]             body_pos;
+  logic [9:0]             body_start;
+  logic                   body_low_full;
   logic [ADDR_W-1:0]      body_base;
   logic [9:0]             body_mask;
   logic [PAIRS_W:0]       body_left;
   logic                   body_last;
   logic                   header_write;
   logic [1:0]             header_write_entry;
-  logic [3:0]             header_write_slot;
+  logic [4:0]             header_write_slot;
+  logic                   body_room;
   logic                   body_want;
   logic                   body_issue;
   logic                   body_end;
   logic                   promote;
-  logic [4:0]             next_slot;
+  logic [5:0]             next_slot;
 
   // crossbar port
+  logic                   read_enable;
+  logic                   port_rst;
   logic                   issue_valid;
   logic                   issue_ready;
   logic [ADDR_W-1:0]      issue_addr;
@@ -142,26 +156,35 @@ module xtr_host_read
   logic [4:0]             outstanding;
 
   // egress FIFO write side
-  logic [15:0]            filled;
-  logic [15:0]            filled_now;
-  logic [3:0]             wptr;
-  logic [3:0]             wptr_next;
+  logic                   body_return;
+  logic [3:0]             return_beat;
+  logic [31:0]            filled;
+  logic [1:0]             wptr_filled;
+  logic [4:0]             wptr;
+  logic [4:0]             wptr_next;
   logic                   complete;
-  logic [15:0]            mark_last;
-  logic [SEL_W-1:0]       mark_chan [16];
-  logic [3:0]             pub_ptr;
-  logic [PAIRS_W-1:0]     pub_beats;
+  logic [31:0]            mark_last;
+  logic [SEL_W-1:0]       mark_chan [32];
+  logic [4:0]             pub_ptr;
+  logic [PAIRS_W:0]       pub_words;
+  logic                   pub_record;
+  logic [NUM_CHANNELS-1:0] pub_select;
+  logic [PAIRS_W:0]       pub_record_words;
   logic                   pub_step;
   logic                   pub_enable;
 
-  // a beat slot may be written when the host has room for it and its mark is free
-  function automatic logic slot_room(input logic [3:0] beat, input logic [3:0] fetch_beat,
-                                     input logic [3:0] pub_beat);
-    logic [3:0] ahead_of_fetch;
-    logic [3:0] ahead_of_pub;
+  // A beat may be read when the host side has freed its slot, when it is less than 8 beats ahead
+  // of the write pointer, and when its mark is free. The tag carries the beat modulo 8 and the
+  // word, and the window of 8 beats names the full beat again when the word returns.
+  function automatic logic slot_room(input logic [4:0] beat, input logic [4:0] fetch_beat,
+                                     input logic [4:0] write_beat, input logic [4:0] pub_beat);
+    logic [4:0] ahead_of_fetch;
+    logic [4:0] ahead_of_write;
+    logic [4:0] ahead_of_pub;
     ahead_of_fetch = beat - fetch_beat;
+    ahead_of_write = beat - write_beat;
     ahead_of_pub = beat - pub_beat;
-    return ahead_of_fetch < 4'd8 && ahead_of_pub < MARK_WINDOW;
+    return !ahead_of_fetch[4] && ahead_of_write < 5'd8 && ahead_of_pub < MARK_WINDOW;
   endfunction
 
   // channels with a published record not yet taken
@@ -170,7 +193,7 @@ module xtr_host_read
       if (rst) begin
         eligible[c] <= 1'b0;
       end else begin
-        eligible[c] <= read_pos[c] != r_tail_pub[c*POS_W +: POS_W];
+        eligible[c] <= read_pos[c] != r_tail_pub[c*POS_W +: READ_POS_W];
       end
     end
   end
@@ -218,6 +241,18 @@ module xtr_host_read
 
   always_ff @(posedge clk) begin
     pick1_chan <= pick_chan;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      pick1_select[c] <= pick_chan == SEL_W'(c);
+    end
+  end
+
+  // Keep a local copy of each response ring's base and mask, because the registers sit across
+  // the die. A ring changes only while its channel is disabled.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      ring_base[c] <= rbase[c*ADDR_W +: ADDR_W];
+      ring_mask[c] <= rsize[c*11 +: 10] - 10'd1;
+    end
   end
 
   // look up the picked channel's ring
@@ -226,11 +261,9 @@ module xtr_host_read
     sel_base = '0;
     sel_mask = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (pick1_chan == SEL_W'(c)) begin
-        sel_pos = read_pos[c];
-        sel_base = rbase[c*ADDR_W +: ADDR_W];
-        sel_mask = rsize[c*11 +: 10] - 10'd1;
-      end
+      sel_pos = sel_pos | (pick1_select[c] ? read_pos[c] : '0);
+      sel_base = sel_base | (pick1_select[c] ? ring_base[c] : '0);
+      sel_mask = sel_mask | (pick1_select[c] ? ring_mask[c] : '0);
     end
   end
 
@@ -242,9 +275,20 @@ module xtr_host_read
     pick2_addr <= sel_base + {2'd0, sel_pos[9:0] & sel_mask};
   end
 
+  // Gate the reads with a registered copy of running, because running fans out to every position
+  // in the unit. The copy falls one cycle late, and a read issued in that cycle is counted as
+  // outstanding and dropped on return like the others.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_enable <= 1'b0;
+    end else begin
+      read_enable <= running;
+    end
+  end
+
   // choose this cycle's read, a header first
-  assign header_want = running && pick2_valid && !header_used[header_alloc];
-  assign body_want = running && body_valid && slot_room(body_slot[4:1], fetch, pub_ptr);
+  assign header_want = read_enable && pick2_valid && !header_used[header_alloc];
+  assign body_want = read_enable && body_valid && body_room;
   assign issue_valid = header_want || body_want;
   assign header_issue = header_want && issue_ready;
   assign body_issue = body_want && !header_want && issue_ready;
@@ -255,7 +299,7 @@ module xtr_host_read
       issue_addr = pick2_addr;
       issue_tag = {1'b1, 2'd0, header_alloc};
     end else begin
-      issue_addr = body_base + {2'd0, body_pos[9:0] & body_mask};
+      issue_addr = body_base + {2'd0, body_pos & body_mask};
       issue_tag = {1'b0, body_slot[3:0]};
     end
   end
@@ -274,7 +318,7 @@ module xtr_host_read
   assign return_entry = rsp_tag[1:0];
 
   // A record is at least two words long; a damaged header length of 0 is read as 2.
-  assign return_pairs = rsp_rdata[PAIRS_W:1] == '0 ? PAIRS_W'(1) : rsp_rdata[PAIRS_W:1];
+  assign return_short = rsp_rdata[PAIRS_W:1] == '0;
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < HEADERS; h++) begin
@@ -323,22 +367,27 @@ module xtr_host_read
   end
 
   // take records and rewind to the published heads while draining
+  // Both sums are formed before the length is checked, to keep the check off the carry chain.
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (rst) begin
         read_pos[c] <= '0;
       end else if (!running) begin
-        read_pos[c] <= r_head_pub[c*POS_W +: POS_W];
+        read_pos[c] <= r_head_pub[c*POS_W +: READ_POS_W];
       end else if (header_return && header_chan[return_entry] == SEL_W'(c)) begin
-        read_pos[c] <= read_pos[c] + {5'd0, return_pairs, 1'b0};
+        if (return_short) begin
+          read_pos[c] <= read_pos[c] + 11'd2;
+        end else begin
+          read_pos[c] <= read_pos[c] + {rsp_rdata[PAIRS_W:1], 1'b0};
+        end
       end
     end
   end
 
   // start the next record when the current one has issued its last read and the header's slot
   // is free
-  assign promote = running && header_used[header_next] && header_back[header_next]
-                   && (!body_valid || body_end) && slot_room(next_slot[4:1], fetch, pub_ptr);
+  assign promote = read_enable && header_used[header_next] && header_back[header_next]
+                   && (!body_valid || body_end) && slot_room(next_slot[5:1], fetch, wptr, pub_ptr);
   assign next_pairs = header_word[header_next][PAIRS_W:1] == '0 ? PAIRS_W'(1)
                       : header_word[header_next][PAIRS_W:1];
 
@@ -352,18 +401,46 @@ module xtr_host_read
     end
   end
 
+  // Decide one cycle ahead whether the beat read next has room, from pointers that can only be
+  // late and so only hold a read back. The beat moves on after its second word or jumps to the
+  // next record's first beat.
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      body_room <= slot_room(next_slot[5:1], fetch, wptr, pub_ptr);
+    end else if (body_issue && body_slot[0]) begin
+      body_room <= slot_room(body_slot[5:1] + 5'd1, fetch, wptr, pub_ptr);
+    end else begin
+      body_room <= slot_room(body_slot[5:1], fetch, wptr, pub_ptr);
+    end
+  end
+
+  // The read position counts in two halves, with a flag that the low half is full, so that the
+  // late issue decision does not ripple through all ten bits.
+  assign body_start = header_pos[header_next][9:0] + 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      body_pos <= body_start;
+      body_low_full <= body_start[3:0] == 4'hF;
+    end else if (body_issue) begin
+      body_pos[3:0] <= body_pos[3:0] + 4'd1;
+      if (body_low_full) begin
+        body_pos[9:4] <= body_pos[9:4] + 6'd1;
+      end
+      body_low_full <= body_pos[3:0] == 4'hE;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (promote) begin
       body_chan <= header_chan[header_next];
-      body_slot <= next_slot + 5'd1;
-      body_pos <= header_pos[header_next] + 16'd1;
+      body_slot <= next_slot + 6'd1;
       body_base <= header_base[header_next];
       body_mask <= header_mask[header_next];
       body_left <= {next_pairs, 1'b0} - 11'd1;
       body_last <= next_pairs == PAIRS_W'(1);
     end else if (body_issue) begin
-      body_slot <= body_slot + 5'd1;
-      body_pos <= body_pos + 16'd1;
+      body_slot <= body_slot + 6'd1;
       body_left <= body_left - 11'd1;
       body_last <= body_left == 11'd2;
     end
@@ -382,7 +459,7 @@ module xtr_host_read
   always_ff @(posedge clk) begin
     if (promote) begin
       header_write_entry <= header_next;
-      header_write_slot <= next_slot[3:0];
+      header_write_slot <= next_slot[4:0];
     end
   end
 
@@ -390,25 +467,32 @@ module xtr_host_read
     if (align) begin
       next_slot <= {fetch, 1'b0};
     end else if (promote) begin
-      next_slot <= next_slot + {next_pairs[3:0], 1'b0};
+      next_slot <= next_slot + {next_pairs[4:0], 1'b0};
     end
   end
 
   // mark each beat with its channel and record end when its second word is requested
   always_ff @(posedge clk) begin
     if (body_issue && body_slot[0]) begin
-      mark_last[body_slot[4:1]] <= body_end;
-      mark_chan[body_slot[4:1]] <= body_chan;
+      mark_last[body_slot[5:1]] <= body_end;
+      mark_chan[body_slot[5:1]] <= body_chan;
     end
   end
 
   // crossbar port
+  // The port gets a registered copy of the reset, because its ready output carries the reset into
+  // every handshake of the requester and the unit's own reset net spans the south band. The port
+  // enters and leaves reset one cycle after the requester, while the drain holds the requester.
+  always_ff @(posedge clk) begin
+    port_rst <= rst;
+  end
+
   xtr_xbar_port #(
     .TAG_W  (TAG_W),
     .CREDITS(XBAR_CREDITS)
   ) u_port (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (port_rst),
     .issue_valid   (issue_valid),
     .issue_ready   (issue_ready),
     .issue_write   (1'b0),
@@ -440,22 +524,26 @@ module xtr_host_read
     end
   end
 
+  // name the returned word's slot from its tag and the write pointer
+  assign body_return = running && read_return && !rsp_tag[TAG_W-1];
+  assign return_beat = {wptr[3] ^ (rsp_tag[3:1] < wptr[2:0]), rsp_tag[3:1]};
+
   // write words into their slots and the beat's channel and end with its second request
   // The header word comes from the header queue when the record starts. Data that returns while
   // draining is dropped.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (running && read_return && !rsp_tag[TAG_W-1] && rsp_tag[3:1] == i[2:0]) begin
+    for (int i = 0; i < 16; i++) begin
+      if (body_return && return_beat == i[3:0]) begin
         if (rsp_tag[0]) begin
           egress_storage[i*ENTRY_W + WORD_W +: WORD_W] <= rsp_rdata;
         end else begin
           egress_storage[i*ENTRY_W +: WORD_W] <= rsp_rdata;
         end
       end
-      if (header_write && header_write_slot[3:1] == i[2:0]) begin
+      if (header_write && header_write_slot[4:1] == i[3:0]) begin
         egress_storage[i*ENTRY_W +: WORD_W] <= header_word[header_write_entry];
       end
-      if (body_issue && body_slot[0] && body_slot[3:1] == i[2:0]) begin
+      if (body_issue && body_slot[0] && body_slot[4:1] == i[3:0]) begin
         egress_storage[i*ENTRY_W + BEAT_W +: CHAN_ID_W] <= CHAN_ID_W'(body_chan);
         egress_storage[i*ENTRY_W + ENTRY_W - 1] <= body_end;
       end
@@ -463,29 +551,29 @@ module xtr_host_read
   end
 
   // hand complete beats to the host in order, counting a word that returns in this cycle
+  // A returned word belongs to the beat at the write pointer exactly when its tag matches the
+  // pointer modulo 8.
   always_comb begin
-    filled_now = filled;
-    for (int i = 0; i < 16; i++) begin
-      if (running && read_return && !rsp_tag[TAG_W-1] && rsp_tag[3:0] == i[3:0]) begin
-        filled_now[i] = 1'b1;
-      end
-      if (header_write && header_write_slot == i[3:0]) begin
-        filled_now[i] = 1'b1;
-      end
+    for (int h = 0; h < 2; h++) begin
+      wptr_filled[h] = filled[{wptr[3:0], h[0]}]
+                       || (body_return && rsp_tag[3:0] == {wptr[2:0], h[0]})
+                       || (header_write && header_write_slot == {wptr[3:0], h[0]});
     end
   end
 
-  assign complete = running && filled_now[{wptr[2:0], 1'b0}] && filled_now[{wptr[2:0], 1'b1}];
-  assign wptr_next = wptr + 4'd1;
+  assign complete = running && wptr_filled[0] && wptr_filled[1];
+  assign wptr_next = wptr + 5'd1;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 32; i++) begin
       if (rst || align) begin
         filled[i] <= 1'b0;
-      end else if (complete && wptr[2:0] == i[3:1]) begin
+      end else if (complete && wptr[3:0] == i[4:1]) begin
         filled[i] <= 1'b0;
-      end else begin
-        filled[i] <= filled_now[i];
+      end else if (body_return && {return_beat, rsp_tag[0]} == i[4:0]) begin
+        filled[i] <= 1'b1;
+      end else if (header_write && header_write_slot == i[4:0]) begin
+        filled[i] <= 1'b1;
       end
     end
   end
@@ -493,7 +581,7 @@ module xtr_host_read
   always_ff @(posedge clk) begin
     if (align) begin
       wptr <= fetch;
-      egress_wptr_gray <= fetch_sync;
+      egress_wptr_gray <= fetch ^ (fetch >> 1);
     end else if (complete) begin
       wptr <= wptr_next;
       egress_wptr_gray <= wptr_next ^ (wptr_next >> 1);
@@ -509,30 +597,54 @@ module xtr_host_read
     if (align) begin
       pub_ptr <= sent;
     end else if (pub_step) begin
-      pub_ptr <= pub_ptr + 4'd1;
+      pub_ptr <= pub_ptr + 5'd1;
     end
   end
 
-  // beats of a record cut off by a reset are forgotten, since the record is sent again whole
+  // count the record's words up to the beat at the publication pointer
+  // Beats of a record cut off by a reset are forgotten, since the record is sent again whole.
   always_ff @(posedge clk) begin
     if (rst || align) begin
-      pub_beats <= '0;
+      pub_words <= 11'd2;
     end else if (pub_step) begin
-      pub_beats <= mark_last[pub_ptr] ? '0 : pub_beats + 1'b1;
+      pub_words <= mark_last[pub_ptr] ? 11'd2 : pub_words + 11'd2;
+    end
+  end
+
+  // move the head past the record in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pub_record <= 1'b0;
+    end else begin
+      pub_record <= pub_step && mark_last[pub_ptr];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
+      pub_select[c] <= mark_chan[pub_ptr] == SEL_W'(c);
+    end
+    pub_record_words <= pub_words;
+  end
+
+  // Add the record's words to the low 11 bits and choose the high bits with or without the carry,
+  // so that no carry runs through all 16 bits.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      logic [11:0] low_sum;
+      logic [4:0]  high;
+      logic [4:0]  high_next;
+      low_sum = {1'b0, r_head_pub[c*POS_W +: 11]} + {1'b0, pub_record_words};
+      high = r_head_pub[c*POS_W+11 +: 5];
+      high_next = high + 5'd1;
       if (rst) begin
         r_head_pub[c*POS_W +: POS_W] <= '0;
-      end else if (pub_step && mark_last[pub_ptr] && mark_chan[pub_ptr] == SEL_W'(c)) begin
-        r_head_pub[c*POS_W +: POS_W] <= r_head_pub[c*POS_W +: POS_W]
-                                        + {5'd0, pub_beats + 1'b1, 1'b0};
+      end else if (pub_record && pub_select[c]) begin
+        r_head_pub[c*POS_W +: POS_W] <= {low_sum[11] ? high_next : high, low_sum[10:0]};
       end
     end
   end
 
-  assign idle = outstanding == '0 && (!pub_enable || pub_ptr == sent);
+  assign idle = outstanding == '0 && !pub_record && (!pub_enable || pub_ptr == sent);
 
 endmodule

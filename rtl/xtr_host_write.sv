@@ -65,6 +65,7 @@ module xtr_host_write
   logic                  s1_valid;
   logic [2:0]            s1_index;
   logic [CHAN_ID_W-1:0]  s1_chan;
+  logic [NUM_CHANNELS-1:0] s1_select;
   logic                  s1_last;
   logic                  s1_mark;
   logic                  s1_load;
@@ -72,11 +73,13 @@ module xtr_host_write
   logic                  s1_mark_done;
 
   logic                  s2_valid;
+  logic                  s2_fresh;
   logic [2:0]            s2_index;
   logic                  s2_half;
   logic [ADDR_W-1:0]     s2_addr0;
   logic [ADDR_W-1:0]     s2_addr1;
   logic [CHAN_ID_W-1:0]  s2_chan;
+  logic [NUM_CHANNELS-1:0] s2_select;
   logic                  s2_last;
   logic [POS_W-1:0]      s2_tail;
   logic                  s2_finish;
@@ -85,6 +88,8 @@ module xtr_host_write
   logic [BEAT_W-1:0]     s2_data;
 
   // crossbar port side
+  logic                  write_enable;
+  logic                  port_rst;
   logic                  issue_valid;
   logic                  issue_ready;
   logic                  issue_fire;
@@ -100,6 +105,7 @@ module xtr_host_write
   logic [SEQ_W-1:0]      issue_seq;
   logic [SEQ_W-1:0]      retire_seq;
   logic [SEQ_W-1:0]      in_flight;
+  logic [SEQ_W-1:0]      in_flight_next;
   logic                  table_room;
   logic                  retire;
   logic [15:0]           acked;
@@ -108,23 +114,38 @@ module xtr_host_write
   logic [POS_W-1:0]      table_tail [16];
 
   // ring positions
+  logic [ADDR_W-1:0]     ring_base [NUM_CHANNELS];
+  logic [9:0]            ring_mask [NUM_CHANNELS];
   logic [POS_W-1:0]      write_pos [NUM_CHANNELS];
   logic [POS_W-1:0]      txn_start [NUM_CHANNELS];
   logic [POS_W-1:0]      sel_pos;
   logic [ADDR_W-1:0]     sel_base;
   logic [9:0]            sel_mask;
-  logic [ADDR_W-1:0]     sel_addr;
+  logic [9:0]            sel_offset;
 
   assign head_entry = ingress_storage[issue_ptr[2:0]*ENTRY_W +: ENTRY_W];
   assign s2_data = ingress_storage[s2_index*ENTRY_W +: BEAT_W];
 
+  // Gate the writes with a registered copy of running, because running fans out to every position
+  // in the unit. The copy falls one cycle late, and a write issued in that cycle is retired and
+  // publishes like any write issued before the drain.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= running;
+    end
+  end
+
   // stage handshakes
-  assign issue_valid = s2_valid && running && table_room;
+  assign issue_valid = s2_valid && write_enable && table_room;
   assign issue_fire = issue_valid && issue_ready;
   assign s2_finish = issue_fire && s2_half;
   assign s1_move = s1_valid && !s1_mark && (!s2_valid || s2_finish);
   assign s1_mark_done = s1_valid && s1_mark && !s2_valid;
-  assign s1_load = running && issue_ptr != wptr && (!s1_valid || s1_move || s1_mark_done);
+  // A beat leaves the first stage no more often than every second cycle, so the stage refills in the
+  // cycle after it empties without losing rate, and the take does not wait for the crossbar port.
+  assign s1_load = running && issue_ptr != wptr && (!s1_valid || s1_mark_done);
 
   // take the next entry
   always_ff @(posedge clk) begin
@@ -143,6 +164,9 @@ module xtr_host_write
       s1_chan <= head_entry[BEAT_W +: CHAN_ID_W];
       s1_last <= head_entry[ENTRY_W-2];
       s1_mark <= head_entry[ENTRY_W-1];
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        s1_select[c] <= head_entry[BEAT_W +: CHAN_ID_W] == c[CHAN_ID_W-1:0];
+      end
     end
   end
 
@@ -163,21 +187,30 @@ module xtr_host_write
     end
   end
 
+  // Keep a local copy of each queue ring's base and mask, because the registers sit across the
+  // die. A ring changes only while its channel is disabled with an empty queue.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      ring_base[c] <= qbase[c*ADDR_W +: ADDR_W];
+      ring_mask[c] <= qsize[c*11 +: 10] - 10'd1;
+    end
+  end
+
   // look up the channel's write position
   always_comb begin
     sel_pos = '0;
     sel_base = '0;
     sel_mask = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (s1_chan == c[CHAN_ID_W-1:0]) begin
-        sel_pos = write_pos[c];
-        sel_base = qbase[c*ADDR_W +: ADDR_W];
-        sel_mask = qsize[c*11 +: 10] - 10'd1;
-      end
+      sel_pos = sel_pos | (s1_select[c] ? write_pos[c] : '0);
+      sel_base = sel_base | (s1_select[c] ? ring_base[c] : '0);
+      sel_mask = sel_mask | (s1_select[c] ? ring_mask[c] : '0);
     end
   end
 
-  assign sel_addr = sel_base + {2'd0, sel_pos[9:0] & sel_mask};
+  // A beat starts on an even position and a ring holds at least 32 words, so the second word's
+  // offset is the first one's with bit 0 set, and both addresses are summed side by side.
+  assign sel_offset = sel_pos[9:0] & sel_mask;
 
   // word addresses of the beat
   always_ff @(posedge clk) begin
@@ -187,6 +220,14 @@ module xtr_host_write
       s2_valid <= 1'b1;
     end else if (s2_finish) begin
       s2_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      s2_fresh <= 1'b0;
+    end else begin
+      s2_fresh <= s1_move;
     end
   end
 
@@ -201,15 +242,19 @@ module xtr_host_write
   always_ff @(posedge clk) begin
     if (s1_move) begin
       s2_index <= s1_index;
-      s2_addr0 <= sel_addr;
-      s2_addr1 <= sel_addr + 12'd1;
+      s2_addr0 <= sel_base + {2'd0, sel_offset};
+      s2_addr1 <= sel_base + {2'd0, sel_offset | 10'd1};
       s2_chan <= s1_chan;
+      s2_select <= s1_select;
       s2_last <= s1_last;
       s2_tail <= sel_pos + 16'd2;
     end
   end
 
   // advance, commit or rewind the channel's unpublished tail
+  // A beat advances its channel's position from the second stage, one cycle after the lookup.
+  // The next lookup comes no earlier than the cycle after that, because a beat holds the second
+  // stage for at least two cycles and a drop mark waits for an empty second stage.
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (rst) begin
@@ -218,12 +263,12 @@ module xtr_host_write
       end else if (!running) begin
         write_pos[c] <= q_tail_pub[c*POS_W +: POS_W];
         txn_start[c] <= q_tail_pub[c*POS_W +: POS_W];
-      end else if (s1_move && s1_chan == c[CHAN_ID_W-1:0]) begin
-        write_pos[c] <= write_pos[c] + 16'd2;
-        if (s1_last) begin
-          txn_start[c] <= write_pos[c] + 16'd2;
+      end else if (s2_fresh && s2_select[c]) begin
+        write_pos[c] <= s2_tail;
+        if (s2_last) begin
+          txn_start[c] <= s2_tail;
         end
-      end else if (s1_mark_done && s1_chan == c[CHAN_ID_W-1:0]) begin
+      end else if (s1_mark_done && s1_select[c]) begin
         write_pos[c] <= txn_start[c];
       end
     end
@@ -239,12 +284,19 @@ module xtr_host_write
   end
 
   // crossbar port
+  // The port gets a registered copy of the reset, because its ready output carries the reset into
+  // every handshake of the requester and the unit's own reset net spans the south band. The port
+  // enters and leaves reset one cycle after the requester, while the drain holds the requester.
+  always_ff @(posedge clk) begin
+    port_rst <= rst;
+  end
+
   xtr_xbar_port #(
     .TAG_W  (TAG_W),
     .CREDITS(XBAR_CREDITS)
   ) u_port (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (port_rst),
     .issue_valid   (issue_valid),
     .issue_ready   (issue_ready),
     .issue_write   (1'b1),
@@ -268,15 +320,17 @@ module xtr_host_write
   );
 
   // record each write until it is acknowledged
-  assign in_flight = issue_seq - retire_seq;
   assign table_room = !in_flight[SEQ_W-1];
   assign retire = retire_seq != issue_seq && acked[retire_seq[3:0]];
+  assign in_flight_next = in_flight + SEQ_W'(issue_fire) - SEQ_W'(retire);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_seq <= '0;
       retire_seq <= '0;
+      in_flight <= '0;
     end else begin
+      in_flight <= in_flight_next;
       if (issue_fire) begin
         issue_seq <= issue_seq + 5'd1;
       end

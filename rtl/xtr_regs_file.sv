@@ -95,7 +95,7 @@ module xtr_regs_file
   logic [NUM_REQ-1:0]          decode_access_count;
   logic [NUM_REQ-1:0]          decode_latency;
   logic [NUM_CHANNELS-1:0]     decode_page;
-  logic [NUM_CHANNELS-1:0][NUM_CHAN_REGS-1:0] decode_reg;
+  logic [NUM_CHAN_REGS-1:0] decode_reg [NUM_CHANNELS];
   logic                        decode_ucode;
   logic                        decode_ring;
   logic                        decode_size;
@@ -119,6 +119,11 @@ module xtr_regs_file
   logic [31:0]                 latency_value [NUM_REQ];
   logic [31:0]                 chan_value [NUM_CHANNELS][NUM_CHAN_REGS];
   logic [NUM_CHANNELS-1:0]     refuse_chan;
+  logic [NUM_CHANNELS-1:0]     running_seen;
+  logic [NUM_CHANNELS-1:0]     halted_seen;
+  logic [NUM_CHANNELS-1:0]     illegal_seen;
+  logic [NUM_CHANNELS-1:0]     stall_flag_seen;
+  logic [NUM_CHANNELS*8-1:0]   exec_pc_seen;
   logic [NUM_CHANNELS-1:0]     halted_or_error;
   logic                        drop_seen;
   logic                        step_seen;
@@ -126,6 +131,8 @@ module xtr_regs_file
   logic [15:0]                 drop_count;
   logic [31:0]                 step_count;
   logic [31:0]                 stall_count;
+  logic                        step_low_full;
+  logic                        stall_low_full;
   logic                        perf_start;
   logic                        perf_stop;
   logic [31:0]                 cycle_count;
@@ -134,6 +141,17 @@ module xtr_regs_file
   logic [NUM_REQ*8-1:0]        latency_max;
 
   assign page = command_addr[15:12];
+
+  // Register the channel status where it arrives, because it comes from logic across the die. A
+  // channel halts on its own but restarts only after a register write, so a status one cycle old
+  // can only refuse a microcode write that a slightly earlier access would have refused too.
+  always_ff @(posedge clk) begin
+    running_seen <= running;
+    halted_seen <= halted;
+    illegal_seen <= illegal;
+    stall_flag_seen <= stall_flag;
+    exec_pc_seen <= exec_pc;
+  end
   assign offset = command_addr[11:0];
 
   // Decode every readable register to its own select flop, so that no select drives
@@ -187,7 +205,7 @@ module xtr_regs_file
     logic ring_refused;
     logic ucode_refused;
 
-    assign halted_or_error[c] = halted[c] || illegal[c];
+    assign halted_or_error[c] = halted_seen[c] || illegal_seen[c];
     assign queue_holds_words = (q_tail_pub[c*16 +: 16] != q_head_pub[c*16 +: 16]);
     assign ring_refused = decode_ring && (enable[c] || queue_holds_words || (decode_size && !size_valid) || (decode_qsize && (command_wdata[10:0] < max_txn)));
     assign ucode_refused = decode_ucode && enable[c] && !halted_or_error[c];
@@ -300,19 +318,31 @@ module xtr_regs_file
     end
   end
 
+  // Count in two halves, carrying through a flag that the low half is full, so that no carry
+  // runs through all 32 bits in one cycle.
   always_ff @(posedge clk) begin
     if (rst || (write_accept && decode_global[GLOBAL_STEP_COUNT])) begin
       step_count <= '0;
+      step_low_full <= 1'b0;
     end else if (step_seen) begin
-      step_count <= step_count + 32'd1;
+      step_count[15:0] <= step_count[15:0] + 16'd1;
+      if (step_low_full) begin
+        step_count[31:16] <= step_count[31:16] + 16'd1;
+      end
+      step_low_full <= step_count[15:0] == 16'hFFFE;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || (write_accept && decode_global[GLOBAL_STALL_COUNT])) begin
       stall_count <= '0;
+      stall_low_full <= 1'b0;
     end else if (stall_seen) begin
-      stall_count <= stall_count + 32'd1;
+      stall_count[15:0] <= stall_count[15:0] + 16'd1;
+      if (stall_low_full) begin
+        stall_count[31:16] <= stall_count[31:16] + 16'd1;
+      end
+      stall_low_full <= stall_count[15:0] == 16'hFFFE;
     end
   end
 
@@ -358,7 +388,7 @@ module xtr_regs_file
     global_value[GLOBAL_ID] = BLOCK_ID;
     global_value[GLOBAL_MAX_TXN] = {21'd0, max_txn};
     global_value[GLOBAL_STATUS] = '0;
-    global_value[GLOBAL_STATUS][NUM_CHANNELS-1:0] = running;
+    global_value[GLOBAL_STATUS][NUM_CHANNELS-1:0] = running_seen;
     global_value[GLOBAL_STATUS][8 +: NUM_CHANNELS] = halted_or_error;
     global_value[GLOBAL_DROP_COUNT] = {16'd0, drop_count};
     global_value[GLOBAL_STEP_COUNT] = step_count;
@@ -468,7 +498,7 @@ module xtr_regs_file
 
     // read values
     assign chan_value[c][CHAN_CTRL] = {31'd0, enable[c]};
-    assign chan_value[c][CHAN_STATUS] = {16'd0, exec_pc[c*8 +: 8], 3'd0, write_refused, stall_flag[c], illegal[c], halted[c], running[c]};
+    assign chan_value[c][CHAN_STATUS] = {16'd0, exec_pc_seen[c*8 +: 8], 3'd0, write_refused, stall_flag_seen[c], illegal_seen[c], halted_seen[c], running_seen[c]};
     assign chan_value[c][CHAN_QBASE] = {20'd0, qbase[c*12 +: 12]};
     assign chan_value[c][CHAN_QSIZE] = {21'd0, qsize[c*11 +: 11]};
     assign chan_value[c][CHAN_RBASE] = {20'd0, rbase[c*12 +: 12]};
