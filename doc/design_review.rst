@@ -141,3 +141,13 @@ Rows R-7 onward record later changes of the architecture, each worked through ag
      - high
      - Round one grants queue heads only, without an accept step, and round two runs one grant and accept for the other window entries from inputs found beside round one. Positions carry only slot and bank, and the E2 registers hold one-hot selects. The round-robin orders move in round one only, so a waiting head is passed over by each other requester at most once.
      - crossbar cycle model at N = 4, 6 and 7; crossbar unit test; bench ``latency`` and ``workload``
+   * - R-9
+     - An egress beat slot stays busy for 15 to 25 core cycles from its first read until the synchronized fetch pointer frees it, while 8 beats last 17 core cycles at the host rate, so the host read requester waits for a slot and egress gave 90.7% against 95%.
+     - high
+     - The egress FIFO holds 16 beats with 5-bit Gray pointers. A body read carries its beat modulo 8 and reads stay within 8 beats of the write pointer, so the 5-bit tag still names the slot.
+     - bench ``workload``; host unit tests
+   * - R-10
+     - One ``core_rst`` flop resets about 11,000 flops across the die, and after buffering its paths end 0.71 ns late at the slow corner.
+     - high
+     - Each unit, and each of a channel's parts, takes ``core_rst`` through its own registered copy, built from a kit flop so that synthesis cannot merge the copies. Every flop leaves reset at the same edge, and the host requesters' crossbar ports one edge later, which the drain covers.
+     - bench ``resets`` and ``reset_min``; placement at four channels

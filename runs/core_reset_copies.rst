@@ -131,3 +131,10 @@ Not run
 -------
 
 Clock tree, routing and hold at the fast corner were not run.
+
+Follow-up
+---------
+
+The channels' copies were then moved into the channel, one for each of its 13 parts (``g_chan[c].u_chan.g_reset[k].u_copy``), and the channel takes the synchronizer's output, so every part still leaves reset at the same edge as the other units.
+The chain that ``repair_design`` built on one copy per channel thus serves about 170 flops per copy instead of 2,171.
+The channel unit test, the top unit test at 4, 6 and 7 channels and the 12 bench runs passed after this change, and its placement is recorded in the run on closing placement at four channels.
