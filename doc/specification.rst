@@ -482,7 +482,7 @@ Clock gates (ASAP7 ICG, test enable on ``scan_en``) sit behind the wrapper ``xtr
 A channel's gate is open while the channel is enabled, while it has crossbar requests outstanding, and while ``core_clk`` is in reset.
 
 Scan chains stay within one clock domain, so shift needs no lockup latches.
-The 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` are shared out by flop count, each under 1,000 flops: at about 22,000 flops that is about 28 ``core_clk`` chains, 3 ``host_clk`` chains and 1 ``cfg_clk`` chain.
+The 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` are shared out by flop count, each under 1,000 flops: at four channels (24,395 scan flops) that is 28 ``core_clk`` chains of about 805 flops, 3 ``host_clk`` chains of about 590 and 1 ``cfg_clk`` chain of 88.
 Every scan flop (``SDFH``) has only a ``QN`` output, so a chain of odd length inverts.
 No chain ends on a synchronizer's first stage.
 ``scan_mode`` holds the reset synchronizers released and the clock gates open.
