@@ -114,7 +114,7 @@
       "+test=case +case=basic,short_txn",
       "+test=case +case=bfm_modes",
       "+test=case +case=loops_branches",
-      "+test=case +case=loads_order",
+      "+test=case +case=loads_order,flags",
       "+test=case +case=records",
       "+test=case +case=drops",
       "+test=case +case=full_ring"

@@ -130,6 +130,26 @@ def case_loads_order():
     return case
 
 
+def case_flags():
+    case = Case("flags", 3, seed=0x0B0B, density=10)
+    case.program(0, "late_drive.asm")
+    case.program(1, "queue_tail.asm")
+    case.program(2, "small_parts.asm")
+    # RSIZE of channel 2
+    case.registers.append((0x3005, 32))
+
+    # one beat at a time for channel 1, and channel 0's last word behind them
+    case.send(0, case.words(18))
+    for _ in range(15):
+        case.send(1, case.words(2))
+    case.send(0, case.words(2))
+
+    for channel in range(case.used):
+        case.sample_stream(channel, 64)
+    case.steps = 19
+    return case
+
+
 RECORD_PROGRAMS = ["parts.asm", "small_ring.asm", "samples.asm", "slow.asm"]
 
 
@@ -233,7 +253,7 @@ def case_latency():
     return case
 
 
-CASES = [case_basic, case_bfm_modes, case_loops_branches, case_loads_order, case_records,
+CASES = [case_basic, case_bfm_modes, case_loops_branches, case_loads_order, case_flags, case_records,
          case_short_txn, case_drops, case_full_ring, case_workload, case_latency]
 
 

@@ -1332,10 +1332,14 @@ module xtr_tb;
   // Run one program on every channel, then restart it, and check both records. Each load is
   // followed by a load to another register before it returns, and every counter loops once
   // without and once with a taken branch in its body, so that the restore after a flush is seen.
+  // A Fibonacci loop on two queue words then gives the adder random operands in every bit.
   task automatic run_sequencer_check();
-    localparam int PROGRAM_WORDS = 46;
-    logic [63:0] words [6];
-    logic [63:0] record [8];
+    localparam int PROGRAM_WORDS = 53;
+    localparam int QUEUE_WORDS = 8;
+    localparam int RECORD_WORDS = 10;
+    localparam int FIBONACCI_ROUNDS = 16;
+    logic [63:0] words [QUEUE_WORDS];
+    logic [63:0] record [RECORD_WORDS];
     int waited;
     bit busy;
     note("sequencer check on every channel");
@@ -1386,8 +1390,15 @@ module xtr_tb;
     program_words[41] = op_br(0, 0, 42);
     program_words[42] = op_alu(2, 2, ALU_ADDI, 7);
     program_words[43] = op_std(2);
-    program_words[44] = op_end(16'h5E00);
-    program_words[45] = op_halt();
+    program_words[44] = op_ldq(0, 0);
+    program_words[45] = op_ldq(0, 3);
+    program_words[46] = op_loop(0, 48, FIBONACCI_ROUNDS);
+    program_words[47] = op_alu(0, 0, ALU_ADD, 3);
+    program_words[48] = op_alu(3, 3, ALU_ADD, 0);
+    program_words[49] = op_std(0);
+    program_words[50] = op_std(3);
+    program_words[51] = op_end(16'h5E00);
+    program_words[52] = op_halt();
     for (int c = 0; c < num_channels; c++) load_program(c, program_words, PROGRAM_WORDS);
 
     // expected records, two per channel
@@ -1395,11 +1406,11 @@ module xtr_tb;
     case_used = num_channels;
     for (int c = 0; c < num_channels; c++) begin
       case_drive_count[c] = 0;
-      case_egress_count[c] = 8;
+      case_egress_count[c] = 2 * (RECORD_WORDS / 2);
       case_egress_got[c] = 0;
       for (int run = 0; run < 2; run++) begin
-        for (int k = 0; k < 6; k++) words[k] = sequencer_word(c, run, k);
-        record[0] = record_header(8, 0, 0, run, 16'h5E00, c);
+        for (int k = 0; k < QUEUE_WORDS; k++) words[k] = sequencer_word(c, run, k);
+        record[0] = record_header(RECORD_WORDS, 0, 0, run, 16'h5E00, c);
         record[1] = words[2];
         record[2] = words[4];
         record[3] = words[5];
@@ -1407,8 +1418,14 @@ module xtr_tb;
         record[5] = words[3];
         record[6] = 3 * (1 + 4 * 16 + 256) + 2 * (4096 + 8192) + 3 * (2 + 3);
         record[7] = 5 * (1 + 2 * 10 + 1000) + 2 * 20000 + 3 * 7;
-        for (int b = 0; b < 4; b++)
-          case_egress[c][run * 4 + b] = {3'b0, b == 3, record[2 * b + 1], record[2 * b]};
+        record[8] = words[6];
+        record[9] = words[7];
+        for (int i = 0; i < FIBONACCI_ROUNDS; i++) begin
+          record[8] = record[8] + record[9];
+          record[9] = record[9] + record[8];
+        end
+        for (int b = 0; b < RECORD_WORDS / 2; b++)
+          case_egress[c][run * RECORD_WORDS / 2 + b] = {3'b0, b == RECORD_WORDS / 2 - 1, record[2 * b + 1], record[2 * b]};
       end
     end
 
@@ -1423,8 +1440,8 @@ module xtr_tb;
 
     for (int run = 0; run < 2; run++) begin
       for (int c = 0; c < num_channels; c++) begin
-        for (int k = 0; k < 6; k += 2)
-          u_ingress.push(c, k == 4, {sequencer_word(c, run, k + 1), sequencer_word(c, run, k)});
+        for (int k = 0; k < QUEUE_WORDS; k += 2)
+          u_ingress.push(c, k == QUEUE_WORDS - 2, {sequencer_word(c, run, k + 1), sequencer_word(c, run, k)});
       end
       for (int c = 0; c < num_channels; c++) write_register(chan_reg(c, CH_CTRL), run == 0 ? 1 : 3);
       waited = 0;
@@ -1432,7 +1449,7 @@ module xtr_tb;
         #(200.0);
         waited += 200;
         busy = 0;
-        for (int c = 0; c < num_channels; c++) if (case_egress_got[c] < 4 * (run + 1)) busy = 1;
+        for (int c = 0; c < num_channels; c++) if (case_egress_got[c] < RECORD_WORDS / 2 * (run + 1)) busy = 1;
         if (waited > 20000) begin
           fail($sformatf("sequencer check run %0d: egress beats%s", run, per_channel(case_egress_got)));
           return;
