@@ -6,34 +6,38 @@ Samples from the pins go back to the host as response records.
 It is implemented flat in ASAP7 at 850 MHz with 16 `fakeram_256x64` bank SRAMs and one `fakeram7_256x32` microcode SRAM per channel.
 The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 
-![Placement of xtr at N = 4: channels blue, crossbar orange, host green, register port purple, banks grey-blue, microcode SRAMs brown](runs/xtr_global_place.png)
+![Placement of xtr at N = 4: channels blue, crossbar orange, host green, register port purple, repair buffers, taps and other cells without a unit name grey, banks grey-blue, microcode SRAMs brown](runs/xtr_place.png)
 
-The picture is the global placement of the CI flow at N = 4 (drawn by `flow/picture.py`).
+The picture is the repaired placement at N = 4 of commit e34a0c0 (run `placement_closure`, drawn by `flow/picture.py`).
 
 ## Targets and results
 
+Figures are from commit 6c5a0a7 unless a row names another run.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Channel-to-bank read latency, every requester and bank pair | at most 6 cycles, all equal | 6 to 6 cycles | bench `test=latency`, commit 6902806 |
-| Lowest channel's crossbar accesses per core cycle | at least 95% | 93.2% (open) | bench `test=workload`, commit 6902806 |
-| Host ingress beats per host cycle | at least 95% | 95.2% | bench `test=workload`, commit 6902806 |
-| Host egress beats per host cycle | at least 95% | 90.7% (open) | bench `test=workload`, commit 6902806 |
-| Cells, planned size 48,000 (limit 96,000, synthesis at most 1.5 times) | nearest 48,000 with N in 4 to 7 | 116,221 at N = 4 (157,675 at N = 6) | CI flow synthesis at commit 71331c8; `runs/first_floorplan.rst` |
-| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -0.715 ns at N = 4 after buffering and bounded repair (open) | `runs/four_channel_placement.rst` |
-| Routed setup and hold at SS and FF, both modes | met | not run yet | |
+| Channel-to-bank read latency, every requester and bank pair | at most 6 cycles, all equal | 6 to 6 cycles | bench `test=latency` |
+| Lowest channel's crossbar accesses per core cycle | at least 95% | 99.5% | bench `test=workload` |
+| Host ingress beats per host cycle | at least 95% | 100% | bench `test=workload` |
+| Host egress beats per host cycle | at least 95% | 96.7% | bench `test=workload` |
+| Bench coverage of the RTL | 90% of lines and branches | 98.6% of lines, 98.2% of branches | `signoff run --only coverage` at commit 858c1c6 |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only design,bench,mutants`, `runs/mutants.rst` |
+| Cells, planned size 48,000 (synthesis at most 1.5 times the limits' 96,000) | nearest 48,000 with N in 4 to 7 | 127,423 at N = 4 | flow synthesis |
+| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -144.7 ps functional, after repair (open); the flow's own figure, -1.021 ns, is the scan enable | `runs/placement_closure.rst` |
+| SLVT share of cells | at most 32% | 0.2% (259 of 142,086) | `runs/placement_closure.rst` |
+| Routed setup and hold at SS and FF, both modes | met | not reached: detailed routing stopped on memory | `runs/scan_to_routing.rst` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model and its generated cases, the crossbar cycle model (`runs/xbar_cycle.rst`), the Murphi models of the queue protocol (`runs/murphi.rst`), the full RTL at N = 4 to 7, the testbench, the constraints, and the flow through placement.
+Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model and its generated cases, the crossbar cycle model (`runs/xbar_cycle.rst`), the Murphi models of the queue protocol (`runs/murphi.rst`), the full RTL at N = 4 to 7, the testbench with its throughput goals met, the constraints, and the flow stages from synthesis to GDS with scan insertion (32 chains) and clock trees.
 
 Open items stand in `signoff/pending` with their figures.
 The main ones are these:
 
-* Placed timing is far from the period. The crossbar's E0 to E1 and E1 to E2 stages (slot-queue writes and the two-round matching) the core reset's fan-out, the host write position and the channel's loop decision at fetch set the worst paths, and the placer spreads the crossbar over row B and the spine instead of keeping it at the spine centre.
-* The sustained workload reaches 93.2% for the lowest channel and 90.7% on egress, against 95%. The 8-entry drive buffer and the 8-beat egress FIFO each cover their loop with almost no slack (`runs/workload_throughput.rst`).
-* The design is 116,221 cells at N = 4, above the planned 48,000 and the 96,000 of the limits, though within the 1.5 times that synthesis may reach. The crossbar's slot queues and the host FIFOs hold most of the excess.
-* Mutants do not run yet: on the RTL as Yosys reads it, ten of the twelve bench runs fail with no mutant on.
-* Scan, clock trees, routing and GDS are not built yet, so no whole sign-off run has been made.
+* Detailed routing has not finished. On the first pass (commit 3bbb345) it grew past 32 GB at a fifth of its first iteration, so no final database, GDS or whole sign-off run exists yet (`runs/scan_to_routing.rst`).
+* The design is 127,423 cells at N = 4, above the planned 48,000 and the 96,000 of the limits, though within the 1.5 times that synthesis may reach. The crossbar (30,244) and the host (27,119) hold most of the excess.
+* Placed functional setup is -144.7 ps against -59 ps. The flow still times the scan enable into `host_clk` flops at one core_clk period, so repair never reaches the channels' drive-buffer and register-file paths, whose fan-outs were buffered as chains (`runs/placement_closure.rst`).
+* The project's own checks (`make checks`: scan shift, SLVT share, band utilization, north port skew, bank slack) need the final database; only the four-state reset check runs now, in CI.
 
 RTL is not frozen.
 
@@ -44,10 +48,14 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, generated cases, `signoff run --only lock,design,bench`, the flow through global placement with the floorplan targets, and `signoff run --early` |
+| `bash .ci/run` | the test command: model self-tests, generated cases, `signoff run --only lock,design,bench` and `--only mutants`, the four-state reset check and its fault, the flow through global placement with the floorplan targets, and `signoff run --early` |
 | `make function` | the bench through `signoff` |
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
-| `make place` | the same, then buffering and setup repair |
+| `make place` | the same with scan chains, then buffering and setup repair |
+| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, fill, final views |
+| `make signoff` | `make gds`, then the whole `signoff run`, the floorplan and scan targets on the final database, and `make checks` |
+| `make checks` | the project's own checks of what `signoff` does not measure (`doc/checks.rst`) |
+| `make sta-synth` | timing of the synthesized netlist before placement, for comparing RTL changes |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (needs the `rumur` package; outside CI) |
 
