@@ -138,11 +138,11 @@ if {$mode eq "shift"} {
   # The flow leaves scan_en and scan_mode free, so that shift paths get hold repair.
   if {$mode eq "flow"} {
     port_budget core_clk {scan_en scan_mode} {} [expr {[dict get $period core_clk] / 2}]
-    # Give scan_en and scan_mode eight core_clk periods in the flow only. They change only in shift,
-    # where every clock runs at 10 ns and the shift mode times them, and they are held at 0 in func.
-    # At one core_clk period their 24,000-load nets took every pass of setup repair.
-    set_multicycle_path -setup 8 -from [get_ports {scan_en scan_mode}]
-    set_multicycle_path -hold 7 -from [get_ports {scan_en scan_mode}]
+    # Give scan_en and scan_mode eight core_clk periods in the flow only, to every clock. They change
+    # only in shift, where every clock runs at 10 ns and the shift mode times them, and they are held
+    # at 0 in func. At one core_clk period their 24,000-load nets took every pass of setup repair.
+    # A bound from the ports outranks the crossing bounds between clocks below.
+    set_max_delay 9408 -from [get_ports {scan_en scan_mode}]
   }
 }
 
