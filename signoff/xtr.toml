@@ -44,3 +44,11 @@ name = "*_rst_n"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# scan outputs in functional mode, where the last flop of each chain still drives them: half the
+# fastest chain clock's period outside, as the constraints give each chain
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.588]
+load_ff = 4.0
