@@ -1,8 +1,8 @@
 Closing placement at four channels
 ==================================
 
-After the timing changes to the crossbar, the channel, the host and register file and the core reset (see the records on crossbar, channel and host timing and on the core reset copies), ``make place`` was run at N = 4 with 4 threads, first at commit 858c1c6 and again at commit e34a0c0, which changed only the flow's constraints.
-Both runs swapped every flop to a scan flop before global placement and stitched 32 chains after it (28 on ``core_clk`` of about 805 flops, 3 on ``host_clk`` of about 590, 1 on ``cfg_clk`` of 88, 24,395 flops in all).
+After the timing changes to the crossbar, the channel, the host and register file and the core reset (see the records on crossbar, channel and host timing and on the core reset copies), ``make place`` was run at N = 4 with 4 threads, first at commit 858c1c6, then at commits e34a0c0 and 890ac2b, which changed only the flow's constraints.
+Every run swapped every flop to a scan flop before global placement and stitched 32 chains after it (28 on ``core_clk`` of about 805 flops, 3 on ``host_clk`` of about 590, 1 on ``cfg_clk`` of 88, 24,395 flops in all).
 The floorplan check passed with 2,940 items on the global placement and 3,102 on the stitched database.
 
 .. list-table::
@@ -88,6 +88,24 @@ The worst path starts at the register file's ``enable[0]``, crosses to channel 0
 ``repair_design`` buffered both fan-outs as chains (seven ``BUFx16f`` in series on one of them, 350 ps), and ``repair_timing`` never reached these paths because of the scan enable.
 A registered copy of ``enable`` in the channel, and the drive buffer's write enables built from registered terms, would shorten the path by the crossing and one of the chains.
 
-The goal of -59 ps is missed by 86 ps.
+The goal of -59 ps was missed by 86 ps in this run.
+
+Third run
+---------
+
+Commit 890ac2b bounds ``scan_en`` and ``scan_mode`` with ``set_max_delay 9408`` from the ports in the flow's mode, which outranks the crossing bounds, so that the flow's worst slack on the second placement equalled the functional -144.65 ps.
+Placed again from global placement with no RTL change, ``repair_timing`` then worked on the functional paths and closed them::
+
+       0* |   0 |   0 |  0 | 0 | 0 | +0.0% | -132.423 | -1060.8 | -16720.9 | 565 | g_chan\[1\].u_chan.u_drive.loaded_from_head\[1\]$_SDFF_PP0_/D
+      31* |   0 |  27 |  4 | 0 | 0 | +0.0% |  -13.632 |   -83.7 |   -288.1 | 565 | g_chan\[3\].u_chan.u_drive.data\[1\]\[197\]$_DFFE_PP_/D
+    final |   0 | 241 |  4 | 0 | 0 | +0.0% |   10.557 |     0.0 |      0.0 |   0 | u_host.u_write.s2_tail\[12\]$_DFFE_PP_/D
+    worst slack max 6.81
+    worst slack min 11.43
+    [INFO FLW-0010] SLVT cells: 440 of 142092 (0.3%)
+
+After detailed placement the worst setup slack at SS is +6.81 ps and the worst hold slack +11.43 ps, with no failing endpoint in the ``func`` mode either (OpenSTA as above: TNS 0).
+Design area is 34,753 um2 (58%), and the floorplan check passed 3,102 items on the stitched database.
+The goal of -59 ps is met at placement, with estimated wires and ideal clocks.
+The drive buffer and register file paths still ride on buffer chains from ``repair_design``, so they have little margin for the clock tree and routing.
 
 Not run: clock trees, routing and the sign-off command on this RTL; hold at the fast corner.

@@ -16,3 +16,4 @@ scan_to_routing,clock tree,-1.305,-17819,0.009,,,33747,"trunk on M4 to M7, wide 
 scan_to_routing,global route,-1.992,-25766,-0.018,0,,33747,"1.58 m of wire, no antenna violations; detailed routing stopped at 20% of its first pass on memory (32.7 GB)"
 placement_closure,placement,-0.187,-65.6,0.012,,,34751,"commit 858c1c6, 127423 cells, 32 chains; func-mode slack with estimated wires; flow figure -1.538 ns on scan_en"
 placement_closure,placement,-0.145,-37.7,0.011,,,34752,"commit e34a0c0, scan_en eight periods in the flow; func-mode slack; flow figure -1.021 ns on scan_en into host_clk flops"
+placement_closure,placement,0.007,0,0.011,,,34753,"commit 890ac2b, scan ports bounded from the ports in the flow; SLVT 0.3%; func mode also without failing endpoints"

@@ -8,7 +8,7 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 
 ![Placement of xtr at N = 4: channels blue, crossbar orange, host green, register port purple, repair buffers, taps and other cells without a unit name grey, banks grey-blue, microcode SRAMs brown](runs/xtr_place.png)
 
-The picture is the repaired placement at N = 4 of commit e34a0c0 (run `placement_closure`, drawn by `flow/picture.py`).
+The picture is the repaired placement at N = 4 of commit 890ac2b (run `placement_closure`, drawn by `flow/picture.py`).
 
 ## Targets and results
 
@@ -23,8 +23,8 @@ Figures are from commit 6c5a0a7 unless a row names another run.
 | Bench coverage of the RTL | 90% of lines and branches | 98.6% of lines, 98.2% of branches | `signoff run --only coverage` at commit 858c1c6 |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only design,bench,mutants`, `runs/mutants.rst` |
 | Cells, planned size 48,000 (synthesis at most 1.5 times the limits' 96,000) | nearest 48,000 with N in 4 to 7 | 127,423 at N = 4 | flow synthesis |
-| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -144.7 ps functional, after repair (open); the flow's own figure, -1.021 ns, is the scan enable | `runs/placement_closure.rst` |
-| SLVT share of cells | at most 32% | 0.2% (259 of 142,086) | `runs/placement_closure.rst` |
+| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +6.8 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.4 ps | `runs/placement_closure.rst` |
+| SLVT share of cells | at most 32% | 0.3% (440 of 142,092) | `runs/placement_closure.rst` |
 | Routed setup and hold at SS and FF, both modes | met | not reached: detailed routing stopped on memory | `runs/scan_to_routing.rst` |
 
 ## What is closed and what is open
@@ -36,7 +36,7 @@ The main ones are these:
 
 * Detailed routing has not finished. On the first pass (commit 3bbb345) it grew past 32 GB at a fifth of its first iteration, so no final database, GDS or whole sign-off run exists yet (`runs/scan_to_routing.rst`).
 * The design is 127,423 cells at N = 4, above the planned 48,000 and the 96,000 of the limits, though within the 1.5 times that synthesis may reach. The crossbar (30,244) and the host (27,119) hold most of the excess.
-* Placed functional setup is -144.7 ps against -59 ps. The flow still times the scan enable into `host_clk` flops at one core_clk period, so repair never reaches the channels' drive-buffer and register-file paths, whose fan-outs were buffered as chains (`runs/placement_closure.rst`).
+* Placed setup at SS meets the period with +6.8 ps, but the channels' drive-buffer and register-file paths ride on buffer chains, so little margin is left for the clock tree and routing (`runs/placement_closure.rst`).
 * The project's own checks (`make checks`: scan shift, SLVT share, band utilization, north port skew, bank slack) need the final database; only the four-state reset check runs now, in CI.
 
 RTL is not frozen.
