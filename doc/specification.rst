@@ -488,4 +488,12 @@ No chain ends on a synchronizer's first stage.
 ``scan_mode`` holds the reset synchronizers released and the clock gates open.
 The ``func`` and ``shift`` modes come from one constraint file with case analysis on ``scan_en`` and ``scan_mode``.
 
+RTL freeze
+----------
+
+The RTL of commit 169f85d, at ``NUM_CHANNELS`` = 4, is frozen.
+Its bench coverage is 98.6% of lines and 98.2% of branches, against 90% for each, and the CI run measures it on every change from now on.
+A later RTL change needs a reason from a timing or sign-off report, a review finding or a failing test.
+Its commit message gives that reason, and a change that alters behaviour also gets a row in the design review table.
+
 .. include:: spec_floorplan.rst

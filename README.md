@@ -20,7 +20,7 @@ Figures are from commit 6c5a0a7 unless a row names another run.
 | Lowest channel's crossbar accesses per core cycle | at least 95% | 99.5% | bench `test=workload` |
 | Host ingress beats per host cycle | at least 95% | 100% | bench `test=workload` |
 | Host egress beats per host cycle | at least 95% | 96.7% | bench `test=workload` |
-| Bench coverage of the RTL | 90% of lines and branches | 98.6% of lines, 98.2% of branches | `signoff run --only coverage` at commit 858c1c6 |
+| Bench coverage of the RTL | 90% of lines and branches | 98.6% of lines, 98.2% of branches | `signoff run --only coverage` at commit 169f85d, and in CI |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only design,bench,mutants`, `runs/mutants.rst` |
 | Cells, planned size 48,000 (synthesis at most 1.5 times the limits' 96,000) | nearest 48,000 with N in 4 to 7 | 127,423 at N = 4 | flow synthesis |
 | Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +6.8 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.4 ps | `runs/placement_closure.rst` |
@@ -39,7 +39,7 @@ The main ones are these:
 * Placed setup at SS meets the period with +6.8 ps, but the channels' drive-buffer and register-file paths ride on buffer chains, so little margin is left for the clock tree and routing (`runs/placement_closure.rst`).
 * The project's own checks (`make checks`: scan shift, SLVT share, band utilization, north port skew, bank slack) need the final database; only the four-state reset check runs now, in CI.
 
-RTL is not frozen.
+The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change.
 
 ## Using the repository
 
@@ -48,7 +48,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, generated cases, `signoff run --only lock,design,bench` and `--only mutants`, the four-state reset check and its fault, the flow through global placement with the floorplan targets, and `signoff run --early` |
+| `bash .ci/run` | the test command: model self-tests, generated cases, `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`, the four-state reset check and its fault, the flow through global placement with the floorplan targets, and `signoff run --early` |
 | `make function` | the bench through `signoff` |
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
 | `make place` | the same with scan chains, then buffering and setup repair |
