@@ -19,6 +19,29 @@ if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_f
   utl::error FLW 30 "global routing failed: $message"
 }
 
+# Repair slew, setup and hold with the global routes' parasitics, legalizing after each repair.
+# The incremental routes keep some overflow, which the router's own extra iterations would remove,
+# so every net is routed again afterwards.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+check_placement -verbose
+
+# Route every net again from the repaired placement
+if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_file $build/congestion.rpt} message]} {
+  write_db $build/global_route_failed.odb
+  utl::error FLW 31 "global routing after repair failed: $message"
+}
+
 # Repair antennas, which the kit's rules rarely call for
 if {[check_antennas -report_file $build/antenna_global.rpt]} {
   repair_antennas -iterations 5
