@@ -25,7 +25,8 @@ Figures are from commit 6c5a0a7 unless a row names another run.
 | Cells, planned size 48,000 (synthesis at most 1.5 times the limits' 96,000) | nearest 48,000 with N in 4 to 7 | 127,423 at N = 4 | flow synthesis |
 | Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +6.8 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.4 ps | `runs/placement_closure.rst` |
 | SLVT share of cells | at most 32% | 0.3% (440 of 142,092) | `runs/placement_closure.rst` |
-| Routed setup and hold at SS and FF, both modes | met | not reached: detailed routing stopped on memory | `runs/scan_to_routing.rst` |
+| Setup and hold after global routing, flow's estimate over SS and FF | met | -26.8 ps setup (TNS -1.05 ns), -9.9 ps hold, no overflow | trial of the repair step, `runs/routing_memory.rst` |
+| Routed setup and hold at SS and FF, both modes | met | not reached: detailed routing needs about 46 GB and was stopped in its second pass | `runs/routing_memory.rst` |
 
 ## What is closed and what is open
 
@@ -34,9 +35,9 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 Open items stand in `signoff/pending` with their figures.
 The main ones are these:
 
-* Detailed routing has not finished. On the first pass (commit 3bbb345) it grew past 32 GB at a fifth of its first iteration, so no final database, GDS or whole sign-off run exists yet (`runs/scan_to_routing.rst`).
+* Detailed routing has not finished. The router needs about 46 GB at this size, as much as the machine has. Its first pass ended with 80,311 violations in 73 minutes, and its second pass was stopped when other jobs pushed it into paging, so no final database, GDS or whole sign-off run exists yet (`runs/routing_memory.rst`). Run `make route` alone on the machine, with a swap file (see below), or on a machine with 64 GB or more.
+* Global routing with repair leaves -26.8 ps of setup and -9.9 ps of hold in the flow's estimate, for an ECO round on the routed database.
 * The design is 127,423 cells at N = 4, above the planned 48,000 and the 96,000 of the limits, though within the 1.5 times that synthesis may reach. The crossbar (30,244) and the host (27,119) hold most of the excess.
-* Placed setup at SS meets the period with +6.8 ps, but the channels' drive-buffer and register-file paths ride on buffer chains, so little margin is left for the clock tree and routing (`runs/placement_closure.rst`).
 * The project's own checks (`make checks`: scan shift, SLVT share, band utilization, north port skew, bank slack) need the final database; only the four-state reset check runs now, in CI.
 
 The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change.
@@ -53,6 +54,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
 | `make place` | the same with scan chains, then buffering and setup repair |
 | `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, fill, final views |
+| `make route-picture` | draws the routed metals of `final.gds` into `build/flow/xtr_route.png` |
 | `make signoff` | `make gds`, then the whole `signoff run`, the floorplan and scan targets on the final database, and `make checks` |
 | `make checks` | the project's own checks of what `signoff` does not measure (`doc/checks.rst`) |
 | `make sta-synth` | timing of the synthesized netlist before placement, for comparing RTL changes |
@@ -60,5 +62,13 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 | `make model` | the Murphi models (needs the `rumur` package; outside CI) |
 
 `build/` is the output folder; every stage is redone when the content of its inputs changes.
+
+Detailed routing (`make route`) needs about 46 GB and 8 cores for three hours or more.
+On a machine with 48 GB, run it with nothing else beside it, and give the system a swap file first:
+
+```
+fallocate -l 64G /var/cache/xtr-swap && chmod 600 /var/cache/xtr-swap
+mkswap /var/cache/xtr-swap && swapon /var/cache/xtr-swap
+```
 The documents are in `doc/`: the specification (`specification.rst`), the interface (`interface.rst`) and the review table.
 Run records are in `runs/`.
