@@ -1,7 +1,7 @@
 # Xtr fill and final views
 
 set corners {slow fast}
-read_db $::env(XTR_BUILD)/route.odb
+read_db $::env(XTR_BUILD)/eco.odb
 source flow/common.tcl
 set block [ord::get_db_block]
 

@@ -1,0 +1,98 @@
+# Xtr timing ECO on the routed database
+
+set corners {slow fast}
+read_db $::env(XTR_BUILD)/route.odb
+source flow/common.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc flow/sdc/xtr.sdc
+set_propagated_clock [all_clocks]
+
+# Time each corner from the extracted wires
+proc extract {name} {
+  global platform build
+  define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+extract eco_before
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 40 [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
+report_check_types -max_slew -max_capacitance -violators
+
+# Note each net's pins and their places, to find the nets that the repair touches
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
+  utl::info FLW 41 "nothing to repair"
+  write_db $build/eco.odb
+  exit
+}
+set before [net_pins $block]
+
+# Repair on the routed wires. Cells in place stay locked, so that only new and resized cells move.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 20 -skip_last_gasp -max_utilization 85
+repair_timing -hold -hold_margin 5 -max_utilization 85
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Take the wires off every net whose pins changed or moved, and route those nets again
+set after [net_pins $block]
+set changed 0
+dict for {name entries} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+utl::info FLW 42 "$changed nets to route again"
+global_route -end_incremental -allow_congestion
+set_thread_count 8
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 40 -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 40
+  incr rounds
+}
+
+# Write the database before extraction, which drops the router's patches
+write_db $build/eco.odb
+extract eco_after
+utl::info FLW 43 [format "after the ECO: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1

@@ -53,7 +53,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 | `make function` | the bench through `signoff` |
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
 | `make place` | the same with scan chains, then buffering and setup repair |
-| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, fill, final views |
+| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (`flow/eco.tcl`), fill, final views |
 | `make route-picture` | draws the routed metals of `final.gds` into `build/flow/xtr_route.png` |
 | `make signoff` | `make gds`, then the whole `signoff run`, the floorplan and scan targets on the final database, and `make checks` |
 | `make checks` | the project's own checks of what `signoff` does not measure (`doc/checks.rst`) |
