@@ -32,7 +32,7 @@ So there is still no final database, GDS or whole sign-off run.
      - -5.46
      - -29.2 (FF)
      - 35,905 (60%)
-   * - Global routing with the new repair step (trial)
+   * - Global routing with the new repair step (``make global-route``, commit 3e5af2a)
      - 65 min
      - -26.8
      - -1.05
@@ -61,7 +61,7 @@ Without repair at this stage the estimate fell to -135.4 ps, and 1,103 pins brok
 
 The flow now repairs slew, setup and hold with the global routes' parasitics.
 The incremental routes after each repair end with some overflow (``GRT-0116`` unless ``-allow_congestion`` is given), so every net is then routed again.
-That trial ran in two sessions on the same clock tree database, with the steps that are now in ``flow/global_route.tcl``.
+The step was first tried in two sessions on the same clock tree database, and ``make global-route`` with the committed script then gave exactly the same figures, at 4 threads.
 After repair the incremental estimate was -10.7 ps and +3.6 ps hold with 34 slew misses, and after the full second routing (no overflow, 1,768,817 um) it was -26.8 ps and -9.9 ps with 308 slew misses.
 The worst of those are nets whose loads sit in two clusters about 80 um apart, which ``repair_design`` left unbuffered.
 The second routing costs 11 minutes and trades these misses for a clean start to detailed routing.

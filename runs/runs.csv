@@ -19,5 +19,5 @@ placement_closure,placement,-0.145,-37.7,0.011,,,34752,"commit e34a0c0, scan_en 
 placement_closure,placement,0.007,0,0.011,,,34753,"commit 890ac2b, scan ports bounded from the ports in the flow; SLVT 0.3%; func mode also without failing endpoints"
 routing_memory,clock tree,0.006,0,0.006,,,35905,"flow of commit 1be1c9d on the placement of run placement_closure; repair at SS and FF; 19 trunk nets on the wide rule"
 routing_memory,global route,-0.135,-5.457,-0.029,0,,35905,"no repair at this stage; 1.74 m of wire, 1531714 vias, 1103 slew misses, no antenna violation"
-routing_memory,global route,-0.027,-1.052,-0.010,0,,36047,"trial of the repair step of commit 3e5af2a: repair, then every net routed again; 308 slew misses"
+routing_memory,global route,-0.027,-1.052,-0.010,0,,36047,"make global-route with the repair step of commit 3e5af2a: repair, then every net routed again; 308 slew misses"
 routing_memory,detailed route,,,,,80311,,"first pass 73 min on 8 threads, router peak 46.2 GB; second pass stopped at 20% when it began paging"

@@ -25,7 +25,7 @@ Figures are from commit 6c5a0a7 unless a row names another run.
 | Cells, planned size 48,000 (synthesis at most 1.5 times the limits' 96,000) | nearest 48,000 with N in 4 to 7 | 127,423 at N = 4 | flow synthesis |
 | Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +6.8 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.4 ps | `runs/placement_closure.rst` |
 | SLVT share of cells | at most 32% | 0.3% (440 of 142,092) | `runs/placement_closure.rst` |
-| Setup and hold after global routing, flow's estimate over SS and FF | met | -26.8 ps setup (TNS -1.05 ns), -9.9 ps hold, no overflow | trial of the repair step, `runs/routing_memory.rst` |
+| Setup and hold after global routing, flow's estimate over SS and FF | met | -26.8 ps setup (TNS -1.05 ns), -9.9 ps hold, no overflow | `make global-route` at commit 3e5af2a, `runs/routing_memory.rst` |
 | Routed setup and hold at SS and FF, both modes | met | not reached: detailed routing needs about 46 GB and was stopped in its second pass | `runs/routing_memory.rst` |
 
 ## What is closed and what is open
