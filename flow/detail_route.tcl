@@ -2,7 +2,7 @@
 
 read_db $::env(XTR_BUILD)/global_route.odb
 source flow/common.tcl
-set_thread_count 8
+set_thread_count 12
 
 # Route on the global router's guides
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 40 -verbose 1

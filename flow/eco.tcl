@@ -81,7 +81,7 @@ dict for {name entries} $after {
 }
 utl::info FLW 42 "$changed nets to route again"
 global_route -end_incremental -allow_congestion
-set_thread_count 8
+set_thread_count 12
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 40 -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

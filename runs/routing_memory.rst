@@ -89,7 +89,12 @@ The layers were M2 to M7 already, from ``set_routing_layers`` (the router refuse
 The machine has 47 GB and no swap, so a swap file of 88 GB was added for this run.
 The second pass then ran at 7 to 8 cores until other jobs (a global routing trial and a clock tree trial, about 8 GB together) pushed the router's pages out, after which it ran at about 60% of one core with 60 to 80 MB/s of paging, and it was stopped at 20% of that pass.
 
-The first pass left these violations, M2's end-of-line keep-out first:
+A second run started from the global routing with repair (``make global-route``, commit 3e5af2a), with only a clock tree trial of 2 to 3 GB beside it.
+Its first pass took 73 minutes again, peaked at 45.6 GB and left 81,428 violations.
+In its second pass the router kept 7.9 cores busy with 14 GB of the swap file in use, and reached 20% in 16 minutes, as the first run had before it began paging.
+That run was ended with the session, so there is still no routed database.
+
+The first pass of the first run left these violations, M2's end-of-line keep-out first:
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +147,8 @@ M1 had 476 spacing and 19 recheck markers, and 149 rectangles broke a rule on th
 What is next
 ------------
 
-Detailed routing must run alone on this machine, with the swap file, or on a machine with 64 GB or more.
-At the second pass's rate (10% in 6.5 minutes while it ran at full speed), the whole route should take three hours or more.
+Detailed routing must run alone on this machine, with the swap file, so the stage now stops at once where memory and swap come to less than 56 GB.
+With nothing beside it, it now takes 12 threads.
+At the second pass's rate (a tenth of the die in 7 to 8 minutes on 8 threads), the whole route should take three hours or more.
 Then the final views, the GDS, the whole sign-off run and the project's checks can follow (``make signoff``).
 The timing left after global routing (-26.8 ps) is for an ECO round on the routed database.

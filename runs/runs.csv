@@ -21,3 +21,4 @@ routing_memory,clock tree,0.006,0,0.006,,,35905,"flow of commit 1be1c9d on the p
 routing_memory,global route,-0.135,-5.457,-0.029,0,,35905,"no repair at this stage; 1.74 m of wire, 1531714 vias, 1103 slew misses, no antenna violation"
 routing_memory,global route,-0.027,-1.052,-0.010,0,,36047,"make global-route with the repair step of commit 3e5af2a: repair, then every net routed again; 308 slew misses"
 routing_memory,detailed route,,,,,80311,,"first pass 73 min on 8 threads, router peak 46.2 GB; second pass stopped at 20% when it began paging"
+routing_memory,detailed route,,,,,81428,,"second run, from make global-route of commit 3e5af2a: first pass 73 min, peak 45.6 GB; second pass at full speed with 14 GB of swap in use, ended with the session in that pass"

@@ -63,7 +63,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 
 `build/` is the output folder; every stage is redone when the content of its inputs changes.
 
-Detailed routing (`make route`) needs about 46 GB and 8 cores for three hours or more.
+Detailed routing (`make route`) needs about 46 GB and takes 12 threads for three hours or more.
 On a machine with 48 GB, run it with nothing else beside it, and give the system a swap file first (the stage stops at once while memory and swap come to less than 56 GB):
 
 ```
