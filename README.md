@@ -35,7 +35,7 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 Open items stand in `signoff/pending` with their figures.
 The main ones are these:
 
-* Detailed routing has not finished. The router needs about 46 GB at this size, as much as the machine has. Its first pass ended with 80,311 violations in 73 minutes, and its second pass was stopped when other jobs pushed it into paging, so no final database, GDS or whole sign-off run exists yet (`runs/routing_memory.rst`). Run `make route` alone on the machine, with a swap file (see below), or on a machine with 64 GB or more.
+* Detailed routing has not finished. The router needs about 46 GB at this size, as much as the machine has. Its first pass ended with 80,311 violations in 73 minutes, and its second pass was stopped when other jobs pushed it into paging. A second run with a swap file and nothing large beside it kept its second pass at full speed, but ended with the session, so no final database, GDS or whole sign-off run exists yet (`runs/routing_memory.rst`). Run `make route` alone on the machine, with a swap file (see below).
 * Global routing with repair leaves -26.8 ps of setup and -9.9 ps of hold in the flow's estimate, for an ECO round on the routed database.
 * The design is 127,423 cells at N = 4, above the planned 48,000 and the 96,000 of the limits, though within the 1.5 times that synthesis may reach. The crossbar (30,244) and the host (27,119) hold most of the excess.
 * The project's own checks (`make checks`: scan shift, SLVT share, band utilization, north port skew, bank slack) need the final database; only the four-state reset check runs now, in CI.
@@ -70,5 +70,6 @@ On a machine with 48 GB, run it with nothing else beside it, and give the system
 fallocate -l 64G /var/cache/xtr-swap && chmod 600 /var/cache/xtr-swap
 mkswap /var/cache/xtr-swap && swapon /var/cache/xtr-swap
 ```
+
 The documents are in `doc/`: the specification (`specification.rst`), the interface (`interface.rst`) and the review table.
 Run records are in `runs/`.
