@@ -2,7 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(XTR_BUILD)
-set_thread_count 4
+set_thread_count 8
 
 # Technology, cells and macros, unless a stage database brought them
 if {![ord::db_has_tech]} {

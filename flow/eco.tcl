@@ -46,6 +46,25 @@ if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
   write_db $build/eco.odb
   exit
 }
+
+# The ECO routes its changed nets on a clean route only: on a route with violations left, the router
+# would take up every violation again, which is the routing stage's work.
+set violations unknown
+if {[file exists $build/route_drc.rpt]} {
+  set violations 0
+  set file [open $build/route_drc.rpt]
+  while {[gets $file line] >= 0} {
+    if {[string match "*violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $file
+}
+if {$violations ne "0"} {
+  utl::warn FLW 44 "$violations routing violations left by the routing stage; no ECO until the route is clean"
+  write_db $build/eco.odb
+  exit
+}
 set before [net_pins $block]
 
 # Repair on the routed wires. Cells in place stay locked, so that only new and resized cells move.
