@@ -4,9 +4,11 @@ read_db $::env(XTR_BUILD)/global_route.odb
 source flow/common.tcl
 set_thread_count 12
 
-# Route on the global router's guides, in at most ROUTE_PASSES passes of the router
+# Route on the global router's guides, in at most ROUTE_PASSES passes. The router counts its
+# passes from 0 and runs the one that -droute_end_iter names too.
 set passes $::env(ROUTE_PASSES)
-detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter $passes -verbose 1
+set last_pass [expr {$passes - 1}]
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter $last_pass -verbose 1
 
 # Count the violations that the router left, from its own report; -1 where it wrote none
 proc route_violations {report} {
@@ -32,7 +34,7 @@ if {$violations == 0} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
-    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $passes
+    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $last_pass
     incr rounds
   }
   set violations [route_violations $build/route_drc.rpt]

@@ -22,3 +22,8 @@ routing_memory,global route,-0.135,-5.457,-0.029,0,,35905,"no repair at this sta
 routing_memory,global route,-0.027,-1.052,-0.010,0,,36047,"make global-route with the repair step of commit 3e5af2a: repair, then every net routed again; 308 slew misses"
 routing_memory,detailed route,,,,,80311,,"first pass 73 min on 8 threads, router peak 46.2 GB; second pass stopped at 20% when it began paging"
 routing_memory,detailed route,,,,,81428,,"second run, from make global-route of commit 3e5af2a: first pass 73 min, peak 45.6 GB; second pass at full speed with 14 GB of swap in use, ended with the session in that pass"
+first_full_pass,placement,0.002,0,0.011,,,34741,"commit 75372ab flow on the frozen RTL, 8 threads; 142006 cells, SLVT 553 (0.4%)"
+first_full_pass,clock tree,0.003,0,0.007,,,35871,"repair at SS and FF; 16 trunk nets on the double-width rule; core_clk mean latency 400.8 ps (SS)"
+first_full_pass,global route,-0.041,-0.292,-0.005,0,,,"repair with the global routes' parasitics, then every net routed again; 1765560 um, 1550682 vias, 238 slew misses"
+first_full_pass,detailed route,,,,,19129,,"make ROUTE_PASSES=2 (two passes: 82189 then 19129 violations, 39 and 37 min on 12 threads, peak 46.0 GB); no antenna violation"
+first_full_pass,extracted,-0.138,,-0.009,,19129,,"flow's figure from rcx parasitics over SS and FF; the ECO did not run, since the route has violations"
