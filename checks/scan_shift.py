@@ -10,7 +10,6 @@ import subprocess
 import sys
 import time
 
-CHAINS = 16
 PATTERN_BITS = 64
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(L|R|SL)$")
@@ -219,6 +218,13 @@ if left_out:
     say(f"{len(left_out)} cells without pins or models left out ({', '.join(sorted(set(left_out)))})")
 ports, instances, alias = read_netlist(text)
 say(f"{len(instances)} instances, {len(ports)} ports")
+
+# Take the chain count from the width of scan_in
+widths = {name: width for _, name, width in ports}
+if "scan_in" not in widths or widths.get("scan_out") != widths["scan_in"]:
+    fail("the netlist has no scan_in and scan_out ports of one width")
+CHAINS = widths["scan_in"]
+say(f"{CHAINS} chains, from the width of scan_in")
 
 # Trace the chains
 chains, problems, scan_count, plain_count = trace(instances, alias)
