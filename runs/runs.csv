@@ -27,3 +27,6 @@ first_full_pass,clock tree,0.003,0,0.007,,,35871,"repair at SS and FF; 16 trunk 
 first_full_pass,global route,-0.041,-0.292,-0.005,0,,,"repair with the global routes' parasitics, then every net routed again; 1765560 um, 1550682 vias, 238 slew misses"
 first_full_pass,detailed route,,,,,19129,,"make ROUTE_PASSES=2 (two passes: 82189 then 19129 violations, 39 and 37 min on 12 threads, peak 46.0 GB); no antenna violation"
 first_full_pass,extracted,-0.138,,-0.009,,19129,,"flow's figure from rcx parasitics over SS and FF; the ECO did not run, since the route has violations"
+clock_closure,clock tree,0.003,0,0.007,,,35871,"make cts at commit 75372ab; clock-pin slew at TT 194.0 ps on the SRAM pins; north port registers 79.4 and 73.6 ps from the core_clk mean at SS and FF; 7147 hold buffers"
+clock_closure,clock tree,0.003,0,0.008,,,35859,"SRAM buffers, registers off upper tree nets, port register leaves hung again; slew at TT 26.9 ps; north 67.8 and 55.5 ps, south 62.1 and 39.8 ps; 6945 hold buffers"
+clock_closure,clock tree,0.001,0,0.005,,,35818,"SRAM buffers and registers off upper tree nets; slew at TT 25.9 ps; north 56.0 and 43.8 ps, south 42.9 and 36.0 ps; 6372 hold buffers"

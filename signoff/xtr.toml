@@ -26,6 +26,12 @@ name = "shift"
 sdc = ["flow/sdc/xtr.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# the channel number is three bits wide for up to seven channels
+[[allow]]
+what = "constant_output"
+names = ["egress_chan[2]"]
+reason = "egress_chan carries a channel number for up to seven channels; with NUM_CHANNELS = 4 its top bit is always 0"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -26,7 +26,7 @@ Figures are from commit 6c5a0a7 unless a row names another run.
 | Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +6.8 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.4 ps | `runs/placement_closure.rst` |
 | SLVT share of cells | at most 32% | 0.3% (440 of 142,092) | `runs/placement_closure.rst` |
 | Setup and hold after global routing, flow's estimate over SS and FF | met | -26.8 ps setup (TNS -1.05 ns), -9.9 ps hold, no overflow | `make global-route` at commit 3e5af2a, `runs/routing_memory.rst` |
-| Routed setup and hold at SS and FF, both modes | met | not reached: detailed routing needs about 46 GB and was stopped in its second pass | `runs/routing_memory.rst` |
+| Routed setup and hold at SS and FF, both modes | met | -138.4 ps setup (58 endpoints), -9.2 ps hold, on a route with 19,129 violations left after two passes | `make signoff ROUTE_PASSES=2`, commit 3715de1, `runs/first_full_pass.rst` |
 
 ## What is closed and what is open
 
@@ -35,10 +35,10 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 Open items stand in `signoff/pending` with their figures.
 The main ones are these:
 
-* Detailed routing has not finished. The router needs about 46 GB at this size, as much as the machine has. Its first pass ended with 80,311 violations in 73 minutes, and its second pass was stopped when other jobs pushed it into paging. A second run with a swap file and nothing large beside it kept its second pass at full speed, but ended with the session, so no final database, GDS or whole sign-off run exists yet (`runs/routing_memory.rst`). Run `make route` alone on the machine, with a swap file (see below).
-* Global routing with repair leaves -26.8 ps of setup and -9.9 ps of hold in the flow's estimate, for an ECO round on the routed database.
+* The first full pass (`runs/first_full_pass.rst`) reached the GDS and a whole sign-off run in both modes with two routing passes, which left 19,129 routing violations. A full route has not run yet: it needs the router's later passes, at about 35 minutes each for the first two on this machine and 47 GB at the peak. The timing ECO waits for a clean route.
+* Sign-off fails on what a dirty route gives (shorts, spacing, -138.4 ps setup, -9.2 ps hold, slew), and on items that need work before the next pass: the crossings that the configuration does not list yet, the 20 M2 shapes that the GDS misses, and the clock-pin slew and port-register spread of the clock tree. `signoff/pending` lists every miss with its figure.
+* The clock tree stage now gives each SRAM its own clock buffer (`runs/clock_closure.rst`). Its figures are from the tree stage alone, with estimated wires, and the change has not been routed yet.
 * The design is 127,423 cells at N = 4, above the planned 48,000 and the 96,000 of the limits, though within the 1.5 times that synthesis may reach. The crossbar (30,244) and the host (27,119) hold most of the excess.
-* The project's own checks (`make checks`: scan shift, SLVT share, band utilization, north port skew, bank slack) need the final database; only the four-state reset check runs now, in CI.
 
 The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change.
 
@@ -63,11 +63,12 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 
 `build/` is the output folder; every stage is redone when the content of its inputs changes.
 
-Detailed routing (`make route`) needs about 46 GB and takes 12 threads for three hours or more.
-On a machine with 48 GB, run it with nothing else beside it, and give the system a swap file first (the stage stops at once while memory and swap come to less than 56 GB):
+Detailed routing (`make route`) needs about 47 GB and takes 12 threads, so run it with nothing large beside it.
+`ROUTE_PASSES` bounds the router's passes (default 40): `make signoff ROUTE_PASSES=2` gives a routed database with violations left in about 75 minutes, as in the first full pass.
+On a machine with 48 GB, give the system a swap file first (the stage stops at once while memory and swap come to less than 56 GB):
 
 ```
-fallocate -l 64G /var/cache/xtr-swap && chmod 600 /var/cache/xtr-swap
+fallocate -l 40G /var/cache/xtr-swap && chmod 600 /var/cache/xtr-swap
 mkswap /var/cache/xtr-swap && swapon /var/cache/xtr-swap
 ```
 
