@@ -24,7 +24,7 @@ Figures are from commit 6c5a0a7 unless a row names another run.
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only design,bench,mutants`, `runs/mutants.rst` |
 | Cells, planned size 48,000 (synthesis at most 1.5 times the limits' 96,000) | nearest 48,000 with N in 4 to 7 | 127,423 at N = 4 | flow synthesis |
 | Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +6.8 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.4 ps | `runs/placement_closure.rst` |
-| SLVT share of cells | at most 32% | 0.3% (440 of 142,092) | `runs/placement_closure.rst` |
+| SLVT share of cells | at most 32% | 0.5% (730 of 153,540) | `make checks`, first full pass, `runs/first_full_pass.rst` |
 | Setup and hold after global routing, flow's estimate over SS and FF | met | -26.8 ps setup (TNS -1.05 ns), -9.9 ps hold, no overflow | `make global-route` at commit 3e5af2a, `runs/routing_memory.rst` |
 | Routed setup and hold at SS and FF, both modes | met | -138.4 ps setup (58 endpoints), -9.2 ps hold, on a route with 19,129 violations left after two passes | `make signoff ROUTE_PASSES=2`, commit 3715de1, `runs/first_full_pass.rst` |
 
@@ -36,7 +36,8 @@ Open items stand in `signoff/pending` with their figures.
 The main ones are these:
 
 * The first full pass (`runs/first_full_pass.rst`) reached the GDS and a whole sign-off run in both modes with two routing passes, which left 19,129 routing violations. A full route has not run yet: it needs the router's later passes, at about 35 minutes each for the first two on this machine and 47 GB at the peak. The timing ECO waits for a clean route.
-* Sign-off fails on what a dirty route gives (shorts, spacing, -138.4 ps setup, -9.2 ps hold, slew), and on items that need work before the next pass: the crossings that the configuration does not list yet, the 20 M2 shapes that the GDS misses, and the clock-pin slew and port-register spread of the clock tree. `signoff/pending` lists every miss with its figure.
+* Sign-off fails on what a dirty route gives (shorts, spacing, -138.4 ps setup, -9.2 ps hold, slew), and on items that need work before the next pass: the crossings that the configuration does not list yet, the `rtl` check's comparison with the RTL (12,140 of 21,286 register next states differ, while `equiv` passes), the 20 M2 shapes that the GDS misses, and the clock-pin slew and port-register spread of the clock tree. `signoff/pending` lists every miss with its figure.
+* `make checks` ran on the final netlist for the first time. Scan shift through all 32 chains, the four-state reset check, the SLVT share and the band utilization pass, and the north port skew (63.7 ps at SS against 30) and the bank slack (banks 6, 7 and 13 to 15) fail.
 * The clock tree stage now gives each SRAM its own clock buffer (`runs/clock_closure.rst`). Its figures are from the tree stage alone, with estimated wires, and the change has not been routed yet.
 * The design is 127,423 cells at N = 4, above the planned 48,000 and the 96,000 of the limits, though within the 1.5 times that synthesis may reach. The crossbar (30,244) and the host (27,119) hold most of the excess.
 
