@@ -41,9 +41,11 @@ proc net_pins {block} {
   return $pins
 }
 
+# Without repair, the routed database is passed on as it is. Extraction drops the router's
+# patches, so it must not be written from this session.
 if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
   utl::info FLW 41 "nothing to repair"
-  write_db $build/eco.odb
+  file copy -force $build/route.odb $build/eco.odb
   exit
 }
 
@@ -62,7 +64,7 @@ if {[file exists $build/route_drc.rpt]} {
 }
 if {$violations ne "0"} {
   utl::warn FLW 44 "$violations routing violations left by the routing stage; no ECO until the route is clean"
-  write_db $build/eco.odb
+  file copy -force $build/route.odb $build/eco.odb
   exit
 }
 set before [net_pins $block]
