@@ -6,6 +6,7 @@ The run was ``make signoff ROUTE_PASSES=1`` at commit 75372ab, whose routing scr
 Commit 3715de1 makes ``ROUTE_PASSES`` count passes, so ``make signoff ROUTE_PASSES=2`` now gives the same commands, and the route stage's key was rewritten to it.
 Stages before routing ran on 8 threads and routing on 12, with a 40 GB swap file.
 The route is not clean, so the timing ECO did not run, and this pass is meant to show every class of violation.
+``make signoff`` ran end to end from the empty build folder in 5 hours 26 minutes, and failed as it must while sign-off fails.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,10 @@ For the same reason the route stage skipped its antenna rounds.
 Sign-off
 --------
 
-``signoff run signoff/xtr.toml`` ran whole in both modes at SS, TT and FF, from 18:48 for more than two hours (the run times below are the tool's cumulative clock).
+``signoff run signoff/xtr.toml`` ran whole in both modes at SS, TT and FF in 127 minutes and ended::
+
+    SIGNOFF FAIL xtr (not signed off): 10 passed; failed: gatesim, equiv, placement, macros, grid, antenna, power, ir, corners, parasitics; open: rtl, structure, crossings, routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
 The table sorts the checks by what they found.
 A check marked as pending failed only because its row in ``signoff/pending`` was written before any final database existed (``nothing fails under the pending row``); those rows are now removed.
 
@@ -118,11 +122,15 @@ A check marked as pending failed only because its row in ``signoff/pending`` was
    * - Result
      - Checks
    * - Passed or not applicable
-     - lock, size, design, bench, coverage, mutants (29 of 30), exceptions, constrained, sdc; frozen and rebuilt N/A
+     - lock, size, design, bench, coverage, mutants (29 of 30), exceptions, constrained, sdc; frozen, rebuilt, levels and faults N/A
    * - Nothing failed but a stale pending row
      - antenna, equiv, placement, gatesim, grid, power, macros, parasitics, corners, ir
+   * - Passed, with goals
+     - goals (5 of 5: channel access 99.48%, ingress 100%, egress 96.73%, bank latency 6 to 6 cycles)
    * - Layout, from the unfinished route
-     - drc (22 of 24 items fail: M3.S.6 4,766, M2.S.6 862, M4 and M5 bends, spacing and widths), lvs (797 shorts)
+     - drc (22 of 24 items fail: M3.S.6 4,766, M2.S.6 862, M4 and M5 bends, spacing and widths), lvs (797 shorts), routing (43 of 46 items fail, 90,680 markers and 1,868 net shorts)
+   * - Layout, from the flow
+     - routing: 46,739 of the markers are minimum area. The ECO stage wrote its database after extraction, which drops the router's patches, and it now copies the routed database instead (not re-run yet)
    * - GDS
      - drc and lvs: 20 M2 wires, vias or pins of the database are missing from the GDS
    * - Timing
@@ -176,15 +184,18 @@ The scan check's own fault (a cut chain) still fails as it must.
 What to fix first
 -----------------
 
-1. Route to the end. Two passes took 73 minutes and left 19,129 violations, a quarter of the first pass's, so a full route should fit a session if it starts first.
-2. Find the 20 M2 shapes that the GDS misses. The five that the report names lie within 11 um of the die's south edge.
-3. List the crossings. The run wrote drafts of the entries, and each needs its scheme checked against the specification.
-4. Find why the ``rtl`` check pairs only part of the registers while ``equiv`` passes.
-5. Route the clock-tree change of ``runs/clock_closure.rst`` and take the north strip's lateness in hand.
-6. Then the timing ECO on a clean route: the worst setup paths run from the crossbar's ``command_write_slot`` registers to the data inputs of banks 13 to 15.
+1. Run the final stages again with the ECO stage's copy, and see whether the minimum-area markers go.
+2. Route to the end. Two passes took 73 minutes and left 19,129 violations, a quarter of the first pass's, so a full route should fit a session if it starts first.
+3. Find the 20 M2 shapes that the GDS misses. The five that the report names lie within 11 um of the die's south edge.
+4. List the crossings. The run wrote drafts of the entries, and each needs its scheme checked against the specification.
+5. Find why the ``rtl`` check pairs only part of the registers while ``equiv`` passes.
+6. Route the clock-tree change of ``runs/clock_closure.rst`` and take the north strip's lateness in hand.
+7. Then the timing ECO on a clean route: the worst setup paths run from the crossbar's ``command_write_slot`` registers to the data inputs of banks 13 to 15.
 
 What was not done
 -----------------
 
 The timing ECO and the antenna rounds did not run, because the route has violations.
 A full route was started beside the sign-off run, in a folder of its own, and stopped at 80% of its first pass to leave memory for sign-off.
+No run was made with ``--record``, so ``runs/signoff.csv`` does not exist yet.
+The routing check's markers were counted from the report by class and were not looked at one by one.
