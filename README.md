@@ -36,7 +36,7 @@ Open items stand in `signoff/pending` with their figures.
 The main ones are these:
 
 * The first full pass (`runs/first_full_pass.rst`) reached the GDS and a whole sign-off run in both modes with two routing passes, which left 19,129 routing violations. A full route has not run yet: it needs the router's later passes, at about 35 minutes each for the first two on this machine and 47 GB at the peak. The timing ECO waits for a clean route.
-* Sign-off fails on what a dirty route gives (shorts, spacing, -138.4 ps setup, -9.2 ps hold, slew), and on items that need work before the next pass: the crossings that the configuration does not list yet, the `rtl` check's comparison with the RTL (12,140 of 21,286 register next states differ, while `equiv` passes), the 20 M2 shapes that the GDS misses, and the clock-pin slew and port-register spread of the clock tree. `signoff/pending` lists every miss with its figure.
+* Sign-off fails on what a dirty route gives (shorts, spacing, -138.4 ps setup, -9.2 ps hold, slew), on 46,739 minimum-area markers from a database that the ECO stage wrote after extraction (it now copies the routed database, not yet re-run), and on items that need work before the next pass: the crossings that the configuration does not list yet, the `rtl` check's comparison with the RTL (12,140 of 21,286 register next states differ, while `equiv` passes), the 20 M2 shapes that the GDS misses, and the clock-pin slew and port-register spread of the clock tree. `signoff/pending` lists every miss with its figure.
 * `make checks` ran on the final netlist for the first time. Scan shift through all 32 chains, the four-state reset check, the SLVT share and the band utilization pass, and the north port skew (63.7 ps at SS against 30) and the bank slack (banks 6, 7 and 13 to 15) fail.
 * The clock tree stage now gives each SRAM its own clock buffer (`runs/clock_closure.rst`). Its figures are from the tree stage alone, with estimated wires, and the change has not been routed yet.
 * The design is 127,423 cells at N = 4, above the planned 48,000 and the 96,000 of the limits, though within the 1.5 times that synthesis may reach. The crossbar (30,244) and the host (27,119) hold most of the excess.
