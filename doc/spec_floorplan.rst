@@ -22,11 +22,15 @@ The flow scripts in ``flow/`` build the floorplan from the netlist by query, so 
 Bands
 ~~~~~
 
-Each band is sized from the cell area of the units that it holds, taken from the first synthesis of the full RTL, at 47% utilization of the rows left by the macros and their keep-outs.
+Each band is sized from the cell area of the units that it holds, at 47% utilization of the rows left by the macros and their keep-outs.
 The width comes from row A, which must hold eight banks in four facing pairs and N microcode macros.
 Where the bands at that width stack to an outline narrower than 1.3:1, the core is widened in steps of 1.08 um until the aspect reaches 1.3:1, and the bands are sized again at each step.
 
-.. list-table:: Band sizes at N = 4, from the synthesis of run ``four_channel_placement``
+The outline was derived once, from the synthesis of the frozen RTL, and is held from then on.
+``flow/floorplan.py`` still derives it from each new synthesis, but only reports the result and builds the frozen core, so a later netlist cannot move the die.
+The die goals hold it at most 62,300 um2 with an aspect between 1.25 and 1.35.
+
+.. list-table:: Frozen outline at N = 4, from the synthesis of the RTL of commit 169f85d
    :header-rows: 1
 
    * - Band
@@ -35,26 +39,27 @@ Where the bands at that width stack to an outline narrower than 1.3:1, the core 
      - Height (um)
    * - North
      - channels, step and stall, resets
-     - 7,714
-     - 61.56
+     - 8,694
+     - 66.42
    * - Row A
      - banks 0 to 7, microcode macros
      - (macros)
      - 44.28
    * - Spine
      - crossbar
-     - 4,773
+     - 4,406
      - 30.24
    * - Row B
      - banks 8 to 15, register port at the west end
-     - 767
+     - 814
      - 44.28
    * - South
      - host ingress and egress
-     - 2,963
-     - 23.76
+     - 3,845
+     - 29.70
 
-The core is 266.76 by 204.12 um (aspect 1.31) inside a 2.16 um margin.
+The core is 279.72 by 214.92 um inside a 2.16 um margin, and the die 284.04 by 219.24 um (62,272.9 um2, aspect 1.30).
+Room that routing needs is found inside this outline, by placement density and buffering, not by a larger die.
 The first synthesis, at N = 6, gave a core of 297.00 by 227.88 um with a spine of 32.94 um (run ``first_floorplan``).
 The spine is at least 30 um tall, because at least 1,130 signals cross its centre, and it also takes the crossbar cells that do not fit in the logic columns of rows A and B.
 The register port takes the westmost logic column of row B, nearest its pins, and what does not fit there is counted into the spine.

@@ -20,6 +20,11 @@ CORE_MARGIN = 2.16
 MIN_ROW = 14.0
 BANK_PAIRS_PER_ROW = 4
 
+# Outline at the RTL freeze (commit 169f85d, N = 4): core width and band heights in um, from the
+# derivation below at 47% of the free rows, giving a 284.04 x 219.24 um die
+FROZEN_CORE_WIDTH = 279.72
+FROZEN_BAND_HEIGHT = {"south": 29.70, "row_b": 44.28, "spine": 30.24, "row_a": 44.28, "north": 66.42}
+
 # Unit of each module type, and the band that holds it
 BAND_OF_UNIT = {
     "xtr_chan": "north",
@@ -192,7 +197,16 @@ while width / sum(heights(width).values()) < ASPECT:
     width += 2 * site_width * 10
 band_height = heights(width)
 height = sum(band_height.values())
-log(f"core {width:.2f} x {height:.2f} um, aspect {width / height:.2f}, row A needs {row_a_width:.2f} um")
+log(f"derived core {width:.2f} x {height:.2f} um, aspect {width / height:.2f}, row A needs {row_a_width:.2f} um")
+
+# Keep the outline of the RTL freeze, which the die goals hold. The derivation above runs on every
+# synthesis and is only reported, so that a later netlist cannot move the die.
+width = FROZEN_CORE_WIDTH
+band_height = dict(FROZEN_BAND_HEIGHT)
+height = sum(band_height.values())
+if width < row_a_width:
+    sys.exit(f"floorplan: row A needs {row_a_width:.2f} um, wider than the frozen core of {width:.2f} um")
+log(f"frozen core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
 
 # Create the outline and rows
 core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + width, CORE_MARGIN + height)

@@ -112,3 +112,16 @@ max = 6
 figure = "bank_latency_spread"
 value = "bench_bank_latency_max - bench_bank_latency_min"
 max = 0
+
+# outline at RTL freeze: 47% starting utilization of the rows left by macros and halos, widened to
+# 1.3:1, gives a 279.72 x 214.92 um core in a 2.16 um margin, a 284.04 x 219.24 um die
+[[goal]]
+figure = "die_area_um2"
+max = 62300
+
+# rectangle about 1.3:1, long edge north
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.25
+max = 1.35
