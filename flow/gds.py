@@ -37,7 +37,7 @@ for lef in lefs:
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
-# Read the layout, then put the kit's cell layouts in place of the LEF abstracts
+# Read the layout
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")]
 kit_cells = set()
 for path in cell_gds:
@@ -46,6 +46,33 @@ for path in cell_gds:
     kit_cells.update(cell.name for cell in library.each_cell())
 layout = kdb.Layout()
 layout.read(args.def_file, options)
+
+# Split joined wires into one box per segment
+# Some M2 wires of the router end in a 3 nm segment without extension, as in
+# "( 190380 * ) ( 190377 * 0 )". The DEF reader joins such a short end segment to the one before
+# it and keeps only the outer extension, so the 6 nm of metal that the inner point's half-width
+# extension adds past the short end is lost. Each segment is drawn with its own extensions instead,
+# as DEF defines them.
+routed = layout.cell(args.top)
+split = 0
+for index in layout.layer_indexes():
+    shapes = routed.shapes(index)
+    joined = [shape for shape in shapes.each(kdb.Shapes.SPaths) if shape.path.num_points() > 2]
+    wires = [(shape.path, shape.prop_id) for shape in joined]
+    for shape in joined:
+        shapes.erase(shape)
+    for wire, prop_id in wires:
+        points = list(wire.each_point())
+        half_width = wire.width // 2
+        for number in range(len(points) - 1):
+            begin = wire.bgn_ext if number == 0 else half_width
+            end = wire.end_ext if number == len(points) - 2 else half_width
+            segment = kdb.Path([points[number], points[number + 1]], wire.width, begin, end).polygon()
+            shapes.insert(segment.bbox() if segment.is_box() else segment, prop_id)
+    split += len(wires)
+log(f"{split} joined wires split into segments")
+
+# Put the kit's cell layouts in place of the LEF abstracts
 for cell in layout.each_cell():
     if cell.name in kit_cells:
         cell.clear()
