@@ -166,6 +166,8 @@ The sizes change only while a channel is disabled with an empty queue, so a copy
 Crossings
 ~~~~~~~~~
 
+Every crossing of the host unit is listed below, with instance names inside ``u_host``.
+
 .. list-table::
    :header-rows: 1
 
@@ -173,7 +175,7 @@ Crossings
      - To
      - Scheme
    * - ``u_ingress.ingress_storage``
-     - ``u_write`` first stage and ``u_write.u_port`` E0 write data
+     - ``u_write`` first stage (``s1_chan``, ``s1_select``, ``s1_last``, ``s1_mark``) and ``u_write.u_port`` E0 write data
      - FIFO slot, read after ``u_write.u_sync_ingress_wptr``
    * - ``u_ingress.ingress_wptr_gray``
      - ``u_write.u_sync_ingress_wptr``
@@ -182,7 +184,7 @@ Crossings
      - ``u_ingress.u_sync_ingress_rptr``
      - Gray pointer, 4 bits
    * - ``u_read.egress_storage``
-     - ``u_egress`` port registers
+     - ``u_egress`` port registers (``egress_data``, ``egress_chan``, ``egress_last``)
      - FIFO slot, read after ``u_egress.u_sync_egress_wptr``
    * - ``u_read.egress_wptr_gray``
      - ``u_egress.u_sync_egress_wptr``
@@ -217,6 +219,12 @@ Crossings
 
 Every path in the table is bounded by the specification's crossing constraint.
 The storage and snapshot paths have at least two cycles of the reading clock in hand, but they are constrained like the rest.
+
+A Gray pointer moves by one step at a time in normal operation, and it can jump by more only while the link is not in RUN.
+The host side clears its own pointers only when both domains are in reset together, and the core side then uses them only after its drain has aligned to them.
+The drain loads the ingress read pointer, the egress write pointer and the queue pointer copies in one cycle, while the host side is in ACK and ignores them, and they have settled before RELOAD ends.
+The egress fetch pointer falls back to the sent pointer when the link leaves RUN, while the read requester may still run for a few ``core_clk`` cycles.
+A misread fetch pointer in those cycles can only free slots that the drain discards afterwards, because it sets the FIFO write pointer to the fetch pointer and rewinds every taken record to its published head.
 
 Reset and drain
 ~~~~~~~~~~~~~~~

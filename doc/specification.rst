@@ -478,6 +478,56 @@ Clocks, crossings and test
 Only the synchronizers, the two host FIFOs, the credit counts and the register handshake cross clocks.
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one core_clk period with ``set_false_path -hold``.
 
+The resets and the register port cross clocks as listed below.
+The host unit's crossings are listed in its own "Crossings" table under "Host ingress and egress".
+Each two-flop synchronizer is an ``xtr_sync2`` and each reset synchronizer an ``xtr_reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``core_rst_n``
+     - ``u_reset.u_core_reset_sync``
+     - reset synchronizer, asserted asynchronously and released after two ``core_clk`` edges
+   * - ``host_rst_n``
+     - ``u_reset.u_host_reset_sync``
+     - reset synchronizer, asserted asynchronously and released after two ``host_clk`` edges
+   * - ``cfg_rst_n``
+     - ``u_reset.u_cfg_reset_sync``
+     - reset synchronizer, asserted asynchronously and released after two ``cfg_clk`` edges
+   * - ``core_rst`` (``u_reset.u_core_reset_sync``)
+     - ``u_reset.u_sync_core_rst_at_host``, ``u_reset.u_sync_core_rst_at_cfg``
+     - reset level, both edges through a two-flop synchronizer
+   * - ``host_rst`` (``u_reset.u_host_reset_sync``)
+     - ``u_reset.u_sync_host_rst_at_core``
+     - reset level, both edges through a two-flop synchronizer
+   * - ``cfg_rst`` (``u_reset.u_cfg_reset_sync``)
+     - ``u_reset.u_sync_cfg_rst_at_core``
+     - reset level, both edges through a two-flop synchronizer
+   * - ``u_regs.u_port.request_level``
+     - ``u_regs.u_bridge.u_sync_request``
+     - level of a four-phase handshake
+   * - ``u_regs.u_bridge.done_level``
+     - ``u_regs.u_port.u_sync_done``
+     - level of a four-phase handshake
+   * - ``u_regs.u_port.request_addr``, ``request_wdata``, ``request_write``
+     - ``u_regs.u_bridge.command_addr``, ``command_wdata``, ``command_write``
+     - held data, captured after ``u_regs.u_bridge.u_sync_request``
+   * - ``u_regs.u_file.command_rdata``
+     - ``u_regs.u_port.reg_rdata``
+     - held data, captured after ``u_regs.u_port.u_sync_done``
+
+The port loads the request address, write flag and data at the edge that raises ``request_level`` and holds them until ``reg_ack`` falls.
+The bridge captures them when the synchronized request starts the access, two or more ``core_clk`` edges later.
+The register file loads ``command_rdata`` at least one ``core_clk`` cycle before ``done_level`` rises.
+It changes the value only for the next access, which cannot start until ``request_level`` has fallen, and the port takes ``reg_rdata`` at the same edge at which it drops ``request_level``.
+So the read data has been stable for at least two ``cfg_clk`` cycles when it is taken.
+
+The sign-off configuration lists every row of these tables as a crossing entry, the reset synchronizers under the reset scheme, the other synchronizers under the synchronizer scheme, and the FIFO slots and held data as qualified.
+The ``shift`` mode has no crossings, because ``scan_mode`` holds the reset synchronizers released and every other flop is a scan flop that takes its scan input from a chain within its own clock domain.
+
 Clock gates (ASAP7 ICG, test enable on ``scan_en``) sit behind the wrapper ``xtr_clock_gate``, one per channel.
 A channel's gate is open while the channel is enabled, while it has crossbar requests outstanding, and while ``core_clk`` is in reset.
 
