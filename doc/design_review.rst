@@ -6,6 +6,7 @@ Only faults shown by a failing case were kept.
 The table keeps each finding with its failing case, its severity, the fix that the plan took, and the test or run that covers it.
 Findings R-1 to R-6 came from a second reading of the plan and were checked against the design as built.
 Rows R-7 onward record later changes of the architecture, each worked through against the failing case that called for it.
+Findings DR-18 to DR-21 came from reviewing the clock plan, the outline and the scan chains again after the first full pass, against the figures of that run.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,26 @@ Rows R-7 onward record later changes of the architecture, each worked through ag
      - low
      - In the sustained workload, channels step at the minimum spacing and fill the other cycles with pattern reads.
      - bench ``workload``
+   * - DR-18
+     - The north strip is balanced about its own mean, not the core_clk register mean. A strip within 30 ps of its own mean can sit 48 ps off the core_clk mean, which puts its outer registers 78.4 ps from that mean at SS against the 58.8 ps that sign-off allows (first full pass).
+     - high
+     - The root insertion delay of the strip's branch is set to the core_clk register mean, and every port register lies within 30 ps of that mean at SS and FF.
+     - ``clocks`` check and the port skew check on the final database at SS and FF (planned for the next full route, not run yet)
+   * - DR-19
+     - The SRAM clock arrival takes time from the request stage. With the SRAM clocks 60 ps ahead of the register mean, the request paths into banks 6, 7 and 13 to 15 miss by up to 138.4 ps at SS, while every return path has +252 ps. Moving the bank clocks about 195 ps later leaves about +47 ps on both stages with 5% OCV, and the inputs of the nearest bank then need about 117 ps more minimum delay at FF.
+     - high
+     - The bank SRAM clock arrival is set from the margins of both stages at SS, with hold met at FF. The microcode SRAMs' arrival is set from their own fetch and decode stages.
+     - per-bank slack on request and return paths from extracted parasitics (bank slack check), and the microcode paths' slack in the ``slack`` check of the same run (planned for the next full route, not run yet)
+   * - DR-20
+     - The die goal leaves almost no room. The die of 284.04 by 219.24 um is 62,272.9 um2 against the goal of 62,300 um2, so one more row across the die fails it, and the placed design already fills about 55% of the rows left by the macros and halos.
+     - no change
+     - None. The outline is the one that the 47% starting utilization gives, and it is fixed from RTL freeze on. Room for routing is found inside it, through placement density and through buffering fixed at its causes, and the floorplan keeps the frozen outline instead of deriving it again.
+     - ``goals`` check of every whole sign-off run (the die goals have not been in a whole run yet)
+   * - DR-21
+     - The plan's chain count was stale. Its 16 chains (13, 2 and 1 by domain) of under 1,000 flops cannot hold the 24,395 scan flops of the netlist at N = 4.
+     - low
+     - The plan states 32 chains (28, 3 and 1 by domain) of at most about 805 flops.
+     - scan shift check and the floorplan and scan targets, both passed on the final database of the first full pass
    * - R-1
      - A two-word transaction leaves fewer loaded words than the watermark, so the stall never falls and the response is never written.
      - high

@@ -358,9 +358,8 @@ In it egress can only carry the records that the channels publish, which is 97.1
 Size
 ~~~~
 
-A synthesis of the unit alone at N = 6 (yosys and abc on the ASAP7 RVT cells at the slow corner, without placement or buffering) gave about 23,500 cells, 4,880 of them flip-flops, with an egress FIFO of 8 beats.
-The two FIFOs' storage and the port registers made up about 2,400 of the flip-flops, the write acknowledge table, header queue and beat marks about 700, and the per-channel positions, pointer copies and their synchronizers about 1,100.
-
-In the flow's synthesis of the whole block at N = 4 the unit has 27,119 cells (3,840 um2), 5,931 of them flip-flops.
-The egress FIFO of 16 beats accounts for about 1,100 of these flip-flops and their selects, and the unit had 21,141 cells (2,963 um2) with 8 beats.
-The figures are estimates and well above the architecture plan's 5,000 cells for the host unit, so the south band must be sized from the synthesis of the whole block.
+The unit's flip-flops, cells and area at N = 4 are given in the specification's "Size by unit" table.
+About 3,200 of its flip-flops hold FIFO beats, 1,064 in the ingress FIFO (8 × 133 bits) and 2,112 in the egress FIFO (16 × 132 bits), so the FIFO depths set most of the unit's flip-flops.
+The rest hold the port registers (133 bits each way), the header queue (3 × 64 bits), the per-channel credits, positions and ring copies in both clocks, the write requester's table of 16 entries, the 32 record marks, the two crossbar ports, and the Gray pointer copies with their synchronizers.
+Deepening the egress FIFO from 8 to 16 beats added 1,056 flip-flops with their selects, and the unit grew from 21,141 to 27,119 cells in that change (run ``host_timing``).
+The south band is sized from the unit's cell area in the synthesis of the whole block.

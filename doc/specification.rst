@@ -19,8 +19,8 @@ Parameters and sizes
      - Value
      - Notes
    * - ``NUM_CHANNELS`` (N)
-     - 6 planned, 4 to 7 allowed
-     - set once from the first synthesis (see the cell counts in the run records)
+     - 4 (4 to 7 allowed)
+     - set to 4 from the first synthesis, where 6 had been planned (see "Size by unit")
    * - Crossbar requesters
      - N + 2
      - channels 0 to N-1, host write requester N, host read requester N+1
@@ -54,6 +54,150 @@ Parameters and sizes
    * - Stall watermark W
      - 3 steps
      - steps that can arrive after ``emu_stall`` rises (2) plus one
+
+Size by unit
+~~~~~~~~~~~~
+
+At N = 4 the block is planned at about 127,000 cells, 24,400 of them flip-flops, with 20 SRAMs.
+This replaces the earlier plan of about 48,000 cells, which fell short mainly in the crossbar's slot queues and the host FIFOs (run ``first_floorplan``).
+The ``cells`` setting of the sign-off limits stays at 96,000, and the synthesized netlist meets it under the sign-off size ratio of 1.5, which allows 144,000 cells (``size`` check of the first full pass).
+
+The figures below come from the flow's synthesis (``make synth``) at commit 04f4e17, which holds the frozen RTL of commit 169f85d.
+Synthesis counts each unit of the top as a module of its own (``synth_units.json`` in the build folder) and then flattens the netlist (``synth_stat.txt``).
+Cells include the SRAM macros and the clock gates, and the area leaves them out.
+The counts are taken before placement adds buffers, so they are estimates of the placed design.
+
+.. list-table:: Cells by unit at N = 4, flow synthesis at commit 04f4e17
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Cells
+     - Area (um2)
+   * - Channel (``xtr_chan``), each of 4
+     - 2,832
+     - 15,860 to 16,052
+     - 2,159 to 2,185
+   * - Crossbar with the 16 banks (``xtr_xbar``)
+     - 6,004
+     - 30,179
+     - 4,406
+   * - Host ingress and egress (``xtr_host``)
+     - 5,933
+     - 27,183
+     - 3,845
+   * - Register port and control (``xtr_regs``)
+     - 1,278
+     - 5,768
+     - 813
+   * - Step and stall (``xtr_step_stall``)
+     - 4
+     - 14
+     - 1.8
+   * - Reset synchronizers (``xtr_reset``)
+     - 14
+     - 28
+     - 5.4
+   * - Reset copies of the crossbar, host, register port and step units
+     - 4
+     - 8
+     - 1.3
+   * - Sum of the units
+     - 24,565
+     - 126,977
+     - 17,758
+   * - Flattened netlist
+     - 24,401
+     - 127,423
+     - 17,704
+
+The four channels hold half of the cells (63,797).
+Flattening removes 164 flip-flops and 759 other cells whose outputs no other unit reads, and adds 788 buffers and 581 tie cells.
+Of the 24,401 flip-flops, 24,395 become scan flops, and the other six belong to the three reset synchronizers.
+Flip-flops take 7,116 um2, which is 40% of the cell area.
+
+Most flip-flops hold data words, and much of the logic loads and selects them.
+The tables below derive the flip-flops of the crossbar and of a channel from the widths in the RTL.
+The host unit's flip-flops are derived in "Size" under "Host ingress and egress".
+
+.. list-table:: Crossbar flip-flops at N = 4, with R = N + 2 = 6 requesters
+   :header-rows: 1
+
+   * - Part
+     - Bits
+     - Flip-flops
+   * - Slot queues (64 data, 8 row, 5 tag, 4 bank and 1 write bit per slot)
+     - R × 8 × 82
+     - 3,936
+   * - Queue order (valid, busy and slot index of each position, one-hot bank of each window position)
+     - R × (8 + 8 + 8 × 3 + 4 × 16)
+     - 624
+   * - Round-robin orders, one bit per pair of requesters at each bank
+     - 16 × R(R - 1) / 2
+     - 240
+   * - E2 bank commands (bank valid, taken flag, one-hot slot, write slot and bank selects)
+     - 16 + R × (1 + 8 + 8 + 16)
+     - 214
+   * - Return pipeline, E3 to E5
+     - R × (23 + 71 + 71)
+     - 990
+   * - Total
+     -
+     - 6,004
+
+Besides its flip-flops and banks the crossbar has 24,159 gates, and most of them are selects.
+Every slot bit is loaded through a two-way select (3,936 bits), each queue reads the row, tag and data of its taken slot through an 8-way select (R × 77 bits), each bank takes its row, data and write flag from one of R requesters (16 × 73 bits), and each requester takes its read data from one of 16 banks (R × 64 bits).
+Every one of these grows with R, and the round-robin orders grow with its square.
+
+.. list-table:: Flip-flops of each channel
+   :header-rows: 1
+
+   * - Part
+     - Bits
+     - Flip-flops
+   * - Drive buffer words
+     - 12 × 64
+     - 768
+   * - Data registers ``d0`` to ``d3``
+     - 4 × 64
+     - 256
+   * - Sample buffer words
+     - 4 × 64
+     - 256
+   * - BFM words (drive pins, sample pins, capture word, idle word)
+     - 4 × 64
+     - 256
+   * - Pipeline data (two execute operands, memory and writeback data)
+     - 4 × 64
+     - 256
+   * - Loop counters, fetch-side and committed, with loop start and end
+     - 4 × (2 × 16 + 2 × 8)
+     - 192
+   * - Crossbar port (request register and credits)
+     - 64 + 12 + 5 + 2 + 4
+     - 87
+   * - BFM command queue and staging register
+     - 3 × 25
+     - 75
+   * - Pointers, scoreboard, queue and record positions, microcode window, control and 13 reset copies
+     -
+     - 686
+   * - Total
+     -
+     - 2,832
+
+The row of pointers and control is the synthesized total less the rows above it.
+A channel has 13,026 to 13,218 gates besides its flip-flops, SRAM and clock gate.
+They are mostly the selects that load and read its words and the ALU.
+The drive buffer is loaded from two sources and read at its head, each decode operand chooses among the four data registers and three forwarded results, and the ALU has a 64-bit adder and two 64-bit shifters.
+
+The register port holds 502 flip-flops in the performance counters (a 32-bit access count and two 8-bit latency bounds for each requester, a 32-bit cycle count and the latency probes).
+It holds 636 in the register file (channel settings and status, and the step, stall and drop counts) and 140 in the request and response registers of both clocks with their synchronizers.
+Step and stall holds the captured step, one distribution register, ``emu_stall`` and its counter copy.
+The RTL has one distribution register for each channel, but synthesis merges the four equal copies into one.
+Each reset copy is a single kit flop, four at the top and 13 in each channel.
+
+Each further channel adds about 16,000 cells of its own, and a crossbar requester with its own slot queue and one more input to every select and order.
 
 Units and data flow
 -------------------
