@@ -7,9 +7,13 @@ if {!$tree_built} {
   exit 1
 }
 
-# The north strip has its own branch of the core_clk tree, so that its registers lie within
-# this distance of their own mean arrival.
+# The north strip has its own branch of the core_clk tree, so that its registers lie within this
+# distance of the core_clk register mean, which the port budgets count from. The strip is judged
+# against that mean and not its own, because a strip balanced about its own mean can still sit far
+# from the core's.
 set north_limit 30.0
+set core_mean [mean_clock_arrival core_clk]
+puts [format "port_skew: core_clk register mean %.1f ps" $core_mean]
 
 # Registers on the paths of each edge's ports
 set groups {
@@ -62,9 +66,14 @@ foreach {group clock inputs outputs} $groups {
   puts [format "port_skew: %-5s %-8s %4d registers, mean %6.1f ps, %6.1f to %6.1f ps, at most %5.1f ps from the mean" \
     $group $clock [llength $arrivals] $mean [lindex $earliest 0] [lindex $latest 0] $farthest]
   puts "port_skew:   earliest [lindex $earliest 1], latest [lindex $latest 1]"
-  if {$group eq "north" && $farthest > $north_limit} {
-    puts [format "port_skew: FAIL the north strip registers lie up to %.1f ps from their mean, over %.1f ps" $farthest $north_limit]
-    incr failed
+  if {$group eq "north"} {
+    set from_core [expr {max($core_mean - [lindex $earliest 0], [lindex $latest 0] - $core_mean)}]
+    puts [format "port_skew: north strip at most %.1f ps from the core_clk mean" $from_core]
+    if {$from_core > $north_limit} {
+      puts [format "port_skew: FAIL the north strip registers lie up to %.1f ps from the core_clk mean, over %.1f ps" \
+        $from_core $north_limit]
+      incr failed
+    }
   }
 }
 

@@ -25,7 +25,7 @@ Each one prints its progress and its figures, exits non-zero on a miss, and fail
      - no floorplan band is over 85%
    * - North port skew
      - ``checks/port_skew.tcl``
-     - the north strip registers lie within 30 ps of their own mean clock arrival, at SS and at FF
+     - the north strip registers lie within 30 ps of the core_clk register mean, at SS and at FF
    * - Bank slack
      - ``checks/bank_slack.tcl``
      - every bank has non-negative setup slack on its request and its return paths at SS
@@ -114,7 +114,7 @@ The SLVT share counts every instance with signal pins, so macros, taps, fill and
 The band utilization is the area of the standard cells and taps whose centre lies in a band over the area of the rows in that band, with the bands taken from the floorplan record.
 
 The port budgets are counted from the mean clock arrival at the port registers.
-The north strip has its own branch of the core_clk tree, so that its registers stay within 30 ps of their own mean.
+The north strip has its own branch of the core_clk tree, so that its registers stay within 30 ps of the core_clk register mean, which the port budgets count from.
 The port skew check finds the registers on the paths of each edge's ports (``emu_*`` on the north edge, ``ingress_*`` and ``egress_*`` on the south edge, ``reg_*`` on the west edge) and takes each register's arrival midway between its early and late clock edge.
 It prints the count, mean and spread of every group, and judges only the north strip.
 The sign-off command separately holds every port register to the mean arrival of all the registers of its clock.

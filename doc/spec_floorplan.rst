@@ -223,3 +223,65 @@ Times are in ps and loads in fF.
 In ``shift`` every port has 5000 in and out against its own clock.
 Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
 The resets and every path between clocks are bounded by ``set_max_delay -ignore_clock_latency 1176`` and have no hold check, because each of them ends in a synchronizer or in data that a synchronized handshake holds still.
+
+Clock trees
+~~~~~~~~~~~
+
+``flow/cts.tcl`` builds the three clock trees with ``clock_tree_synthesis``, and builds two parts of the core_clk tree itself: the branches that clock the north port registers, and the clock paths of the SRAMs.
+Both are found by query, so they follow the placement.
+Arrivals are counted from the mean arrival at the core_clk registers, as the port budgets count them, and a target is at SS unless it says otherwise.
+
+North branches
+^^^^^^^^^^^^^^
+
+The port budgets of ``emu_step``, ``emu_stall`` and the channel pins count from the core_clk register mean, so every register on those ports must arrive within 30 ps of that mean, at SS and at FF.
+The stage finds these registers by timing path: the first register after each input and the last register before each output.
+At N = 4 there are 514 of them, the 256 sample registers and the step and stall registers on the ungated clock, and 64 drive registers in each channel behind that channel's clock gate.
+They are taken off the clock nets before ``clock_tree_synthesis`` runs and hung afterwards on branches of their own, one from the ``core_clk`` port for the ungated registers and one from each clock gate's output for its channel's drive registers.
+
+Each branch hangs its registers, in x order, on ``BUFx8`` leaves of about ten registers.
+A trunk of ``BUFx12`` at the leaves' mean height starts at the centre of their span and halves the span at each level, down to a tap for about four leaves, so that every tap sees the same trunk wire.
+A chain of ``BUFx4`` from the source to the trunk sets the branch's mean arrival to the core_clk register mean.
+The chain's first buffer sits at the source, because a trunk wire on the port net or on a clock gate's output would delay every other register behind it.
+Note that a branch balanced only about its own mean can still sit far from the core_clk mean, so the chain is always set against the core_clk mean.
+
+SRAM clocks
+^^^^^^^^^^^
+
+Every SRAM has a ``BUFx8`` at its clock pin, because its 25 fF clock pin hung on a tree net slows that net's edge past the clock-pin slew limit of 60 ps at TT.
+The buffer is fed through a chain of ``BUFx4`` from an ungated core_clk tree net.
+The stage picks the net and the chain length that bring the SRAM's clock nearest its target, with every 2 um of distance to the net weighed as 1 ps of error.
+
+.. list-table:: SRAM clock targets at SS, from the core_clk register mean
+   :header-rows: 1
+
+   * - SRAMs
+     - Target (ps)
+     - Tolerance (ps)
+     - Set by
+   * - Bank SRAMs
+     - +120
+     - 15
+     - request (E2 to E3) and return (E3 to E4) setup at SS
+   * - Microcode SRAMs
+     - -40
+     - 15
+     - address (fetch) and read data (decode) setup at SS
+
+A bank SRAM's clock ends the request stage and starts the return stage, so a later bank clock gives the request stage the time that it takes from the return stage.
+In the first full pass (run ``first_full_pass``, sign-off parasitics of a route with violations left) the bank clocks led the register mean by 46 to 80 ps, and the worst request slack was -138.4 ps (bank 15) and the worst return slack +252.3 ps (bank 7).
+Moving each bank's clock to the mean raises its request slack and lowers its return slack by its own lead, which gives -64.6 ps for the worst request (bank 15) and +172.5 ps for the worst return (bank 7).
+One target for every bank balances the two at (172.5 + 64.6) / 2 = 118.6 ps after the mean, with about 54 ps on each side, and the stage uses +120 ps.
+
+The later clock moves the hold check at the bank inputs too.
+The first full pass had its bank clocks 46 to 80 ps ahead of the mean at SS, so +120 ps moves them by about 195 ps at SS and, since delays at FF are about 0.6 of those at SS, by about 117 ps at FF.
+At the earlier arrival the bank inputs had only 38 to 97 ps of hold slack at FF after repair, so hold repair must add the rest as buffers on the request paths.
+On the placement of the first full pass that took 2,825 buffers: 1,806 in the two bank rows and the spine, ahead of the bank pins, and 1,019 in the north and south bands, on paths that reach the bank pins through the selects.
+
+A microcode SRAM's clock ends the fetch stage, whose address comes from the program counter or from the register port's window, and starts the read into decode.
+In the tree stage of the earlier clock plan (commit 04f4e17 on the placement of the first full pass, estimated wires, after repair), with the microcode clocks 36 to 77 ps ahead of the mean, the address paths had +90.7 to +315.0 ps and the read paths +80.0 to +148.0 ps.
+Moved to the mean, the worst address slack is +128.0 ps (channel 1) and the worst read slack +43.6 ps (channel 3), which balance 42 ps ahead of the mean with about 86 ps on each side, and the stage uses -40 ps.
+
+A chain stage adds about 24 ps at SS, and the stage corrects chain lengths and source nets in up to four passes, legalizing the new buffers in each, because a moved buffer changes its delay.
+The tolerance of 15 ps allows for half a stage and what the last legalization moves.
+The stage warns (``FLW-0031``) for an SRAM outside it.

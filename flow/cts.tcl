@@ -4,6 +4,7 @@ set corners {slow fast}
 read_db $::env(XTR_BUILD)/place.odb
 source flow/common.tcl
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 read_sdc flow/sdc/xtr.sdc
 
 # Estimate clock wires on M5, about a third of the platform's average resistance
@@ -19,6 +20,70 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 20 "[expr {[llength $macro_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# Find the north port registers: the first register after each emu input and the last before each
+# emu output, through the port buffers and the synchronous reset gates
+set north_registers [dict create]
+foreach path [find_timing_paths -from [get_ports {emu_step emu_sample*}] -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+  dict set north_registers [$inst getName] $inst
+}
+foreach path [find_timing_paths -to [get_ports {emu_stall emu_drive*}] -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 8] {
+  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$cell ne ""} {
+    set inst [sta::sta_to_db_inst $cell]
+    dict set north_registers [$inst getName] $inst
+  }
+}
+
+if {![dict size $north_registers]} {
+  utl::error FLW 32 "no register found on the emu ports"
+}
+
+# Sort them by the clock net's source, the core_clk port or a channel clock gate
+proc clock_source {net} {
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    if {[$net getBTermCount]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set branches [dict create]
+dict for {name inst} $north_registers {
+  set iterm [$inst findITerm CLK]
+  set source [clock_source [$iterm getNet]]
+  if {$source eq ""} {
+    utl::error FLW 26 "north port register $name has a clock from neither core_clk nor a clock gate"
+  }
+  dict lappend branches $source $iterm
+}
+foreach {source iterms} $branches {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+}
+set gated [expr {[dict size $branches] - [dict exists $branches core_clk]}]
+utl::info FLW 27 "[dict size $north_registers] north port registers taken off the tree, for the north branch and $gated gated branches"
 
 # Build the trees
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -119,32 +184,40 @@ foreach port {core_clk host_clk cfg_clk} {
 }
 utl::info FLW 21 "$trunk trunk nets on the double-width rule"
 
-# Time with the built tree, and budget the ports from its mean arrival
+# Time with the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc flow/sdc/xtr.sdc
 estimate_parasitics -placement
 
-# Give each SRAM its own clock buffer at its clock pin. An SRAM clock pin is 25 fF, and hung straight on
-# a tree net it slowed that net's edge to about 190 ps at TT and made the registers on the net late.
-set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set sram_buffers {}
-foreach {iterm net} $macro_clocks {
-  set index [expr {[llength $sram_buffers] / 2}]
-  set buffer [odb::dbInst_create $block $sram_master sram_clock_buffer_$index]
-  lassign [$iterm getAvgXY] - x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set sram_net [odb::dbNet_create $block sram_clock_$index]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm Y] connect $sram_net
-  $iterm connect $sram_net
-  lappend sram_buffers $buffer [$iterm getInst]
+# Cells and nets of the added clock structures
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc place_buffer {master name x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
 }
-
-# Legalize the tree buffers
-detailed_placement
-estimate_parasitics -placement
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc net_location {net} {
+  if {[$net getBTermCount]} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lassign [$iterm getAvgXY] - x y
+      return [list $x $y]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
 
 # The path iterator reads stored arrivals, so the timing is brought up to date first.
 proc clock_latency {pin clock corner} {
@@ -156,6 +229,158 @@ proc clock_latency {pin clock corner} {
   }
   return [sta::time_sta_ui [dict get $found $clock $corner]]
 }
+proc iterm_latency {iterm corner} {
+  return [clock_latency [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] core_clk $corner]
+}
+proc spread {iterms corner} {
+  set values {}
+  foreach iterm $iterms {
+    lappend values [iterm_latency $iterm $corner]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
+}
+
+# A balanced trunk over the span lo to hi, halved at each level, with the leaves hung on the taps of
+# the last level. It returns the buffer at the centre, or nothing where no leaf falls in the span.
+proc trunk_node {name level lo hi y leaves} {
+  set inside {}
+  foreach leaf $leaves {
+    lassign $leaf x - inst
+    if {$x >= $lo && $x <= $hi} {
+      lappend inside $leaf
+    }
+  }
+  if {![llength $inside]} {
+    return ""
+  }
+  set centre [expr {($lo + $hi) / 2.0}]
+  set buffer [place_buffer $::trunk_master ${name}_${level}_[expr {round($centre)}] $centre $y]
+  set net [clock_net [$buffer getName]]
+  [$buffer findITerm Y] connect $net
+  if {$level == 0} {
+    foreach leaf $inside {
+      [[lindex $leaf 2] findITerm A] connect $net
+    }
+  } else {
+    set left {}
+    set right {}
+    foreach leaf $inside {
+      if {[lindex $leaf 0] < $centre} {
+        lappend left $leaf
+      } else {
+        lappend right $leaf
+      }
+    }
+    foreach child [list [trunk_node $name [expr {$level - 1}] $lo $centre $y $left] \
+      [trunk_node $name [expr {$level - 1}] $centre $hi $y $right]] {
+      if {$child ne ""} {
+        [$child findITerm A] connect $net
+      }
+    }
+  }
+  if {$level > 0} {
+    lappend ::trunk_nets $net
+  }
+  return $buffer
+}
+
+# Hang the registers on leaves of about ten, sorted along x, and the leaves on a trunk with a tap for
+# every four leaves or so. The trunk's root is fed later through a delay chain.
+proc build_branch {name iterms} {
+  set sinks {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set count [expr {int(ceil([llength $sinks] / 10.0))}]
+  set leaves {}
+  set sum_y 0.0
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lrange $sinks [expr {$index * [llength $sinks] / $count}] [expr {($index + 1) * [llength $sinks] / $count - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+    set leaf [place_buffer $::leaf_master ${name}_leaf_$index $x $y]
+    set net [clock_net ${name}_leaf_$index]
+    [$leaf findITerm Y] connect $net
+    foreach sink $group {
+      [lindex $sink 2] connect $net
+    }
+    lappend leaves [list $x $y $leaf]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set levels [expr {max(0, int(ceil(log($count / 4.0) / log(2))))}]
+  set lo [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 0}]]
+  set hi [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 0}]]
+  return [trunk_node $name $levels $lo $hi [expr {$sum_y / $count}] $leaves]
+}
+
+# A chain of count delay buffers from the source net to the load pin. The first buffer sits at the
+# source's driver, so that the source net (a clock gate's output or a tree net) takes no long wire
+# and its own sinks keep their arrival. It returns the chain's buffers.
+proc build_chain {name source load count} {
+  lassign [net_location $source] sx sy
+  lassign [$load getAvgXY] - lx ly
+  set net $source
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set buffer [place_buffer $::delay_master ${name}_delay_$index [expr {$sx + ($lx - $sx) * $fraction}] \
+      [expr {$sy + ($ly - $sy) * $fraction}]]
+    [$buffer findITerm A] connect $net
+    set net [clock_net [$buffer getName]]
+    [$buffer findITerm Y] connect $net
+    lappend chain $buffer
+  }
+  $load disconnect
+  $load connect $net
+  return $chain
+}
+proc remove_chain {chain} {
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# Build the north branch from the core_clk port and one branch from each channel clock gate
+set trunk_nets {}
+set structures {}
+set index 0
+foreach {source iterms} $branches {
+  if {$source eq "core_clk"} {
+    set name north_clock
+    set net [[$block findBTerm core_clk] getNet]
+  } else {
+    set name north_gated_clock_$index
+    set net [[[$block findInst $source] findITerm GCLK] getNet]
+    incr index
+  }
+  set root [build_branch $name $iterms]
+  set chain [build_chain $name $net [$root findITerm A] 1]
+  lappend structures [dict create name $name source $net load [$root findITerm A] sinks $iterms offset 0.0 chain $chain]
+}
+foreach net $trunk_nets {
+  $net setNonDefaultRule $trunk_rule
+}
+utl::info FLW 28 "[llength $trunk_nets] north trunk nets on the double-width rule"
+
+# Give each SRAM its own clock buffer at its clock pin. An SRAM clock pin is 25 fF, and hung straight on
+# a tree net it slowed that net's edge to about 190 ps at TT and made the registers on the net late.
+set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_buffers {}
+foreach {iterm net} $macro_clocks {
+  set index [expr {[llength $sram_buffers] / 2}]
+  set buffer [place_buffer $sram_master sram_clock_buffer_$index {*}[lrange [$iterm getAvgXY] 1 2]]
+  set sram_net [clock_net sram_clock_$index]
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  lappend sram_buffers $buffer [$iterm getInst]
+}
+
+# Find the ungated core_clk tree buffers, whose nets can feed an SRAM clock
 proc ungated {inst} {
   for {set step 0} {$step < 64} {incr step} {
     set net [[$inst findITerm A] getNet]
@@ -177,88 +402,158 @@ proc ungated {inst} {
   }
   return 0
 }
-
-# Find the inner ungated core_clk tree buffers
-set target [expr {[mean_clock_arrival core_clk slow] - 60}]
 set candidates {}
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]] || [leaf_buffer $inst]} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(north_|sram_)} [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated $inst]} {
     continue
   }
-  set latency [clock_latency [get_pins [$inst getName]/Y] core_clk slow]
-  if {$latency ne ""} {
-    lappend candidates [list $inst $net $latency]
-  }
+  lassign [[$inst findITerm Y] getAvgXY] - x y
+  lappend candidates [list $net $x $y [clock_latency [get_pins [$inst getName]/Y] core_clk slow]]
+}
+utl::info FLW 29 "[llength $candidates] ungated core_clk tree nets can feed an SRAM clock"
+
+# Clock arrival targets at SS against the core_clk register mean. The bank SRAMs take their clock
+# later than the registers, which moves time from the return stage (E3 to E4) to the request stage
+# (E2 to E3). The microcode SRAMs sit between their address and read paths.
+set bank_offset 120.0
+set microcode_offset -40.0
+set sram_tolerance 15.0
+foreach {buffer sram} $sram_buffers {
+  lassign [[$buffer findITerm A] getAvgXY] - x y
+  set nearest [lindex [lsort -real -index 0 [lmap candidate $candidates {
+    list [expr {abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y)}] {*}$candidate
+  }]] 0]
+  set offset [expr {[[$sram getMaster] getName] eq "fakeram_256x64" ? $bank_offset : $microcode_offset}]
+  set chain [build_chain [$buffer getName] [lindex $nearest 1] [$buffer findITerm A] 1]
+  lappend structures [dict create name [$buffer getName] source [lindex $nearest 1] latency [lindex $nearest 4] \
+    load [$buffer findITerm A] sinks [list [$sram findITerm clk]] offset $offset chain $chain]
 }
 
-# Hang each SRAM buffer on the tree buffer whose output is nearest 60 ps ahead of the mean register
-# arrival, less the SRAM buffer's own delay, and near it. The early clock gives the SRAM inputs their
-# hold margin and the read data more time. The first pass takes no delay for the SRAM buffer and each
-# later pass the delay measured before it. Every SRAM keeps the tree net that came nearest, and a tree net
-# takes at most two SRAM buffers in a pass.
-set own [dict create]
-set best [dict create]
-set chosen [dict create]
-foreach pass {1 2 3} {
-  set taken [dict create]
-  foreach {buffer sram} $sram_buffers {
-    lassign [[$buffer findITerm A] getAvgXY] - x y
-    set delay [expr {[dict exists $own $buffer] ? [dict get $own $buffer] : 0.0}]
-    set pick ""
-    foreach candidate $candidates {
-      lassign $candidate tree_buffer tree_net latency
-      if {[dict exists $taken $tree_net] && [dict get $taken $tree_net] >= 2} {
-        continue
-      }
-      lassign [[$tree_buffer findITerm Y] getAvgXY] - bx by
-      # 1 ps of latency weighs as 2 um of wire
-      set cost [expr {abs($latency + $delay - $target) + (abs($bx - $x) + abs($by - $y)) / 2000.0}]
-      if {$pick eq "" || $cost < [lindex $pick 0]} {
-        set pick [list $cost $tree_net $latency]
-      }
+# Pick an SRAM's source net and chain length for a target, from its own delay (the SRAM buffer and the
+# wires, measured on the last pass). Every 2 um of distance to the source weighs as 1 ps of error.
+proc sram_source {structure target own stage_delay} {
+  lassign [[dict get $structure load] getAvgXY] - x y
+  set best ""
+  foreach candidate $::candidates {
+    lassign $candidate net cx cy latency
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($::micron)}]
+    if {$distance > 80} {
+      continue
     }
-    if {$pick eq ""} {
-      utl::error FLW 22 "no core_clk tree buffer to hang [$sram getName] on"
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $pick 1]
-    dict incr taken [lindex $pick 1]
-    dict set chosen $buffer $pick
-  }
-  estimate_parasitics -placement
-  foreach {buffer sram} $sram_buffers {
-    lassign [dict get $chosen $buffer] - tree_net latency
-    set arrival [clock_latency [get_pins [$sram getName]/clk] core_clk slow]
-    dict set own $buffer [expr {$arrival - $latency}]
-    set error [expr {abs($arrival - $target)}]
-    if {![dict exists $best $buffer] || $error < [lindex [dict get $best $buffer] 0]} {
-      dict set best $buffer [list $error $tree_net $arrival]
+    set count [expr {max(1, round(($target - $own - $latency) / $stage_delay))}]
+    set cost [expr {abs($target - $own - $latency - $count * $stage_delay) + $distance / 2.0}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $latency $count]
     }
   }
+  if {$best eq ""} {
+    return [list [dict get $structure source] [dict get $structure latency] [llength [dict get $structure chain]]]
+  }
+  return [lrange $best 1 end]
 }
-foreach {buffer sram} $sram_buffers {
-  lassign [dict get $best $buffer] error tree_net arrival
-  if {[[$buffer findITerm A] getNet] ne $tree_net} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tree_net
+
+# Set each structure's delay chain, and each SRAM's source net, so that its sinks arrive at their
+# target at SS. The first pass has one stage, and each later pass corrects by the remaining error at
+# the stage delay measured so far (17 ps at SS before any is measured). The new buffers are
+# legalized in every pass, because a moved buffer changes its delay.
+set stage_delay 17.0
+set previous [dict create]
+for {set pass 0} {$pass < 5} {incr pass} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
+  set gains {}
+  set measured {}
+  set worst 0.0
+  foreach structure $structures {
+    lassign [spread [dict get $structure sinks] slow] arrival
+    dict set structure arrival $arrival
+    set count [llength [dict get $structure chain]]
+    set name [dict get $structure name]
+    if {[dict exists $previous $name]} {
+      lassign [dict get $previous $name] before_count before_arrival before_source
+      if {$count != $before_count && $before_source eq [dict get $structure source]} {
+        lappend gains [expr {($arrival - $before_arrival) / ($count - $before_count)}]
+      }
+    }
+    dict set previous $name [list $count $arrival [dict get $structure source]]
+    set worst [expr {max($worst, abs($mean + [dict get $structure offset] - $arrival))}]
+    lappend measured $structure
   }
-  utl::info FLW 23 [format "%s on %s through %s, %.0f ps against a target of %.0f ps" [$sram getName] \
-    [$tree_net getName] [$buffer getName] $arrival $target]
+  if {[llength $gains]} {
+    set stage_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+  }
+  set changed 0
+  set structures {}
+  foreach structure $measured {
+    set count [llength [dict get $structure chain]]
+    set target [expr {$mean + [dict get $structure offset]}]
+    set error [expr {$target - [dict get $structure arrival]}]
+    set source [dict get $structure source]
+    if {[dict exists $structure latency]} {
+      if {abs($error) > $sram_tolerance / 2} {
+        set own [expr {[dict get $structure arrival] - [dict get $structure latency] - $count * $stage_delay}]
+        lassign [sram_source $structure $target $own $stage_delay] source latency wanted
+        dict set structure latency $latency
+      } else {
+        set wanted $count
+      }
+    } else {
+      set wanted [expr {max(1, $count + round($error / $stage_delay))}]
+    }
+    if {$pass < 4 && ($wanted != $count || $source ne [dict get $structure source])} {
+      remove_chain [dict get $structure chain]
+      dict set structure source $source
+      dict set structure chain [build_chain [dict get $structure name] $source [dict get $structure load] $wanted]
+      incr changed
+    }
+    lappend structures $structure
+  }
+  utl::info FLW 30 [format "delay chains, pass %d: core_clk mean %.1f ps, worst error %.1f ps, stage %.1f ps, %d chains changed" \
+    $pass $mean $worst $stage_delay $changed]
+  if {!$changed} {
+    break
+  }
+  detailed_placement
 }
 estimate_parasitics -placement
+
+# Report the north branches and the SRAM arrivals against their targets
+set mean [dict create slow [mean_clock_arrival core_clk slow] fast [mean_clock_arrival core_clk fast]]
+foreach structure $structures {
+  set line [format "%s: %d sinks, %d delay stages" [dict get $structure name] [llength [dict get $structure sinks]] \
+    [llength [dict get $structure chain]]]
+  foreach corner {slow fast} {
+    lassign [spread [dict get $structure sinks] $corner] average earliest latest
+    set centre [dict get $mean $corner]
+    append line [format ", %s %+.1f to %+.1f ps from the mean" $corner [expr {$earliest - $centre}] [expr {$latest - $centre}]]
+  }
+  set error [expr {[lindex [spread [dict get $structure sinks] slow] 0] - [dict get $mean slow] - [dict get $structure offset]}]
+  append line [format ", target %+.0f ps" [dict get $structure offset]]
+  if {[string match sram_* [dict get $structure name]]} {
+    set sram [[lindex [dict get $structure sinks] 0] getInst]
+    set line "[$sram getName] through $line"
+    if {abs($error) > $sram_tolerance} {
+      utl::warn FLW 31 [format "%s arrives %.1f ps from its target at SS, over %.0f ps" [$sram getName] $error $sram_tolerance]
+    }
+  }
+  utl::info FLW 23 $line
+}
 report_clock_skew
 foreach clock {core_clk host_clk cfg_clk} {
   utl::info FLW 24 [format "%s mean register latency %.1f ps (slow), %.1f ps (fast)" $clock \
     [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
 
+# Budget the ports from the mean arrival of the finished tree
+read_sdc flow/sdc/xtr.sdc
+
 # Repair setup on the worst paths, then hold at both corners
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 80
 global_connect
