@@ -45,5 +45,10 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Routing layers
+# Routing layers. The global router keeps more of each lower layer free: M2 carries the cells' pin
+# access, and at 0.25 on every layer the first detailed pass left 60% of its violations on M2, where
+# the global routes used 47% of the layer and M7 only 7%.
 set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer reserve} {M2 0.55 M3 0.45 M4 0.3 M5 0.2 M6 0.2 M7 0.2} {
+  set_global_routing_layer_adjustment $layer $reserve
+}

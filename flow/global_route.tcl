@@ -7,11 +7,9 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/xtr.sdc
 set_propagated_clock [all_clocks]
 
-# Route signals on M2 to M7, and the clock nets above the leaves on M4 to M7. M1 carries only the
-# cells' pins. Held to M6 and M7, those clock nets kept the router repairing overflow for over ten
-# minutes on a test copy, where M4 to M7 routed it without overflow in four.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The routing layers and the layer reservations are set in common.tcl. Clock nets above the leaves
+# route on M4 to M7: held to M6 and M7, they kept the router repairing overflow for over ten
+# minutes on a test copy, where M4 to M7 routed without overflow in four.
 
 # Route, and keep the database of a congested result for inspection
 if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_file $build/congestion.rpt} message]} {
@@ -23,7 +21,7 @@ if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_f
 # The incremental routes keep some overflow, which the router's own extra iterations would remove,
 # so every net is routed again afterwards.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

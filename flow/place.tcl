@@ -87,16 +87,17 @@ if {$stage eq "global"} {
   buffer_ports
   global_connect
 
-  # Place timing driven, then legalize. The timing-driven buffering stays virtual, and the repair
-  # stage buffers once on the legal placement.
-  global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.68 -pad_left 1 -pad_right 1
+  # Place timing and routability driven, then legalize. The timing-driven buffering stays virtual,
+  # and the repair stage buffers once on the legal placement. Routability spreads the crossbar's
+  # wiring in the spine, which held a third of the first route's violations at half the density.
+  global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density 0.68 -pad_left 1 -pad_right 1
   detailed_placement
   check_placement -verbose
   set output $build/global_place.odb
 } else {
   # Buffer, repair setup and legalize
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   # Repair the worst path only, in at most 100 passes and without the last-gasp phase, to bound
   # the run time.
   repair_timing -setup -repair_tns 0 -max_passes 100 -skip_last_gasp -max_utilization 70
