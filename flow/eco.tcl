@@ -8,17 +8,17 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/xtr.sdc
 set_propagated_clock [all_clocks]
 
-# Time each corner from the extracted wires
-proc extract {name} {
-  global platform build
-  define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
+# Time each corner from the wires of a database, extracted in a session of its own
+proc extract {odb name} {
+  global build
+  set ::env(XTR_EXTRACT_ODB) $odb
+  set ::env(XTR_EXTRACT_SPEF) $build/$name.spef
+  exec openroad -exit -no_init flow/extract.tcl > $build/$name.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$name.spef
   }
 }
-extract eco_before
+extract $build/route.odb eco_before
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 40 [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
@@ -41,8 +41,7 @@ proc net_pins {block} {
   return $pins
 }
 
-# Without repair, the routed database is passed on as it is. Extraction drops the router's
-# patches, so it must not be written from this session.
+# Without repair, the routed database is passed on as it is.
 if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
   utl::info FLW 41 "nothing to repair"
   file copy -force $build/route.odb $build/eco.odb
@@ -111,9 +110,8 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 
-# Write the database before extraction, which drops the router's patches
 write_db $build/eco.odb
-extract eco_after
+extract $build/eco.odb eco_after
 utl::info FLW 43 [format "after the ECO: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
