@@ -60,13 +60,25 @@ hierarchy -check -top xtr
 # Keep one module per unit of the top
 setattr -mod -set keep_hierarchy 1 xtr/t:* %M
 flatten
-synth -top xtr -noabc -extra-map +/choices/kogge-stone.v
+
+# Keep every RTL register as its own flop
+# Sign-off's rtl check pairs flops with RTL registers by name. Left alone, synth joins the words
+# of a register array into wide rows named after the row, merges flops that load the same value
+# and recodes state machines, which leaves thousands of flops unpaired or paired with the wrong
+# word. Keeping them costs a few duplicate flops per channel.
+yosys proc
+memory_collect
+memory_map
+setattr -set keep 1 {t:$dff} {t:$dffe} {t:$adff} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$aldff} {t:$dffsr} {t:$dffsre}
+
+synth -top xtr -nofsm -noabc -extra-map +/choices/kogge-stone.v
 yosys rename -wire
 opt -purge
 
 # Map flops and logic
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
+setattr -unset keep t:DFF* t:SDF* t:ASYNC*
 setundef -zero
 set liberty_args {}
 foreach lib $map_libs { lappend liberty_args -liberty $lib }

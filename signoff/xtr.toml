@@ -59,6 +59,11 @@ modes = ["func"]
 output_ns = [0.0, 0.588]
 load_ff = 4.0
 
+# the host write port loads only 1 into this flop, which has no reset, so synthesis ties it to 1
+[[retimed]]
+registers = ["u_host.u_write.u_port.xbar_req_write"]
+reason = "the host write port only ever loads 1 into this flop, which has no reset, so synthesis ties it to 1"
+
 # clock-domain crossings by scheme
 
 # asynchronous reset inputs
@@ -229,3 +234,28 @@ scheme = "qualified"
 from = ["u_regs.u_file.command_rdata"]
 to = ["u_regs.u_port.reg_rdata"]
 reason = "register read data, loaded at least one core cycle before the done level rises and held until the request level falls, and captured when u_port.u_sync_done shows the answer"
+
+# hand-off views, built by make views and committed under views/
+[[rebuilt]]
+committed = "views/xtr.lef"
+built = "build/flow/views/xtr.lef"
+
+[[rebuilt]]
+committed = "views/xtr_func_SS.lib"
+built = "build/flow/views/xtr_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/xtr_func_TT.lib"
+built = "build/flow/views/xtr_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/xtr_func_FF.lib"
+built = "build/flow/views/xtr_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/xtr_shift_SS.lib"
+built = "build/flow/views/xtr_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/xtr_north_pins.txt"
+built = "build/flow/views/xtr_north_pins.txt"
