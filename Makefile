@@ -27,16 +27,18 @@ function:
 	signoff run signoff/xtr.toml --only lock,design,bench --out build/signoff/function
 
 include flow/Makefile.flow
+include flow/views/Makefile.views
 include checks/Makefile.checks
 
 early: global-place
 	signoff run signoff/xtr.toml --early build/flow/global_place.odb --out build/signoff/early
 
-# Everything to GDS, then the whole sign-off, the final database's floorplan and scan targets and the
-# project's own checks. Each runs even if one before it fails, and any failure fails the target. The
-# checks are made through a copy of MAKE, because make -n runs every line that names MAKE itself.
+# Everything to GDS and the hand-off views, then the whole sign-off, the final database's floorplan
+# and scan targets and the project's own checks. Each runs even if one before it fails, and any
+# failure fails the target. The checks are made through a copy of MAKE, because make -n runs every
+# line that names MAKE itself.
 CHECKS_MAKE := $(MAKE)
-signoff: gds
+signoff: gds views
 	@status=0; \
 	signoff run signoff/xtr.toml || status=1; \
 	$(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW_BUILD)/final.odb || status=1; \
