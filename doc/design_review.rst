@@ -7,6 +7,7 @@ The table keeps each finding with its failing case, its severity, the fix that t
 Findings R-1 to R-6 came from a second reading of the plan and were checked against the design as built.
 Rows R-7 onward record later changes of the architecture, each worked through against the failing case that called for it.
 Findings DR-18 to DR-21 came from reviewing the clock plan, the outline and the scan chains again after the first full pass, against the figures of that run.
+DR-22 was found by reading the register port RTL while the clock-domain crossings were listed.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +123,11 @@ Findings DR-18 to DR-21 came from reviewing the clock plan, the outline and the 
      - low
      - The plan states 32 chains (28, 3 and 1 by domain) of at most about 805 flops.
      - scan shift check and the floorplan and scan targets, both passed on the final database of the first full pass
+   * - DR-22
+     - A ``cfg_rst_n`` that falls while an answer stands can clear the core side's done level through ``cfg_rst_at_core`` before the synchronized request falls. The bridge then runs the same access a second time with the same held data, so a write can take effect twice. This was found by reading the RTL and has not been simulated.
+     - low
+     - Open. The interface says only that an access in flight may or may not take effect, which a repeated write of the same data to a plain register meets, but not a write with a side effect such as a microcode load.
+     - none yet: a bench run with ``cfg_rst_n`` in each cycle of a write is needed
    * - R-1
      - A two-word transaction leaves fewer loaded words than the watermark, so the stall never falls and the response is never written.
      - high

@@ -30,3 +30,7 @@ first_full_pass,extracted,-0.138,,-0.009,,19129,,"flow's figure from rcx parasit
 clock_closure,clock tree,0.003,0,0.007,,,35871,"make cts at commit 75372ab; clock-pin slew at TT 194.0 ps on the SRAM pins; north port registers 79.4 and 73.6 ps from the core_clk mean at SS and FF; 7147 hold buffers"
 clock_closure,clock tree,0.003,0,0.008,,,35859,"SRAM buffers, registers off upper tree nets, port register leaves hung again; slew at TT 26.9 ps; north 67.8 and 55.5 ps, south 62.1 and 39.8 ps; 6945 hold buffers"
 clock_closure,clock tree,0.001,0,0.005,,,35818,"SRAM buffers and registers off upper tree nets; slew at TT 25.9 ps; north 56.0 and 43.8 ps, south 42.9 and 36.0 ps; 6372 hold buffers"
+routing_fixes,routing check,,,,,17855,,"first full pass's route with the ECO stage's copy; sign-off markers from 90,680 (no minimum-area markers)"
+routing_fixes,placement,-0.004,-0.032,0.012,,,34887,"commit 111e99d, 126,611 cells, routability-driven global placement, slew margin 20 ps; SLVT 1.2%"
+routing_fixes,clock tree,0.001,0,0.008,,,36158,"north branches and SRAM targets; 8,826 hold buffers; estimated clock wires on M5"
+routing_fixes,global route,-0.060,-0.298,-0.044,0,,,"layer reservations 0.55/0.45/0.3/0.2; 62 min; repaired to +0.4 ps setup and +10.0 ps hold (894 buffers), then -60.4 and -44.5 ps after every net was routed again"
