@@ -190,6 +190,45 @@ The global-route stage's own repair met hold at +10.0 ps, but routing every net 
 The fix belongs in the clock-tree stage and has not been made yet.
 Detailed routing of the changed flow was started on this global route to judge the routing fixes at its first passes, knowing that the timing after it will be repaired or the tree rebuilt.
 
+Why the tree loses its balance
+------------------------------
+
+The tree of the changed flow was timed three ways on its tree-stage database, over all 22,604 core_clk registers, each taken midway between its early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire estimate
+     - Mean SS / FF (ps)
+     - Spread about the mean at SS (ps)
+     - Registers over 58.8 ps at SS
+     - Worst setup SS / hold FF (ps)
+   * - M5, as the stage builds it
+     - 396.0 / 229.8
+     - -32.5 to +51.5
+     - 0
+     - +0.6 / +7.7
+   * - the platform's clock RC
+     - 425.7 / 275.0
+     - -45.9 to +110.6
+     - 245
+     - -29.7 / -94.2
+   * - global routes
+     - 422.3 / 246.5
+     - -29.6 to +84.5
+     - 101
+     - -135.0 / -69.1
+
+All 101 late registers lie under one buffer, ``clkbuf_3_3_0_core_clk_regs`` at (86.3, 106.2) um on the lower edge of row A, two of whose children sit above the row and two below.
+The tree builder spreads its branch points over the whole die; those that fall on a macro are moved out and legalized to the row edges, and 58 upper tree nets straddle a macro row.
+The global router then takes such nets over the row: ``clknet_7_52_0`` runs 186 um for a half-perimeter of 86 um, 126 um of it on M7, and its delay to the worst sink at FF rises from 22.8 to 55.8 ps.
+A hand Elmore estimate of that route (about 2 kOhm of M6 and M7, 24 fF of wire) gives about 39 ps, against about 5 ps for a straight M5 path, so the global-route figure follows from its route.
+The first full pass's extracted mean (376.7 ps) lay nearer the M5 estimate than the others, on a different tree and an unfinished route.
+
+A trial that moved each straddling tree buffer to its loads' side, or copied it for the loads across the row, raised the worst setup under global routes from -135.0 to -77.8 ps but widened the spread (673 registers over 58.8 ps at SS), because nets were handled before legalization and in database order, and copies landed on a clock gate's output.
+It is not taken.
+The next attempt builds the core_clk tree for the north band, the spine and the south band separately, so that only the top trunk crosses the macro rows.
+
 What did not run
 ----------------
 
