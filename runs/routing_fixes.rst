@@ -190,6 +190,50 @@ The global-route stage's own repair met hold at +10.0 ps, but routing every net 
 The fix belongs in the clock-tree stage and has not been made yet.
 Detailed routing of the changed flow was started on this global route to judge the routing fixes at its first passes, knowing that the timing after it will be repaired or the tree rebuilt.
 
+Detailed routing of the changed flow
+------------------------------------
+
+The route stage ran on that global route, 12 threads on jemalloc, and its first session routed two passes and saved them (51 minutes in all, pin access 3 minutes 19 seconds).
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 59471.
+    [INFO DRT-0267] cpu time = 03:40:00, elapsed time = 00:19:59, memory = 3388.04 (MB), peak = 44568.29 (MB)
+    [INFO DRT-0199]   Number of violations = 9896.
+    [INFO DRT-0267] cpu time = 04:47:59, elapsed time = 00:26:55, memory = 3489.70 (MB), peak = 47439.31 (MB)
+    [INFO FLW-0035] 9896 routing violations after 2 of at most 40 passes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed pass
+     - First full pass
+     - Changed flow
+   * - Pass 0 violations
+     - 82,189
+     - 59,471
+   * - Pass 0 time
+     - 39 min
+     - 20 min
+   * - Pass 1 violations
+     - 19,129
+     - 9,896
+   * - Pass 1 time
+     - 34 min
+     - 27 min
+   * - M2 end-of-line keep-out after pass 1
+     - 7,302
+     - 4,134
+   * - M2 shorts after pass 1
+     - 1,190
+     - 302
+   * - Router's peak memory
+     - 47.3 GB
+     - 47.4 GB
+
+The fixes halved the violations after two passes and cut the first pass's time by half.
+The router's peak within a batch is unchanged on jemalloc, at 44.6 and 47.4 GB in the two passes, with the resident size at 43.6 GB and under 4 GB between passes, so the swap file is still needed beside other work.
+
 Why the tree loses its balance
 ------------------------------
 
@@ -232,6 +276,6 @@ The next attempt builds the core_clk tree for the north band, the spine and the 
 What did not run
 ----------------
 
-* Detailed routing, the ECO, the final stages and sign-off on the changed flow.
+* Detailed routing beyond the saved passes, the ECO, the final stages and sign-off on the changed flow.
 * ``make checks`` on a new final database.
 * The clock plan's figures after routing (review rows DR-18 and DR-19).

@@ -34,3 +34,4 @@ routing_fixes,routing check,,,,,17855,,"first full pass's route with the ECO sta
 routing_fixes,placement,-0.004,-0.032,0.012,,,34887,"commit 111e99d, 126,611 cells, routability-driven global placement, slew margin 20 ps; SLVT 1.2%"
 routing_fixes,clock tree,0.001,0,0.008,,,36158,"north branches and SRAM targets; 8,826 hold buffers; estimated clock wires on M5"
 routing_fixes,global route,-0.060,-0.298,-0.044,0,,,"layer reservations 0.55/0.45/0.3/0.2; 62 min; repaired to +0.4 ps setup and +10.0 ps hold (894 buffers), then -60.4 and -44.5 ps after every net was routed again"
+routing_fixes,detailed route,,,,,9896,,"two passes in 51 min (59,471 after pass 0 in 20 min), router peak 47.4 GB on jemalloc; saved in route_partial.odb"

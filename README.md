@@ -41,7 +41,7 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 
 Open, with the main figures (`signoff/pending` has every row):
 
-* A full detailed route has not run on the current flow. The route stage now resumes from its last saved pass, so it can run across sessions. The first pass's two routing passes left 19,129 violations; the changes of `runs/routing_fixes.rst` (layer reservations, routability-driven placement, slew margins) cut the global routes' demand on M2 by a third (587,771 to 380,955 tracks) and doubled it on M7 (62,725 to 139,947), with no overflow, and are judged at the next route's first pass.
+* A full detailed route has not run on the current flow. Its first two passes left 9,896 violations in 51 minutes, against 19,129 in 73 minutes in the first full pass, and the route stage resumes from its last saved pass, so it can run across sessions. The changes of `runs/routing_fixes.rst` (layer reservations, routability-driven placement, slew margins) cut the global routes' demand on M2 by a third (587,771 to 380,955 tracks) and doubled it on M7 (62,725 to 139,947), with no overflow.
 * The clock plan of review rows DR-18 and DR-19 (a designed north strip branch and SRAM clock targets) meets its targets at the tree stage with estimated wires, but the tree loses its balance under global-route parasitics: upper tree buffers parked at the edges of bank row A drive sinks 60 to 130 um away. The global-route stage ends at -60.4 ps setup and -44.5 ps hold. This is the next fix.
 * Sign-off misses on the first pass's route: setup, hold, slew, routing, DRC and LVS, all from the unfinished route; the clock-pin slew and port-register spread of the old tree.
 * The `rtl` check passed on the new synthesized netlist, but not yet on a routed database of it.
@@ -71,7 +71,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 
 `build/` is the output folder; every stage is redone when the content of its inputs changes.
 
-Detailed routing (`make route`) runs 12 threads on jemalloc and peaked at about 33 GB over its first pass, so run it with nothing large beside it.
+Detailed routing (`make route`) runs 12 threads on jemalloc and peaked at 44.6 GB in its first pass, so run it with nothing large beside it.
 It routes a few passes per OpenROAD session and saves `route_partial.odb` after each, so a route that a stopped machine cut off resumes from its last save when `make` runs again with the same inputs.
 `ROUTE_PASSES` bounds the router's passes (default 40): `make signoff ROUTE_PASSES=2` gives a routed database with violations left, as in the first full pass.
 On a machine with 48 GB, give the system a swap file first (the stage stops at once while memory and swap come to less than 56 GB):
