@@ -4,11 +4,11 @@
 # router continues on routed nets, so a route that a stopped machine cut off goes on from its
 # saved database instead of from the start.
 set build $::env(XTR_BUILD)
-set key [string trim [read [open $build/route.key]]]
+set key [lindex [read [open $build/route.key]] 0]
 set progress_file $build/route_progress.txt
 set done 0
 if {[file exists $progress_file]} {
-  lassign [split [string trim [read [open $progress_file]]]] saved_key saved_done
+  lassign [read [open $progress_file]] saved_key saved_done
   if {$saved_key eq $key && [file exists $build/route_partial.odb]} {
     set done $saved_done
   }

@@ -231,6 +231,10 @@ The route stage ran on that global route, 12 threads on jemalloc, and its first 
      - 47.3 GB
      - 47.4 GB
 
+The second session did not resume at first: the key that the stage saved held ``sha256sum``'s trailing " -", and the saved line did not parse back, so the session started again from the global routes and was stopped in its first pass.
+``flow/detail_route.tcl`` now takes the key's first word.
+That fix changed the stage's key, so the progress file was written again by hand with the new key and the two saved passes, since the passes themselves are routed by the same command; the next session then logged ``[INFO FLW-0036] resuming after 2 passes from route_partial.odb``.
+
 The fixes halved the violations after two passes and cut the first pass's time by half.
 The router's peak within a batch is unchanged on jemalloc, at 44.6 and 47.4 GB in the two passes, with the resident size at 43.6 GB and under 4 GB between passes, so the swap file is still needed beside other work.
 
