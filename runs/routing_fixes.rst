@@ -277,6 +277,37 @@ A trial that moved each straddling tree buffer to its loads' side, or copied it 
 It is not taken.
 The next attempt builds the core_clk tree for the north band, the spine and the south band separately, so that only the top trunk crosses the macro rows.
 
+A second trial built the ungated core_clk registers' tree per band: the stage finds the two macro rows from the placed macros, puts each band's registers (north, spine, south and the logic columns inside the rows, seven bands with sinks) on a band net with its own root, builds the band trees with ``clock_tree_synthesis -clk_nets``, and feeds each band root and each channel clock gate from the core_clk port through its own delay chain, so that only the chains cross the rows.
+It ran on the changed flow's placement (3 threads) and was timed the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Current tree
+     - Per-band trial
+   * - Spread at SS, M5 estimate (ps)
+     - -32.5 to +51.5
+     - -19.1 to +35.2
+   * - Spread at SS, global routes (ps)
+     - -29.6 to +84.5
+     - -24.6 to +45.1
+   * - Registers over 58.8 ps at SS, global routes
+     - 101
+     - 0
+   * - Worst setup SS / hold FF, global routes (ps)
+     - -135.0 / -69.1
+     - -120.4 / -31.0
+   * - core_clk mean at SS, M5 (ps)
+     - 396.0
+     - 435.1
+   * - Hold buffers
+     - 8,826
+     - 10,652
+
+The per-band tree removes the registers that sign-off would find too far from the mean, but its setup under global routes was not traced, three SRAMs missed their clock targets by more than 15 ps, and the four gated trees are still built whole across row A.
+It is the starting point of the next clock-tree change and is not in the flow yet.
+
 What did not run
 ----------------
 
