@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 THREADS ?= 4
 
-.PHONY: all cases check-cases model-test model function early signoff ci clean
+.PHONY: all cases check-cases model-test test-regs model function early signoff ci clean
 
 all: gds
 
@@ -17,6 +17,10 @@ check-cases:
 
 model-test:
 	$(PYTHON) tests/model/test_ref.py
+
+# register block unit test (OUT sets its folder)
+test-regs:
+	sh tests/unit/regs/run.sh
 
 # Murphi models of the queue protocol (outside CI)
 model:

@@ -124,10 +124,10 @@ DR-22 was found by reading the register port RTL while the clock-domain crossing
      - The plan states 32 chains (28, 3 and 1 by domain) of at most about 805 flops.
      - scan shift check and the floorplan and scan targets, both passed on the final database of the first full pass
    * - DR-22
-     - A ``cfg_rst_n`` that falls while an answer stands can clear the core side's done level through ``cfg_rst_at_core`` before the synchronized request falls. The bridge then runs the same access a second time with the same held data, so a write can take effect twice. This was found by reading the RTL and has not been simulated.
+     - A ``cfg_rst_n`` that falls during a register access raises ``cfg_rst_at_core`` about two ``core_clk`` edges later, but the port clears its request level only at the next ``cfg_clk`` edge, and the bridge sees that two ``core_clk`` edges after it. In the gap the done level is held low, so the bridge starts the same access again, with the same held data, each time one finishes. The register block unit test moved the fall of ``cfg_rst_n`` in steps of 146 ps over the first 150 ns of a write, at four phases of ``core_clk`` against ``cfg_clk``. Before the fix, a ``CTRL`` restart write took effect twice in three windows and three times in two windows between 15.0 and 43.7 ns after ``reg_req`` rose (163 to 175 of 1,028 trials at each phase). A microcode write took effect twice in three or four windows between 15.0 and 53.6 ns (167 to 230 of 1,028 trials).
      - low
-     - Open. The interface says only that an access in flight may or may not take effect, which a repeated write of the same data to a plain register meets, but not a write with a side effect such as a microcode load.
-     - none yet: a bench run with ``cfg_rst_n`` in each cycle of a write is needed
+     - The bridge starts no access while ``cfg_rst_at_core`` is high. The synchronized request is low again within 13 ns of the fall of ``cfg_rst_n``, so with the minimum reset of 40 ns it has been low for more than 30 ns when ``cfg_rst_at_core`` falls, and the bridge is idle with its done level low. A request raised after the release reaches ``core_clk`` at least 18 ns after ``cfg_rst_at_core`` has fallen, so it is neither held off nor repeated. The interface now states that an access in flight takes effect at most once.
+     - register block unit test (``tests/unit/regs``, ``make test-regs``): no trial of its eight runs takes effect more than once, and its forced double write fails as it must. The top-level bench passes with or without the fix, so it does not cover this case.
    * - R-1
      - A two-word transaction leaves fewer loaded words than the watermark, so the stall never falls and the response is never written.
      - high

@@ -398,6 +398,6 @@ Where requests meet
    * - ``host_rst_n`` alone in mid-transfer
      - the host side is reset; the core side stops both host requesters, waits for their outstanding requests, rewinds unpublished queue tails (every transaction not yet published is lost, including whole ones still in the ingress FIFO), clears both FIFOs, and reloads the credits from the published pointers; queued transactions survive and a partly sent record is sent again whole
    * - ``cfg_rst_n`` alone in mid-transfer
-     - the register port's handshake state is reset; an access in flight may or may not take effect; ``reg_ack`` is low until ``cfg_rst_n`` is released and the port is idle
+     - the register port's handshake state is reset; an access in flight takes effect once or not at all; ``reg_ack`` is low until ``cfg_rst_n`` is released and the port is idle; a ``reg_req`` that is still high when the port leaves reset is taken as a new access, so the master must drop it during the reset if the access must not be repeated
    * - An access in the first cycle after a reset ends
      - accepted if the port is ready: ``ingress_ready`` and ``egress_valid`` rise only after the drain, and ``reg_ack`` answers a request raised in the first cfg cycle after release

@@ -27,8 +27,9 @@ module xtr_regs_bridge (
     .q  (request_at_core)
   );
 
-  // start one access per request
-  assign start = request_at_core && !done_level && !busy;
+  // No access starts while cfg_clk is in reset. The done level is held low then, and the request
+  // is still seen for up to a cfg cycle longer, which would start the held access again.
+  assign start = request_at_core && !done_level && !busy && !cfg_rst_at_core;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -102,7 +102,7 @@ reason = "host_rst reaches the drain sequencer as a level, with both edges throu
 scheme = "synchroniser"
 from = ["u_reset.u_cfg_reset_sync.released[1]"]
 to = ["u_reset.u_sync_cfg_rst_at_core.first_stage"]
-reason = "cfg_rst clears the register bridge's done level as a level, with both edges through two plain flops (cfg_rst_at_core)"
+reason = "cfg_rst clears the register bridge's done level and holds off new accesses as a level, with both edges through two plain flops (cfg_rst_at_core)"
 
 # Gray-coded FIFO pointers
 [[crossing]]
