@@ -227,9 +227,24 @@ The resets and every path between clocks are bounded by ``set_max_delay -ignore_
 Clock trees
 ~~~~~~~~~~~
 
-``flow/cts.tcl`` builds the three clock trees with ``clock_tree_synthesis``, and builds two parts of the core_clk tree itself: the branches that clock the north port registers, and the clock paths of the SRAMs.
-Both are found by query, so they follow the placement.
+``flow/cts.tcl`` builds the host_clk and cfg_clk trees with ``clock_tree_synthesis``.
+The core_clk tree is built in three parts: a tree for each band, the branches that clock the north port registers, and the clock paths of the SRAMs.
+Each part is found by query, so it follows the placement.
 Arrivals are counted from the mean arrival at the core_clk registers, as the port budgets count them, and a target is at SS unless it says otherwise.
+
+Band trees
+^^^^^^^^^^
+
+A tree built over the whole die puts branch points over the bank rows.
+The legalizer moves them to the row edges, and the global router then takes their nets over the rows on M6 and M7, at up to 2.4 times their length, so a tree that is balanced on estimated wires loses its balance once it is routed.
+The core_clk registers are therefore split by their clock source (the port or one of the four channel clock gates) and by band, and ``clock_tree_synthesis -clk_nets`` builds one tree per group under a ``BUFx12`` root at the centre of the group.
+The bands are found from the placed macros: north above row A, the spine between the rows, south below row B, and the logic columns inside each row, named by the macros to their west.
+A group of fewer than 32 registers joins the nearest group of the same source.
+
+Each root is fed from its source through a chain of ``BUFx4``, with at least one stage for every 50 um, so that only the chains cross the rows.
+The chains are set so that every group arrives with the latest group whose chain is at its least length.
+Each channel clock gate is moved to the centre of its largest group, which is in the north band at N = 4, and fed from the port through a chain of least length.
+Left where the placer put it, by its enable logic in the spine or row A, a gate sent every gated group's clock down to the gate and back up, which raised the target from 431 ps to 600 ps at SS (tree trials on the placement of commit 111e99d, runs/routing_fixes.rst).
 
 North branches
 ^^^^^^^^^^^^^^
@@ -249,7 +264,7 @@ SRAM clocks
 ^^^^^^^^^^^
 
 Every SRAM has a ``BUFx8`` at its clock pin, because its 25 fF clock pin hung on a tree net slows that net's edge past the clock-pin slew limit of 60 ps at TT.
-The buffer is fed through a chain of ``BUFx4`` from an ungated core_clk tree net.
+The buffer is fed through a chain of ``BUFx4`` from an ungated core_clk tree net, which may be a band tree's net or a band chain's.
 The stage picks the net and the chain length that bring the SRAM's clock nearest its target, with every 2 um of distance to the net weighed as 1 ps of error.
 
 .. list-table:: SRAM clock targets at SS, from the core_clk register mean
@@ -282,6 +297,7 @@ A microcode SRAM's clock ends the fetch stage, whose address comes from the prog
 In the tree stage of the earlier clock plan (commit 04f4e17 on the placement of the first full pass, estimated wires, after repair), with the microcode clocks 36 to 77 ps ahead of the mean, the address paths had +90.7 to +315.0 ps and the read paths +80.0 to +148.0 ps.
 Moved to the mean, the worst address slack is +128.0 ps (channel 1) and the worst read slack +43.6 ps (channel 3), which balance 42 ps ahead of the mean with about 86 ps on each side, and the stage uses -40 ps.
 
-A chain stage adds about 24 ps at SS, and the stage corrects chain lengths and source nets in up to four passes, legalizing the new buffers in each, because a moved buffer changes its delay.
+A chain stage adds about 24 ps at SS, and the stage corrects chain lengths and source nets in up to seven passes, legalizing the new buffers in each, because a moved buffer changes its delay.
+Source nets may change only in the first three passes, so that the search settles.
 The tolerance of 15 ps allows for half a stage and what the last legalization moves.
 The stage warns (``FLW-0031``) for an SRAM outside it.

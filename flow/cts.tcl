@@ -85,10 +85,172 @@ foreach {source iterms} $branches {
 set gated [expr {[dict size $branches] - [dict exists $branches core_clk]}]
 utl::info FLW 27 "[dict size $north_registers] north port registers taken off the tree, for the north branch and $gated gated branches"
 
-# Build the trees
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# Find the macro rows as the merged y spans of the placed macros
+set spans {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spans [list [$box yMin] [$box yMax]]
+    lappend macro_boxes $box
+  }
+}
+set macro_rows {}
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span low high
+  if {[llength $macro_rows] && $low <= [lindex $macro_rows end 1]} {
+    lset macro_rows end 1 [expr {max($high, [lindex $macro_rows end 1])}]
+  } else {
+    lappend macro_rows $span
+  }
+}
+if {[llength $macro_rows] != 2} {
+  utl::error FLW 50 "[llength $macro_rows] macro rows found, where the floorplan has two"
+}
+lassign $macro_rows row_b row_a
+utl::info FLW 51 [format "bank row A at y %.2f to %.2f um, row B at y %.2f to %.2f um" \
+  {*}[lmap value [concat $row_a $row_b] {expr {$value / double($micron)}}]]
 
+# Name the band of a point: north, spine, south, or a logic column of a row, counted by the macros to its west
+proc band_of {x y} {
+  lassign $::row_a a_low a_high
+  lassign $::row_b b_low b_high
+  if {$y >= $a_high} {
+    return north
+  }
+  if {$y > $b_high && $y < $a_low} {
+    return spine
+  }
+  if {$y <= $b_low} {
+    return south
+  }
+  set row [expr {$y >= $a_low ? "a" : "b"}]
+  lassign [expr {$row eq "a" ? $::row_a : $::row_b}] low high
+  set west 0
+  foreach box $::macro_boxes {
+    if {[$box yMin] >= $low && [$box yMax] <= $high && [$box xMin] + [$box xMax] < 2 * $x} {
+      incr west
+    }
+  }
+  return row_${row}_column_$west
+}
+
+# Sort the core_clk sinks by their clock source (the core_clk port or a channel clock gate) and by
+# band. The clock gates stay on the port and get chains of their own.
+set port_net [[$block findBTerm core_clk] getNet]
+set clock_gates {}
+foreach iterm [$port_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend clock_gates [$iterm getInst]
+  }
+}
+set sources [list core $port_net]
+set index 0
+foreach gate $clock_gates {
+  lappend sources gate$index [[$gate findITerm GCLK] getNet]
+  incr index
+}
+set groups {}
+foreach {label net} $sources {
+  set bands [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    dict lappend bands [band_of $x $y] [list $x $y $iterm]
+  }
+  # A band with few sinks joins the same source's band whose centre is nearest, rather than taking
+  # a root and a chain for a handful of registers
+  set centres [dict create]
+  dict for {band sinks} $bands {
+    dict set centres $band [list [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks])}] \
+      [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks])}]]
+  }
+  foreach band [dict keys $bands] {
+    set sinks [dict get $bands $band]
+    if {[llength $sinks] >= 32 || [dict size $bands] < 2} {
+      continue
+    }
+    lassign [dict get $centres $band] x y
+    set nearest ""
+    dict for {other other_sinks} $bands {
+      if {$other eq $band || [llength $other_sinks] < 32} {
+        continue
+      }
+      lassign [dict get $centres $other] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $other]
+      }
+    }
+    if {$nearest ne ""} {
+      dict lappend bands [lindex $nearest 1] {*}$sinks
+      dict unset bands $band
+    }
+  }
+  dict for {band sinks} $bands {
+    lappend groups [list $label $net $band $sinks]
+  }
+}
+
+# Move each clock gate to the centre of its largest group. The placer put the gates by their
+# enable logic, some in the spine while most of their registers lie in the north band, and a clock
+# that runs from the port down to a gate and back up costs every group its detour.
+foreach gate $clock_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set largest ""
+  foreach group $groups {
+    lassign $group label source band sinks
+    if {$source eq $net && ($largest eq "" || [llength $sinks] > [llength [lindex $largest 3]])} {
+      set largest $group
+    }
+  }
+  set xs [lmap sink [lindex $largest 3] {lindex $sink 0}]
+  set ys [lmap sink [lindex $largest 3] {lindex $sink 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$gate getLocation] old_x old_y
+  $gate setLocation $x $y
+  utl::info FLW 55 [format "clock gate %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, by its %s group" [$gate getName] \
+    [expr {$old_x / double($micron)}] [expr {$old_y / double($micron)}] [expr {$x / double($micron)}] \
+    [expr {$y / double($micron)}] [lindex $largest 2]]
+}
+
+# Hang each group's sinks on a root buffer at the centre of their span. The root is fed later from
+# the group's source through a delay chain.
+set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set band_roots {}
+set band_nets {}
+foreach group $groups {
+  lassign $group label source band sinks
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set root [odb::dbInst_create $block $root_master clock_root_${label}_$band]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_band_${label}_$band]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  foreach sink $sinks {
+    [lindex $sink 2] disconnect
+    [lindex $sink 2] connect $net
+  }
+  lappend band_roots [list ${label}_$band $root $source [lmap sink $sinks {lindex $sink 2}]]
+  lappend band_nets [$net getName]
+  utl::info FLW 52 [format "group %s_%s: %d sinks, root at (%.1f, %.1f) um" $label $band [llength $sinks] \
+    [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
+# Build a tree under each group root. Without the list the builder would buffer the port net again
+# over the whole die, and a gated net gets a tree only if it is listed. The builder splits the list
+# at spaces, so it is passed as a plain string to keep the braces of escaped names out.
+set tree_nets [concat $band_nets host_clk cfg_clk]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets]
 # Find the buffers that drive no tree cell
 proc leaf_buffer {inst} {
   set net [[$inst findITerm Y] getNet]
@@ -345,6 +507,104 @@ proc remove_chain {chain} {
   }
 }
 
+# Feed each clock gate from the core_clk port, and each group root from its source, through a delay
+# chain of its own, with at least one stage for every 50 um from the source, so that only these
+# chains cross the macro rows. The clock gates' chains keep that least length; the groups' chains
+# set the arrivals.
+proc minimum_stages {source load} {
+  lassign [net_location $source] sx sy
+  lassign [$load getAvgXY] - x y
+  return [expr {max(1, round((abs($x - $sx) + abs($y - $sy)) / (50.0 * $::micron)))}]
+}
+set index 0
+foreach gate $clock_gates {
+  build_chain clock_feed_gate${index}_clk $port_net [$gate findITerm CLK] \
+    [minimum_stages $port_net [$gate findITerm CLK]]
+  incr index
+}
+set band_structures {}
+foreach entry $band_roots {
+  lassign $entry name root source sinks
+  set load [$root findITerm A]
+  set minimum [minimum_stages $source $load]
+  set chain [build_chain clock_feed_$name $source $load $minimum]
+  lappend band_structures [dict create name clock_feed_$name source $source load $load sinks $sinks chain $chain \
+    minimum $minimum]
+}
+detailed_placement
+
+# Set the chains so that every group arrives with the latest one at SS. The target is the latest group
+# whose chain is at its minimum, which no chain can bring earlier.
+set stage_delay 17.0
+set previous [dict create]
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set measured {}
+  set gains {}
+  foreach structure $band_structures {
+    set arrival [lindex [spread [dict get $structure sinks] slow] 0]
+    set count [llength [dict get $structure chain]]
+    set name [dict get $structure name]
+    if {[dict exists $previous $name]} {
+      lassign [dict get $previous $name] before_count before_arrival
+      if {$count != $before_count} {
+        lappend gains [expr {($arrival - $before_arrival) / ($count - $before_count)}]
+      }
+    }
+    dict set previous $name [list $count $arrival]
+    dict set structure arrival $arrival
+    lappend measured $structure
+  }
+  if {[llength $gains]} {
+    set stage_delay [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  }
+  set target 0.0
+  foreach structure $measured {
+    if {[llength [dict get $structure chain]] == [dict get $structure minimum]} {
+      set target [expr {max($target, [dict get $structure arrival])}]
+    }
+  }
+  set worst 0.0
+  set changed 0
+  set band_structures {}
+  foreach structure $measured {
+    set count [llength [dict get $structure chain]]
+    set error [expr {$target - [dict get $structure arrival]}]
+    set worst [expr {max($worst, abs($error))}]
+    set wanted [expr {max([dict get $structure minimum], $count + round($error / $stage_delay))}]
+    if {$pass < 5 && $wanted != $count} {
+      remove_chain [dict get $structure chain]
+      dict set structure chain [build_chain [dict get $structure name] [dict get $structure source] \
+        [dict get $structure load] $wanted]
+      incr changed
+    }
+    lappend band_structures $structure
+  }
+  utl::info FLW 53 [format "band chains, pass %d: target %.1f ps, worst error %.1f ps, stage %.1f ps, %d chains changed" \
+    $pass $target $worst $stage_delay $changed]
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+
+# Put the chains, which carry the clock across the macro rows, on the double-width rule
+set mean [dict create slow [mean_clock_arrival core_clk slow] fast [mean_clock_arrival core_clk fast]]
+foreach structure $band_structures {
+  foreach buffer [dict get $structure chain] {
+    [[$buffer findITerm Y] getNet] setNonDefaultRule $trunk_rule
+  }
+  set line [format "%s: %d sinks, %d delay stages" [dict get $structure name] [llength [dict get $structure sinks]] \
+    [llength [dict get $structure chain]]]
+  foreach corner {slow fast} {
+    lassign [spread [dict get $structure sinks] $corner] average earliest latest
+    set centre [dict get $mean $corner]
+    append line [format ", %s %+.1f to %+.1f ps from the mean" $corner [expr {$earliest - $centre}] [expr {$latest - $centre}]]
+  }
+  utl::info FLW 54 $line
+}
+
 # Build the north branch from the core_clk port and one branch from each channel clock gate
 set trunk_nets {}
 set structures {}
@@ -441,7 +701,7 @@ proc sram_source {structure target own stage_delay} {
   foreach candidate $::candidates {
     lassign $candidate net cx cy latency
     set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($::micron)}]
-    if {$distance > 80} {
+    if {$distance > 120} {
       continue
     }
     set count [expr {max(1, round(($target - $own - $latency) / $stage_delay))}]
@@ -458,11 +718,12 @@ proc sram_source {structure target own stage_delay} {
 
 # Set each structure's delay chain, and each SRAM's source net, so that its sinks arrive at their
 # target at SS. The first pass has one stage, and each later pass corrects by the remaining error at
-# the stage delay measured so far (17 ps at SS before any is measured). The new buffers are
-# legalized in every pass, because a moved buffer changes its delay.
+# the stage delay measured so far (17 ps at SS before any is measured). An SRAM may take another
+# source net in the first three passes; later passes change only the lengths, so that the search
+# settles. The new buffers are legalized in every pass, because a moved buffer changes its delay.
 set stage_delay 17.0
 set previous [dict create]
-for {set pass 0} {$pass < 5} {incr pass} {
+for {set pass 0} {$pass < 8} {incr pass} {
   estimate_parasitics -placement
   set mean [mean_clock_arrival core_clk slow]
   set gains {}
@@ -493,18 +754,16 @@ for {set pass 0} {$pass < 5} {incr pass} {
     set target [expr {$mean + [dict get $structure offset]}]
     set error [expr {$target - [dict get $structure arrival]}]
     set source [dict get $structure source]
-    if {[dict exists $structure latency]} {
-      if {abs($error) > $sram_tolerance / 2} {
-        set own [expr {[dict get $structure arrival] - [dict get $structure latency] - $count * $stage_delay}]
-        lassign [sram_source $structure $target $own $stage_delay] source latency wanted
-        dict set structure latency $latency
-      } else {
-        set wanted $count
-      }
+    if {[dict exists $structure latency] && abs($error) <= $sram_tolerance / 2} {
+      set wanted $count
+    } elseif {[dict exists $structure latency] && $pass < 3} {
+      set own [expr {[dict get $structure arrival] - [dict get $structure latency] - $count * $stage_delay}]
+      lassign [sram_source $structure $target $own $stage_delay] source latency wanted
+      dict set structure latency $latency
     } else {
       set wanted [expr {max(1, $count + round($error / $stage_delay))}]
     }
-    if {$pass < 4 && ($wanted != $count || $source ne [dict get $structure source])} {
+    if {$pass < 7 && ($wanted != $count || $source ne [dict get $structure source])} {
       remove_chain [dict get $structure chain]
       dict set structure source $source
       dict set structure chain [build_chain [dict get $structure name] $source [dict get $structure load] $wanted]
