@@ -40,6 +40,18 @@ if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_f
   utl::error FLW 31 "global routing after repair failed: $message"
 }
 
+# Repair setup and hold once more on these routes. The full route moves enough wire that the first
+# repair's result does not hold: on the placement of commit 111e99d it left setup at -60.4 ps and
+# hold at -44.5 ps where the repair had reached +0.4 and +10.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp -max_utilization 80
+repair_timing -hold -hold_margin 10 -max_utilization 80
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+check_placement -verbose
+
 # Repair antennas, which the kit's rules rarely call for
 if {[check_antennas -report_file $build/antenna_global.rpt]} {
   repair_antennas -iterations 5
