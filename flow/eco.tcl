@@ -102,11 +102,37 @@ dict for {name entries} $after {
 utl::info FLW 42 "$changed nets to route again"
 global_route -end_incremental -allow_congestion
 set_thread_count 12
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 40 -verbose 1
+
+# Route the changed nets. The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the ECO did not touch: that net loses its wires too, and the route runs again.
+proc route_changed {block report} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 40 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $attempt == 4} {
+      utl::error FLW 56 "ECO routing stopped: $message"
+    }
+    foreach {- name} $pins {
+      set split [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 57 "$name has no access point; net [$net getName] is routed again"
+    }
+  }
+}
+route_changed $block $build/eco_drc.rpt
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 40
+  route_changed $block $build/eco_drc.rpt
   incr rounds
 }
 
