@@ -107,7 +107,7 @@ DR-22 was found by reading the register port RTL while the clock-domain crossing
      - The north strip is balanced about its own mean, not the core_clk register mean. A strip within 30 ps of its own mean can sit 48 ps off the core_clk mean, which puts its outer registers 78.4 ps from that mean at SS against the 58.8 ps that sign-off allows (first full pass).
      - high
      - The root insertion delay of the strip's branch is set to the core_clk register mean, and every port register lies within 30 ps of that mean at SS and FF.
-     - ``clocks`` check and the port skew check on the final database at SS and FF (planned for the next full route, not run yet)
+     - ``clocks`` check and the port skew check on the final database at SS and FF (planned for the next full route, not run yet); on the global-route database of commit 0ac133c the port registers lie within -13.7 to +5.1 ps of the mean at SS and -10.4 to +3.0 ps at FF (``runs/band_clock_tree.rst``)
    * - DR-19
      - The SRAM clock arrival takes time from the request stage. With the SRAM clocks 60 ps ahead of the register mean, the request paths into banks 6, 7 and 13 to 15 miss by up to 138.4 ps at SS, while every return path has +252 ps. Moving the bank clocks about 195 ps later leaves about +47 ps on both stages with 5% OCV, and the inputs of the nearest bank then need about 117 ps more minimum delay at FF.
      - high

@@ -690,4 +690,14 @@ Its bench coverage is 98.6% of lines and 98.2% of branches, against 90% for each
 A later RTL change needs a reason from a timing or sign-off report, a review finding or a failing test.
 Its commit message gives that reason, and a change that alters behaviour also gets a row in the design review table.
 
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - d0ae903
+     - The register bridge starts no access while ``cfg_rst_at_core`` is high.
+     - Review row DR-22 and the register block unit test, which saw a write take effect two or three times when ``cfg_rst_n`` fell during it.
+
 .. include:: spec_floorplan.rst

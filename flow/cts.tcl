@@ -309,10 +309,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 25 "$moved registers moved from upper tree nets to a leaf net"
 
-# Double width and spacing on the upper three levels of each tree, where a net drives only tree
-# buffers and gates. With the rule on every level above the leaves (about 450 nets), global
-# routing ran more than twice as long.
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# Double spacing on the upper three levels of each tree, where a net drives only tree buffers and
+# gates. With the rule on every level above the leaves (about 450 nets), global routing ran more
+# than twice as long. M2 to M7 take rectangles only, and a double-width wire that bends or meets a
+# via is not one: all 75 violations that 40 router passes left were such shapes on these nets.
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk 0
 foreach port {core_clk host_clk cfg_clk} {
@@ -344,7 +345,7 @@ foreach port {core_clk host_clk cfg_clk} {
     set level_nets $next
   }
 }
-utl::info FLW 21 "$trunk trunk nets on the double-width rule"
+utl::info FLW 21 "$trunk trunk nets on the double-spacing rule"
 
 # Time with the built tree
 set_propagated_clock [all_clocks]
@@ -589,7 +590,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 estimate_parasitics -placement
 
-# Put the chains, which carry the clock across the macro rows, on the double-width rule
+# Put the chains, which carry the clock across the macro rows, on the double-spacing rule
 set mean [dict create slow [mean_clock_arrival core_clk slow] fast [mean_clock_arrival core_clk fast]]
 foreach structure $band_structures {
   foreach buffer [dict get $structure chain] {
@@ -625,7 +626,7 @@ foreach {source iterms} $branches {
 foreach net $trunk_nets {
   $net setNonDefaultRule $trunk_rule
 }
-utl::info FLW 28 "[llength $trunk_nets] north trunk nets on the double-width rule"
+utl::info FLW 28 "[llength $trunk_nets] north trunk nets on the double-spacing rule"
 
 # Give each SRAM its own clock buffer at its clock pin. An SRAM clock pin is 25 fF, and hung straight on
 # a tree net it slowed that net's edge to about 190 ps at TT and made the registers on the net late.

@@ -35,3 +35,9 @@ routing_fixes,placement,-0.004,-0.032,0.012,,,34887,"commit 111e99d, 126,611 cel
 routing_fixes,clock tree,0.001,0,0.008,,,36158,"north branches and SRAM targets; 8,826 hold buffers; estimated clock wires on M5"
 routing_fixes,global route,-0.060,-0.298,-0.044,0,,,"layer reservations 0.55/0.45/0.3/0.2; 62 min; repaired to +0.4 ps setup and +10.0 ps hold (894 buffers), then -60.4 and -44.5 ps after every net was routed again"
 routing_fixes,detailed route,,,,,9896,,"two passes in 51 min (59,471 after pass 0 in 20 min), router peak 47.4 GB on jemalloc; saved in route_partial.odb"
+band_clock_tree,detailed route,,,,,794,,"resumed from two saved passes of the commit 111e99d route: incremental pass 8,484 (19.4 min), pass 2 9,023, pass 3 1,878, pass 4 794; stopped in pass 5 with DRT-1231"
+band_clock_tree,clock tree,0.000,0,0.007,,,36229,"per-band trial on the placement of commit 111e99d, 3 threads; under global routes before repair: spread -31.9/+44.6 ps at SS, setup -127.5 ps, hold -19.4 ps; 10,406 hold buffers"
+band_clock_tree,placement,0.005,0,0.012,,,34897,"commit 0ac133c, 126,618 cells; SLVT 1.2%"
+band_clock_tree,clock tree,0.008,0,0.003,,,36270,"commit 0ac133c, per-band tree; core_clk mean 453.0 ps SS, 259.4 ps FF; 10,807 hold buffers; SRAMs within 15 ps of target"
+band_clock_tree,global route,-0.002,-0.002,0.002,0,,,"commit 0ac133c; second repair on the final routes; 73 min beside a detailed route"
+band_clock_tree,detailed route,,,,,75,,"one session with the project's schedule on the commit 111e99d global routes: 40 passes in 157.8 min plus 5.4 min pin access, peak 45.6 GB; all 75 left are Rect Only and shorts on double-width clock trunk nets"

@@ -11,7 +11,7 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 The picture is the routed layout of the first full pass (`runs/first_full_pass.rst`, two routing passes with violations left), drawn by `flow/layout_picture.py`.
 
 **The block is not signed off.**
-The first full pass ended `SIGNOFF FAIL`, and the flow has changed since then (`runs/routing_fixes.rst`) without a new route.
+The first full pass ended `SIGNOFF FAIL`, and the flow has changed since then (`runs/routing_fixes.rst`, `runs/band_clock_tree.rst`) without a full route of the current design.
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -26,11 +26,12 @@ Each row names the run that gave its figure.
 | Host egress beats per host cycle | at least 95% | 96.7% | bench `test=workload` |
 | Bench coverage of the RTL | 90% of lines and branches | 98.6% of lines, 98.2% of branches | `signoff run --only coverage` at commit 169f85d, and in CI |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only design,bench,mutants`, `runs/mutants.rst` |
-| Cells, planned size about 127,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 126,611 | flow synthesis at commit 111e99d |
+| Cells, planned size about 127,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 126,618 | flow synthesis at commit 0ac133c |
 | Die | at most 62,300 um2, aspect 1.25 to 1.35 | 62,272.9 um2 (284.04 by 219.24 um), aspect 1.30 | `make floorplan`, frozen outline |
-| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -4.4 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.9 ps | `make place` at commit 111e99d, `runs/routing_fixes.rst` |
-| Tree-stage setup and hold, SS and FF | met | +0.6 ps setup, +7.7 ps hold (estimated wires) | `make cts` at commit 111e99d |
-| SLVT share of cells | at most 32% | 1.2% (1,812 of 145,455) | `make place` at commit 111e99d |
+| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +5.2 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.6 ps | `make place` at commit 0ac133c, `runs/band_clock_tree.rst` |
+| Tree-stage setup and hold, SS and FF | met | +8.2 ps setup, +2.8 ps hold (estimated wires) | `make cts` at commit 0ac133c, `runs/band_clock_tree.rst` |
+| Global-route setup and hold, SS and FF | met | -1.8 ps setup (one endpoint), +1.7 ps hold, no overflow | `make global-route` at commit 0ac133c, `runs/band_clock_tree.rst` |
+| SLVT share of cells | at most 32% | 1.2% (1,772 of 145,500) | `make place` at commit 0ac133c |
 | Routed setup and hold at SS and FF, both modes | met | -138.4 ps setup (58 endpoints), -9.2 ps hold, on a route with 19,129 violations left after two passes | `make signoff ROUTE_PASSES=2`, commit 3715de1, `runs/first_full_pass.rst` |
 | Static IR drop per rail | at most 2% | 1.31% VSS, 1.26% VDD (estimate: SRAM powers assumed) | first full pass, `doc/integration.rst` |
 | Power at the sustained workload | reported | 119.3 mW at TT (estimate: typical-only SRAM views) | first full pass, `doc/integration.rst` |
@@ -41,13 +42,13 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 
 Open, with the main figures (`signoff/pending` has every row):
 
-* A full detailed route has not run on the current flow. Its first two passes left 9,896 violations in 51 minutes, against 19,129 in 73 minutes in the first full pass, and the route stage resumes from its last saved pass, so it can run across sessions. The changes of `runs/routing_fixes.rst` (layer reservations, routability-driven placement, slew margins) cut the global routes' demand on M2 by a third (587,771 to 380,955 tracks) and doubled it on M7 (62,725 to 139,947), with no overflow.
-* The clock plan of review rows DR-18 and DR-19 (a designed north strip branch and SRAM clock targets) meets its targets at the tree stage with estimated wires, but the tree loses its balance under global-route parasitics: upper tree buffers parked at the edges of bank row A drive sinks 60 to 130 um away. The global-route stage ends at -60.4 ps setup and -44.5 ps hold. This is the next fix.
+* Detailed routing: the route stage now runs the project's schedule of router passes in one session (`runs/band_clock_tree.rst`). On the global routes of commit 111e99d (the earlier clock tree) it left 75 violations after 40 passes (163 min, router peak 45.6 GB), every one on a clock trunk net of the double-width rule, whose bends and vias are not rectangles on M2 to M7; the rule now doubles the spacing only, and the clock-tree and global-route stages must run again with it. The database of commit 0ac133c (the per-band clock tree and the register bridge fix) routed globally with no overflow, -1.8 ps setup and +1.7 ps hold; with the trunk rule changed, its clock-tree and global-route stages run again before its detailed route.
+* The clock plan of review rows DR-18 and DR-19: the core_clk tree is built per source and band, so that only delay chains cross the bank rows. On the global-route database of commit 0ac133c every core_clk register lies within -29.4 to +28.8 ps of the mean at SS and the north port registers within -13.7 to +5.1 ps (-10.4 to +3.0 ps at FF); the figures after detailed routing and extraction are not measured yet.
 * Sign-off misses on the first pass's route: setup, hold, slew, routing, DRC and LVS, all from the unfinished route; the clock-pin slew and port-register spread of the old tree.
 * The `rtl` check passed on the new synthesized netlist, but not yet on a routed database of it.
 * No whole sign-off run with `--record` yet, so `runs/signoff.csv` does not exist.
 
-The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change.
+The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change. One change has been made since: the register bridge no longer repeats an access when `cfg_rst_n` falls during it (review row DR-22, commit d0ae903).
 
 ## Using the repository
 
@@ -73,7 +74,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 `build/` is the output folder; every stage is redone when the content of its inputs changes.
 
 Detailed routing (`make route`) runs 12 threads on jemalloc and peaked at 44.6 GB in its first pass, so run it with nothing large beside it.
-It routes a few passes per OpenROAD session and saves `route_partial.odb` after each, so a route that a stopped machine cut off resumes from its last save when `make` runs again with the same inputs.
+It runs the project's schedule of router passes in one OpenROAD session from the global routes; a route cut off by a stopped machine starts again from the global routes, because a resumed session stopped with DRT-1231 (`runs/band_clock_tree.rst`).
 `ROUTE_PASSES` bounds the router's passes (default 40): `make signoff ROUTE_PASSES=2` gives a routed database with violations left, as in the first full pass.
 On a machine with 48 GB, give the system a swap file first (the stage stops at once while memory and swap come to less than 56 GB):
 
