@@ -92,7 +92,7 @@ Every one of the 75 violations left lies on a clock trunk net of the double-widt
         bbox = (...) on Layer M5
 
 M2 to M7 of the kit take rectangles only (``LEF58_RECTONLY``), and a wire of twice the width is no longer a rectangle where it bends or meets a via, which no pass can repair.
-The trunk rule now doubles the spacing only (``flow/cts.tcl``); the routes below it were not rerun this session.
+The trunk rule now doubles the spacing only (``flow/cts.tcl``). The clock-tree stage of commit 0603fbd ran again with it and gave the same figures as below (+8.2 ps setup, +2.8 ps hold, 10,807 hold buffers), since its wire estimate does not read the rule; the global-route and later stages were not rerun this session.
 The ECO, final and sign-off stages were not run on this route, which had violations left.
 
 Core_clk tree per band
@@ -199,6 +199,6 @@ The stage's database was routed globally once more and timed the same way as the
 What did not run
 ----------------
 
-* The clock-tree and global-route stages again with the spacing-only trunk rule, and a detailed route of the commit 0ac133c database.
+* The global-route stage with the spacing-only trunk rule, and a detailed route of the current design.
 * The ECO, final and sign-off stages on any route of the current flow.
 * Timing of the per-band tree after detailed routing and extraction.

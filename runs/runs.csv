@@ -41,3 +41,4 @@ band_clock_tree,placement,0.005,0,0.012,,,34897,"commit 0ac133c, 126,618 cells; 
 band_clock_tree,clock tree,0.008,0,0.003,,,36270,"commit 0ac133c, per-band tree; core_clk mean 453.0 ps SS, 259.4 ps FF; 10,807 hold buffers; SRAMs within 15 ps of target"
 band_clock_tree,global route,-0.002,-0.002,0.002,0,,,"commit 0ac133c; second repair on the final routes; 73 min beside a detailed route"
 band_clock_tree,detailed route,,,,,75,,"one session with the project's schedule on the commit 111e99d global routes: 40 passes in 157.8 min plus 5.4 min pin access, peak 45.6 GB; all 75 left are Rect Only and shorts on double-width clock trunk nets"
+band_clock_tree,clock tree,0.008,0,0.003,,,36270,"commit 0603fbd, trunk rule with double spacing only; same figures as with double width"

@@ -42,7 +42,7 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 
 Open, with the main figures (`signoff/pending` has every row):
 
-* Detailed routing: the route stage now runs the project's schedule of router passes in one session (`runs/band_clock_tree.rst`). On the global routes of commit 111e99d (the earlier clock tree) it left 75 violations after 40 passes (163 min, router peak 45.6 GB), every one on a clock trunk net of the double-width rule, whose bends and vias are not rectangles on M2 to M7; the rule now doubles the spacing only, and the clock-tree and global-route stages must run again with it. The database of commit 0ac133c (the per-band clock tree and the register bridge fix) routed globally with no overflow, -1.8 ps setup and +1.7 ps hold; with the trunk rule changed, its clock-tree and global-route stages run again before its detailed route.
+* Detailed routing: the route stage now runs the project's schedule of router passes in one session (`runs/band_clock_tree.rst`). On the global routes of commit 111e99d (the earlier clock tree) it left 75 violations after 40 passes (163 min, router peak 45.6 GB), every one on a clock trunk net of the double-width rule, whose bends and vias are not rectangles on M2 to M7; the rule now doubles the spacing only, and the clock-tree and global-route stages must run again with it. The database of commit 0ac133c (the per-band clock tree and the register bridge fix) routed globally with no overflow, -1.8 ps setup and +1.7 ps hold; with the trunk rule changed, the clock-tree stage ran again with the same figures, and its global-route stage runs again before its detailed route.
 * The clock plan of review rows DR-18 and DR-19: the core_clk tree is built per source and band, so that only delay chains cross the bank rows. On the global-route database of commit 0ac133c every core_clk register lies within -29.4 to +28.8 ps of the mean at SS and the north port registers within -13.7 to +5.1 ps (-10.4 to +3.0 ps at FF); the figures after detailed routing and extraction are not measured yet.
 * Sign-off misses on the first pass's route: setup, hold, slew, routing, DRC and LVS, all from the unfinished route; the clock-pin slew and port-register spread of the old tree.
 * The `rtl` check passed on the new synthesized netlist, but not yet on a routed database of it.
