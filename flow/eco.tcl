@@ -18,7 +18,30 @@ proc extract {odb name} {
     read_spef -corner $corner $build/$name.spef
   }
 }
-extract $build/route.odb eco_before
+
+# A net named like an instance breaks its parasitics: SPEF readers take the net's nodes (name:index)
+# for pins of that instance (STA-1652) and drop them. The clock-tree stage names each net after the
+# buffer that drives it, so such nets get a suffix here, and the database is extracted as renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+utl::info FLW 59 "$renamed nets named like an instance renamed"
+if {$renamed} {
+  write_db $build/eco_renamed.odb
+  extract $build/eco_renamed.odb eco_before
+  file delete $build/eco_renamed.odb
+} else {
+  extract $build/route.odb eco_before
+}
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 40 [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
@@ -41,31 +64,45 @@ proc net_pins {block} {
   return $pins
 }
 
-# Without repair, the routed database is passed on as it is.
-if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
-  utl::info FLW 41 "nothing to repair"
-  file copy -force $build/route.odb $build/eco.odb
-  exit
-}
-
-# The ECO routes its changed nets on a clean route only: on a route with violations left, the router
-# would take up every violation again, which is the routing stage's work.
+# The markers that the routing stage left, and the signal nets that they name
 set violations unknown
+set marker_nets [dict create]
 if {[file exists $build/route_drc.rpt]} {
   set violations 0
   set file [open $build/route_drc.rpt]
   while {[gets $file line] >= 0} {
     if {[string match "*violation type:*" $line]} {
       incr violations
+    } elseif {[regexp {^\s*srcs:(.*)$} $line - sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[string match net:* $source]} {
+          set net [$block findNet [string range $source 4 end]]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set marker_nets [$net getName] 1
+          }
+        }
+      }
     }
   }
   close $file
 }
-if {$violations ne "0"} {
-  utl::warn FLW 44 "$violations routing violations left by the routing stage; no ECO until the route is clean"
-  file copy -force $build/route.odb $build/eco.odb
+
+# Without repair and markers, the routed database is passed on as it is.
+if {$violations eq "0" && $setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
+  utl::info FLW 41 "nothing to repair"
+  write_db $build/eco.odb
   exit
 }
+
+# The ECO routes its changed nets, and the nets of the last few markers, on a nearly clean route
+# only. On a route with many violations left, the router would take up every violation again, which
+# is the routing stage's work.
+if {$violations eq "unknown" || [dict size $marker_nets] > 200} {
+  utl::warn FLW 44 "$violations routing violations left by the routing stage; no ECO until the route is nearly clean"
+  write_db $build/eco.odb
+  exit
+}
+utl::info FLW 58 "$violations routing violations left by the routing stage on [dict size $marker_nets] signal nets, which are routed again"
 set before [net_pins $block]
 
 # Repair on the routed wires. Cells in place stay locked, so that only new and resized cells move.
@@ -97,22 +134,58 @@ dict for {name entries} $after {
       odb::dbWire_destroy [$net getWire]
     }
     incr changed
+  } elseif {[dict exists $marker_nets $name]} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
   }
 }
 utl::info FLW 42 "$changed nets to route again"
 global_route -end_incremental -allow_congestion
 set_thread_count 12
 
-# Route the changed nets. The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the ECO did not touch: that net loses its wires too, and the route runs again.
+# Route the changed nets, one router step at a time: an incremental pass over the changed nets and
+# the markers around them, then the routing stage's repair passes at the markers (its schedule from
+# the fourth pass on), until no violation is left. The router's own schedule would rip up every net
+# of the die in its second and third passes, 20 minutes each on this design.
+set eco_schedule {{7 0 3 8 8 8 0.95 3 true}}
+foreach scale {1 2 4 8 16} {
+  foreach offset {0 -1 -2 -3 -4 -5 -6} {
+    lappend eco_schedule [list 7 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] 0 0.95 0 false]
+  }
+}
+foreach offset {0 -2 -4 -6} {
+  lappend eco_schedule [list 7 $offset 8 128 512 0 0.9 2 false]
+}
+
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the ECO did not
+# touch: that net loses its wires too, and the route runs again.
 proc route_changed {block report} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 40 -verbose 1} message]
+    set failed [catch {
+      detailed_route -single_step_dr -output_drc $report -verbose 1
+      set pass 0
+      foreach step $::eco_schedule {
+        set start [clock milliseconds]
+        drt::step_dr {*}$step
+        set violations [drt::detailed_route_num_drvs]
+        utl::info FLW 60 [format "ECO routing pass %d: %d violations in %.1f min" $pass $violations \
+          [expr {([clock milliseconds] - $start) / 60000.0}]]
+        incr pass
+        if {$violations == 0} {
+          break
+        }
+      }
+      drt::step_end
+    } message]
     set output [utl::teeStringEnd]
     if {!$failed} {
       return
     }
+    catch {drt::step_end}
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
     if {![llength $pins] || $attempt == 4} {
       utl::error FLW 56 "ECO routing stopped: $message"

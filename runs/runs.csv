@@ -42,3 +42,5 @@ band_clock_tree,clock tree,0.008,0,0.003,,,36270,"commit 0ac133c, per-band tree;
 band_clock_tree,global route,-0.002,-0.002,0.002,0,,,"commit 0ac133c; second repair on the final routes; 73 min beside a detailed route"
 band_clock_tree,detailed route,,,,,75,,"one session with the project's schedule on the commit 111e99d global routes: 40 passes in 157.8 min plus 5.4 min pin access, peak 45.6 GB; all 75 left are Rect Only and shorts on double-width clock trunk nets"
 band_clock_tree,clock tree,0.008,0,0.003,,,36270,"commit 0603fbd, trunk rule with double spacing only; same figures as with double width"
+full_route,global route,-0.001,-0.001,-0.004,0,,,"commit 0778b7c (spacing-only trunk rule), 8 threads alone, 60 min; 1,849,480 um"
+full_route,detailed route,,,,,3,,"one session, 12 threads alone: 5.2 min pin access and 40 passes in 145.5 min, peak 47.8 GB; 3 metal spacing markers to VDD left, none on the trunks"
