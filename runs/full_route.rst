@@ -102,3 +102,11 @@ The ECO stage (``make eco``) met three faults on this database before it could r
 * Its routing of the changed nets used the router's own schedule, whose first pass in an existing route is incremental (23 min, 3,879 violations) and whose second and third passes rip up every net of the die (20 min each at 12 threads). The stage now steps the router itself: one incremental pass, then the route stage's repair passes at the markers until none is left (``FLW-0060``).
 
 The repair on the renamed database found 40 slew violations (56 buffers in 40 nets), resized 94 cells and added 122 hold buffers on 92 endpoints; with the three nets of the route's markers, 487 nets lost their wires. The routing of the first run stopped twice with ``DRT-1231`` on scan-enable pins of untouched nets, whose wires were then taken off too (``FLW-0057``), as the stage intends.
+
+The stage was started again at 16:23 with these changes. At 17:11 it had repaired and was in its incremental routing pass (1,742 violations at half the die, the router at 45 GB); its first routing attempt had again stopped with ``DRT-1231`` on the same two scan-enable pins, which cost about 10 minutes. The session ended before the stage finished, so there are no after-ECO figures.
+
+What did not run
+----------------
+
+The ECO stage to its end, the final and GDS stages, the hand-off views, the whole sign-off run with ``--record`` and ``make checks`` did not run on this design. The route database (``route.odb``) is saved in the build folder, and the ECO stage starts from it.
+The two scan-enable pins without an access point recur in every ECO routing attempt on this database; why the router finds no access point there (new ECO cells beside them are one candidate) was not traced.

@@ -11,7 +11,7 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 The picture is the routed layout of the first full pass (`runs/first_full_pass.rst`, two routing passes with violations left), drawn by `flow/layout_picture.py`.
 
 **The block is not signed off.**
-The first full pass ended `SIGNOFF FAIL`, and the flow has changed since then (`runs/routing_fixes.rst`, `runs/band_clock_tree.rst`) without a full route of the current design.
+The first full pass ended `SIGNOFF FAIL`. The current design (commit 0778b7c) has been routed in full with 3 markers left (`runs/full_route.rst`), but its ECO, final and GDS stages and a sign-off run have not completed yet.
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -30,7 +30,7 @@ Each row names the run that gave its figure.
 | Die | at most 62,300 um2, aspect 1.25 to 1.35 | 62,272.9 um2 (284.04 by 219.24 um), aspect 1.30 | `make floorplan`, frozen outline |
 | Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +5.2 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.6 ps | `make place` at commit 0ac133c, `runs/band_clock_tree.rst` |
 | Tree-stage setup and hold, SS and FF | met | +8.2 ps setup, +2.8 ps hold (estimated wires) | `make cts` at commit 0ac133c, `runs/band_clock_tree.rst` |
-| Global-route setup and hold, SS and FF | met | -1.8 ps setup (one endpoint), +1.7 ps hold, no overflow | `make global-route` at commit 0ac133c, `runs/band_clock_tree.rst` |
+| Global-route setup and hold, SS and FF | met | -1.3 ps setup (one endpoint), -3.9 ps hold, no overflow | `make global-route` at commit 0778b7c, `runs/full_route.rst` |
 | SLVT share of cells | at most 32% | 1.2% (1,772 of 145,500) | `make place` at commit 0ac133c |
 | Routed setup and hold at SS and FF, both modes | met | -138.4 ps setup (58 endpoints), -9.2 ps hold, on a route with 19,129 violations left after two passes | `make signoff ROUTE_PASSES=2`, commit 3715de1, `runs/first_full_pass.rst` |
 | Static IR drop per rail | at most 2% | 1.31% VSS, 1.26% VDD (estimate: SRAM powers assumed) | first full pass, `doc/integration.rst` |
@@ -42,7 +42,7 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 
 Open, with the main figures (`signoff/pending` has every row):
 
-* Detailed routing: the route stage now runs the project's schedule of router passes in one session (`runs/band_clock_tree.rst`). On the global routes of commit 111e99d (the earlier clock tree) it left 75 violations after 40 passes (163 min, router peak 45.6 GB), every one on a clock trunk net of the double-width rule, whose bends and vias are not rectangles on M2 to M7; the rule now doubles the spacing only, and the clock-tree and global-route stages must run again with it. The database of commit 0ac133c (the per-band clock tree and the register bridge fix) routed globally with no overflow, -1.8 ps setup and +1.7 ps hold; with the trunk rule changed, the clock-tree stage ran again with the same figures, and its global-route stage runs again before its detailed route.
+* Detailed routing: the full route of the commit 0778b7c design (per-band clock trees, the spacing-only trunk rule) ran in one session, 12 threads, in 151 min with the router at most 47.8 GB, and left 3 metal-spacing markers to VDD, none on the clock trunks (`runs/full_route.rst`). Its global route had no overflow, -1.3 ps setup and -3.9 ps hold. The ECO stage, which now reroutes the nets of those markers with its changed nets, renames the 312 clock nets whose extracted parasitics the SPEF reader dropped, and steps the router through an incremental pass and marker passes, was still routing when the session ended; it runs again from the saved route, then the final, GDS and sign-off stages. Before its repair it read -48.1 ps setup and -5.9 ps hold on extracted parasitics. The clock-tree stage must name its nets apart from its buffers at its next run.
 * The clock plan of review rows DR-18 and DR-19: the core_clk tree is built per source and band, so that only delay chains cross the bank rows. On the global-route database of commit 0ac133c every core_clk register lies within -29.4 to +28.8 ps of the mean at SS and the north port registers within -13.7 to +5.1 ps (-10.4 to +3.0 ps at FF); the figures after detailed routing and extraction are not measured yet.
 * Sign-off misses on the first pass's route: setup, hold, slew, routing, DRC and LVS, all from the unfinished route; the clock-pin slew and port-register spread of the old tree.
 * The `rtl` check passed on the new synthesized netlist, but not yet on a routed database of it.
