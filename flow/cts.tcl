@@ -363,8 +363,10 @@ proc place_buffer {master name x y} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+# A net is never named like its driving buffer: OpenSTA's SPEF reader reads the nodes of such a net
+# as pins of the instance and drops its parasitics (STA-1652).
 proc clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   return $net
 }

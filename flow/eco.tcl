@@ -20,8 +20,9 @@ proc extract {odb name} {
 }
 
 # A net named like an instance breaks its parasitics: SPEF readers take the net's nodes (name:index)
-# for pins of that instance (STA-1652) and drop them. The clock-tree stage names each net after the
-# buffer that drives it, so such nets get a suffix here, and the database is extracted as renamed.
+# for pins of that instance (STA-1652) and drop them. The clock-tree stage named each net after the
+# buffer that drives it until it gave its nets a suffix of their own; any such net left gets a suffix
+# here, and the database is extracted as renamed.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
