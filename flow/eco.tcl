@@ -111,7 +111,15 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 20 -skip_last_gasp -max_utilization 85
-repair_timing -hold -hold_margin 5 -max_utilization 85
+# One hold repair can stop with RSZ-0064 while a second call on the same database mends the rest:
+# on the clock-tree database of commit fbdc06f the stage's call left -33.8 ps with 1,446 buffers,
+# and a second call reached +10.0 ps with 1,761 more and setup unchanged.
+for {set call 0} {$call < 3} {incr call} {
+  repair_timing -hold -hold_margin 5 -max_utilization 85
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
+    break
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

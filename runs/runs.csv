@@ -44,3 +44,7 @@ band_clock_tree,detailed route,,,,,75,,"one session with the project's schedule 
 band_clock_tree,clock tree,0.008,0,0.003,,,36270,"commit 0603fbd, trunk rule with double spacing only; same figures as with double width"
 full_route,global route,-0.001,-0.001,-0.004,0,,,"commit 0778b7c (spacing-only trunk rule), 8 threads alone, 60 min; 1,849,480 um"
 full_route,detailed route,,,,,3,,"one session, 12 threads alone: 5.2 min pin access and 40 passes in 145.5 min, peak 47.8 GB; 3 metal spacing markers to VDD left, none on the trunks"
+empty_build,placement,-0.015,-0.040,0.011,,,34907,"commit fbdc06f from an empty build folder on a new machine, 126,618 cells as before; synthesis to placement 36 min"
+empty_build,clock tree,-0.003,-0.003,-0.033,,,36284,"41 min; clock nets named apart from their buffers; 1,446 hold buffers, RSZ-0064 (a second hold repair mends the rest)"
+empty_build,global route,0.000,0,0.010,0,,,"74 min (60 alone before); setup +0.01 ps and hold +10.0 ps after the last repair, 1,860,794 um, no overflow"
+empty_build,detailed route,,,,,6,,"143 min on 12 threads: pin access 4.6 min, 40 passes 138.4 min, peak 47.8 GB; 6 markers between signal nets and the supply rails"

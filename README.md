@@ -11,7 +11,8 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 The picture is the routed layout of the first full pass (`runs/first_full_pass.rst`, two routing passes with violations left), drawn by `flow/layout_picture.py`.
 
 **The block is not signed off.**
-The first full pass ended `SIGNOFF FAIL`. The current design (commit 0778b7c) has been routed in full with 3 markers left (`runs/full_route.rst`), but its ECO, final and GDS stages and a sign-off run have not completed yet.
+The first full pass ended `SIGNOFF FAIL`. The current flow (commit fbdc06f) was run again from an empty build folder to a full route with 6 markers left, all between signal nets and the supply rails (`runs/empty_build.rst`), but its ECO, final and GDS stages and a sign-off run have not completed yet.
+One `make signoff` from an empty build folder takes about 8.5 to 9 hours on this machine, so it does not yet fit the six hours that a release run allows (`runs/empty_build.rst`).
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -28,9 +29,9 @@ Each row names the run that gave its figure.
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only design,bench,mutants`, `runs/mutants.rst` |
 | Cells, planned size about 127,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 126,618 | flow synthesis at commit 0ac133c |
 | Die | at most 62,300 um2, aspect 1.25 to 1.35 | 62,272.9 um2 (284.04 by 219.24 um), aspect 1.30 | `make floorplan`, frozen outline |
-| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +5.2 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.6 ps | `make place` at commit 0ac133c, `runs/band_clock_tree.rst` |
-| Tree-stage setup and hold, SS and FF | met | +8.2 ps setup, +2.8 ps hold (estimated wires) | `make cts` at commit 0ac133c, `runs/band_clock_tree.rst` |
-| Global-route setup and hold, SS and FF | met | -1.3 ps setup (one endpoint), -3.9 ps hold, no overflow | `make global-route` at commit 0778b7c, `runs/full_route.rst` |
+| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -14.9 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.3 ps | `make place` at commit fbdc06f, `runs/empty_build.rst` |
+| Tree-stage setup and hold, SS and FF | met | -2.5 ps setup, -32.7 ps hold (estimated wires; the hold repair stopped with RSZ-0064) | `make cts` at commit fbdc06f, `runs/empty_build.rst` |
+| Global-route setup and hold, SS and FF | met | +0.01 ps setup, +10.0 ps hold, no overflow | `make global-route` at commit fbdc06f, `runs/empty_build.rst` |
 | SLVT share of cells | at most 32% | 1.2% (1,772 of 145,500) | `make place` at commit 0ac133c |
 | Routed setup and hold at SS and FF, both modes | met | -138.4 ps setup (58 endpoints), -9.2 ps hold, on a route with 19,129 violations left after two passes | `make signoff ROUTE_PASSES=2`, commit 3715de1, `runs/first_full_pass.rst` |
 | Static IR drop per rail | at most 2% | 1.31% VSS, 1.26% VDD (estimate: SRAM powers assumed) | first full pass, `doc/integration.rst` |
@@ -42,7 +43,8 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 
 Open, with the main figures (`signoff/pending` has every row):
 
-* Detailed routing: the full route of the commit 0778b7c design (per-band clock trees, the spacing-only trunk rule) ran in one session, 12 threads, in 151 min with the router at most 47.8 GB, and left 3 metal-spacing markers to VDD, none on the clock trunks (`runs/full_route.rst`). Its global route had no overflow, -1.3 ps setup and -3.9 ps hold. The ECO stage, which now reroutes the nets of those markers with its changed nets, renames the 312 clock nets whose extracted parasitics the SPEF reader dropped, and steps the router through an incremental pass and marker passes, was still routing when the session ended; it runs again from the saved route, then the final, GDS and sign-off stages. Before its repair it read -48.1 ps setup and -5.9 ps hold on extracted parasitics. The clock-tree stage must name its nets apart from its buffers at its next run.
+* Detailed routing: the flow of commit fbdc06f ran from an empty build folder to a full route in 295 min (`runs/empty_build.rst`): global routing without overflow at +0.01 ps setup and +10.0 ps hold, then 40 router passes on 12 threads in 143 min with the router at most 47.8 GB, leaving 6 markers between five signal nets and the supply rails. The clock-tree stage now names its nets apart from its buffers, so the SPEF reader keeps the clock nets' parasitics. The ECO stage, which reroutes the markers' nets with the nets that its repair changes, has not yet run to its end on any route; then come the final, GDS and sign-off stages. On the earlier route of commit 0778b7c it read -48.1 ps setup and -5.9 ps hold before its repair (`runs/full_route.rst`).
+* Flow time: one `make signoff` from an empty build folder takes about 8.5 to 9 hours (routing 143 min, the whole sign-off run 127 min, global routing 60 to 74 min, the ECO stage about 80 min), against six hours for a release run (`runs/empty_build.rst`).
 * The clock plan of review rows DR-18 and DR-19: the core_clk tree is built per source and band, so that only delay chains cross the bank rows. On the global-route database of commit 0ac133c every core_clk register lies within -29.4 to +28.8 ps of the mean at SS and the north port registers within -13.7 to +5.1 ps (-10.4 to +3.0 ps at FF); the figures after detailed routing and extraction are not measured yet.
 * Sign-off misses on the first pass's route: setup, hold, slew, routing, DRC and LVS, all from the unfinished route; the clock-pin slew and port-register spread of the old tree.
 * The `rtl` check passed on the new synthesized netlist, but not yet on a routed database of it.
@@ -73,7 +75,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 
 `build/` is the output folder; every stage is redone when the content of its inputs changes.
 
-Detailed routing (`make route`) runs 12 threads on jemalloc and peaked at 44.6 GB in its first pass, so run it with nothing large beside it.
+Detailed routing (`make route`) runs 12 threads on jemalloc and peaked at 47.8 GB (`runs/empty_build.rst`), so run it with nothing large beside it.
 It runs the project's schedule of router passes in one OpenROAD session from the global routes; a route cut off by a stopped machine starts again from the global routes, because a resumed session stopped with DRT-1231 (`runs/band_clock_tree.rst`).
 `ROUTE_PASSES` bounds the router's passes (default 40): `make signoff ROUTE_PASSES=2` gives a routed database with violations left, as in the first full pass.
 On a machine with 48 GB, give the system a swap file first (the stage stops at once while memory and swap come to less than 56 GB):
