@@ -151,17 +151,25 @@ One ``make signoff`` from an empty build folder therefore comes to about 8.5 to 
 Where the time goes, from this run's figures:
 
 * Detailed routing, 143 min, of which the three passes that rip up every net took 86. The first pass leaves about 59,500 violations, and the two after it rip up the whole die to clear them; the rest converge in 52 min.
-  The cause is the first pass's result, not the schedule: ``runs/routing_memory.rst`` counted M2 end-of-line keep-outs and shorts first among the first pass's markers, where pins are densest.
+  Those passes work on the first pass's markers, which ``runs/routing_memory.rst`` counted as M2 end-of-line keep-outs and shorts first, where pins are densest; a placement that leaves fewer of them would shorten the passes, which has not been tried.
 * The whole sign-off run, 127 min, which the project does not shorten.
 * Global routing with repair, 60 to 74 min: every net is routed twice (11.4 min each) and setup and hold are repaired three times on global-route parasitics, the first hold repair alone more than 20 min (its log showed no line between 19:41 and 20:02).
-* The ECO stage, with about 10 min lost in each attempt to ``DRT-1231`` on two scan-enable pins whose cause was not traced.
+* The ECO stage, about 80 min in earlier attempts, with about 8 min lost in each to ``DRT-1231`` on a scan-enable pin, whose cause was not traced (below).
 * Clock trees with repair, 41 min.
 
-Until the flow fits one session, the stages run across sessions from the databases in the build folder, as the issue allows, and this record keeps the stage times that the release run would need.
+Until the flow fits one session, the stages run across sessions from the databases in the build folder, and this record keeps the stage times that the release run would need.
 
 What did not run
 ----------------
 
 The ECO stage was started on this route at 22:52 and had not finished when the session ended; its figures are below where it reached them before the stop. Final, GDS, the hand-off views, the whole sign-off run with ``--record`` and ``make checks`` did not run on this route.
 
-ECO_TEXT
+The ECO stage's log reached these lines before the stop:
+
+* No net was named like an instance any more (``FLW-0059``: 0 renamed), and the log has no ``STA-1652``: the clock-tree stage's new names keep every clock net's parasitics.
+* On the extracted route, before any repair: setup -47.9 ps at SS and hold +0.4 ps at FF (``FLW-0040``). The earlier route of commit 0778b7c read -48.1 and -5.9 ps once its nets were renamed.
+* Repair on those parasitics: 47 slew violations mended with 55 buffers and 7 resized cells; setup on 69 endpoints to +0.018 ps with 83 resized cells, 15 pin swaps and one clone; hold on 30 endpoints to +5.0 ps with 38 buffers in one call. With the five markers' nets, 384 nets lost their wires (``FLW-0042``).
+* The first routing attempt stopped again with ``DRT-1231``, this time on ``g_chan\[1\].u_chan.u_execute.m_data\[22\]$_DFFE_PP_/SE`` (net58204, not a changed net), in the first iteration after 6.3 min of pin access and 0.8 min of track assignment; the stage took that net's wires off and started again (``FLW-0057``), as it should.
+  So every router session started on an existing route so far, the ECO stages on two routes and one resumed route (``runs/band_clock_tree.rst``), has met a scan pin without an access point, and each such stop costs about 8 minutes. The cause was not traced; a new ECO cell beside the flop is the candidate, which the database after the repair can show.
+
+The routing of the changed nets was running when the session stopped, so there are no after-ECO figures.
