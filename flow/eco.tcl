@@ -106,8 +106,18 @@ if {$violations eq "unknown" || [dict size $marker_nets] > 200} {
 utl::info FLW 58 "$violations routing violations left by the routing stage on [dict size $marker_nets] signal nets, which are routed again"
 set before [net_pins $block]
 
-# Repair on the routed wires. Cells in place stay locked, so that only new and resized cells move.
+# Repair on the routed wires. Cells that the repair leaves as they are stay locked during
+# legalization, so that only new and resized cells move. The set is taken before the repair: taken
+# after it, it held the new buffers and resized cells too, the legalizer then moved no cell at all,
+# and the cells that the repair had put on top of others stayed there (M1 to M4 shorts that no
+# routing pass could remove, and scan-enable pins covered so that the router found no access point).
 remove_fillers
+set unchanged [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set unchanged [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 20 -skip_last_gasp -max_utilization 85
@@ -121,16 +131,26 @@ for {set call 0} {$call < 3} {incr call} {
   }
 }
 set locked {}
+set moving 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $unchanged $name]
+      && [dict get $unchanged $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    incr moving
   }
 }
+utl::info FLW 61 "$moving new or resized cells to legalize, [llength $locked] locked"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 global_connect
 
 # Take the wires off every net whose pins changed or moved, and route those nets again
