@@ -97,11 +97,17 @@ Its cause is still not traced; the second stop of run 1, in a repair pass on ano
 
 After pass 0 of run 2 the M1 shorts were gone (0, against 141 in run 1's pass 0) and the M1 spacing markers fell from 114 to 36; the other layers' markers are those of the newly routed nets against the existing wires, which the repair passes then take up, as they did not in run 1.
 
+End of run 2
+------------
+
+Run 2 ended at 05:47 after 132 minutes (03:35 to 05:47): the repair passes took the markers from 14 to none at pass 16 (passes 11 to 16: 3, 2, 2, 1, 1, 0), ``check_antennas`` found no violation, and the stage wrote ``eco.odb``.
+On that database extracted again (``FLW-0043``): setup -11.9 ps at SS and hold -5.2 ps at FF, and 11 pins still over the 320 ps slew limit at SS, the worst ``_203180_/B`` at 402.8 ps, which read 402.7 ps before the repair, so ``repair_design`` (run with ``EST-0027``, no estimated parasitics) did not mend those nets.
+The paths behind the two slacks were not read in this session.
+
 What did not run
 ----------------
 
-Run 2 was still in its repair passes at 14 markers (pass 10, 05:37) when the session had to end, so there is no routed ECO database, no figure after the ECO, and no final database, GDS, hand-off views, whole sign-off run or ``make checks`` on this route yet.
-The next run of ``make eco`` starts again from the saved route (``route.odb``), since the stage keeps no partial state.
+The final, GDS and hand-off view stages, the whole sign-off run with ``--record`` and ``make checks`` did not run on the ECO database; they start from the saved ``eco.odb`` in the build folder.
 
 What the runs show for the stage's time
 ---------------------------------------

@@ -49,4 +49,4 @@ empty_build,clock tree,-0.003,-0.003,-0.033,,,36284,"41 min; clock nets named ap
 empty_build,global route,0.000,0,0.010,0,,,"74 min (60 alone before); setup +0.01 ps and hold +10.0 ps after the last repair, 1,860,794 um, no overflow"
 empty_build,detailed route,,,,,6,,"143 min on 12 threads: pin access 4.6 min, 40 passes 138.4 min, peak 47.8 GB; 6 markers between signal nets and the supply rails"
 eco_legalization,eco (run 1),,,,,715,,"flow/eco.tcl of commit 6b23cab: repaired cells locked with the rest and not legalized; 2,265 markers after the first pass, 715 after 19 passes in two router sessions (DRT-1231 twice), stopped"
-eco_legalization,eco (run 2),,,,,14,,"repaired cells legalized (166 cells, 18.8 um at most); 2,163 markers after the first pass (30.7 min), 14 after eleven passes, still routing at the session's end"
+eco_legalization,eco (run 2),-0.012,,-0.005,,0,,"132 min; repaired cells legalized (166 cells, 18.8 um at most); 2,163 markers after the first pass (30.7 min), none after 16 passes; extracted again: 11 pins over the slew limit (worst 402.8 ps)"

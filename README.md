@@ -43,7 +43,7 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 
 Open, with the main figures (`signoff/pending` has every row):
 
-* Detailed routing: the flow of commit fbdc06f ran from an empty build folder to a full route in 295 min (`runs/empty_build.rst`): global routing without overflow at +0.01 ps setup and +10.0 ps hold, then 40 router passes on 12 threads in 143 min with the router at most 47.8 GB, leaving 6 markers between five signal nets and the supply rails. The clock-tree stage now names its nets apart from its buffers, so the SPEF reader keeps the clock nets' parasitics. The ECO stage reads -47.9 ps setup and +0.4 ps hold on this route before its repair. Its legalization had locked the repaired cells with the rest, so they stayed on top of placed cells and left about 720 shorts and spacing markers that no routing pass could remove; it now locks only the cells that the repair left unchanged, and its routing then fell from 2,163 markers to 14 in eleven passes (`runs/eco_legalization.rst`). It has not yet run to its end on any route; then come the final, GDS and sign-off stages.
+* Detailed routing: the flow of commit fbdc06f ran from an empty build folder to a full route in 295 min (`runs/empty_build.rst`): global routing without overflow at +0.01 ps setup and +10.0 ps hold, then 40 router passes on 12 threads in 143 min with the router at most 47.8 GB, leaving 6 markers between five signal nets and the supply rails. The clock-tree stage now names its nets apart from its buffers, so the SPEF reader keeps the clock nets' parasitics. The ECO stage reads -47.9 ps setup and +0.4 ps hold on this route before its repair. Its legalization had locked the repaired cells with the rest, so they stayed on top of placed cells and left about 720 shorts and spacing markers that no routing pass could remove; it now locks only the cells that the repair left unchanged, and its routing then fell from 2,163 markers to none in 16 passes, with no antenna violation (`runs/eco_legalization.rst`). After the ECO, extracted again: setup -11.9 ps at SS, hold -5.2 ps at FF and 11 pins over the slew limit (worst 402.8 ps); the final, GDS and sign-off stages have not run on it yet.
 * Flow time: one `make signoff` from an empty build folder takes about 8.5 to 9 hours (routing 143 min, the whole sign-off run 127 min, global routing 60 to 74 min), against six hours for a release run (`runs/empty_build.rst`), and the ECO stage takes about two hours more, of which its first two router passes over the whole die take 67 min (`runs/eco_legalization.rst`).
 * The clock plan of review rows DR-18 and DR-19: the core_clk tree is built per source and band, so that only delay chains cross the bank rows. On the global-route database of commit 0ac133c every core_clk register lies within -29.4 to +28.8 ps of the mean at SS and the north port registers within -13.7 to +5.1 ps (-10.4 to +3.0 ps at FF); the figures after detailed routing and extraction are not measured yet.
 * Sign-off misses on the first pass's route: setup, hold, slew, routing, DRC and LVS, all from the unfinished route; the clock-pin slew and port-register spread of the old tree.
