@@ -4,6 +4,24 @@ set corners {slow fast}
 read_db $::env(XTR_BUILD)/eco.odb
 source flow/common.tcl
 set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc flow/sdc/xtr.sdc
+set_propagated_clock [all_clocks]
+
+# Time the routed database from its own wires, extracted in a session of its own (extraction drops
+# the router's patches from the database that it reads), and swap threshold voltages where setup,
+# hold or slew still miss. The swap keeps every wire, so the parasitics stay as extracted.
+set ::env(XTR_EXTRACT_ODB) $build/eco.odb
+set ::env(XTR_EXTRACT_SPEF) $build/final_before.spef
+exec openroad -exit -no_init flow/extract.tcl > $build/final_before.log 2>@1
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final_before.spef
+}
+utl::info FLW 67 [format "routed database: setup %.1f ps, hold %.1f ps, %d slew misses" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::max_slew_violation_count]]
+source flow/vt_swap.tcl
+file delete $build/final_before.spef
 
 # Fill the rows. Decap cells are left out, because after routing they can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
@@ -20,13 +38,6 @@ write_verilog $build/final.v
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
-set ::clock_tree_built 1
-read_sdc flow/sdc/xtr.sdc
-set_propagated_clock [all_clocks]
-# Read the parasitics again, since loads set after them are timed wrongly until then
 foreach corner {slow fast} {
   read_spef -corner $corner $build/final.spef
 }
