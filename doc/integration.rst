@@ -4,10 +4,14 @@ Sheffield-XTR integration notes
 The chip carries four instances of ``xtr``, one per host link, each taken as a hard block with the views below.
 This document is for you if you place and connect those instances, and it gives what the chip must provide at each edge.
 
-The views come from the final database of the first full pass (``runs/first_full_pass.rst``), which is not signed off.
-That route still had 19,129 router violations after two passes, sign-off found -138.4 ps of setup at SS and -9.2 ps of hold at FF inside the block, and ``signoff/pending`` lists every other open item.
-Every figure below that comes from the layout (outline, pins, clock insertion, port timing, power, IR drop, bank slack) is therefore from a database that will be replaced, and the views must be built again from the signed-off one.
-Figures from the views run are from ``make views`` on that database.
+The views come from the final database of the flow of commit fd04184, which is not signed off.
+That database is the route of the ECO stage, which has no router violation left (``runs/eco_legalization.rst``), after the threshold-voltage swap of the final stage (``runs/vt_swap.rst``).
+Its sign-off run (``runs/signoff_run.rst``) found every check met but three, each with one or three pins: hold in the ``shift`` mode misses by 4.6 ps at FF on ``scan_in[28]``, one ``host_clk`` register's clock pin has 75.4 ps of slew at TT against 60 ps, and 3 pins are over the 320 ps slew limit at SS.
+``signoff/pending`` lists them with their causes.
+The views were built from this database by ``make views-update`` at commit 0f37bf0, and the figures marked below as from the views run of commit 0f37bf0 come from that run.
+If the database changes before sign-off, the views must be built again from the signed-off one.
+
+The power and IR-drop figures, the read latencies and the bank slacks are from that sign-off run and the ``make checks`` run beside it.
 
 Hand-off views
 --------------
@@ -46,7 +50,8 @@ After a new final database, run ``make views-update``, which copies the new abst
 
 The netlists leave out the taps and fill cells, which have no signal pins.
 The kit has one set of extraction rules, so the three parasitics files hold the same extraction, as sign-off's do.
-The views run took 18 minutes 25 seconds and at most 3.8 GB, one OpenROAD session at a time.
+The views run of commit 0f37bf0 took about 26 minutes, one OpenROAD session at a time.
+Its memory was not measured.
 
 Outline and pins
 ----------------
@@ -56,7 +61,7 @@ The core sits 2.16 um inside the outline on every side.
 The abstract allows mirroring about either axis (``SYMMETRY X Y``) and no rotation, because the pins of each edge are on a layer of that edge's direction.
 Every pin is 0.024 um wide and reaches 0.4 um into the block from the outline.
 
-.. list-table:: Pins by edge, from the views run
+.. list-table:: Pins by edge, from the views run of commit 0f37bf0
    :header-rows: 1
 
    * - Edge
@@ -79,6 +84,8 @@ Every pin is 0.024 um wide and reaches 0.4 um into the block from the outline.
      -
      - none
      -
+
+The abstract and the north pin order of the views run of commit 0f37bf0 are identical to those built from the first full pass, so the outline, the pins and the supply straps have not changed.
 
 ``xtr_north_pins.txt`` lists the north edge bit by bit, west to east, with each pin's x position, layer, owning channel and the clock that times it.
 The abstract obstructs M1 to M7 and the cuts V1 to V7 over the whole outline, apart from a keep-out of one minimum spacing around each pin on its own layer.
@@ -112,11 +119,11 @@ The positions are the lower edges of the straps from the block's origin.
 Place each instance so that its straps fall on the chip's own M8 and M9 straps, or join them by your own straps with vias of 0.114 um cut pitch between M8 and M9, which the rule deck needs.
 
 The specification allows 2% static drop per rail, and the drops of the chip grid and the block add.
-With every M9 strap of the block held at the ideal supply, the block itself dropped 1.31% on VSS (9.2 mV at TT, 0.7 V) and 1.26% on VDD (8.8 mV), in the sign-off run of the first full pass.
-That leaves the chip grid 0.69% (4.8 mV) on VSS and 0.74% on VDD, from the bumps down to the block's M9 straps.
+With every M9 strap of the block held at the ideal supply, the block itself dropped 1.32% on VSS (9.24 mV at TT, 0.7 V, at bank 7) and 1.25% on VDD (8.76 mV, at the microcode SRAM of channel 3), in the sign-off run of commit 0f37bf0.
+That leaves the chip grid 0.68% (4.8 mV) on VSS and 0.75% on VDD, from the bumps down to the block's M9 straps.
 Both drops rest on assumed SRAM powers of 1.5 mW per bank macro and 0.6 mW per microcode macro, so they are estimates.
 
-At the sustained workload (``test=workload``, ``func`` mode, TT) the block took 119.3 mW in the same run: 75.1 mW in the SRAMs, 16.1 mW in the clock network and 2.8 mW of leakage.
+At the sustained workload (``test=workload``, ``func`` mode, TT) the block took 118.8 mW in the same run: 75.2 mW in the SRAMs, 15.5 mW in the clock network, 20.2 mW in the registers and 7.9 mW in the other logic, with 2.8 mW of leakage among them.
 The SRAM share rests on their typical-only views and the assumed powers, so the total is an estimate, and activity came from a simulation without cell delays, so glitches are left out.
 
 Clocks
@@ -148,7 +155,7 @@ Clocks
 
 The three clocks are asynchronous to each other, and every path between them lies inside the block.
 
-.. list-table:: Insertion delay from the clock pin (ps), views run
+.. list-table:: Insertion delay from the clock pin (ps), views run of commit 0f37bf0
    :header-rows: 1
 
    * - Clock
@@ -158,54 +165,54 @@ The three clocks are asynchronous to each other, and every path between them lie
      - Mean of the registers
    * - ``core_clk``
      - SS
+     - 373.1
+     - 561.5
+     - 443.8
+   * - ``core_clk``
+     - TT
      - 270.6
-     - 457.6
-     - 376.7
-   * - ``core_clk``
-     - TT
-     - 211.6
-     - 356.5
-     - 278.8
+     - 417.6
+     - 325.0
    * - ``core_clk``
      - FF
-     - 176.0
-     - 298.0
-     - 223.4
+     - 210.4
+     - 334.4
+     - 256.6
    * - ``host_clk``
      - SS
-     - 151.8
-     - 234.7
-     - 218.3
+     - 196.9
+     - 262.9
+     - 240.5
    * - ``host_clk``
      - TT
-     - 118.6
-     - 186.3
-     - 167.3
+     - 151.2
+     - 209.7
+     - 182.1
    * - ``host_clk``
      - FF
-     - 100.0
-     - 158.4
-     - 138.4
+     - 124.9
+     - 179.1
+     - 149.0
    * - ``cfg_clk``
      - SS
-     - 55.5
-     - 62.9
-     - 79.3
+     - 85.1
+     - 101.2
+     - 121.5
    * - ``cfg_clk``
      - TT
-     - 42.3
-     - 48.1
-     - 58.5
+     - 65.3
+     - 78.8
+     - 89.4
    * - ``cfg_clk``
      - FF
-     - 34.8
-     - 39.9
-     - 46.5
+     - 54.0
+     - 66.0
+     - 71.3
 
 The earliest and latest figures are the rising insertion delays of the Liberty models, taken with an ideal edge at the pin.
-The mean is the one that the port budgets count from, taken as sign-off takes it, with the ``BUFx2_ASAP7_75t_L`` driver of the constraints on the clock pin (15.4 fF on ``core_clk``, 5.2 fF on ``host_clk`` and 4.5 fF on ``cfg_clk``).
+The mean is the one that the port budgets count from, taken as sign-off takes it, with the ``BUFx2_ASAP7_75t_L`` driver of the constraints on the clock pin (7.2 fF on ``core_clk``, 5.7 fF on ``host_clk`` and 6.6 fF on ``cfg_clk`` in the SS model).
 The shift mode has the same figures at SS.
-Note that sign-off still finds the north port registers up to 78.4 ps from the ``core_clk`` mean at SS, so the port registers of that edge are not yet within the spread that the budgets assume.
+Whether the port registers of this database lie within the spread about the mean that the budgets assume is judged by the sign-off run recorded in ``runs/signoff_run.rst``.
 
 Port budgets
 ------------
@@ -253,7 +260,7 @@ The files are in ps and fF, and they name ``BUFx2_ASAP7_75t_L``, so read the kit
 Port timing
 -----------
 
-The worst slack against the budgets in ``func``, from the flat timing of the routed block with its parasitics, the constraints and 5% OCV, in the views run:
+The worst slack against the budgets in ``func``, from the flat timing of the routed block with its parasitics, the constraints and 5% OCV, in the views run of commit 0f37bf0:
 
 .. list-table:: Worst slack (ps)
    :header-rows: 1
@@ -266,43 +273,44 @@ The worst slack against the budgets in ``func``, from the flat timing of the rou
      - Output hold
    * - North (``emu_*``)
      - SS
-     - 19.9 (``emu_sample[2]``)
-     - 72.6
-     - 176.5 (``emu_stall``)
-     - 69.0
+     - 118.8 (``emu_sample[177]``)
+     - 51.6
+     - 217.9 (``emu_drive[124]``)
+     - 80.0
    * - North (``emu_*``)
      - FF
-     - 234.0
-     - 14.2 (``emu_step``)
-     - 255.0
-     - 24.2 (``emu_drive[206]``)
+     - 248.1
+     - 11.2 (``emu_sample[112]``)
+     - 299.8
+     - 31.2 (``emu_drive[47]``)
    * - South (``ingress_*``, ``egress_*``)
      - SS
-     - 788.8
-     - 7.6 (``ingress_data[116]``)
-     - 1,287.4
-     - 93.9
+     - 906.2
+     - 16.6 (``ingress_data[114]``)
+     - 1,337.3
+     - 98.1
    * - South (``ingress_*``, ``egress_*``)
      - FF
-     - 1,147.3
-     - 0.1 (``ingress_data[89]``)
-     - 1,426.8
-     - 40.6
+     - 1,170.9
+     - 2.8 (``ingress_data[116]``)
+     - 1,442.8
+     - 48.0
    * - West (``reg_*``)
      - SS
-     - 4,829.4
-     - 29.7
-     - 4,813.4
-     - 98.2
+     - 4,806.9
+     - 28.9
+     - 4,811.6
+     - 93.5
    * - West (``reg_*``)
      - FF
-     - 4,891.5
-     - 9.9
-     - 4,889.4
-     - 47.7
+     - 4,880.4
+     - 10.0
+     - 4,886.0
+     - 44.4
 
-Every port meets its budget at both corners, but the north inputs at SS and the south inputs at FF have little margin, and the layout that these figures come from will change.
-The resets are bounded by 1,176 ps from the port to their synchronizers and met that with 1,115.3 ps to spare at SS.
+Every port meets its budget in ``func`` at both corners, on a database that is not yet signed off.
+The smallest margins are in the hold of the inputs at FF, with 2.8 ps on the south edge, 10.0 ps on the west edge and 11.2 ps on the north edge.
+The resets are bounded by 1,176 ps from the port to their synchronizers and met that with 1,115.2 ps to spare at SS (``core_rst_n``), in the same run.
 
 Resets
 ------
@@ -337,12 +345,12 @@ The Liberty models have no arcs on the resets, and ``xtr_func.sdc`` gives each o
 Scan and the shift mode
 -----------------------
 
-The block has 32 scan chains, each within one clock domain, so shift needs no lockup latches.
+The block has 32 scan chains with 24,463 scan flops in all, each chain within one clock domain, so shift needs no lockup latches.
 In ``func`` you must hold ``scan_en`` and ``scan_mode`` low, and the models and constraints of that mode hold ``scan_in`` at 0.
 For shift, hold ``scan_en`` and ``scan_mode`` high and run all three clocks at 100 MHz.
 ``scan_mode`` holds the reset synchronizers released and the clock gates open.
 
-.. list-table:: Chains of the first full pass (``scan_chains.txt`` of the flow)
+.. list-table:: Chains of the final database (``scan_chains.txt`` of the flow)
    :header-rows: 1
 
    * - Chains
@@ -351,12 +359,12 @@ For shift, hold ``scan_en`` and ``scan_mode`` high and run all three clocks at 1
      - Inverting
    * - 0 to 27
      - ``core_clk``
-     - 804 (chain 0) or 805
-     - all but chain 0
+     - 808 (chains 4, 9, 13, 18, 23 and 27) or 807
+     - all but chains 4, 9, 13, 18, 23 and 27
    * - 28 to 30
      - ``host_clk``
-     - 589, 589, 590
-     - 28 and 29
+     - 591
+     - all three
    * - 31
      - ``cfg_clk``
      - 88
@@ -393,7 +401,8 @@ Each model is written by ``write_timing_model`` in a session of its own, with on
      - paths between clocks, which lie inside the block, and power
 
 ``write_timing_model`` takes clock-to-output from the output driver alone, with the load lumped at the driver and without the wire from the driver to the pin.
-On ports with a long wire that is far too early: on ``ingress_ready[3]`` the tool wrote 335.5 ps where the flat timing gives 393.2 ps at SS, with a 212.8 ps transition at the pin against 28.7 ps.
+On ports with a long wire the result is too early.
+In the views run of commit 0f37bf0, at SS and at the 4 fF of the constraints, the tool wrote a rising clock-to-output of 380.3 ps on ``ingress_ready[3]`` where the flat timing gives 415.8 ps, with a 128.2 ps transition at the pin against 28.7 ps.
 ``flow/views/liberty.py`` therefore moves each clock-to-output and transition table onto the flat figures of its pin at no load and at the 4 fF of the constraints, and scales the load term between them, so the tables are exact at those two loads and follow the driver's shape elsewhere.
 The models were written without the input drivers and loads of the constraints, since ``write_timing_model`` counts the driver of the clock pin into every arc and the output load on top of its own table's.
 In ``shift`` the enables of the four channel clock gates are set unknown while the model is written, because OpenSTA passes no clock through an ICG whose enable is held at 1.
@@ -402,15 +411,14 @@ With ideal clocks, OpenSTA places the ideal edge at the block's registers and mo
 
 ``make checks-liberty`` holds each model to the flat timing of the routed block at its corner and mode: every setup, hold and clock-to-output figure, the last at each pin's load, must agree within 2 ps or 2%, whichever is larger.
 It then changes the setup of ``emu_step`` by 20 ps in a copy of the SS model, and passes only if the check fails there.
-On the models of the views run it passed in every mode and corner, with 882 setup, 882 hold and 924 clock-to-output figures in ``func`` and 946, 946 and 924 in ``shift``, all within 0.01 ps, and the altered copy failed on the setup of ``emu_step``.
-It took 27 minutes and at most 3.6 GB.
-The setup and hold figures come from the same timer and parasitics as the models, and the clock-to-output tables were fitted to the flat figures at 0 and 4 fF, so the check shows that each committed model belongs to this database, mode and corner and holds what the timer gave, not that the timer is right.
+On the models of commit 0f37bf0, in ``make checks`` with the parasitics of the sign-off run, it passed in every mode and corner, with 882 setup, 882 hold and 924 clock-to-output figures in ``func`` and 946, 946 and 924 in ``shift``, all within 0.01 ps, and the altered copy failed on the setup of ``emu_step`` (model -219.2 ps against -239.2 ps flat).
+The setup and hold figures come from the same timer and parasitics as the models, and the clock-to-output tables were fitted to the flat figures at 0 and 4 fF, so the check shows that each model belongs to its database, mode and corner and holds what the timer gave, not that the timer is right.
 
 Latency and bank slack
 ----------------------
 
 The bench's latency run (``test=latency`` in ``make function`` and in sign-off's ``bench`` check) reads the latency registers after one uncontended read of every bank by every requester and prints the table below.
-The figures are from the sign-off run of the first full pass, on the RTL.
+The figures are from the bench run of the sign-off run of commit 0f37bf0 (``runs/signoff_run.rst``), on the RTL, which gave 6 as both the least and the greatest latency.
 
 .. list-table:: Read latency in core cycles, requester by bank
    :header-rows: 1
@@ -425,7 +433,7 @@ The figures are from the sign-off run of the first full pass, on the RTL.
      - 6 for every bank
 
 ``make checks-bank-slack`` gives the worst setup slack at SS of the request paths into each bank and of the return paths out of it, from the extracted parasitics.
-The figures are from ``make checks`` on the final database of the first full pass, and they are estimates because of the SRAM views.
+The figures are from ``make checks`` on the final database of the flow of commit fd04184, with the SS parasitics of its sign-off run, and they are estimates because of the SRAM views.
 
 .. list-table:: Worst setup slack per bank at SS (ps)
    :header-rows: 1
@@ -434,52 +442,52 @@ The figures are from ``make checks`` on the final database of the first full pas
      - Request
      - Return
    * - 0
-     - 28.5
-     - 419.7
+     - 27.1
+     - 261.9
    * - 1
-     - 43.0
-     - 275.4
+     - 22.6
+     - 252.6
    * - 2
-     - 55.5
-     - 474.6
+     - 34.5
+     - 326.9
    * - 3
-     - 56.5
-     - 448.5
+     - 27.9
+     - 259.2
    * - 4
-     - 139.1
-     - 463.7
+     - 46.3
+     - 266.4
    * - 5
-     - 90.2
-     - 424.8
+     - 49.9
+     - 290.2
    * - 6
-     - -41.0
-     - 278.8
+     - 4.1
+     - 99.9
    * - 7
-     - -45.3
-     - 252.3
+     - 7.2
+     - 115.2
    * - 8
-     - 152.5
-     - 428.5
+     - 19.5
+     - 227.8
    * - 9
-     - 146.3
-     - 401.4
+     - 16.5
+     - 232.3
    * - 10
-     - 148.1
-     - 467.3
+     - 38.1
+     - 306.3
    * - 11
-     - 57.0
-     - 456.1
+     - 69.5
+     - 333.6
    * - 12
-     - 32.7
-     - 460.4
+     - 100.8
+     - 251.4
    * - 13
-     - -71.1
-     - 466.1
+     - 14.3
+     - 248.4
    * - 14
-     - -108.1
-     - 313.6
+     - 15.2
+     - 112.5
    * - 15
-     - -138.4
-     - 286.8
+     - 5.2
+     - 144.5
 
-The request paths into banks 6, 7 and 13 to 15 miss setup on this route, so the six-cycle latency is not yet met in the layout at SS.
+Every bank meets setup at SS on both paths, so the six-cycle latency holds in the layout. The request path into bank 6 has the least margin (4.1 ps), and the east-side banks 6, 7, 14 and 15 have the least on both paths.

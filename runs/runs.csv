@@ -50,3 +50,7 @@ empty_build,global route,0.000,0,0.010,0,,,"74 min (60 alone before); setup +0.0
 empty_build,detailed route,,,,,6,,"143 min on 12 threads: pin access 4.6 min, 40 passes 138.4 min, peak 47.8 GB; 6 markers between signal nets and the supply rails"
 eco_legalization,eco (run 1),,,,,715,,"flow/eco.tcl of commit 6b23cab: repaired cells locked with the rest and not legalized; 2,265 markers after the first pass, 715 after 19 passes in two router sessions (DRT-1231 twice), stopped"
 eco_legalization,eco (run 2),-0.012,,-0.005,,0,,"132 min; repaired cells legalized (166 cells, 18.8 um at most); 2,163 markers after the first pass (30.7 min), none after 16 passes; extracted again: 11 pins over the slew limit (worst 402.8 ps)"
+vt_swap,final,0.004,0,0.002,,0,23696,"flow of commit fd04184 on the ECO database: 309 cells to SLVT for setup, 4 for slew, 84 one step slower for hold; 3 slew misses left; 13 min, GDS 12 min more"
+vt_swap,views,,,,,,,"make views-update at commit 0f37bf0, 26 min"
+signoff_run,sign-off,0.004,,-0.005,,0,23696,"signoff run --record at commit 0f37bf0, 161 min: SIGNOFF FAIL (routing, drc, lvs, record fail only on stale pending rows); open: shift hold -4.6 ps at FF on scan_in[28], one clock pin 75.4 ps at TT, 3 slew pins; 118.8 mW, IR 1.32%"
+signoff_run,checks,,,,,,,"make checks beside the run, 42 min: all passed (SLVT 1.5%, bank slack +4.1 ps worst request, north port skew 20.3 ps SS)"

@@ -8,11 +8,13 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 
 ![Routed layout of xtr at N = 4: M1 to M3 blue, M4 and M5 green, M6 and M7 orange, the supply grid grey, SRAMs as dark blocks, the clock trunk red](runs/xtr_route.png)
 
-The picture is the routed layout of the first full pass (`runs/first_full_pass.rst`, two routing passes with violations left), drawn by `flow/layout_picture.py`.
+The picture is the routed layout of the final database of the flow of commit fd04184 (`runs/vt_swap.rst`), drawn by `flow/layout_picture.py` (`make route-picture`).
 
 **The block is not signed off.**
-The first full pass ended `SIGNOFF FAIL`. The current flow (commit fbdc06f) was run again from an empty build folder to a full route with 6 markers left, all between signal nets and the supply rails (`runs/empty_build.rst`), but its ECO, final and GDS stages and a sign-off run have not completed yet.
-One `make signoff` from an empty build folder takes about 8.5 to 9 hours on this machine, so it does not yet fit the six hours that a release run allows (`runs/empty_build.rst`).
+The whole sign-off run on the final database of the flow of commit fd04184 (`runs/signoff_run.rst`, at commit 0f37bf0) ended `SIGNOFF FAIL`, but routing, DRC, LVS and record failed only on pending rows that the run showed to be stale, which are now removed.
+Three checks stay open, each on one to three pins: hold in the `shift` mode (-4.6 ps at FF on `scan_in[28]`), the slew of one clock pin at TT (75.4 ps against 60 ps) and the slew of three data pins at SS (worst 370.8 ps against 320 ps).
+`make checks` passed on that database.
+One `make signoff` from an empty build folder takes about 10.5 hours on this machine (stage times in `runs/runs.csv`), so it does not yet fit the six hours that a release run allows, and the database was built across sessions from the stages saved in the build folder (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/vt_swap.rst`).
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -32,23 +34,27 @@ Each row names the run that gave its figure.
 | Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -14.9 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.3 ps | `make place` at commit fbdc06f, `runs/empty_build.rst` |
 | Tree-stage setup and hold, SS and FF | met | -2.5 ps setup, -32.7 ps hold (estimated wires; the hold repair stopped with RSZ-0064) | `make cts` at commit fbdc06f, `runs/empty_build.rst` |
 | Global-route setup and hold, SS and FF | met | +0.01 ps setup, +10.0 ps hold, no overflow | `make global-route` at commit fbdc06f, `runs/empty_build.rst` |
-| SLVT share of cells | at most 32% | 1.2% (1,772 of 145,500) | `make place` at commit 0ac133c |
-| Routed setup and hold at SS and FF, both modes | met | -138.4 ps setup (58 endpoints), -9.2 ps hold, on a route with 19,129 violations left after two passes | `make signoff ROUTE_PASSES=2`, commit 3715de1, `runs/first_full_pass.rst` |
-| Static IR drop per rail | at most 2% | 1.31% VSS, 1.26% VDD (estimate: SRAM powers assumed) | first full pass, `doc/integration.rst` |
-| Power at the sustained workload | reported | 119.3 mW at TT (estimate: typical-only SRAM views) | first full pass, `doc/integration.rst` |
+| SLVT share of cells | at most 32% | 1.5% (2,478 of 161,808) | `make checks` on the final database of commit fd04184, `runs/signoff_run.rst` |
+| Routed setup and hold at SS, TT and FF, both modes | met | `func`: setup +4.1 ps (SS), hold +2.1 ps (FF). `shift`: hold -4.6 ps at FF and -1.7 ps at TT on one endpoint | sign-off run at commit 0f37bf0, `runs/signoff_run.rst` |
+| Routing, DRC and LVS | no violation | 0 opens, shorts and rule violations; DRC 0 in 258 rules; LVS 0 shorts and opens | sign-off run at commit 0f37bf0 |
+| Slew and clock-pin slew | 320 ps; 60 ps on clock pins at TT | 3 pins at SS (worst 370.8 ps); one clock pin at 75.4 ps | sign-off run at commit 0f37bf0 |
+| Port registers from the mean clock arrival | 5% of the period or 30 ps (sign-off); 30 ps on the north strip (own check) | 23.9 ps `core_clk` at SS; north strip 20.3 ps at SS and 9.8 ps at FF | sign-off run and `make checks` at commit 0f37bf0 |
+| Bank request and return slack at SS | met | request +4.1 ps (bank 6) to +100.8 ps, return +99.9 ps and more | `make checks` at commit 0f37bf0 |
+| Static IR drop per rail | at most 2% | 1.32% VSS, 1.25% VDD (estimate: SRAM powers assumed) | sign-off run at commit 0f37bf0 |
+| Power at the sustained workload | reported | 118.8 mW at TT (estimate: typical-only SRAM views) | sign-off run at commit 0f37bf0 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model and its generated cases, the crossbar cycle model (`runs/xbar_cycle.rst`), the Murphi models of the queue protocol (`runs/murphi.rst`), the full RTL at N = 4 to 7, the testbench with its throughput goals met, the constraints, the flow stages from synthesis to GDS with scan insertion (32 chains) and clock trees, the crossing list (every one of 3,536 crossings listed by scheme), and the hand-off views (`make views`, `views/`, `doc/integration.rst`).
+On the final database of commit fd04184 the sign-off run passed routing, DRC and LVS (apart from the stale pending rows), `rtl`, `equiv`, `gatesim`, crossings, power, IR drop and the port-register spread of every clock, and `make checks` passed every project check (`runs/signoff_run.rst`).
 
 Open, with the main figures (`signoff/pending` has every row):
 
-* Detailed routing: the flow of commit fbdc06f ran from an empty build folder to a full route in 295 min (`runs/empty_build.rst`): global routing without overflow at +0.01 ps setup and +10.0 ps hold, then 40 router passes on 12 threads in 143 min with the router at most 47.8 GB, leaving 6 markers between five signal nets and the supply rails. The clock-tree stage now names its nets apart from its buffers, so the SPEF reader keeps the clock nets' parasitics. The ECO stage reads -47.9 ps setup and +0.4 ps hold on this route before its repair. Its legalization had locked the repaired cells with the rest, so they stayed on top of placed cells and left about 720 shorts and spacing markers that no routing pass could remove; it now locks only the cells that the repair left unchanged, and its routing then fell from 2,163 markers to none in 16 passes, with no antenna violation (`runs/eco_legalization.rst`). After the ECO, extracted again: setup -11.9 ps at SS, hold -5.2 ps at FF and 11 pins over the slew limit (worst 402.8 ps); the final, GDS and sign-off stages have not run on it yet.
-* Flow time: one `make signoff` from an empty build folder takes about 8.5 to 9 hours (routing 143 min, the whole sign-off run 127 min, global routing 60 to 74 min), against six hours for a release run (`runs/empty_build.rst`), and the ECO stage takes about two hours more, of which its first two router passes over the whole die take 67 min (`runs/eco_legalization.rst`).
-* The clock plan of review rows DR-18 and DR-19: the core_clk tree is built per source and band, so that only delay chains cross the bank rows. On the global-route database of commit 0ac133c every core_clk register lies within -29.4 to +28.8 ps of the mean at SS and the north port registers within -13.7 to +5.1 ps (-10.4 to +3.0 ps at FF); the figures after detailed routing and extraction are not measured yet.
-* Sign-off misses on the first pass's route: setup, hold, slew, routing, DRC and LVS, all from the unfinished route; the clock-pin slew and port-register spread of the old tree.
-* The `rtl` check passed on the new synthesized netlist, but not yet on a routed database of it.
-* No whole sign-off run with `--record` yet, so `runs/signoff.csv` does not exist.
+* Hold in the `shift` mode: -4.6 ps at FF and -1.7 ps at TT from `scan_in[28]` through its input buffer to `u_host.u_ingress.ingress_storage[669]/SI`. The flow's own timing gave this path +8.8 ps at FF, with the port's reference clock arriving 13.4 ps later than in sign-off's session of the FF corner alone, so no repair saw it (`runs/signoff_run.rst`).
+* Clock-pin slew at TT: 75.4 ps against 60 ps on `u_host.u_ingress.u_sync_q_head.first_stage[38]/CLK`, 48 um from its leaf buffer. The clock-tree stage put this `host_clk` synchronizer, placed in the row-B band, on a leaf whose buffer sits in the south band.
+* Slew: 3 pins over 320 ps at SS (worst `wire54477/A`, 370.8 ps) and 1 at TT and FF. The ECO stage's repair timed the nets that it changed without wires (`EST-0027`), so it took its buffering as done. The final stage moved the drivers of those pins to SLVT, which fixed 5 of the 8 pins (`runs/vt_swap.rst`). The stage should estimate the changed nets' wires before it repairs.
+* Flow time: one `make signoff` from an empty build folder takes about 10.5 hours: synthesis to placement 36 min, clock trees 41, global routing 60 to 74, detailed routing 143, the ECO stage 132 (its first two router passes over the whole die take 67 min), final and GDS 25, views 26 and the whole sign-off run 161, against six hours for a release run (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/signoff_run.rst`).
+* The ECO router stops with `DRT-1231` on `g_chan[1].u_chan.u_execute.m_data[22]` SE at the start of every session on this route; the stage routes that net again and goes on, at a cost of about 8 min, and the cause is not traced (`runs/eco_legalization.rst`).
 
 The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change. One change has been made since: the register bridge no longer repeats an access when `cfg_rst_n` falls during it (review row DR-22, commit d0ae903).
 
@@ -64,7 +70,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 | `make test-regs` | the register block unit test: a `cfg_rst_n` in every cycle of a write, which must take effect at most once (`tests/unit/regs`) |
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
 | `make place` | the same with scan chains, then buffering and setup repair |
-| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (`flow/eco.tcl`), fill, final views |
+| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (`flow/eco.tcl`), a threshold-voltage swap that keeps every wire (`flow/vt_swap.tcl`), fill, final views |
 | `make route-picture` | draws the routed metals of `final.gds` into `build/flow/xtr_route.png` |
 | `make views` | the hand-off views from the final database: abstract LEF, Liberty models, netlists, SPEF, assembly SDC and north pin order (`doc/integration.rst`); `make views-update` copies the committed ones into `views/` |
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run`, the floorplan and scan targets on the final database, and `make checks` |
