@@ -4,9 +4,6 @@ set corners {slow fast}
 read_db $::env(XTR_BUILD)/eco.odb
 source flow/common.tcl
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc flow/sdc/xtr.sdc
-set_propagated_clock [all_clocks]
 
 # Time the routed database from its own wires, extracted in a session of its own (extraction drops
 # the router's patches from the database that it reads), and swap threshold voltages where setup,
@@ -14,6 +11,16 @@ set_propagated_clock [all_clocks]
 set ::env(XTR_EXTRACT_ODB) $build/eco.odb
 set ::env(XTR_EXTRACT_SPEF) $build/final_before.spef
 exec openroad -exit -no_init flow/extract.tcl > $build/final_before.log 2>@1
+
+# Read the constraints after the parasitics: the port budgets take as reference the register
+# nearest the mean clock arrival, and chosen from unloaded clock nets it was 13.4 ps late at FF on
+# the host_clk inputs. Read the parasitics again after the constraints' loads.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final_before.spef
+}
+set ::clock_tree_built 1
+read_sdc flow/sdc/xtr.sdc
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $build/final_before.spef
 }

@@ -54,3 +54,4 @@ vt_swap,final,0.004,0,0.002,,0,23696,"flow of commit fd04184 on the ECO database
 vt_swap,views,,,,,,,"make views-update at commit 0f37bf0, 26 min"
 signoff_run,sign-off,0.004,,-0.005,,0,23696,"signoff run --record at commit 0f37bf0, 161 min: SIGNOFF FAIL (routing, drc, lvs, record fail only on stale pending rows); open: shift hold -4.6 ps at FF on scan_in[28], one clock pin 75.4 ps at TT, 3 slew pins; 118.8 mW, IR 1.32%"
 signoff_run,checks,,,,,,,"make checks beside the run, 42 min: all passed (SLVT 1.5%, bank slack +4.1 ps worst request, north port skew 20.3 ps SS)"
+signoff_run,final (trial),0.004,0,-0.001,,,,"flow/final.tcl with the parasitics read before the constraints, on the same ECO database into a folder of its own: scan_in[28] hold seen, buffer to RVT, -0.8 ps left; not signed off"

@@ -55,7 +55,29 @@ Those four rows, and the project rows ``port_skew`` and ``bank_slack`` that ``ma
 What is left, and why
 ---------------------
 
-* ``shift`` hold, scan_in[28] to ``u_host.u_ingress.ingress_storage[669]/SI``: the input goes through ``scan_in_buffer28`` (``BUFx2_ASAP7_75t_L``) and 15 ps of wire to the SI pin, and the capture register's clock arrives 25 ps after the reference register of the port's budget. The flow's repairs time the scan inputs with the same zero minimum input delay, and on the ECO database the flow's FF timing gave this path +8.8 ps, so no repair saw it. The two differ in the clock arrival of the port's reference: 152.1 ps at FF in the flow's session, which loads SS and FF together, against 138.7 ps (``ingress_storage[294]/CLK``) in sign-off's FF session, and those 13.4 ps are the gap between +8.8 and -4.6 ps. The likely cause is that the reference register is chosen once for both corners in the flow's session, which was not checked further. Timing the input hold at FF in a session of that corner alone, as sign-off does, would show the path to the repair.
+* ``shift`` hold, scan_in[28] to ``u_host.u_ingress.ingress_storage[669]/SI``: the input goes through ``scan_in_buffer28`` (``BUFx2_ASAP7_75t_L``) and 15 ps of wire to the SI pin, and the capture register's clock arrives 25 ps after the reference register of the port's budget. The flow's repairs time the scan inputs with the same zero minimum input delay, and on the ECO database the flow's FF timing gave this path +8.8 ps, so no repair saw it. The two differ in the clock arrival of the port's reference: 152.1 ps at FF in the flow's session, which loads SS and FF together, against 138.7 ps (``ingress_storage[294]/CLK``) in sign-off's FF session, and those 13.4 ps are the gap between +8.8 and -4.6 ps. The reference is the register whose clock arrives nearest the mean (``at_mean_arrival``), and the flow's stages read the constraints before the parasitics, so they chose it from clock nets without wires. Three short sessions on ``final.odb`` with ``final.spef`` in the ``shift`` mode showed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reference register
+     - Its clock at FF
+     - Hold slack
+   * - SS and FF loaded, constraints before the parasitics (as the flow)
+     - ``u_host.u_egress.egress_data[28]``
+     - 152.1 ps
+     - +8.8 ps
+   * - FF alone, constraints before the parasitics
+     - ``u_host.u_egress.egress_data[28]``
+     - 152.1 ps
+     - +8.8 ps
+   * - FF alone, parasitics, constraints, parasitics again (as sign-off)
+     - ``u_host.u_ingress.ingress_storage[294]``
+     - 138.7 ps
+     - -4.6 ps
+
+So the order of reading, not the number of corners, moves the reference. The final stage now reads the parasitics first; see the last section.
 * Clock-pin slew at TT, 75.4 ps on ``u_host.u_ingress.u_sync_q_head.first_stage[38]/CLK``: the register sits at (108.2, 57.0) um and its leaf buffer ``clkbuf_leaf_45_host_clk`` (``BUFx8_ASAP7_75t_L``) at (85.1, 31.6) um, 48 um apart, so the leaf net's wire sets the slew. The clock-tree stage put this register, placed in the row-B band, on a leaf whose buffer sits in the south band.
 * Slew, 3 pins: see ``runs/vt_swap.rst``. The ECO stage's repair timed the nets that it changed without wires (``EST-0027``).
 
@@ -74,3 +96,17 @@ With the new ``signoff/pending``, ``signoff run signoff/xtr.toml --only drc,lvs,
             error run: the checks that ran gave no figure
 
 DRC and LVS pass with their rows gone. The record check compares the figures of the checks that ran with ``runs/signoff.csv``, and drc and lvs give none, so it could not be judged in this run; it stays to be judged by the next whole run, which compares against the file that this run wrote.
+
+Final stage with the parasitics read first
+------------------------------------------
+
+``flow/final.tcl`` now reads the parasitics, then the constraints, then the parasitics again. It was run on the same ECO database into a folder of its own (not the build folder, whose final database is the one signed off above):
+
+::
+
+    [INFO FLW-0067] routed database: setup -11.9 ps, hold -5.2 ps, 8 slew misses
+    [INFO FLW-0064] threshold-voltage swap, hold round 0: 14 paths under 2.0 ps, 85 cells one step slower, 0 taken back, worst hold now -0.8 ps
+    worst slack max 4.05
+    worst slack min -0.81
+
+The hold step now sees ``scan_in[28]``: its buffer went to RVT (18.4 ps at FF), and the path is left at -0.8 ps, since no cell on it can be slowed further. A hold buffer on that input needs the ECO stage, which reads the constraints before the parasitics too and is not changed yet, since a change to it runs the stage again (132 min). The GDS, views and sign-off stages did not run on this trial.

@@ -50,7 +50,7 @@ On the final database of commit fd04184 the sign-off run passed routing, DRC and
 
 Open, with the main figures (`signoff/pending` has every row):
 
-* Hold in the `shift` mode: -4.6 ps at FF and -1.7 ps at TT from `scan_in[28]` through its input buffer to `u_host.u_ingress.ingress_storage[669]/SI`. The flow's own timing gave this path +8.8 ps at FF, with the port's reference clock arriving 13.4 ps later than in sign-off's session of the FF corner alone, so no repair saw it (`runs/signoff_run.rst`).
+* Hold in the `shift` mode: -4.6 ps at FF and -1.7 ps at TT from `scan_in[28]` through its input buffer to `u_host.u_ingress.ingress_storage[669]/SI`. The flow's own timing gave this path +8.8 ps at FF, because its stages read the constraints before the parasitics, so the register that the port budgets take as reference was chosen from clock nets without wires and arrived 13.4 ps later than sign-off's (`runs/signoff_run.rst`). The final stage now reads the parasitics first, which leaves this path at -0.8 ps with its buffer at RVT in a trial (not yet signed off); the ECO stage still reads the constraints first, and a hold buffer there is the fix.
 * Clock-pin slew at TT: 75.4 ps against 60 ps on `u_host.u_ingress.u_sync_q_head.first_stage[38]/CLK`, 48 um from its leaf buffer. The clock-tree stage put this `host_clk` synchronizer, placed in the row-B band, on a leaf whose buffer sits in the south band.
 * Slew: 3 pins over 320 ps at SS (worst `wire54477/A`, 370.8 ps) and 1 at TT and FF. The ECO stage's repair timed the nets that it changed without wires (`EST-0027`), so it took its buffering as done. The final stage moved the drivers of those pins to SLVT, which fixed 5 of the 8 pins (`runs/vt_swap.rst`). The stage should estimate the changed nets' wires before it repairs.
 * Flow time: one `make signoff` from an empty build folder takes about 10.5 hours: synthesis to placement 36 min, clock trees 41, global routing 60 to 74, detailed routing 143, the ECO stage 132 (its first two router passes over the whole die take 67 min), final and GDS 25, views 26 and the whole sign-off run 161, against six hours for a release run (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/signoff_run.rst`).
