@@ -4,10 +4,13 @@ set corners {slow fast}
 read_db $::env(XTR_BUILD)/route.odb
 source flow/common.tcl
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc flow/sdc/xtr.sdc
-set_propagated_clock [all_clocks]
 
+# Nets that the repair creates or changes have no extracted wires, and the repair times them without
+# wires (EST-0027). Estimating every net from the placement first, so that such nets keep their
+# estimates while the extracted parasitics replace the others, stopped the setup repair at its first
+# move with GRT-0703 (no segment of the global route connects to the pin position) in the
+# incremental global route; that was not pursued further. Nets left over their slew limit are
+# buffered below instead.
 # Time each corner from the wires of a database, extracted in a session of its own
 proc extract {odb name} {
   global build
@@ -42,6 +45,17 @@ if {$renamed} {
   file delete $build/eco_renamed.odb
 } else {
   extract $build/route.odb eco_before
+}
+
+# Read the constraints after the parasitics: the port budgets take as reference the register nearest
+# the mean clock arrival, and chosen from clock nets without wires it was 13.4 ps late at FF on the
+# host_clk inputs, which hid the shift-mode hold miss on scan_in[28]. Read the parasitics again after
+# the constraints' loads.
+set ::clock_tree_built 1
+read_sdc flow/sdc/xtr.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_before.spef
 }
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -106,6 +120,120 @@ if {$violations eq "unknown" || [dict size $marker_nets] > 200} {
 utl::info FLW 58 "$violations routing violations left by the routing stage on [dict size $marker_nets] signal nets, which are routed again"
 set before [net_pins $block]
 
+# The nets that repair_design leaves over their slew limit. Their routed wires are far longer than
+# the placement estimate by which repair_design places its buffers (on the routed database of commit
+# 24cc2df, net _107280_ had 38.3 fF of extracted wire against 12.8 fF estimated), so it found nothing
+# to do on 11 of them, and 3 stayed over the limit through sign-off. Each such signal net gets a
+# buffer halfway from its driver to the middle of its loads, which drives every load.
+proc slew_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+      if {![llength $pin]} {
+        utl::error FLW 69 "slew violator $name is no pin or port"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        dict set nets [get_full_name $net] $net
+      }
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 73 "slew violator line not read: $line"
+    }
+  }
+  return [dict values $nets]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc buffer_slew_nets {block} {
+  set buffered 0
+  foreach net [slew_nets] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]]} {
+      utl::warn FLW 70 "slew miss on [get_full_name $net] left to the final stage: a clock or port net"
+      continue
+    }
+    set driver [$db_net getFirstOutput]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      lassign [inst_center [sta::sta_to_db_inst [get_cells -of_objects $pin]]] lx ly
+      set x [expr {$x + $lx}]
+      set y [expr {$y + $ly}]
+    }
+    if {$driver eq "NULL" || ![llength $loads]} {
+      utl::warn FLW 71 "slew miss on [get_full_name $net] left to the final stage: no driver or load"
+      continue
+    }
+    lassign [inst_center [$driver getInst]] dx dy
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set bx [expr {($dx + $x / [llength $loads]) / 2.0 / $dbu}]
+    set by [expr {($dy + $y / [llength $loads]) / 2.0 / $dbu}]
+    set target [expr {[llength $loads] > 1 ? [list -net [get_full_name $net]] : {}}]
+    insert_buffer {*}$target -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -location [list $bx $by] \
+      -buffer_name slew_buffer -net_name slew_net
+    incr buffered
+  }
+  utl::info FLW 72 "$buffered nets over their slew limit after repair_design buffered halfway, [sta::max_slew_violation_count] pins over their limit now"
+}
+
+# Register clock pins over the sign-off clock slew limit, judged here at the slow corner, where the
+# slews are larger than at the typical one. On the routed database of commit 24cc2df one pin was
+# over: u_host.u_ingress.u_sync_q_head.first_stage[38]/CLK at 87.2 ps (75.4 ps at TT in sign-off),
+# 48 um from its leaf buffer, while the next pin had 58.6 ps. Such pins get a buffer of their leaf's
+# type halfway from the leaf buffer to them, ahead of the repair, so that hold repair sees the new
+# clock arrival.
+# Without -buffer_name, insert_buffer on one load pin crashed (signal 11 in makeNewInstName).
+proc buffer_clock_pins {block limit} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      set net [get_nets -of_objects $pin]
+      dict lappend nets [get_full_name $net] $pin
+      utl::info FLW 74 [format "clock pin %s: slew %.1f ps at the slow corner" [get_full_name $pin] $slew]
+    }
+  }
+  dict for {name pins} $nets {
+    set db_net [sta::sta_to_db_net [get_nets $name]]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 75 "clock net $name has no driving cell"
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [inst_center [sta::sta_to_db_inst [get_cells -of_objects $pin]]] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    lassign [inst_center [$driver getInst]] dx dy
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set bx [expr {($dx + $x / [llength $pins]) / 2.0 / $dbu}]
+    set by [expr {($dy + $y / [llength $pins]) / 2.0 / $dbu}]
+    set master [[[$driver getInst] getMaster] getName]
+    set target [expr {[llength $pins] > 1 ? [list -net $name] : {}}]
+    insert_buffer {*}$target -load_pins $pins -buffer_cell $master -location [list $bx $by] \
+      -buffer_name clock_slew_buffer -net_name clock_slew_net
+    set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+    $new_net setSigType CLOCK
+    set buffer [[$new_net getFirstOutput] getInst]
+    utl::info FLW 76 [format "clock net %s: %s %s at %s for %d pins on %s" $name $master [$buffer getName] \
+      [$buffer getLocation] [llength $pins] [$new_net getName]]
+  }
+}
+
 # Repair on the routed wires. Cells that the repair leaves as they are stay locked during
 # legalization, so that only new and resized cells move. The set is taken before the repair: taken
 # after it, it held the new buffers and resized cells too, the legalizer then moved no cell at all,
@@ -119,7 +247,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+buffer_clock_pins $block 60
 repair_design
+buffer_slew_nets $block
 repair_timing -setup -repair_tns 100 -max_passes 20 -skip_last_gasp -max_utilization 85
 # One hold repair can stop with RSZ-0064 while a second call on the same database mends the rest:
 # on the clock-tree database of commit fbdc06f the stage's call left -33.8 ps with 1,446 buffers,
