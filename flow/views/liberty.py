@@ -192,7 +192,7 @@ for pin in pins(cell):
     name = pin.name()[1]
     tables = clock_to_output(pin)
     for kind, table in tables.items():
-        edge = "rise" if kind.endswith("rise") else "fall"
+        edge = "rise" if "rise" in kind else "fall"
         if (name, edge) not in flat:
             sys.exit(f"liberty: FAIL {name} {edge} has no flat timing to fit {kind} to")
         arrival, slew, arrival_loaded, slew_loaded, load = flat[(name, edge)]
