@@ -4,14 +4,18 @@ Sheffield-XTR integration notes
 The chip carries four instances of ``xtr``, one per host link, each taken as a hard block with the views below.
 This document is for you if you place and connect those instances, and it gives what the chip must provide at each edge.
 
-The views come from the final database of the flow of commit fd04184, which is not signed off.
-That database is the route of the ECO stage, which has no router violation left (``runs/eco_legalization.rst``), after the threshold-voltage swap of the final stage (``runs/vt_swap.rst``).
-Its sign-off run (``runs/signoff_run.rst``) found every check met but three, each with one or three pins: hold in the ``shift`` mode misses by 4.6 ps at FF on ``scan_in[28]``, one ``host_clk`` register's clock pin has 75.4 ps of slew at TT against 60 ps, and 3 pins are over the 320 ps slew limit at SS.
-``signoff/pending`` lists them with their causes.
-The views were built from this database by ``make views-update`` at commit 0f37bf0, and the figures marked below as from the views run of commit 0f37bf0 come from that run.
+The views come from the final database of the flow, which is not signed off.
+That database is the route of the ECO stage of commit 06eb6f1 after the final stage of commit 24cc2df (``runs/eco_closure.rst``).
+The ECO stage reads the constraints after the parasitics, inserts a clock buffer for the one register clock pin over the slew limit, buffers the nets over their slew limit and adds hold buffers.
+The final stage then swaps threshold voltages and fills the block.
+Its sign-off checks (``signoff run --only slack,clocks,electrical,drc,lvs``, ``runs/eco_closure.rst``) met setup and hold in both modes at every corner (worst +4.0 ps setup at SS, +2.2 ps hold at FF), the clock-pin slew (at most 53.4 ps at TT) and every slew limit.
+One routing short is left, between ``u_xbar.u_return.read_data[349]`` and ``VSS`` on M5 at (115.8, 97.5) um, with DRC failing on rule M5.AUX.3 at that point and LVS reporting that short. The routing check has not run on this database.
+The views were built from this database by ``make views-update`` and committed at commit 24b84a4, and the figures marked below as from the views run of commit 24b84a4 come from that run. Commit a81ce6d fitted the rising transition tables of the Liberty models again from the same timing sessions, since they had been fitted to the falling figures.
 If the database changes before sign-off, the views must be built again from the signed-off one.
 
-The power and IR-drop figures, the read latencies and the bank slacks are from that sign-off run and the ``make checks`` run beside it.
+The power and IR-drop figures and the read latencies are from the sign-off run of commit 0f37bf0 (``runs/signoff_run.rst``), which ran on the previous final database (flow of commit fd04184).
+Power and IR drop were not analysed again on the present database.
+The bank slacks and the check of the Liberty models are from ``make checks`` on the present database (``runs/eco_closure.rst``).
 
 Hand-off views
 --------------
@@ -50,7 +54,7 @@ After a new final database, run ``make views-update``, which copies the new abst
 
 The netlists leave out the taps and fill cells, which have no signal pins.
 The kit has one set of extraction rules, so the three parasitics files hold the same extraction, as sign-off's do.
-The views run of commit 0f37bf0 took about 26 minutes, one OpenROAD session at a time.
+The views run of commit 24b84a4 took 22 minutes, one OpenROAD session at a time.
 Its memory was not measured.
 
 Outline and pins
@@ -61,7 +65,7 @@ The core sits 2.16 um inside the outline on every side.
 The abstract allows mirroring about either axis (``SYMMETRY X Y``) and no rotation, because the pins of each edge are on a layer of that edge's direction.
 Every pin is 0.024 um wide and reaches 0.4 um into the block from the outline.
 
-.. list-table:: Pins by edge, from the views run of commit 0f37bf0
+.. list-table:: Pins by edge, from the views run of commit 24b84a4
    :header-rows: 1
 
    * - Edge
@@ -85,7 +89,7 @@ Every pin is 0.024 um wide and reaches 0.4 um into the block from the outline.
      - none
      -
 
-The abstract and the north pin order of the views run of commit 0f37bf0 are identical to those built from the first full pass, so the outline, the pins and the supply straps have not changed.
+The abstract and the north pin order of the views run of commit 24b84a4 are identical to those built from the first full pass, so the outline, the pins and the supply straps have not changed.
 
 ``xtr_north_pins.txt`` lists the north edge bit by bit, west to east, with each pin's x position, layer, owning channel and the clock that times it.
 The abstract obstructs M1 to M7 and the cuts V1 to V7 over the whole outline, apart from a keep-out of one minimum spacing around each pin on its own layer.
@@ -119,11 +123,11 @@ The positions are the lower edges of the straps from the block's origin.
 Place each instance so that its straps fall on the chip's own M8 and M9 straps, or join them by your own straps with vias of 0.114 um cut pitch between M8 and M9, which the rule deck needs.
 
 The specification allows 2% static drop per rail, and the drops of the chip grid and the block add.
-With every M9 strap of the block held at the ideal supply, the block itself dropped 1.32% on VSS (9.24 mV at TT, 0.7 V, at bank 7) and 1.25% on VDD (8.76 mV, at the microcode SRAM of channel 3), in the sign-off run of commit 0f37bf0.
+With every M9 strap of the block held at the ideal supply, the block itself dropped 1.32% on VSS (9.24 mV at TT, 0.7 V, at bank 7) and 1.25% on VDD (8.76 mV, at the microcode SRAM of channel 3), in the sign-off run of commit 0f37bf0 on the previous final database (flow of commit fd04184).
 That leaves the chip grid 0.68% (4.8 mV) on VSS and 0.75% on VDD, from the bumps down to the block's M9 straps.
 Both drops rest on assumed SRAM powers of 1.5 mW per bank macro and 0.6 mW per microcode macro, so they are estimates.
 
-At the sustained workload (``test=workload``, ``func`` mode, TT) the block took 118.8 mW in the same run: 75.2 mW in the SRAMs, 15.5 mW in the clock network, 20.2 mW in the registers and 7.9 mW in the other logic, with 2.8 mW of leakage among them.
+At the sustained workload (``test=workload``, ``func`` mode, TT) the block took 118.8 mW in the same sign-off run of commit 0f37bf0, on the previous final database: 75.2 mW in the SRAMs, 15.5 mW in the clock network, 20.2 mW in the registers and 7.9 mW in the other logic, with 2.8 mW of leakage among them.
 The SRAM share rests on their typical-only views and the assumed powers, so the total is an estimate, and activity came from a simulation without cell delays, so glitches are left out.
 
 Clocks
@@ -155,7 +159,7 @@ Clocks
 
 The three clocks are asynchronous to each other, and every path between them lies inside the block.
 
-.. list-table:: Insertion delay from the clock pin (ps), views run of commit 0f37bf0
+.. list-table:: Insertion delay from the clock pin (ps), views run of commit 24b84a4
    :header-rows: 1
 
    * - Clock
@@ -166,33 +170,33 @@ The three clocks are asynchronous to each other, and every path between them lie
    * - ``core_clk``
      - SS
      - 373.1
-     - 561.5
-     - 443.8
+     - 561.3
+     - 443.9
    * - ``core_clk``
      - TT
-     - 270.6
-     - 417.6
-     - 325.0
+     - 270.7
+     - 417.1
+     - 325.1
    * - ``core_clk``
      - FF
-     - 210.4
-     - 334.4
+     - 210.5
+     - 333.8
      - 256.6
    * - ``host_clk``
      - SS
-     - 196.9
-     - 262.9
-     - 240.5
+     - 196.0
+     - 262.1
+     - 239.7
    * - ``host_clk``
      - TT
-     - 151.2
-     - 209.7
-     - 182.1
+     - 150.4
+     - 208.8
+     - 181.3
    * - ``host_clk``
      - FF
-     - 124.9
-     - 179.1
-     - 149.0
+     - 124.1
+     - 178.3
+     - 148.2
    * - ``cfg_clk``
      - SS
      - 85.1
@@ -212,7 +216,7 @@ The three clocks are asynchronous to each other, and every path between them lie
 The earliest and latest figures are the rising insertion delays of the Liberty models, taken with an ideal edge at the pin.
 The mean is the one that the port budgets count from, taken as sign-off takes it, with the ``BUFx2_ASAP7_75t_L`` driver of the constraints on the clock pin (7.2 fF on ``core_clk``, 5.7 fF on ``host_clk`` and 6.6 fF on ``cfg_clk`` in the SS model).
 The shift mode has the same figures at SS.
-Whether the port registers of this database lie within the spread about the mean that the budgets assume is judged by the sign-off run recorded in ``runs/signoff_run.rst``.
+In the sign-off checks of this database the port registers lie at most 23.8 ps (``core_clk``), 43.1 ps (``host_clk``) and 7.0 ps (``cfg_clk``) from their clock's mean at SS, within the spread that the budgets assume (``runs/eco_closure.rst``).
 
 Port budgets
 ------------
@@ -260,7 +264,7 @@ The files are in ps and fF, and they name ``BUFx2_ASAP7_75t_L``, so read the kit
 Port timing
 -----------
 
-The worst slack against the budgets in ``func``, from the flat timing of the routed block with its parasitics, the constraints and 5% OCV, in the views run of commit 0f37bf0:
+The worst slack against the budgets in ``func``, from the flat timing of the routed block with its parasitics, the constraints and 5% OCV, in the views run of commit 24b84a4:
 
 .. list-table:: Worst slack (ps)
    :header-rows: 1
@@ -273,27 +277,27 @@ The worst slack against the budgets in ``func``, from the flat timing of the rou
      - Output hold
    * - North (``emu_*``)
      - SS
-     - 118.8 (``emu_sample[177]``)
-     - 51.6
-     - 217.9 (``emu_drive[124]``)
-     - 80.0
+     - 121.3 (``emu_sample[177]``)
+     - 54.8
+     - 215.4 (``emu_drive[124]``)
+     - 76.8
    * - North (``emu_*``)
      - FF
-     - 248.1
-     - 11.2 (``emu_sample[112]``)
+     - 248.2
+     - 11.5 (``emu_sample[112]``)
      - 299.8
-     - 31.2 (``emu_drive[47]``)
+     - 30.9 (``emu_drive[47]``)
    * - South (``ingress_*``, ``egress_*``)
      - SS
-     - 906.2
-     - 16.6 (``ingress_data[114]``)
-     - 1,337.3
-     - 98.1
+     - 906.4
+     - 17.8 (``ingress_data[95]``)
+     - 1,337.2
+     - 97.9
    * - South (``ingress_*``, ``egress_*``)
      - FF
      - 1,170.9
-     - 2.8 (``ingress_data[116]``)
-     - 1,442.8
+     - 5.8 (``ingress_data[113]``)
+     - 1,442.9
      - 48.0
    * - West (``reg_*``)
      - SS
@@ -309,7 +313,7 @@ The worst slack against the budgets in ``func``, from the flat timing of the rou
      - 44.4
 
 Every port meets its budget in ``func`` at both corners, on a database that is not yet signed off.
-The smallest margins are in the hold of the inputs at FF, with 2.8 ps on the south edge, 10.0 ps on the west edge and 11.2 ps on the north edge.
+The smallest margins are in the hold of the inputs at FF, with 5.8 ps on the south edge, 10.0 ps on the west edge and 11.5 ps on the north edge.
 The resets are bounded by 1,176 ps from the port to their synchronizers and met that with 1,115.2 ps to spare at SS (``core_rst_n``), in the same run.
 
 Resets
@@ -402,7 +406,7 @@ Each model is written by ``write_timing_model`` in a session of its own, with on
 
 ``write_timing_model`` takes clock-to-output from the output driver alone, with the load lumped at the driver and without the wire from the driver to the pin.
 On ports with a long wire the result is too early.
-In the views run of commit 0f37bf0, at SS and at the 4 fF of the constraints, the tool wrote a rising clock-to-output of 380.3 ps on ``ingress_ready[3]`` where the flat timing gives 415.8 ps, with a 128.2 ps transition at the pin against 28.7 ps.
+In the views run of commit 24b84a4, at SS and at the 4 fF of the constraints, the tool wrote a rising clock-to-output of 379.6 ps on ``ingress_ready[3]`` where the flat timing gives 415.1 ps, with a 128.2 ps transition at the pin against 28.7 ps.
 ``flow/views/liberty.py`` therefore moves each clock-to-output and transition table onto the flat figures of its pin at no load and at the 4 fF of the constraints, and scales the load term between them, so the tables are exact at those two loads and follow the driver's shape elsewhere.
 The models were written without the input drivers and loads of the constraints, since ``write_timing_model`` counts the driver of the clock pin into every arc and the output load on top of its own table's.
 In ``shift`` the enables of the four channel clock gates are set unknown while the model is written, because OpenSTA passes no clock through an ICG whose enable is held at 1.
@@ -411,7 +415,7 @@ With ideal clocks, OpenSTA places the ideal edge at the block's registers and mo
 
 ``make checks-liberty`` holds each model to the flat timing of the routed block at its corner and mode: every setup, hold and clock-to-output figure, the last at each pin's load, must agree within 2 ps or 2%, whichever is larger.
 It then changes the setup of ``emu_step`` by 20 ps in a copy of the SS model, and passes only if the check fails there.
-On the models of commit 0f37bf0, in ``make checks`` with the parasitics of the sign-off run, it passed in every mode and corner, with 882 setup, 882 hold and 924 clock-to-output figures in ``func`` and 946, 946 and 924 in ``shift``, all within 0.01 ps, and the altered copy failed on the setup of ``emu_step`` (model -219.2 ps against -239.2 ps flat).
+On the models of commit a81ce6d, with the parasitics of the sign-off checks recorded in ``runs/eco_closure.rst``, the check passed in every mode and corner, with 882 setup, 882 hold and 924 clock-to-output figures in ``func`` and 946, 946 and 924 in ``shift``, all within 0.01 ps, and the altered copy failed on the setup of ``emu_step`` (model -219.2 ps against -239.2 ps flat). The check does not compare the transition tables.
 The setup and hold figures come from the same timer and parasitics as the models, and the clock-to-output tables were fitted to the flat figures at 0 and 4 fF, so the check shows that each model belongs to its database, mode and corner and holds what the timer gave, not that the timer is right.
 
 Latency and bank slack
@@ -433,7 +437,7 @@ The figures are from the bench run of the sign-off run of commit 0f37bf0 (``runs
      - 6 for every bank
 
 ``make checks-bank-slack`` gives the worst setup slack at SS of the request paths into each bank and of the return paths out of it, from the extracted parasitics.
-The figures are from ``make checks`` on the final database of the flow of commit fd04184, with the SS parasitics of its sign-off run, and they are estimates because of the SRAM views.
+The figures are from the ``make checks`` run recorded in ``runs/eco_closure.rst``, on the final database of the views above with the SS parasitics of its sign-off checks, and they are estimates because of the SRAM views.
 
 .. list-table:: Worst setup slack per bank at SS (ps)
    :header-rows: 1
@@ -442,52 +446,52 @@ The figures are from ``make checks`` on the final database of the flow of commit
      - Request
      - Return
    * - 0
-     - 27.1
-     - 261.9
+     - 27.0
+     - 261.3
    * - 1
-     - 22.6
-     - 252.6
+     - 22.5
+     - 252.9
    * - 2
      - 34.5
-     - 326.9
+     - 329.2
    * - 3
-     - 27.9
-     - 259.2
+     - 27.8
+     - 264.2
    * - 4
-     - 46.3
-     - 266.4
+     - 47.0
+     - 266.6
    * - 5
-     - 49.9
-     - 290.2
+     - 51.4
+     - 290.6
    * - 6
-     - 4.1
-     - 99.9
+     - 4.0
+     - 99.8
    * - 7
-     - 7.2
-     - 115.2
+     - 7.6
+     - 114.8
    * - 8
-     - 19.5
-     - 227.8
+     - 19.6
+     - 228.3
    * - 9
-     - 16.5
-     - 232.3
+     - 15.6
+     - 233.1
    * - 10
-     - 38.1
-     - 306.3
+     - 38.2
+     - 306.2
    * - 11
-     - 69.5
-     - 333.6
+     - 70.2
+     - 333.3
    * - 12
-     - 100.8
-     - 251.4
+     - 100.1
+     - 250.7
    * - 13
-     - 14.3
-     - 248.4
+     - 13.0
+     - 248.9
    * - 14
-     - 15.2
-     - 112.5
+     - 15.0
+     - 112.3
    * - 15
-     - 5.2
-     - 144.5
+     - 6.3
+     - 144.8
 
-Every bank meets setup at SS on both paths, so the six-cycle latency holds in the layout. The request path into bank 6 has the least margin (4.1 ps), and the east-side banks 6, 7, 14 and 15 have the least on both paths.
+Every bank meets setup at SS on both paths, so the six-cycle latency holds in the layout. The request path into bank 6 has the least margin (4.0 ps), and the east-side banks 6, 7, 14 and 15 have the least on both paths.

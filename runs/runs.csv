@@ -55,3 +55,9 @@ vt_swap,views,,,,,,,"make views-update at commit 0f37bf0, 26 min"
 signoff_run,sign-off,0.004,,-0.005,,0,23696,"signoff run --record at commit 0f37bf0, 161 min: SIGNOFF FAIL (routing, drc, lvs, record fail only on stale pending rows); open: shift hold -4.6 ps at FF on scan_in[28], one clock pin 75.4 ps at TT, 3 slew pins; 118.8 mW, IR 1.32%"
 signoff_run,checks,,,,,,,"make checks beside the run, 42 min: all passed (SLVT 1.5%, bank slack +4.1 ps worst request, north port skew 20.3 ps SS)"
 signoff_run,final (trial),0.004,0,-0.001,,,,"flow/final.tcl with the parasitics read before the constraints, on the same ECO database into a folder of its own: scan_in[28] hold seen, buffer to RVT, -0.8 ps left; not signed off"
+eco_closure,eco,-0.009,,-0.006,,1,,"flow/eco.tcl of commit 06eb6f1 on route.odb, 113 min: constraints after the parasitics (hold -3.8 ps seen before repair), one clock-pin buffer, 14 slew nets buffered halfway, 42 hold buffers, 433 nets routed again; one M5 short left after 40 passes (DRT-1231 once)"
+eco_closure,final,0.004,0,0.002,,1,,"final stage of commit 24cc2df on that ECO database: 247 cells to SL, 73 one step slower, no slew miss; 13 min, GDS 12 min more"
+eco_closure,markers (trial),,,,,1,,"a stage routing the marker's net again from its global route, on the same ECO database: DRT-1231 on two other scan-enable pins in two router sessions, stopped after 35 min, not in the flow"
+eco_closure,views,,,,,,,"make views-update at commit 06eb6f1, 22 min; Liberty transition tables fitted again at commit a81ce6d"
+eco_closure,sign-off (--only),0.004,,0.002,,1,,"signoff run --only slack,clocks,electrical,drc,lvs: slack and electrical met (fail only on stale rows), clocks met (clock pins at most 53.4 ps at TT); drc and lvs fail on the one short"
+eco_closure,checks,,,,,,,"make checks with those parasitics, 28 min: all passed (SLVT 1.5%, bank slack +4.0 ps worst request, north port skew 15.7 ps SS)"

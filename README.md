@@ -8,13 +8,14 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 
 ![Routed layout of xtr at N = 4: M1 to M3 blue, M4 and M5 green, M6 and M7 orange, the supply grid grey, SRAMs as dark blocks, the clock trunk red](runs/xtr_route.png)
 
-The picture is the routed layout of the final database of the flow of commit fd04184 (`runs/vt_swap.rst`), drawn by `flow/layout_picture.py` (`make route-picture`).
+The picture is the routed layout of the final database of the ECO stage of commit 06eb6f1 and the final stage of commit 24cc2df (`runs/eco_closure.rst`), drawn by `flow/layout_picture.py` (`make route-picture`).
 
 **The block is not signed off.**
-The whole sign-off run on the final database of the flow of commit fd04184 (`runs/signoff_run.rst`, at commit 0f37bf0) ended `SIGNOFF FAIL`, but routing, DRC, LVS and record failed only on pending rows that the run showed to be stale, which are now removed.
-Three checks stay open, each on one to three pins: hold in the `shift` mode (-4.6 ps at FF on `scan_in[28]`), the slew of one clock pin at TT (75.4 ps against 60 ps) and the slew of three data pins at SS (worst 370.8 ps against 320 ps).
-`make checks` passed on that database.
-One `make signoff` from an empty build folder takes about 10.5 hours on this machine (stage times in `runs/runs.csv`), so it does not yet fit the six hours that a release run allows, and the database was built across sessions from the stages saved in the build folder (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/vt_swap.rst`).
+On that database, `signoff run --only slack,clocks,electrical,drc,lvs` (`runs/eco_closure.rst`) found setup and hold met in both modes at every corner and no pin over its slew limit, which closes the three checks that the last whole run (`runs/signoff_run.rst`, at commit 0f37bf0) left open; the clock pin slew is now at most 53.4 ps at TT against 60 ps.
+The ECO stage left one short between `u_xbar.u_return.read_data[349]` and a VSS strap on M5, and DRC and LVS fail on it.
+No whole sign-off run has judged this database yet, and the routing, power and IR-drop checks were not run on it.
+`make checks` passed on it.
+One `make signoff` from an empty build folder takes about 10.5 hours on this machine (stage times in `runs/runs.csv`), so it does not yet fit the six hours that a release run allows, and the database was built across sessions from the stages saved in the build folder (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/eco_closure.rst`).
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -34,27 +35,29 @@ Each row names the run that gave its figure.
 | Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -14.9 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.3 ps | `make place` at commit fbdc06f, `runs/empty_build.rst` |
 | Tree-stage setup and hold, SS and FF | met | -2.5 ps setup, -32.7 ps hold (estimated wires; the hold repair stopped with RSZ-0064) | `make cts` at commit fbdc06f, `runs/empty_build.rst` |
 | Global-route setup and hold, SS and FF | met | +0.01 ps setup, +10.0 ps hold, no overflow | `make global-route` at commit fbdc06f, `runs/empty_build.rst` |
-| SLVT share of cells | at most 32% | 1.5% (2,478 of 161,808) | `make checks` on the final database of commit fd04184, `runs/signoff_run.rst` |
-| Routed setup and hold at SS, TT and FF, both modes | met | `func`: setup +4.1 ps (SS), hold +2.1 ps (FF). `shift`: hold -4.6 ps at FF and -1.7 ps at TT on one endpoint | sign-off run at commit 0f37bf0, `runs/signoff_run.rst` |
-| Routing, DRC and LVS | no violation | 0 opens, shorts and rule violations; DRC 0 in 258 rules; LVS 0 shorts and opens | sign-off run at commit 0f37bf0 |
-| Slew and clock-pin slew | 320 ps; 60 ps on clock pins at TT | 3 pins at SS (worst 370.8 ps); one clock pin at 75.4 ps | sign-off run at commit 0f37bf0 |
-| Port registers from the mean clock arrival | 5% of the period or 30 ps (sign-off); 30 ps on the north strip (own check) | 23.9 ps `core_clk` at SS; north strip 20.3 ps at SS and 9.8 ps at FF | sign-off run and `make checks` at commit 0f37bf0 |
-| Bank request and return slack at SS | met | request +4.1 ps (bank 6) to +100.8 ps, return +99.9 ps and more | `make checks` at commit 0f37bf0 |
-| Static IR drop per rail | at most 2% | 1.32% VSS, 1.25% VDD (estimate: SRAM powers assumed) | sign-off run at commit 0f37bf0 |
-| Power at the sustained workload | reported | 118.8 mW at TT (estimate: typical-only SRAM views) | sign-off run at commit 0f37bf0 |
+| SLVT share of cells | at most 32% | 1.5% (2,444 of 161,826) | `make checks` on the final database of `runs/eco_closure.rst` |
+| Routed setup and hold at SS, TT and FF, both modes | met | setup +4.0 ps (`func`, SS), hold +2.2 ps (both modes, FF) | `signoff run --only slack`, `runs/eco_closure.rst` |
+| Routing, DRC and LVS | no violation | one short on M5 (`u_xbar.u_return.read_data[349]` to VSS): DRC M5.AUX.3 twice at that point, LVS 1 short; routing check not run | `signoff run --only drc,lvs`, `runs/eco_closure.rst` |
+| Slew and clock-pin slew | 320 ps; 60 ps on clock pins at TT | no pin over 320 ps at any corner (worst 317.8 ps at SS); clock pins at most 53.4 ps at TT | `signoff run --only electrical,clocks`, `runs/eco_closure.rst` |
+| Port registers from the mean clock arrival | 5% of the period or 30 ps (sign-off); 30 ps on the north strip (own check) | `core_clk` 23.8 ps, `host_clk` 43.1 ps (limit 125 ps), `cfg_clk` 7.0 ps at SS; north strip 15.7 ps at SS and 14.1 ps at FF | `signoff run --only clocks` and `make checks`, `runs/eco_closure.rst` |
+| Bank request and return slack at SS | met | request +4.0 ps (bank 6) to +100.1 ps, return +99.8 ps and more | `make checks`, `runs/eco_closure.rst` |
+| Static IR drop per rail | at most 2% | 1.32% VSS, 1.25% VDD (estimate: SRAM powers assumed), on the previous final database | sign-off run at commit 0f37bf0 |
+| Power at the sustained workload | reported | 118.8 mW at TT (estimate: typical-only SRAM views), on the previous final database | sign-off run at commit 0f37bf0 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model and its generated cases, the crossbar cycle model (`runs/xbar_cycle.rst`), the Murphi models of the queue protocol (`runs/murphi.rst`), the full RTL at N = 4 to 7, the testbench with its throughput goals met, the constraints, the flow stages from synthesis to GDS with scan insertion (32 chains) and clock trees, the crossing list (every one of 3,536 crossings listed by scheme), and the hand-off views (`make views`, `views/`, `doc/integration.rst`).
-On the final database of commit fd04184 the sign-off run passed routing, DRC and LVS (apart from the stale pending rows), `rtl`, `equiv`, `gatesim`, crossings, power, IR drop and the port-register spread of every clock, and `make checks` passed every project check (`runs/signoff_run.rst`).
+The last whole sign-off run, on the previous final database (`runs/signoff_run.rst`), passed routing, DRC, LVS, `rtl`, `equiv`, `gatesim`, crossings, power, IR drop and the port-register spread of every clock.
+On the present final database, slack, clocks, electrical and `make checks` pass (`runs/eco_closure.rst`).
 
 Open, with the main figures (`signoff/pending` has every row):
 
-* Hold in the `shift` mode: -4.6 ps at FF and -1.7 ps at TT from `scan_in[28]` through its input buffer to `u_host.u_ingress.ingress_storage[669]/SI`. The flow's own timing gave this path +8.8 ps at FF, because its stages read the constraints before the parasitics, so the register that the port budgets take as reference was chosen from clock nets without wires and arrived 13.4 ps later than sign-off's (`runs/signoff_run.rst`). The final stage now reads the parasitics first, which leaves this path at -0.8 ps with its buffer at RVT in a trial (not yet signed off); the ECO stage still reads the constraints first, and a hold buffer there is the fix.
-* Clock-pin slew at TT: 75.4 ps against 60 ps on `u_host.u_ingress.u_sync_q_head.first_stage[38]/CLK`, 48 um from its leaf buffer. The clock-tree stage put this `host_clk` synchronizer, placed in the row-B band, on a leaf whose buffer sits in the south band.
-* Slew: 3 pins over 320 ps at SS (worst `wire54477/A`, 370.8 ps) and 1 at TT and FF. The ECO stage's repair timed the nets that it changed without wires (`EST-0027`), so it took its buffering as done. The final stage moved the drivers of those pins to SLVT, which fixed 5 of the 8 pins (`runs/vt_swap.rst`). The stage should estimate the changed nets' wires before it repairs.
-* Flow time: one `make signoff` from an empty build folder takes about 10.5 hours: synthesis to placement 36 min, clock trees 41, global routing 60 to 74, detailed routing 143, the ECO stage 132 (its first two router passes over the whole die take 67 min), final and GDS 25, views 26 and the whole sign-off run 161, against six hours for a release run (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/signoff_run.rst`).
-* The ECO router stops with `DRT-1231` on `g_chan[1].u_chan.u_execute.m_data[22]` SE at the start of every session on this route; the stage routes that net again and goes on, at a cost of about 8 min, and the cause is not traced (`runs/eco_legalization.rst`).
+* One short on M5 between `u_xbar.u_return.read_data[349]` and a VSS strap at (115.8, 97.5) um, 2 nm by 88 nm, which the ECO stage's router left through all 40 of its passes; DRC (M5.AUX.3) and LVS fail on it. A stage that takes the wires off such nets and routes them again was tried and stopped, because each of its router sessions stopped with `DRT-1231` on another scan-enable pin (`runs/eco_closure.rst`).
+* `DRT-1231` (a pin without access point) stops every router session on this route after the routing stage once or more, in each case seen on the SE pin of a scan flop (`m_data[22]`, `header_word[1][31]`, `command_bank[0]`), whose M2 shape in the kit's layout lies 72 nm above the cell's lower edge. The stages route that net again and go on, at about 15 min a stop. The cause in the router is not traced.
+* No whole sign-off run with `--record` has judged the present database, and its routing, power and IR-drop checks have not run; `runs/signoff.csv` is from the previous database.
+* Hold at FF is met by +2.2 ps, below the 4 to 6 ps by which flat timing of a chip has been seen to read a block's hold worse than the block alone, so the chip's flat timing can show hold misses on this block.
+* `make checks-liberty` compares setup, hold and clock-to-output delays only, not the transition tables, so it did not catch the rise-transition fit fixed in commit a81ce6d.
+* Flow time: one `make signoff` from an empty build folder takes about 10.5 hours: synthesis to placement 36 min, clock trees 41, global routing 60 to 74, detailed routing 143, the ECO stage 113 to 132 (its first two router passes over the whole die take 50 to 67 min, at 46 GB however few nets they route), final and GDS 25, views 22 to 26 and the whole sign-off run 161, against six hours for a release run (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/eco_closure.rst`, `runs/signoff_run.rst`).
 
 The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change. One change has been made since: the register bridge no longer repeats an access when `cfg_rst_n` falls during it (review row DR-22, commit d0ae903).
 
