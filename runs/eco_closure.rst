@@ -65,6 +65,8 @@ The final stage of commit 24cc2df then ran on this ECO database (``make gds``, 1
 
 So the flow's own timing, which now reads the constraints after the parasitics in both stages, meets setup by 4.0 ps at SS and hold by 2.2 ps at FF, and sees no slew miss; the ``scan_in[28]`` path is no longer among the worst hold paths.
 
+Where the short comes from. In the final DEF, the net leaves its driver ``_200573_`` (``OR3x1``, output pin at x = 115.785 um) on M3, steps 3 nm east on M4 and rises through a 12 nm M5 segment at x = 115.788 um to M6. A 24 nm M5 wire centred there reaches 115.800 um, where the VSS strap on M5 (115.800 to 115.920 um, the whole height of the die) begins, so the two touch over the 88 nm of the segment and its via pads, and the segment's bends break M5.AUX.3. The driver has not moved since the routing stage, whose route of this output was clean; the ECO stage's ``repair_design`` put a new buffer (``wire71903``) on the net, so the net was routed again, and the router's new access from the pin beside the strap is the fault. A fix has to keep the router off M5 at this pin (a route guide or blockage over the strap's edge, or a driver moved by a site), and each try costs a router session on the whole die.
+
 A stage for the marker, tried and taken out
 -------------------------------------------
 
@@ -152,6 +154,18 @@ The abstract and the north pin order are unchanged, and the Liberty figures move
 While the integration notes were brought up to date from this run, the rise transition tables turned out to be fitted to the falling flat slew: ``flow/views/liberty.py`` took a table as rising only when its name ended in ``rise``, which ``rise_transition`` does not.
 Commit a81ce6d fixes the test and rebuilt the models from the same timing sessions; on ``ingress_ready[5]`` at SS the rise transition at its load went from 28.5 ps to the flat 161.5 ps.
 The Liberty check compares delays only, so it could not catch this.
+
+Pending list checked again
+--------------------------
+
+With the new ``signoff/pending``, ``signoff run signoff/xtr.toml --only drc,lvs,rebuilt --out build/signoff-pending`` gave::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    OPEN  lvs          6 of 7 items passed, 285 s
+    OPEN  drc          3 of 4 items passed, 531 s
+    SIGNOFF PARTIAL xtr (not signed off): 1 passed; open: drc, lvs
+
+The committed views equal those built from this database, and DRC and LVS fail on the short alone, which their rows name.
 
 Open after this run
 -------------------
