@@ -84,7 +84,8 @@ def interpolate(axis, table, load):
 
 
 def model_figures(path):
-    """{(kind, port, edge): (clock, table or value, axis)} from the model's timing groups."""
+    """{(kind, port, edge): (clock, table or value, axis)} from the model's timing groups; kind is
+    setup, hold, output (clock-to-output) or transition (the output's transition)."""
     with open(path) as handle:
         library = parse(tokens(handle.read()))
     cells = [child for child in library[3] if child[0] == "cell"]
@@ -106,13 +107,13 @@ def model_figures(path):
                 if not timing_type.endswith("clock_tree_path"):
                     sys.exit(f"liberty_model: FAIL {port} has an arc of type {timing_type}, which the check does not read")
                 continue
-            kind = kinds[timing_type]
             clock = timing[2].get("related_pin")
             for table in timing[3]:
                 edge = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise",
-                        "cell_fall": "fall"}.get(table[0])
+                        "cell_fall": "fall", "rise_transition": "rise", "fall_transition": "fall"}.get(table[0])
                 if edge is None:
                     continue
+                kind = "transition" if table[0].endswith("_transition") else kinds[timing_type]
                 axis = numbers(table[2].get("index_1", [[]]))
                 figures[(kind, port, edge)] = (clock, numbers(table[2]["values"]), axis)
     return figures
@@ -157,7 +158,7 @@ with open(arguments.flat) as handle:
             continue
         if words[0] == "untimed":
             untimed.append(words[1])
-        elif len(words) == 6 and words[0] in ("setup", "hold", "output"):
+        elif len(words) == 6 and words[0] in ("setup", "hold", "output", "transition"):
             kind, port, clock, edge, value, load = words
             flat[(kind, port, edge)] = (clock, float(value), None if load == "-" else float(load))
         else:
@@ -182,7 +183,7 @@ for key in sorted(set(model) | set(flat)):
     if model_clock != clock:
         failures.append(f"{port} {kind} {edge}: the model relates it to {model_clock}, the flat timing to {clock}")
         continue
-    expected = interpolate(axis, table, load) if kind == "output" else table[0]
+    expected = interpolate(axis, table, load) if kind in ("output", "transition") else table[0]
     difference = expected - value
     allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(value))
     if abs(difference) > allowed:
@@ -190,7 +191,7 @@ for key in sorted(set(model) | set(flat)):
     if kind not in worst or abs(difference) > abs(worst[kind][0]):
         worst[kind] = (difference, port, edge, value)
 
-for kind in ("setup", "hold", "output"):
+for kind in ("setup", "hold", "output", "transition"):
     count = sum(1 for key in model if key[0] == kind)
     if kind in worst:
         difference, port, edge, value = worst[kind]

@@ -101,7 +101,8 @@ foreach port [lsort -dictionary [lmap object [all_inputs] { get_full_name $objec
   }
 }
 
-# Clock-to-output of each output at its load, from the launching clock edge at the clock port
+# Clock-to-output and transition of each output at its load, from the launching clock edge at the
+# clock port
 set outputs 0
 foreach port [lsort -dictionary [lmap object [all_outputs] { get_full_name $object }]] {
   set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $port] max]]
@@ -121,6 +122,10 @@ foreach port [lsort -dictionary [lmap object [all_outputs] { get_full_name $obje
     set edge_time [expr {$clock_edge eq "^" ? 0.0 : [get_property $clock_object period] / 2.0}]
     set value [expr {[$path data_arrival_time] * $ps - $edge_time}]
     puts $channel [format "output %s %s %s %.3f %.3f" $port $clock_name $edge $value $load]
+    # The port's worst transition of that edge (in ps, as get_property gives it), which the model's
+    # rise_transition or fall_transition table gives at the same load
+    puts $channel [format "transition %s %s %s %.3f %.3f" $port $clock_name $edge \
+      [get_property [get_ports $port] slew_max_$edge] $load]
     set timed 1
   }
   if {!$timed} {
