@@ -15,8 +15,10 @@
 #
 # Figures are in ps (the cells' Liberty is read first).
 
+# The hold margin leaves room for the chip's flat timing, which has read a block's hold 4 to 6 ps
+# worse than the block alone; a path whose cells are all R already keeps what it has.
 set vt_setup_margin 4.0
-set vt_hold_margin 2.0
+set vt_hold_margin 6.0
 
 proc vt_of {cell_name} {
   if {[regexp {_ASAP7_75t_(SL|L|R)$} $cell_name - vt]} {
