@@ -1,19 +1,5 @@
 #!/usr/bin/env python3
-# Xtr wire fix: move signal via stacks off the power straps' edges on the routed database
-#
-# The M5 straps of the core grid (flow/pdn.tcl) are 120 nm wide at a 5.4 um pitch, which is 112.5
-# M5 tracks, so every other strap pair has a track whose wire edge falls exactly on the strap's
-# edge. The detailed router treats that track as blocked, but an ECO route can still leave a via
-# stack there (M4 to M6 through a short M5 jog) and keep it as a short through all its passes.
-#
-# This stage finds every signal wire shape on M4 to M7 that lies closer to a power or ground
-# special wire of its layer than the layer's minimum spacing. Each one must be an M5 jog of at most
-# two tracks between a VIA45 and a VIA56 on one x, the pattern that the router leaves there; the
-# stage moves that jog, its two vias and their patches one M5 track away from the strap, so that
-# the M4 and M6 wires that end at the vias get longer or shorter along their own direction. It
-# checks that the moved shapes keep the minimum spacing to every other net's shapes, finds every
-# touch again, and stops with an error if any is left or if a touch is of another pattern. Wires
-# stay as they are elsewhere, so the parasitics change only on the moved nets.
+# Xtr wire fix
 
 import argparse
 import os
@@ -28,6 +14,9 @@ except ImportError:
         sys.exit("wire_fix: FAIL, openroad is not on PATH")
     os.execv(openroad, [openroad, "-python", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
 
+# Half the M5 straps of the core grid sit so that the nearest track on each side touches them (the
+# strap pitch is 112.5 tracks). The ECO router can leave a via stack's M5 jog on such a track as a
+# short through all its passes, so such jogs are moved one track off, and any other touch stops here.
 LAYERS = ("M4", "M5", "M6", "M7")
 JOG_LAYER = "M5"
 BIN = 2000  # database units per index bin
@@ -158,8 +147,7 @@ class Index:
                         yield entry
 
 
-# Power and ground wires of the checked layers. Straps span the die, so they are indexed by the bins
-# along their length only where a signal shape is looked up: keep them in a list per layer instead.
+# Collect the power and ground wires, sorted by x
 straps = {name: [] for name in LAYERS}
 for net in block.getNets():
     if net.getSigType() not in ("POWER", "GROUND"):
@@ -185,7 +173,7 @@ def strap_touches(layer, rect):
     return found
 
 
-# Every signal shape on the checked layers, and the touches
+# Index every signal shape and find the touches
 index = Index()
 decoded = {}
 touches = []
@@ -282,7 +270,7 @@ for name, (net, strap, owner, net_touches) in by_net.items():
     step, moved = move_jog(net, paths, path, strap)
     if any(t[2] not in moved for t in net_touches):
         sys.exit(f"wire_fix: FAIL, {name}: a touching shape is not part of the jog")
-    # The moved shapes keep the spacing to every other net and to the straps
+    # Check the moved shapes against other nets and the straps
     for s_layer, x1, y1, x2, y2, s_path in shapes(paths):
         if s_path not in moved or s_layer not in LAYERS:
             continue
@@ -301,7 +289,7 @@ for name, (net, strap, owner, net_touches) in by_net.items():
         if s_path in moved:
             print(f"  {s_layer} ({x1}, {y1}, {x2}, {y2})")
 
-# Find the touches again on the written wires
+# Find the touches again
 left = 0
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
