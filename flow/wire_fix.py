@@ -31,7 +31,16 @@ db = odb.dbDatabase.create()
 odb.read_db(db, args.odb_in)
 block = db.getChip().getBlock()
 tech = db.getTech()
-spacing = {name: tech.findLayer(name).getSpacing() for name in LAYERS + ("M3",)}
+MAX_TRACKS = 3  # tracks that a jog may move
+
+
+def spacing(layer, a, b):
+    """The LEF's spacing between two rectangles on a layer, from the wider one's width (PRL 0)."""
+    width = max(min(a[2] - a[0], a[3] - a[1]), min(b[2] - b[0], b[3] - b[1]))
+    return tech.findLayer(layer).getSpacing(width, 0)
+
+
+reach = {name: tech.findLayer(name).getSpacing(10 ** 6, 0) for name in LAYERS}
 width = {layer.getName(): layer.getWidth() for layer in tech.getLayers() if layer.getType() == "ROUTING"}
 
 
@@ -166,9 +175,10 @@ for name in straps:
 def strap_touches(layer, rect):
     found = []
     for strap, owner in straps[layer]:
-        if strap[0] > rect[2] + spacing[layer]:
+        if strap[0] > rect[2] + reach[layer]:
             break
-        if gap(rect, strap) < spacing[layer]:
+        distance = gap(rect, strap)
+        if distance < reach[layer] and distance < spacing(layer, rect, strap):
             found.append((strap, owner))
     return found
 
@@ -193,13 +203,13 @@ for net in block.getNets():
             decoded[net.getName()] = paths
 
 print(f"FLW-0090 wire_fix: {signal_nets} routed signal nets, {len(touches)} shapes on "
-      f"{'/'.join(LAYERS)} closer to a power strap than the layer's spacing")
+      f"{'/'.join(LAYERS)} closer to a power strap than the LEF's spacing")
 for net, layer, rect, path, strap, owner in touches:
     print(f"  {net.getName()} {layer} {rect} against {owner} {strap}")
 
 
-def move_jog(net, paths, jog_path, strap):
-    """Move the M5 jog of path jog_path and the vias at its ends one track away from the strap."""
+def move_jog(net, paths, jog_path, strap, tracks):
+    """Move the M5 jog of path jog_path and the vias at its ends some tracks away from the strap."""
     layer, _, items, _, _ = paths[jog_path]
     points = [i for i in items if i[0] == "pt"]
     if layer != JOG_LAYER or len(points) != 2 or points[0][1] != points[1][1]:
@@ -209,7 +219,7 @@ def move_jog(net, paths, jog_path, strap):
     pitch = tech.findLayer(JOG_LAYER).getPitchX() or tech.findLayer(JOG_LAYER).getPitch()
     if abs(points[0][2] - points[1][2]) > 2 * pitch:
         sys.exit(f"wire_fix: FAIL, {net.getName()}: the {JOG_LAYER} jog is longer than two tracks")
-    step = -pitch if strap[0] >= x else pitch
+    step = (-pitch if strap[0] >= x else pitch) * tracks
     vias = []
     for path in paths:
         p_layer, p_items = path[0], path[2]
@@ -267,20 +277,29 @@ for name, (net, strap, owner, net_touches) in by_net.items():
     if len(jogs) != 1:
         sys.exit(f"wire_fix: FAIL, {name}: {len(jogs)} {JOG_LAYER} jogs among its touches")
     layer, rect, path = jogs[0]
-    step, moved = move_jog(net, paths, path, strap)
-    if any(t[2] not in moved for t in net_touches):
-        sys.exit(f"wire_fix: FAIL, {name}: a touching shape is not part of the jog")
-    # Check the moved shapes against other nets and the straps
-    for s_layer, x1, y1, x2, y2, s_path in shapes(paths):
-        if s_path not in moved or s_layer not in LAYERS:
-            continue
-        new = (x1, y1, x2, y2)
-        for other, owner_name in index.near(s_layer, new, spacing[s_layer]):
-            if owner_name != name and gap(new, other) < spacing[s_layer]:
-                sys.exit(f"wire_fix: FAIL, {name}: moved {s_layer} shape {new} is "
-                         f"{gap(new, other):.0f} from {owner_name} {other}")
-        if strap_touches(s_layer, new):
-            sys.exit(f"wire_fix: FAIL, {name}: moved {s_layer} shape {new} still touches a strap")
+
+    # Take the nearest track whose moved shapes clear the straps and every other net
+    for tracks in range(1, MAX_TRACKS + 1):
+        trial = [[p[0], p[1], list(p[2]), p[3], p[4]] for p in paths]
+        step, moved = move_jog(net, trial, path, strap, tracks)
+        if any(t[2] not in moved for t in net_touches):
+            sys.exit(f"wire_fix: FAIL, {name}: a touching shape is not part of the jog")
+        conflicts = []
+        for s_layer, x1, y1, x2, y2, s_path in shapes(trial):
+            if s_path not in moved or s_layer not in LAYERS:
+                continue
+            new = (x1, y1, x2, y2)
+            for other, owner_name in index.near(s_layer, new, reach[s_layer]):
+                if owner_name != name and gap(new, other) < spacing(s_layer, new, other):
+                    conflicts.append(f"{s_layer} {new} {gap(new, other):.0f} from {owner_name} {other}")
+            for other, owner_name in strap_touches(s_layer, new):
+                conflicts.append(f"{s_layer} {new} {gap(new, other):.0f} from {owner_name} {other}")
+        print(f"  {tracks} tracks: {len(conflicts)} conflicts {'; '.join(conflicts[:3])}")
+        if not conflicts:
+            paths = trial
+            break
+    else:
+        sys.exit(f"wire_fix: FAIL, {name}: no track within {MAX_TRACKS} clears the jog")
     encode(net, paths)
     fixed += 1
     print(f"FLW-0091 wire_fix: {name}: {JOG_LAYER} jog at x {(rect[0] + rect[2]) // 2} moved by "
