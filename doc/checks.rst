@@ -31,7 +31,7 @@ Each one prints its progress and its figures, exits non-zero on a miss, and fail
      - every bank has non-negative setup slack on its request and its return paths at SS
    * - Liberty models
      - ``checks/liberty_model.py``
-     - every port's setup, hold and clock-to-output in each committed model (``func`` at SS, TT and FF, ``shift`` at SS) lies within 2% or 2 ps of OpenSTA's flat timing of the final netlist with its parasitics, and a copy with one arc moved by 20 ps fails
+     - every port's setup, hold, clock-to-output and output transition in each committed model (``func`` at SS, TT and FF, ``shift`` at SS) lies within 2% or 2 ps of OpenSTA's flat timing of the final netlist with its parasitics, and a copy with a setup table moved by 20 ps and one with a transition table moved by 20 ps each fail
 
 Running the checks
 ------------------

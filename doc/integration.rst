@@ -4,18 +4,19 @@ Sheffield-XTR integration notes
 The chip carries four instances of ``xtr``, one per host link, each taken as a hard block with the views below.
 This document is for you if you place and connect those instances, and it gives what the chip must provide at each edge.
 
-The views come from the final database of the flow, which is not signed off.
-That database is the route of the ECO stage of commit 06eb6f1 after the final stage of commit 24cc2df (``runs/eco_closure.rst``).
+The views come from the final database of the flow: the route of the ECO stage of commit 06eb6f1, the wire-fix stage of commit 390ed9f and the final stage of commit e8ad54c (``runs/eco_closure.rst``, ``runs/wire_fix.rst``).
 The ECO stage reads the constraints after the parasitics, inserts a clock buffer for the one register clock pin over the slew limit, buffers the nets over their slew limit and adds hold buffers.
-The final stage then swaps threshold voltages and fills the block.
-Its sign-off checks (``signoff run --only slack,clocks,electrical,drc,lvs``, ``runs/eco_closure.rst``) met setup and hold in both modes at every corner (worst +4.0 ps setup at SS, +2.2 ps hold at FF), the clock-pin slew (at most 53.4 ps at TT) and every slew limit.
-One routing short is left, between ``u_xbar.u_return.read_data[349]`` and ``VSS`` on M5 at (115.8, 97.5) um, with DRC failing on rule M5.AUX.3 at that point and LVS reporting that short. The routing check has not run on this database.
-The views were built from this database by ``make views-update`` and committed at commit 24b84a4, and the figures marked below as from the views run of commit 24b84a4 come from that run. Commit a81ce6d fitted the rising transition tables of the Liberty models again from the same timing sessions, since they had been fitted to the falling figures.
-If the database changes before sign-off, the views must be built again from the signed-off one.
+The wire-fix stage (``flow/wire_fix.py``) moves one M5 via stack of ``u_xbar.u_return.read_data[349]`` two tracks (96 nm) away from the edge of a VSS strap, where the ECO router had left a short.
+The final stage then swaps threshold voltages to a hold margin of 6 ps at FF and fills the block.
+The whole sign-off run of commit 390ed9f gave SIGNOFF PASS on this database (``runs/wire_fix.rst``): setup +4.0 ps at SS, hold +2.2 ps at FF in both modes, clock pins at most 53.4 ps at TT, no slew miss, and no routing, DRC or LVS violation.
+Two endpoints stay under the 6 ps hold margin at FF, ``u_host.g_pointer[0].u_q_head_gray.target_held[4]`` at +2.16 ps and ``u_host.g_pointer[1].u_q_head_gray.target_held[2]`` at +5.41 ps.
+The first lies on a path whose cells are all of the slowest threshold voltage already and whose capture clock arrives 50 ps after its launch clock, so the swap cannot widen its margin, and your flat timing of the chip may show less there.
 
-The power and IR-drop figures and the read latencies are from the sign-off run of commit 0f37bf0 (``runs/signoff_run.rst``), which ran on the previous final database (flow of commit fd04184).
-Power and IR drop were not analysed again on the present database.
-The bank slacks and the check of the Liberty models are from ``make checks`` on the present database (``runs/eco_closure.rst``).
+The views were committed at commit e8ad54c from the database before the last wire fix, and built again from the present database beside its sign-off run, where they came out byte for byte the same.
+The figures marked below as from the views run of commit e8ad54c come from the first of those runs.
+The power and IR-drop figures, the read latencies and the port-register spread are from the whole sign-off run of commit 390ed9f (``runs/wire_fix.rst``).
+The bank slacks and the check of the Liberty models are from ``make checks`` on the present database with the parasitics of that sign-off run.
+If the database changes, the views must be built again from the new one.
 
 Hand-off views
 --------------
@@ -65,7 +66,7 @@ The core sits 2.16 um inside the outline on every side.
 The abstract allows mirroring about either axis (``SYMMETRY X Y``) and no rotation, because the pins of each edge are on a layer of that edge's direction.
 Every pin is 0.024 um wide and reaches 0.4 um into the block from the outline.
 
-.. list-table:: Pins by edge, from the views run of commit 24b84a4
+.. list-table:: Pins by edge, from the views run of commit e8ad54c
    :header-rows: 1
 
    * - Edge
@@ -89,7 +90,7 @@ Every pin is 0.024 um wide and reaches 0.4 um into the block from the outline.
      - none
      -
 
-The abstract and the north pin order of the views run of commit 24b84a4 are identical to those built from the first full pass, so the outline, the pins and the supply straps have not changed.
+The abstract and the north pin order of the views run of commit e8ad54c are identical to those built from the first full pass, so the outline, the pins and the supply straps have not changed.
 
 ``xtr_north_pins.txt`` lists the north edge bit by bit, west to east, with each pin's x position, layer, owning channel and the clock that times it.
 The abstract obstructs M1 to M7 and the cuts V1 to V7 over the whole outline, apart from a keep-out of one minimum spacing around each pin on its own layer.
@@ -123,11 +124,11 @@ The positions are the lower edges of the straps from the block's origin.
 Place each instance so that its straps fall on the chip's own M8 and M9 straps, or join them by your own straps with vias of 0.114 um cut pitch between M8 and M9, which the rule deck needs.
 
 The specification allows 2% static drop per rail, and the drops of the chip grid and the block add.
-With every M9 strap of the block held at the ideal supply, the block itself dropped 1.32% on VSS (9.24 mV at TT, 0.7 V, at bank 7) and 1.25% on VDD (8.76 mV, at the microcode SRAM of channel 3), in the sign-off run of commit 0f37bf0 on the previous final database (flow of commit fd04184).
+With every M9 strap of the block held at the ideal supply, the block itself dropped 1.32% on VSS (9.24 mV at TT, 0.7 V, at bank 7) and 1.25% on VDD (8.76 mV, at the microcode SRAM of channel 3), in the whole sign-off run of commit 390ed9f.
 That leaves the chip grid 0.68% (4.8 mV) on VSS and 0.75% on VDD, from the bumps down to the block's M9 straps.
 Both drops rest on assumed SRAM powers of 1.5 mW per bank macro and 0.6 mW per microcode macro, so they are estimates.
 
-At the sustained workload (``test=workload``, ``func`` mode, TT) the block took 118.8 mW in the same sign-off run of commit 0f37bf0, on the previous final database: 75.2 mW in the SRAMs, 15.5 mW in the clock network, 20.2 mW in the registers and 7.9 mW in the other logic, with 2.8 mW of leakage among them.
+At the sustained workload (``test=workload``, ``func`` mode, TT) the block took 118.8 mW in the same run: 75.2 mW in the SRAMs (26.4 mW of it the assumed macro powers), 20.2 mW in the registers and 23.4 mW in the clock network and the other logic, with 2.8 mW of leakage among them.
 The SRAM share rests on their typical-only views and the assumed powers, so the total is an estimate, and activity came from a simulation without cell delays, so glitches are left out.
 
 Clocks
@@ -159,7 +160,7 @@ Clocks
 
 The three clocks are asynchronous to each other, and every path between them lies inside the block.
 
-.. list-table:: Insertion delay from the clock pin (ps), views run of commit 24b84a4
+.. list-table:: Insertion delay from the clock pin (ps), views run of commit e8ad54c
    :header-rows: 1
 
    * - Clock
@@ -216,7 +217,7 @@ The three clocks are asynchronous to each other, and every path between them lie
 The earliest and latest figures are the rising insertion delays of the Liberty models, taken with an ideal edge at the pin.
 The mean is the one that the port budgets count from, taken as sign-off takes it, with the ``BUFx2_ASAP7_75t_L`` driver of the constraints on the clock pin (7.2 fF on ``core_clk``, 5.7 fF on ``host_clk`` and 6.6 fF on ``cfg_clk`` in the SS model).
 The shift mode has the same figures at SS.
-In the sign-off checks of this database the port registers lie at most 23.8 ps (``core_clk``), 43.1 ps (``host_clk``) and 7.0 ps (``cfg_clk``) from their clock's mean at SS, within the spread that the budgets assume (``runs/eco_closure.rst``).
+In the whole sign-off run of commit 390ed9f the port registers lie at most 23.8 ps (``core_clk``), 43.1 ps (``host_clk``) and 7.0 ps (``cfg_clk``) from their clock's mean at SS, within the spread that the budgets assume.
 
 Port budgets
 ------------
@@ -264,7 +265,7 @@ The files are in ps and fF, and they name ``BUFx2_ASAP7_75t_L``, so read the kit
 Port timing
 -----------
 
-The worst slack against the budgets in ``func``, from the flat timing of the routed block with its parasitics, the constraints and 5% OCV, in the views run of commit 24b84a4:
+The worst slack against the budgets in ``func``, from the flat timing of the routed block with its parasitics, the constraints and 5% OCV, in the views run of commit e8ad54c:
 
 .. list-table:: Worst slack (ps)
    :header-rows: 1
@@ -406,23 +407,24 @@ Each model is written by ``write_timing_model`` in a session of its own, with on
 
 ``write_timing_model`` takes clock-to-output from the output driver alone, with the load lumped at the driver and without the wire from the driver to the pin.
 On ports with a long wire the result is too early.
-In the views run of commit 24b84a4, at SS and at the 4 fF of the constraints, the tool wrote a rising clock-to-output of 379.6 ps on ``ingress_ready[3]`` where the flat timing gives 415.1 ps, with a 128.2 ps transition at the pin against 28.7 ps.
+In the views run of commit e8ad54c, at SS and at the 4 fF of the constraints, the tool wrote a rising clock-to-output of 379.6 ps on ``ingress_ready[3]`` where the flat timing gives 415.1 ps, with a 128.2 ps transition at the pin against 28.7 ps.
 ``flow/views/liberty.py`` therefore moves each clock-to-output and transition table onto the flat figures of its pin at no load and at the 4 fF of the constraints, and scales the load term between them, so the tables are exact at those two loads and follow the driver's shape elsewhere.
 The models were written without the input drivers and loads of the constraints, since ``write_timing_model`` counts the driver of the clock pin into every arc and the output load on top of its own table's.
 In ``shift`` the enables of the four channel clock gates are set unknown while the model is written, because OpenSTA passes no clock through an ICG whose enable is held at 1.
 
 With ideal clocks, OpenSTA places the ideal edge at the block's registers and moves each check by the model's insertion delay, so time the models with the chip's clocks propagated.
 
-``make checks-liberty`` holds each model to the flat timing of the routed block at its corner and mode: every setup, hold and clock-to-output figure, the last at each pin's load, must agree within 2 ps or 2%, whichever is larger.
-It then changes the setup of ``emu_step`` by 20 ps in a copy of the SS model, and passes only if the check fails there.
-On the models of commit a81ce6d, with the parasitics of the sign-off checks recorded in ``runs/eco_closure.rst``, the check passed in every mode and corner, with 882 setup, 882 hold and 924 clock-to-output figures in ``func`` and 946, 946 and 924 in ``shift``, all within 0.01 ps, and the altered copy failed on the setup of ``emu_step`` (model -219.2 ps against -239.2 ps flat). The check does not compare the transition tables.
-The setup and hold figures come from the same timer and parasitics as the models, and the clock-to-output tables were fitted to the flat figures at 0 and 4 fF, so the check shows that each model belongs to its database, mode and corner and holds what the timer gave, not that the timer is right.
+``make checks-liberty`` holds each model to the flat timing of the routed block at its corner and mode: every setup, hold, clock-to-output and output transition figure, the last two at each pin's load, must agree within 2 ps or 2%, whichever is larger.
+It then makes two copies of the ``func`` SS model, one with the setup of ``emu_step`` moved by 20 ps and one with the rise transition of ``egress_last`` moved by 20 ps, and passes only if the check fails on each.
+In the ``make checks`` run on the final database of commit e8ad54c with the parasitics of the whole sign-off run of this database, the models of commit e8ad54c passed in every mode and corner, with 882 setup, 882 hold, 924 clock-to-output and 924 transition figures in ``func`` and 946, 946, 924 and 924 in ``shift``, all within 0.01 ps.
+The altered copies failed on the setup of ``emu_step`` (model -219.2 ps against -239.2 ps flat) and on the rise transition of ``egress_last`` (model 51.9 ps against 31.9 ps flat).
+The setup and hold figures come from the same timer and parasitics as the models, and the clock-to-output and transition tables were fitted to the flat figures at 0 and 4 fF, so the check shows that each model belongs to its database, mode and corner and holds what the timer gave, not that the timer is right.
 
 Latency and bank slack
 ----------------------
 
 The bench's latency run (``test=latency`` in ``make function`` and in sign-off's ``bench`` check) reads the latency registers after one uncontended read of every bank by every requester and prints the table below.
-The figures are from the bench run of the sign-off run of commit 0f37bf0 (``runs/signoff_run.rst``), on the RTL, which gave 6 as both the least and the greatest latency.
+The figures are from the bench run of the whole sign-off run of commit 390ed9f (``runs/wire_fix.rst``), on the RTL, which gave 6 as both the least and the greatest latency.
 
 .. list-table:: Read latency in core cycles, requester by bank
    :header-rows: 1
@@ -437,7 +439,7 @@ The figures are from the bench run of the sign-off run of commit 0f37bf0 (``runs
      - 6 for every bank
 
 ``make checks-bank-slack`` gives the worst setup slack at SS of the request paths into each bank and of the return paths out of it, from the extracted parasitics.
-The figures are from the ``make checks`` run recorded in ``runs/eco_closure.rst``, on the final database of the views above with the SS parasitics of its sign-off checks, and they are estimates because of the SRAM views.
+The figures are from the ``make checks`` run on the final database of commit e8ad54c with the SS parasitics of the whole sign-off run of this database, and they are estimates because of the SRAM views.
 
 .. list-table:: Worst setup slack per bank at SS (ps)
    :header-rows: 1
@@ -446,10 +448,10 @@ The figures are from the ``make checks`` run recorded in ``runs/eco_closure.rst`
      - Request
      - Return
    * - 0
-     - 27.0
+     - 27.1
      - 261.3
    * - 1
-     - 22.5
+     - 22.6
      - 252.9
    * - 2
      - 34.5
@@ -471,9 +473,9 @@ The figures are from the ``make checks`` run recorded in ``runs/eco_closure.rst`
      - 114.8
    * - 8
      - 19.6
-     - 228.3
+     - 228.4
    * - 9
-     - 15.6
+     - 15.7
      - 233.1
    * - 10
      - 38.2
@@ -494,4 +496,4 @@ The figures are from the ``make checks`` run recorded in ``runs/eco_closure.rst`
      - 6.3
      - 144.8
 
-Every bank meets setup at SS on both paths, so the six-cycle latency holds in the layout. The request path into bank 6 has the least margin (4.0 ps), and the east-side banks 6, 7, 14 and 15 have the least on both paths.
+Every bank meets setup at SS on both paths, so the six-cycle latency holds in the layout. The request path into bank 6 has the least margin (4.0 ps). The east-side banks 6, 7 and 15 are among the four lowest on both paths, with bank 13 next on the request path and bank 14 on the return path.

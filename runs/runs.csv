@@ -61,3 +61,13 @@ eco_closure,markers (trial),,,,,1,,"a stage routing the marker's net again from 
 eco_closure,views,,,,,,,"make views-update at commit 06eb6f1, 22 min; Liberty transition tables fitted again at commit a81ce6d"
 eco_closure,sign-off (--only),0.004,,0.002,,1,,"signoff run --only slack,clocks,electrical,drc,lvs: slack and electrical met (fail only on stale rows), clocks met (clock pins at most 53.4 ps at TT); drc and lvs fail on the one short"
 eco_closure,checks,,,,,,,"make checks with those parasitics, 28 min: all passed (SLVT 1.5%, bank slack +4.0 ps worst request, north port skew 15.7 ps SS)"
+wire_fix,wire fix,,,,,0,,"make wire-fix at commit d0d73ca on the ECO database: 1 M5 jog moved one track off a VSS strap, 0 touches left, 56 s"
+wire_fix,sign-off (--only),,,,,0,,"signoff run --only drc,lvs on the GDS of commit d0d73ca: both fail only on their stale pending rows, which go"
+wire_fix,final (trial),0.0040,0,0.0022,,,,"final stage in a scratch copy with a 6 ps hold margin: 191 cells one step slower, endpoints under 6 ps at FF from 50 to 2"
+wire_fix,final (trial on route.odb),0.0065,,-0.0003,,,,"the same swap on the database before the ECO: 751 cells to SL, 26 slew misses left; the ECO router stays"
+wire_fix,final,0.0040,0,0.0022,,0,,"final stage of commit e8ad54c (hold margin 6 ps): 247 cells to SL, 191 one step slower; final and GDS 11 min"
+wire_fix,views,,,,,,,"make views-update at commit e8ad54c, 16 min: Liberty models changed, LEF and north pin order equal"
+wire_fix,checks,,,,,,,"make checks with the whole run's parasitics, 26 min beside it: all passed (SLVT 1.5%, bank request +4.0 ps worst, north strip 15.7 ps SS, Liberty transitions within 0.01 ps)"
+wire_fix,sign-off,0.004026,,0.002156,,1,,"signoff run --record at commit e8ad54c, 123 min: 28 passed, routing failed on the jog moved one track (48 nm from a 120 nm VSS strap, the LEF asks 72 nm)"
+wire_fix,wire fix,,,,,0,,"make wire-fix at commit 390ed9f with the LEF's width-dependent spacing: the jog moved two tracks; final and GDS again, views built again beside the sign-off run and equal to the committed ones"
+wire_fix,sign-off,0.004026,,0.002156,,0,,"signoff run --record at commit 390ed9f, 132 min: SIGNOFF PASS, 29 passed; make checks and the floorplan check passed beside it"

@@ -8,15 +8,12 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 
 ![Routed layout of xtr at N = 4: M1 to M3 blue, M4 and M5 green, M6 and M7 orange, the supply grid grey, SRAMs as dark blocks, the clock trunk red](runs/xtr_route.png)
 
-The picture is the routed layout of the final database of the ECO stage of commit 06eb6f1 and the final stage of commit 24cc2df (`runs/eco_closure.rst`), drawn by `flow/layout_picture.py` (`make route-picture`).
+The picture is the routed layout of the final database (ECO stage of commit 06eb6f1, wire-fix stage of commit 390ed9f, final stage of commit e8ad54c), drawn by `flow/layout_picture.py` (`make route-picture`).
 
-**The block is not signed off.**
-On that database, `signoff run --only slack,clocks,electrical,drc,lvs` (`runs/eco_closure.rst`) found setup and hold met in both modes at every corner and no pin over its slew limit, which closes the three checks that the last whole run (`runs/signoff_run.rst`, at commit 0f37bf0) left open; the clock pin slew is now at most 53.4 ps at TT against 60 ps.
-The ECO stage left one short between `u_xbar.u_return.read_data[349]` and a VSS strap on M5, and DRC and LVS fail on it.
-No whole sign-off run has judged this database yet, and the routing, power and IR-drop checks were not run on it.
-`make checks` passed on it.
-One `make signoff` from an empty build folder takes about 10.5 hours on this machine (stage times in `runs/runs.csv`), so it does not yet fit the six hours that a release run allows, and the database was built across sessions from the stages saved in the build folder (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/eco_closure.rst`).
-Every open item stands in `signoff/pending` with its figure.
+**The final database passes sign-off.** The whole `signoff run --record` of commit 390ed9f (`runs/wire_fix.rst`) gave SIGNOFF PASS, with `make checks` and the floorplan check passing beside it, and `signoff/pending` is empty.
+The design is not yet signed off in the project's sense, which needs that verdict from one `make signoff` from a clean checkout with an empty build folder.
+The database was built across sessions from the stages saved in the build folder (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/eco_closure.rst`, `runs/wire_fix.rst`), because one `make signoff` from an empty build folder takes about 9.5 hours on this machine, more than the six hours that a release run allows.
+Release 1.0 has therefore not been made (see Release below).
 
 ## Targets and results
 
@@ -35,31 +32,34 @@ Each row names the run that gave its figure.
 | Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -14.9 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.3 ps | `make place` at commit fbdc06f, `runs/empty_build.rst` |
 | Tree-stage setup and hold, SS and FF | met | -2.5 ps setup, -32.7 ps hold (estimated wires; the hold repair stopped with RSZ-0064) | `make cts` at commit fbdc06f, `runs/empty_build.rst` |
 | Global-route setup and hold, SS and FF | met | +0.01 ps setup, +10.0 ps hold, no overflow | `make global-route` at commit fbdc06f, `runs/empty_build.rst` |
-| SLVT share of cells | at most 32% | 1.5% (2,444 of 161,826) | `make checks` on the final database of `runs/eco_closure.rst` |
-| Routed setup and hold at SS, TT and FF, both modes | met | setup +4.0 ps (`func`, SS), hold +2.2 ps (both modes, FF) | `signoff run --only slack`, `runs/eco_closure.rst` |
-| Routing, DRC and LVS | no violation | one short on M5 (`u_xbar.u_return.read_data[349]` to VSS): DRC M5.AUX.3 twice at that point, LVS 1 short; routing check not run | `signoff run --only drc,lvs`, `runs/eco_closure.rst` |
-| Slew and clock-pin slew | 320 ps; 60 ps on clock pins at TT | no pin over 320 ps at any corner (worst 317.8 ps at SS); clock pins at most 53.4 ps at TT | `signoff run --only electrical,clocks`, `runs/eco_closure.rst` |
-| Port registers from the mean clock arrival | 5% of the period or 30 ps (sign-off); 30 ps on the north strip (own check) | `core_clk` 23.8 ps, `host_clk` 43.1 ps (limit 125 ps), `cfg_clk` 7.0 ps at SS; north strip 15.7 ps at SS and 14.1 ps at FF | `signoff run --only clocks` and `make checks`, `runs/eco_closure.rst` |
-| Bank request and return slack at SS | met | request +4.0 ps (bank 6) to +100.1 ps, return +99.8 ps and more | `make checks`, `runs/eco_closure.rst` |
-| Static IR drop per rail | at most 2% | 1.32% VSS, 1.25% VDD (estimate: SRAM powers assumed), on the previous final database | sign-off run at commit 0f37bf0 |
-| Power at the sustained workload | reported | 118.8 mW at TT (estimate: typical-only SRAM views), on the previous final database | sign-off run at commit 0f37bf0 |
+| SLVT share of cells | at most 32% | 1.5% (2,438 of 161,826) | `make checks` beside the whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
+| Routed setup and hold at SS, TT and FF, both modes | met | setup +4.0 ps (`func`, SS), hold +2.2 ps (both modes, FF) | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
+| Routing, DRC and LVS | no violation | none in routing (no open, short or LEF rule broken), none from the DRC deck on the 128 of 638 windows drawn, and no LVS short or open | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
+| Slew and clock-pin slew | 320 ps; 60 ps on clock pins at TT | no pin over 320 ps at any corner (worst 317.8 ps at SS); clock pins at most 53.4 ps at TT | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
+| Port registers from the mean clock arrival | 5% of the period or 30 ps (sign-off); 30 ps on the north strip (own check) | `core_clk` 23.8 ps, `host_clk` 43.1 ps (limit 125 ps), `cfg_clk` 7.0 ps at SS; north strip 15.7 ps at SS and 14.1 ps at FF | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`, and `make checks` beside it |
+| Bank request and return slack at SS | met | request +4.0 ps (bank 6) to +100.1 ps, return +99.8 ps and more | `make checks` beside the whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
+| Static IR drop per rail | at most 2% | 1.32% VSS, 1.25% VDD (estimate: SRAM powers assumed) | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
+| Power at the sustained workload | reported | 118.8 mW at TT (estimate: typical-only SRAM views) | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model and its generated cases, the crossbar cycle model (`runs/xbar_cycle.rst`), the Murphi models of the queue protocol (`runs/murphi.rst`), the full RTL at N = 4 to 7, the testbench with its throughput goals met, the constraints, the flow stages from synthesis to GDS with scan insertion (32 chains) and clock trees, the crossing list (every one of 3,536 crossings listed by scheme), and the hand-off views (`make views`, `views/`, `doc/integration.rst`).
-The last whole sign-off run, on the previous final database (`runs/signoff_run.rst`), passed routing, DRC, LVS, `rtl`, `equiv`, `gatesim`, crossings, power, IR drop and the port-register spread of every clock.
-On the present final database, slack, clocks, electrical and `make checks` pass (`runs/eco_closure.rst`).
+On the final database, the whole `signoff run --record` of commit 390ed9f (`runs/wire_fix.rst`) passed every check of the command, among them routing, DRC, LVS, slack, clocks, electrical, power and IR drop, and `make checks` passed beside it.
 
-Open, with the main figures (`signoff/pending` has every row):
+Open, with the main figures:
 
-* One short on M5 between `u_xbar.u_return.read_data[349]` and a VSS strap at (115.8, 97.5) um, 2 nm by 88 nm, which the ECO stage's router left through all 40 of its passes; DRC (M5.AUX.3) and LVS fail on it. A stage that takes the wires off such nets and routes them again was tried and stopped, because each of its router sessions stopped with `DRT-1231` on another scan-enable pin (`runs/eco_closure.rst`).
+* Flow time. One `make signoff` from an empty build folder takes about 9.5 hours: synthesis to placement 36 min, clock trees 41, global routing 60 to 74, detailed routing 143, the ECO stage 113 to 132, the wire fix 1, final and GDS 11, views 16 and the whole sign-off run 123 to 132 (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/eco_closure.rst`, `runs/wire_fix.rst`). That is more than the six hours of a release run. The ECO stage's router session takes in every net of the die for a few hundred changed ones (its first pass held 46 GB within 5 minutes), and a trial of the final swap on the database before the ECO left 26 slew misses and a hold miss, so the swap alone cannot replace it (`runs/wire_fix.rst`).
+* Hold at FF is met by +2.2 ps on one endpoint (`u_host.g_pointer[0].u_q_head_gray.target_held[4]`, +5.4 ps on the next, +6.0 ps and more on every other). Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss there. The final swap works to a 6 ps margin, but every cell of that path is already of the slowest threshold voltage and its capture clock arrives 50 ps after its launch clock, so it needs a hold buffer and a routing change.
+* The M5 straps of the core grid stand at 112.5 tracks, so half of them keep six M5 tracks from the signal routing instead of five, with a track whose wire would touch the strap on each side. The ECO router left one short there, which the wire-fix stage moves (`flow/wire_fix.py`); the stage handles only that pattern and stops on any other. Putting the straps on the track grid needs a new power grid and a new route.
 * `DRT-1231` (a pin without access point) stops every router session on this route after the routing stage once or more, in each case seen on the SE pin of a scan flop (`m_data[22]`, `header_word[1][31]`, `command_bank[0]`), whose M2 shape in the kit's layout lies 72 nm above the cell's lower edge. The stages route that net again and go on, at about 15 min a stop. The cause in the router is not traced.
-* No whole sign-off run with `--record` has judged the present database, and its routing, power and IR-drop checks have not run; `runs/signoff.csv` is from the previous database.
-* Hold at FF is met by +2.2 ps, below the 4 to 6 ps by which flat timing of a chip has been seen to read a block's hold worse than the block alone, so the chip's flat timing can show hold misses on this block.
-* `make checks-liberty` compares setup, hold and clock-to-output delays only, not the transition tables, so it did not catch the rise-transition fit fixed in commit a81ce6d.
-* Flow time: one `make signoff` from an empty build folder takes about 10.5 hours: synthesis to placement 36 min, clock trees 41, global routing 60 to 74, detailed routing 143, the ECO stage 113 to 132 (its first two router passes over the whole die take 50 to 67 min, at 46 GB however few nets they route), final and GDS 25, views 22 to 26 and the whole sign-off run 161, against six hours for a release run (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/eco_closure.rst`, `runs/signoff_run.rst`).
 
 The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change. One change has been made since: the register bridge no longer repeats an access when `cfg_rst_n` falls during it (review row DR-22, commit d0ae903).
+
+## Release
+
+Release 1.0 has not been made.
+It needs one `make signoff` from a clean checkout with an empty build folder, compared with this README, and `signoff run signoff/xtr.toml --release` on that run, and the flow takes about 9.5 hours against the six hours of a release run.
+Until then the hand-off views in `views/` come from the best routed database named at the top, and `doc/integration.rst` gives their figures.
 
 ## Using the repository
 
@@ -73,7 +73,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 | `make test-regs` | the register block unit test: a `cfg_rst_n` in every cycle of a write, which must take effect at most once (`tests/unit/regs`) |
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
 | `make place` | the same with scan chains, then buffering and setup repair |
-| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (`flow/eco.tcl`), a threshold-voltage swap that keeps every wire (`flow/vt_swap.tcl`), fill, final views |
+| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (`flow/eco.tcl`), a wire fix that moves signal via stacks off the supply straps' edges (`flow/wire_fix.py`), a threshold-voltage swap that keeps every wire (`flow/vt_swap.tcl`), fill, final views |
 | `make route-picture` | draws the routed metals of `final.gds` into `build/flow/xtr_route.png` |
 | `make views` | the hand-off views from the final database: abstract LEF, Liberty models, netlists, SPEF, assembly SDC and north pin order (`doc/integration.rst`); `make views-update` copies the committed ones into `views/` |
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run`, the floorplan and scan targets on the final database, and `make checks` |
