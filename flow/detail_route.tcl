@@ -6,7 +6,7 @@
 set build $::env(XTR_BUILD)
 read_db $build/global_route.odb
 source flow/common.tcl
-set_thread_count 12
+set_thread_count 14
 
 # Passes: {size offset maze_iterations drc_cost marker_cost fixed_shape_cost marker_decay
 # ripup_mode follow_guide}, with ripup modes 0 at markers, 1 everything, 2 near markers and

@@ -109,6 +109,24 @@ if {$violations eq "0" && $setup >= 0 && $hold >= 0 && [sta::max_slew_violation_
   exit
 }
 
+# On a clean route, try the final stage's threshold-voltage swap first: it keeps every wire, so when
+# it meets setup, hold and slew, the database is passed on without routing. The router's session
+# costs most of this stage's time whatever the number of changed nets (on the route of commit
+# 06eb6f1, 50 min for its first two passes over 433 nets). Where the swap leaves a miss, the
+# repair below starts from the swapped cells.
+if {$violations eq "0"} {
+  source flow/vt_swap.tcl
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
+    utl::info FLW 78 [format "met by the threshold-voltage swap alone: setup %.1f ps, hold %.1f ps; no routing" $setup $hold]
+    write_db $build/eco.odb
+    exit
+  }
+  utl::info FLW 79 [format "after the threshold-voltage swap: setup %.1f ps, hold %.1f ps, %d slew misses; repair and routing follow" \
+    $setup $hold [sta::max_slew_violation_count]]
+}
+
 # The ECO routes its changed nets, and the nets of the last few markers, on a nearly clean route
 # only. On a route with many violations left, the router would take up every violation again, which
 # is the routing stage's work.
@@ -303,7 +321,7 @@ dict for {name entries} $after {
 }
 utl::info FLW 42 "$changed nets to route again"
 global_route -end_incremental -allow_congestion
-set_thread_count 12
+set_thread_count 14
 
 # Route the changed nets, one router step at a time: an incremental pass over the changed nets and
 # the markers around them, then the routing stage's repair passes at the markers (its schedule from

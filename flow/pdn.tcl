@@ -32,7 +32,12 @@ foreach {y0 y1} [list $row_a_y0 [expr {($row_a_y0 + $row_a_y1) / 2}] [expr {($ro
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps stand on the M5 track grid (48 nm from x = 12 nm): each pair sits at the same place
+# against the tracks, 112 tracks apart, and keeps nine tracks from the signal routing, the fewest
+# that a 120 nm strap (72 nm of spacing to a signal wire, by the LEF's width table) allows. At a
+# pitch of 5.4 um (112.5 tracks) every second pair stood half a track off and kept ten, with the wire
+# of the nearest track on each side touching a strap.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
