@@ -14,9 +14,10 @@ except ImportError:
         sys.exit("wire_fix: FAIL, openroad is not on PATH")
     os.execv(openroad, [openroad, "-python", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
 
-# Half the M5 straps of the core grid sit so that the nearest track on each side touches them (the
-# strap pitch is 112.5 tracks). The ECO router can leave a via stack's M5 jog on such a track as a
-# short through all its passes, so such jogs are moved one track off, and any other touch stops here.
+# Signal shapes closer to a supply strap than the LEF's spacing. While half the M5 straps of the core
+# grid stood half a track off the track grid (a pitch of 112.5 tracks), the ECO router left a via
+# stack's M5 jog on the touching track as a short through all its passes. The straps now stand on
+# the grid, and such a jog is still moved to the nearest track that clears; any other touch stops here.
 LAYERS = ("M4", "M5", "M6", "M7")
 JOG_LAYER = "M5"
 BIN = 2000  # database units per index bin
