@@ -44,9 +44,9 @@ if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_f
 # first repair's result does not hold: on the placement of commit 111e99d it left setup at -60.4 ps
 # and hold at -44.5 ps where the repair had reached +0.4 and +10. Slew is repaired again too: on the
 # route of commit 390ed9f, 25 nets were over the slew limit after detailed routing (up to 524.7 ps),
-# each a weak driver (INVx1, OR3x1, a scan flop's QN) or a hold buffer whose final global route ran
-# two to four times its pins' half perimeter (guides over 148 to 411 um for 62 to 98 um), and the
-# detailed routes were as long (115 to 287 um). Only setup and hold had been repaired on these routes.
+# each a weak driver (INVx1, OR3x1, a scan flop's QN) or a hold buffer with pins 62 to 98 um apart,
+# whose final global route ran far beyond that (its guide boxes add up to 148 to 411 um) and whose
+# detailed route was 115 to 287 um long. Only setup and hold had been repaired on these routes.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp -max_utilization 80

@@ -1,0 +1,91 @@
+Flow time: where the stages spend it, and a run from an empty build folder
+==========================================================================
+
+One ``make signoff`` from an empty build folder took about 9.5 hours on this machine (README), against the six hours of a release run.
+This record profiles the clock-tree and global-routing stages command by command, finds the cause of the post-route misses that kept the ECO stage's router session in the flow, and starts a new run from an empty build folder with the fixes.
+
+Profiles of the clock-tree and global-routing stages
+----------------------------------------------------
+
+Both stages were run again, with the scripts of commit b9ab139, on the saved databases of the signed-off build (``place.odb`` and ``cts.odb``), each in a scratch folder of its own, under a wrapper that traces the wall time of each heavy OpenROAD command (8 threads each; for about 20 minutes the two ran beside the new run's global placement, so the machine was oversubscribed then and the times are upper bounds).
+
+Global routing (59 min in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Minutes
+   * - reading the database and constraints
+     - 1.4
+   * - first full global route (ten extra congestion iterations)
+     - 10.8
+   * - ``repair_design`` on the global routes
+     - 8.6
+   * - ``repair_timing -setup``, first round
+     - 3.9
+   * - ``repair_timing -hold``, first round (950 endpoints, 905 buffers, from -36.3 ps at ``u_xbar.g_bank[13].u_bank.u_ram/ce_in``)
+     - 16.5
+   * - second full global route
+     - 10.1
+   * - ``repair_timing -setup``, second round
+     - 1.6
+   * - ``repair_timing -hold``, second round (188 buffers)
+     - 2.6
+   * - antenna check, incremental routes, legalization and reports
+     - about 4
+
+Clock trees (28.5 min in all): about 15 minutes in the project's own tree procedures (the band feeds, the north branch and their delay chains, which time the tree through STA queries), 6.3 min in ``repair_timing -hold`` (4,949 endpoints, 1,446 buffers, stopping at -33.8 ps with ``RSZ-0064``), and about 1.2 min each in ``repair_design``, ``repair_timing -setup``, ``read_sdc`` and the tree builder.
+
+The global-routing stage's first hold repair is its largest part: it repairs what the clock-tree stage's single hold call left (``RSZ-0064``), and each buffer costs it about four times what it costs on placement parasitics (905 buffers in 16.5 min against 1,446 in 6.3 min).
+
+Slew misses after detailed routing
+----------------------------------
+
+On the routed database of the signed-off build (``route.odb``, with the ECO stage's extraction ``eco_before.spef``) 25 nets were over the 320 ps slew limit at SS, up to 524.7 ps.
+A probe read each net's driver, pins, extracted wire capacitance, routed length, and the guides of the global-routing database.
+Each is a weak driver (``INVx1``, ``OR3x1``, ``AND3x1``, a scan flop's ``QN``) or a hold buffer (``BUFx2``) over pins 62 to 98 um apart (half perimeter), whose final global route already ran far beyond that (the lengths of its guide boxes add up to 148 to 411 um), and whose detailed route was 1.5 to 4 times the half perimeter (115 to 287 um, 26 to 127 vias).
+Examples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Half perimeter (um)
+     - Global route guides (um)
+     - Detailed route (um)
+     - Extracted wire (fF)
+     - Slew at SS (ps)
+   * - ``g_chan[3].u_chan.q_tail_pub[12]``
+     - ``INVx1``
+     - 86.0
+     - 253.1
+     - 181.7
+     - 36.3
+     - 524.7
+   * - ``_107280_``
+     - ``NAND2x2``
+     - 73.6
+     - 281.6
+     - 189.2
+     - 38.3
+     - 402.7
+   * - ``_101797_``
+     - ``INVx8``
+     - 69.7
+     - 411.0
+     - 286.8
+     - 49.4
+     - 391.1
+   * - ``net59807``
+     - ``BUFx2`` (hold buffer)
+     - 62.4
+     - 275.9
+     - 196.5
+     - 37.4
+     - 368.9
+
+Over the whole die the extraction gives 0.18 fF of wire per um of routed wire (269.0 pF over 1,500,274 um), the figure that the kit's wire model uses (0.17 fF/um), so the estimate is sound and the misses come from the route lengths.
+The global-routing stage repaired slew only after its first full route; after the second full route, which set these routes, it repaired setup and hold alone.
+The stage now repairs slew after the second full route too (commit 6587465).
