@@ -7,7 +7,7 @@ This record profiles the clock-tree and global-routing stages command by command
 Profiles of the clock-tree and global-routing stages
 ----------------------------------------------------
 
-Both stages were run again, with the scripts of commit b9ab139, on the saved databases of the signed-off build (``place.odb`` and ``cts.odb``), each in a scratch folder of its own, under a wrapper that traces the wall time of each heavy OpenROAD command (8 threads each; for about 20 minutes the two ran beside the new run's global placement, so the machine was oversubscribed then and the times are upper bounds).
+Both stages were run again, with the scripts of commit b9ab139, on the saved databases of the signed-off build (``place.odb`` and ``cts.odb``), each in a scratch folder of its own, under ``flow/profile.tcl``, which prints the wall time of each heavy OpenROAD command (8 threads each; for about 20 minutes the two ran beside the new run's global placement, so the machine was oversubscribed then and the times are upper bounds).
 
 Global routing (59 min in all):
 
