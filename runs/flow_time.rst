@@ -89,3 +89,11 @@ Examples:
 Over the whole die the extraction gives 0.18 fF of wire per um of routed wire (269.0 pF over 1,500,274 um), the figure that the kit's wire model uses (0.17 fF/um), so the estimate is sound and the misses come from the route lengths.
 The global-routing stage repaired slew only after its first full route; after the second full route, which set these routes, it repaired setup and hold alone.
 The stage now repairs slew after the second full route too (commit 6587465).
+
+M5 straps on the track grid
+---------------------------
+
+The detailed route of the signed-off build (``route_drc.rpt``, 40 passes) ended with six markers, three of them M5 shorts between a signal net and a supply strap, at x = 83.592 um (``VDD`` with ``net54467``), 137.400 um (``VSS`` with ``net56524``) and 126.912 um (``VDD`` with ``net44625``), and one M5 spacing marker beside the first.
+With the straps at a pitch of 5.4 um from 2.400 um (``VSS``) and 2.592 um (``VDD``), these are the left edge of strap pair 15, the left edge of pair 25 and the right edge of pair 23: all three in the half of the pairs that stood half a track off the M5 track grid (odd pairs; 112.5 tracks a pitch), where the nearest track's wire touches the strap.
+The ECO stage's router then left one more short of the same kind, which the wire-fix stage moved (``runs/wire_fix.rst``).
+From commit 5f3f58e the pitch is 5.376 um (112 tracks), and every M5 strap of the new power grid that is longer than 100 um (52 ``VSS`` and 52 ``VDD``, read from ``pdn.odb`` of the new run) has its centre on an M5 track, ``(centre - 12 nm) mod 48 nm = 0``.
