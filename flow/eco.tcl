@@ -102,29 +102,44 @@ if {[file exists $build/route_drc.rpt]} {
   close $file
 }
 
+# Register clock pins over the sign-off clock slew limit, judged here at the slow corner, as the
+# repair below judges them
+proc clock_pins_over {limit} {
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Without repair and markers, the routed database is passed on as it is.
-if {$violations eq "0" && $setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
+if {$violations eq "0" && $setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0
+    && [clock_pins_over 60] == 0} {
   utl::info FLW 41 "nothing to repair"
   write_db $build/eco.odb
   exit
 }
 
 # On a clean route, try the final stage's threshold-voltage swap first: it keeps every wire, so when
-# it meets setup, hold and slew, the database is passed on without routing. The router's session
-# costs most of this stage's time whatever the number of changed nets (on the route of commit
-# 06eb6f1, 50 min for its first two passes over 433 nets). Where the swap leaves a miss, the
-# repair below starts from the swapped cells.
+# it meets setup, hold and slew with no clock pin over its limit, the database is passed on without
+# routing. The router's session costs most of this stage's time whatever the number of changed nets
+# (on the route of commit 06eb6f1, 50 min for its first two passes over 433 nets). Where the swap
+# leaves a miss, the repair below starts from the swapped cells.
 if {$violations eq "0"} {
   source flow/vt_swap.tcl
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
+  # The swap changes no clock net, so register clock pins over the limit still need the repair
+  set clock_pins [clock_pins_over 60]
+  if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0 && $clock_pins == 0} {
     utl::info FLW 78 [format "met by the threshold-voltage swap alone: setup %.1f ps, hold %.1f ps; no routing" $setup $hold]
     write_db $build/eco.odb
     exit
   }
-  utl::info FLW 79 [format "after the threshold-voltage swap: setup %.1f ps, hold %.1f ps, %d slew misses; repair and routing follow" \
-    $setup $hold [sta::max_slew_violation_count]]
+  utl::info FLW 79 [format "after the threshold-voltage swap: setup %.1f ps, hold %.1f ps, %d slew misses, %d clock pins over 60 ps; repair and routing follow" \
+    $setup $hold [sta::max_slew_violation_count] $clock_pins]
 }
 
 # The ECO routes its changed nets, and the nets of the last few markers, on a nearly clean route
