@@ -97,3 +97,32 @@ The detailed route of the signed-off build (``route_drc.rpt``, 40 passes) ended 
 With the straps at a pitch of 5.4 um from 2.400 um (``VSS``) and 2.592 um (``VDD``), these are the left edge of strap pair 15, the left edge of pair 25 and the right edge of pair 23: all three in the half of the pairs that stood half a track off the M5 track grid (odd pairs; 112.5 tracks a pitch), where the nearest track's wire touches the strap.
 The ECO stage's router then left one more short of the same kind, which the wire-fix stage moved (``runs/wire_fix.rst``).
 From commit 5f3f58e the pitch is 5.376 um (112 tracks), and every M5 strap of the new power grid that is longer than 100 um (52 ``VSS`` and 52 ``VDD``, read from ``pdn.odb`` of the new run) has its centre on an M5 track, ``(centre - 12 nm) mod 48 nm = 0``.
+
+The run from an empty build folder
+----------------------------------
+
+A new build folder was started empty at 00:41 with the flow of commit 5f3f58e (the M5 straps on the track grid, the ECO stage's swap first, 14 router threads), and the global-routing stage of commit 6587465 (slew repaired again after the second full route): ``make place``, then ``make cts``, then ``make gds views`` in one command.
+Stage times are read from the build folder's files (each stage's key file is written when it starts and its database when it ends).
+The synthesized netlist has the same cell statistics as the signed-off build's; it differs from it in 1,504 lines, all of them the input and output nets of 751 buffers between the carry nets of one channel's execute unit (``g_chan[3].u_chan.u_execute``), which this synthesis and the earlier one connected in a different order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Figures
+   * - synthesis to placement
+     - 27.2
+     - global placement 15.5 of it, beside the two profile runs; placement ends at -0.76 ps setup and +11.47 ps hold (estimated wires), 34,913 um2
+   * - clock trees
+     - 30.6
+     - 10,927 hold buffers (``BUFx2``), +3.67 ps setup and +5.96 ps hold; core_clk mean register latency 456.4 ps (SS) and 261.5 ps (FF)
+   * - global routing
+     - 71.0
+     - first repair: 337 slew misses (747 buffers), hold from -19.5 ps with 29 buffers (``RSZ-0064`` at +2.25 ps); second full route, then 64 slew misses (137 buffers); ends at -1.50 ps setup and +10.00 ps hold, with six pins over the slew limit (up to 399.7 ps) on two nets that ``BUFx4f`` repeaters drive 55 um across bank row B
+   * - detailed routing
+     - 105.6
+     - 14 threads: pin access and track assignment 4.4 min, then passes of 20.3, 28.7, 19.7 and 10.3 min (58,733, 9,224, 7,591 and 971 violations) and twelve short ones; **no violation left after 16 passes**, no antenna violation, peak 47.8 GB (the signed-off build's route: 143 min on 12 threads, 6 markers left after 40 passes, three of them M5 shorts to off-grid straps)
+   * - ECO, first try (stopped)
+     - 14
+     - before the ECO -57.2 ps setup and -5.5 ps hold (extracted); the swap gave +6.6 ps setup but left -1.8 ps hold, 3 slew misses and 16 register clock pins at 61 to 86 ps at SS, so the stage went on to repair and route 55 nets; stopped to add the clock pins to the swap path's gate (commit of this record), and started again

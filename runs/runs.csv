@@ -71,3 +71,10 @@ wire_fix,checks,,,,,,,"make checks with the whole run's parasitics, 26 min besid
 wire_fix,sign-off,0.004026,,0.002156,,1,,"signoff run --record at commit e8ad54c, 123 min: 28 passed, routing failed on the jog moved one track (48 nm from a 120 nm VSS strap, the LEF asks 72 nm)"
 wire_fix,wire fix,,,,,0,,"make wire-fix at commit 390ed9f with the LEF's width-dependent spacing: the jog moved two tracks; final and GDS again, views built again beside the sign-off run and equal to the committed ones"
 wire_fix,sign-off,0.004026,,0.002156,,0,,"signoff run --record at commit 390ed9f, 132 min: SIGNOFF PASS, 29 passed; make checks and the floorplan check passed beside it"
+flow_time,global route (profile),,,,,,,"scripts of commit b9ab139 on the signed-off build's cts.odb under flow/profile.tcl, 8 threads: 59 min, of it two full routes 10.8 and 10.1, repair_design 8.6, first hold repair 16.5 (905 buffers)"
+flow_time,clock tree (profile),,,,,,,"scripts of commit b9ab139 on the signed-off build's place.odb under flow/profile.tcl: 28.5 min, of it about 15 in the tree procedures and 6.3 in the hold repair (1,446 buffers, RSZ-0064 at -33.8 ps)"
+flow_time,placement,-0.00076,-0.00076,0.01147,,,34913,"empty build folder, commit 5f3f58e: synthesis to placement 27.2 min (global placement 15.5 beside the profiles)"
+flow_time,clock tree,0.00367,0,0.00596,,,36295,"30.6 min; 10,927 hold buffers"
+flow_time,global route,-0.0015,-0.0015,0.010,0,,,"commit 6587465 (slew repaired again after the second full route: 64 misses, 137 buffers): 71.0 min, 1,853,836 um, six pins over the slew limit left (up to 399.7 ps)"
+flow_time,detailed route,,,,,0,,"14 threads: 105.6 min, no violation left after 16 passes, no antenna violation, peak 47.8 GB"
+flow_time,eco (first try),0.0066,,-0.0018,,,,"before -57.2 ps setup, -5.5 ps hold; after the swap -1.8 ps hold, 3 slew misses, 16 clock pins 61 to 86 ps at SS, so repair and routing of 55 nets followed; stopped after 14 min to add the clock pins to the swap path's gate"
