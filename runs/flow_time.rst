@@ -126,3 +126,19 @@ The synthesized netlist has the same cell statistics as the signed-off build's; 
    * - ECO, first try (stopped)
      - 14
      - before the ECO -57.2 ps setup and -5.5 ps hold (extracted); the swap gave +6.6 ps setup but left -1.8 ps hold, 3 slew misses and 16 register clock pins at 61 to 86 ps at SS, so the stage went on to repair and route 55 nets; stopped to add the clock pins to the swap path's gate (commit of this record), and started again
+   * - ECO, second try (stopped)
+     - 49
+     - the same repair: two clock slew buffers (``BUFx12`` for 9 and 7 pins), one net buffered halfway, 33 cells legalized, 55 nets routed again; the router stopped twice with ``DRT-1231`` on two scan-enable pins each (below), about 20 min an attempt, and the third attempt was stopped at the end of the session, in its first pass
+
+The ECO router's stops
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each router session after the routing stage has stopped with ``DRT-1231`` (a pin without an access point) on the SE pins of scan flops, in this run on four flops in two attempts, each pair in the first pass, between 30% and 40% of the die, after the pin access step had finished without error:
+
+* ``g_chan[2].u_chan.u_regfile.data[3][31]`` and ``u_xbar.g_queue[2].u_queue.valid[1]`` (first attempt)
+* ``u_xbar.g_queue[5].u_queue.slot_wdata[3][51]`` and ``g_chan[2].u_chan.u_drive.data[2][19]`` (second attempt)
+
+The stage takes the wires off each such net and starts the router again, which finds other SE pins the next time.
+None of these flops was among the cells that the ECO changed, and their threshold-voltage swap cannot be the cause: the SE pin of ``SDFHx1`` has the same shapes in the kit's L, R and SL layouts (an M2 bar from 0.211 to 1.229 um at 36 to 54 nm above the cell's edge, with two V1 cuts).
+The cause inside the router is still not traced.
+The ECO stage is therefore to be run again next session from the saved clean route, followed by the wire-fix, final, GDS, views and sign-off stages.

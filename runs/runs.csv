@@ -78,3 +78,4 @@ flow_time,clock tree,0.00367,0,0.00596,,,36295,"30.6 min; 10,927 hold buffers"
 flow_time,global route,-0.0015,-0.0015,0.010,0,,,"commit 6587465 (slew repaired again after the second full route: 64 misses, 137 buffers): 71.0 min, 1,853,836 um, six pins over the slew limit left (up to 399.7 ps)"
 flow_time,detailed route,,,,,0,,"14 threads: 105.6 min, no violation left after 16 passes, no antenna violation, peak 47.8 GB"
 flow_time,eco (first try),0.0066,,-0.0018,,,,"before -57.2 ps setup, -5.5 ps hold; after the swap -1.8 ps hold, 3 slew misses, 16 clock pins 61 to 86 ps at SS, so repair and routing of 55 nets followed; stopped after 14 min to add the clock pins to the swap path's gate"
+flow_time,eco (second try),0.0066,,-0.0018,,,,"commit eab16a9: the same repair, 55 nets to route; DRT-1231 on two SE pins in each of two router attempts (about 20 min each); stopped in the third attempt at the end of the session"
