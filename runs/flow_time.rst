@@ -133,12 +133,12 @@ The synthesized netlist has the same cell statistics as the signed-off build's; 
 The ECO router's stops
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each router session after the routing stage has stopped with ``DRT-1231`` (a pin without an access point) on the SE pins of scan flops, in this run on four flops in two attempts, each pair in the first pass, between 30% and 40% of the die, after the pin access step had finished without error:
+Each router session after the routing stage has stopped with ``DRT-1231`` (a pin without an access point) on the SE pins of scan flops, in this run on four flops in two attempts, each pair in the first pass (between 10% and 20% of the die in the first attempt, between 30% and 40% in the second), after the pin access step had finished without error:
 
 * ``g_chan[2].u_chan.u_regfile.data[3][31]`` and ``u_xbar.g_queue[2].u_queue.valid[1]`` (first attempt)
 * ``u_xbar.g_queue[5].u_queue.slot_wdata[3][51]`` and ``g_chan[2].u_chan.u_drive.data[2][19]`` (second attempt)
 
 The stage takes the wires off each such net and starts the router again, which finds other SE pins the next time.
-None of these flops was among the cells that the ECO changed, and their threshold-voltage swap cannot be the cause: the SE pin of ``SDFHx1`` has the same shapes in the kit's L, R and SL layouts (an M2 bar from 0.211 to 1.229 um at 36 to 54 nm above the cell's edge, with two V1 cuts).
+Whether the swap or the repair had changed these flops was not read off before the session was stopped; a threshold-voltage swap alone cannot remove an access point, since the SE pin of ``SDFHx1`` has the same shapes in the kit's L, R and SL layouts (an M2 bar from 0.211 to 1.229 um at 36 to 54 nm above the cell's edge, with two V1 cuts).
 The cause inside the router is still not traced.
 The ECO stage is therefore to be run again next session from the saved clean route, followed by the wire-fix, final, GDS, views and sign-off stages.
