@@ -159,6 +159,8 @@ Clocks
      - 35 and 8
 
 The three clocks are asynchronous to each other, and every path between them lies inside the block.
+You may stop ``host_clk`` in mid traffic, and ``cfg_clk`` while the register port is idle, and the block goes on when the clock starts again.
+Nothing in the block waits for a set time on another clock, so a stopped clock only holds back the pointers and handshakes that cross from it.
 
 .. list-table:: Insertion delay from the clock pin (ps), views run of commit e8ad54c
    :header-rows: 1

@@ -193,9 +193,9 @@ A full ring therefore holds back only its own channel.
 While ``ingress_ready[ingress_chan]`` is low, the host may withdraw its beat or present a beat of another channel instead, and it must not wait on a full ring while it holds back beats that other channels need, because a ring is freed only when its channel can play.
 For c of N or more, ``ingress_ready[c]`` is high whenever the FIFO has room, and such beats are accepted and dropped.
 
-A transaction is dropped, up to and including its last beat, when its channel is N or more or its length exceeds the queue ring size or ``MAX_TXN``.
+A transaction is dropped, up to and including its last beat, when its channel is N or more or its length exceeds the limit, which is the smaller of the queue ring size and ``MAX_TXN``.
 Each dropped transaction increments ``DROP_COUNT``.
-The beats of a dropped transaction are accepted, so the port never blocks on it, and the ring space it took is given back.
+From the beat that takes it past the limit, the beats of a dropped transaction are accepted without waiting for ring room, and the ring space that its earlier beats took is given back.
 
 Host egress
 -----------
@@ -203,6 +203,7 @@ Host egress
 A beat transfers at a ``host_clk`` edge where ``egress_valid`` and ``egress_ready`` are both high.
 Each response record is sent whole, as consecutive beats with ``egress_chan`` set to its channel, and ``egress_last`` high on its final beat.
 Word ``2i`` of the record is ``egress_data[63:0]`` of beat i and word ``2i+1`` is ``egress_data[127:64]``, so the header is in the low half of the first beat.
+Once ``egress_valid`` is high, it and the beat hold until the beat is taken, unless a reset closes the link.
 Records of different channels never interleave.
 The channels with published records are served in round robin, one record each.
 The block reads up to 16 beats ahead into its egress FIFO, so while published records wait and ``egress_ready`` is high, a beat is sent in every ``host_clk`` cycle except where bank conflicts hold the reads back for longer than the FIFO covers.
@@ -241,7 +242,7 @@ Global registers (page 0):
      - ``MAX_TXN``
      - RW
      - 256
-     - largest transaction in words (32 to 1,024); a write above the smallest queue ring size is refused, so every queue ring can hold the largest transaction
+     - largest transaction in words. A write outside 32 to 1,024, or above the smallest queue ring size, is refused, so every queue ring can hold the largest transaction. A transaction already on the link when the value changes is judged against the old or the new value.
    * - 0x0002
      - ``STATUS``
      - RO
@@ -261,12 +262,12 @@ Global registers (page 0):
      - ``STALL_COUNT``
      - RO, write clears
      - 0
-     - core cycles with ``emu_stall`` high, modulo 2^32
+     - core cycles with ``emu_stall`` high, not counting those in which reset holds it high, modulo 2^32
    * - 0x0006
      - ``PERF_CTRL``
      - WO
      -
-     - write 1: clear every performance counter and start counting; write 2: stop counting (the counters hold)
+     - write 1: clear every performance counter and start counting; write 2: stop counting (the counters hold); reads 0
    * - 0x0007
      - ``CYCLE_COUNT``
      - RO
@@ -286,6 +287,7 @@ Global registers (page 0):
 Requester r is channel r for r below N, the host write requester for N and the host read requester for N+1.
 The latency probe of a requester measures one request at a time: the first request that issues while no probe is pending, up to its response (same tag and kind).
 The figure is exact while the requester has one request outstanding, which is how the testbench's latency run uses it.
+With more outstanding, the response of an older request with the same tag and kind can end the probe, and the figure can then be lower than any request's latency.
 
 Channel registers (page ``c+1``, offsets):
 
@@ -301,17 +303,17 @@ Channel registers (page ``c+1``, offsets):
      - ``CTRL``
      - RW
      - 0
-     - bit 0 enable; bit 1 restart (write 1: the sequencer starts again at address 0 with its pipeline, drive buffer, BFM queue and loop counters cleared, and the halted and error bits cleared; reads 0)
+     - bit 0 enable; bit 1 restart (write 1: the halted and error bits are cleared, and once the instructions already past decode have finished, which they do only while enable is set, the sequencer starts again at address 0 with its pipeline, drive buffer, BFM queue and running BFM command, and loop counters cleared; reads 0)
    * - 0x001
      - ``STATUS``
      - RO
      - 0
-     - bit 0 running, bit 1 halted, bit 2 illegal instruction, bit 3 stall flag, bit 4 refused write, bits 15:8 program counter of the instruction in execute
+     - bit 0 running, bit 1 halted, bit 2 illegal instruction, bit 3 stall flag, bit 4 refused write (the latest write to this channel's page was refused), bits 15:8 program counter of the latest instruction to enter execute (once the channel has halted, of the ``HALT`` or illegal instruction)
    * - 0x002
      - ``QBASE``
      - RW
      - ``512c``
-     - queue ring base word address
+     - queue ring base word address, from bits 11:0 of the value written (higher bits are ignored)
    * - 0x003
      - ``QSIZE``
      - RW
@@ -321,7 +323,7 @@ Channel registers (page ``c+1``, offsets):
      - ``RBASE``
      - RW
      - ``512c + 256``
-     - response ring base word address
+     - response ring base word address, from bits 11:0 of the value written (higher bits are ignored)
    * - 0x005
      - ``RSIZE``
      - RW
@@ -384,7 +386,7 @@ Where requests meet
    * - Write to ``QBASE``, ``QSIZE``, ``RBASE`` or ``RSIZE`` while the channel is enabled, or while its queue ring holds words, or with a size below ``MAX_TXN`` for ``QSIZE``, or an invalid size
      - refused: acknowledged, unchanged, refused-write bit set
    * - ``CTRL`` enable cleared while the channel runs
-     - the sequencer and the BFM engine stop where they are (outstanding crossbar returns are still taken); steps are ignored by the channel and its pins hold; setting enable again resumes
+     - the sequencer and the BFM engine stop where they are (outstanding crossbar returns are still taken); steps are ignored by the channel and its pins hold; setting enable again resumes. The stall flag keeps following the stall rule, so a channel stopped while its commands owe drive words can hold ``emu_stall`` high until it is enabled again or a restart has cleared those commands.
    * - A step while ``emu_stall`` is high
      - served like any other step
    * - A step while the channel is disabled or in reset
@@ -394,7 +396,7 @@ Where requests meet
    * - Ring size change
      - only while the channel is disabled and its queue ring is empty (see above); ring positions continue, and the new size applies from the next access
    * - ``core_rst_n`` alone in mid-transfer
-     - every channel, the crossbar, the rings and the registers are reset; the host side sees the reset, clears its FIFO sides and reloads every credit to the full ring, drops the rest of any transaction already started (up to its last beat), and keeps ``ingress_ready`` and ``egress_valid`` low until the core side is out of reset and the drain has been synchronized back; a record partly sent on egress is cut off without ``egress_last``
+     - every channel, the crossbar, the rings and the registers are reset; the host side sees the reset, clears its FIFO sides and reloads every credit to the full ring, drops the rest of any transaction already started (up to its last beat), and keeps ``ingress_ready`` and ``egress_valid`` low until the core side is out of reset and the drain has been synchronized back; a record partly sent on egress is cut off without ``egress_last``. A register access raised during the reset, or cut by it before the core side has answered it, is performed and acknowledged after the reset, even if a write had already taken effect before. An access that the core side had answered is not repeated, the reset clears what it wrote unless that was microcode, and its acknowledge can still come in the first two ``cfg_clk`` cycles of the reset.
    * - ``host_rst_n`` alone in mid-transfer
      - the host side is reset; the core side stops both host requesters, waits for their outstanding requests, rewinds unpublished queue tails (every transaction not yet published is lost, including whole ones still in the ingress FIFO), clears both FIFOs, and reloads the credits from the published pointers; queued transactions survive and a partly sent record is sent again whole
    * - ``cfg_rst_n`` alone in mid-transfer

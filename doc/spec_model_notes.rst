@@ -20,8 +20,7 @@ Sequencer
 
 The body of a loop with a count of 0 is skipped up to and including its end instruction.
 When the end instruction of a loop is reached with a count of 1, the loop falls through and its counter becomes inactive.
-Branch conditions 6 and 7 are never taken.
-Data registers are 0 after reset, but the test programs set every register before they use it.
+The test programs set every data register before they use it.
 
 Records and host
 ----------------
@@ -31,7 +30,6 @@ Each part takes the next sequence number.
 
 An ingress beat that would take its transaction above the smaller of ``QSIZE`` and ``MAX_TXN`` marks the transaction as oversize.
 That beat is accepted even when the channel has no credit left, and the transaction is dropped up to its last beat.
-A write to ``MAX_TXN`` above the smallest queue ring size is refused, so that every ring can hold the largest transaction.
 
 Programs with timing-independent results
 ----------------------------------------
@@ -47,4 +45,4 @@ The test programs therefore keep these rules:
 * ``END`` takes its user field from the instruction, so a program that plays many transactions stores the transaction's header in its record.
 
 The testbench starts stepping after every enable write has been acknowledged, and in the latency run it issues each step only after the previous access has returned.
-The register writes of a case go only to channels that receive no ingress, because a ring register write is refused while the queue ring holds words.
+The register writes of a case go only to channels that receive no ingress, because a ring register write is refused while either of the channel's rings holds words.

@@ -38,7 +38,7 @@ Parameters and sizes
      -
    * - Data registers
      - 4 of 64 bits per channel (``d0`` to ``d3``)
-     -
+     - 0 after reset, kept through a restart
    * - Loop counters
      - 4 of 16 bits per channel (``c0`` to ``c3``)
      -
@@ -274,6 +274,7 @@ Pipeline
 ~~~~~~~~
 
 Fetch presents the program counter to the microcode SRAM, and the instruction is decoded in the next cycle.
+The program counter wraps from 255 to 0.
 Decode reads the data registers and checks the scoreboard.
 Results of execute, memory and writeback are forwarded to decode, so an instruction that uses the result of the one before it does not wait.
 Branches are resolved in execute.
@@ -440,7 +441,7 @@ ALU functions (``imm`` zero-extended unless stated):
      - ``ADD``
      - ``d[ra] + d[imm[1:0]]``
 
-Branch conditions: 0 always, 1 ``d[ra] == 0``, 2 ``d[ra] != 0``, 3 ``d[ra][63] == 1``, 4 the queue has no published word that is not yet requested, 5 it has one.
+Branch conditions: 0 always, 1 ``d[ra] == 0``, 2 ``d[ra] != 0``, 3 ``d[ra][63] == 1``, 4 the queue has no published word that is not yet requested, 5 it has one, 6 and 7 never.
 Conditions 4 and 5 are evaluated in execute.
 
 BFM engine

@@ -25,9 +25,9 @@ Each row names the run that gave its figure.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Channel-to-bank read latency, every requester and bank pair | at most 6 cycles, all equal | 6 to 6 cycles | bench `test=latency` |
-| Lowest channel's crossbar accesses per core cycle | at least 95% | 99.5% | bench `test=workload` |
-| Host ingress beats per host cycle | at least 95% | 100% | bench `test=workload` |
-| Host egress beats per host cycle | at least 95% | 96.7% | bench `test=workload` |
+| Lowest channel's crossbar accesses per core cycle at N = 4 | at least 95% | 99.5% | bench `test=workload` |
+| Host ingress beats per host cycle at N = 4 | at least 95% | 100% | bench `test=workload` |
+| Host egress beats per host cycle at N = 4 | at least 95% | 96.7% | bench `test=workload` |
 | Bench coverage of the RTL | 90% of lines and branches | 98.6% of lines, 98.2% of branches | `signoff run --only coverage` at commit 169f85d, and in CI |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only design,bench,mutants`, `runs/mutants.rst` |
 | Cells, planned size about 127,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 126,618 | flow synthesis at commit 0ac133c |
