@@ -17,6 +17,9 @@ Each one prints its progress and its figures, exits non-zero on a miss, and fail
    * - Four-state reset
      - ``checks/four_state.py``
      - no control output is X or Z after each reset
+   * - Reset reach
+     - ``checks/reset_reach.py``
+     - no reset that asserts asynchronously reaches the next state of a flop of its clock that it does not clear
    * - SLVT share
      - ``checks/slvt_share.py``
      - at most 32% of the standard cells are SLVT
@@ -51,6 +54,8 @@ Each check also has its own target.
      - the cell models, the netlist and the scan shift simulation
    * - ``checks-four-state``
      - the four-state simulation of the RTL
+   * - ``checks-reset-reach``
+     - the reset reach of the RTL
    * - ``checks-slvt``, ``checks-bands``
      - the SLVT share and the band utilization
    * - ``checks-port-skew-slow``, ``checks-port-skew-fast``
@@ -109,6 +114,16 @@ Checking of a clock domain starts when its power-up reset has lasted its minimum
 
 A read that is not acknowledged within 2 us also fails the check.
 Note that Icarus must elaborate the RTL as written, and it does not accept variable indices on both dimensions of a multi-dimensional packed array.
+
+Reset reach
+-----------
+
+Each reset synchronizer asserts its reset asynchronously, at any point of its clock's cycle.
+A flop that the reset clears ends up cleared whatever it captures at that edge, but a flop that it does not clear could capture a next state in which only some bits have changed.
+The script reads the RTL with Yosys, flattens it and walks back from the data, enable and reset inputs of every flop through the logic, stopping at flops and kit cells.
+It names a miss wherever a reset synchronizer's output reaches a flop of the same clock that is not cleared whenever that reset is asserted, which is the case unless the flop's synchronous reset is the reset itself, through inversions and OR gates.
+The registered reset copies are kit cells, so a reset may reach them, and flops of other clocks are left to the crossing check.
+Its bad input (``tests/cases/checks/host_reset_direct.json``) connects the host unit's egress and ingress straight to the synchronizer's reset again, and the check must name the egress sent pointer.
 
 Layout and timing figures
 -------------------------

@@ -383,7 +383,7 @@ Where requests meet
      - refused: the write is acknowledged, the microcode is unchanged, and the channel's refused-write bit is set
    * - Register read of the microcode of a running channel
      - takes one fetch slot; the channel's program is unaffected except for one cycle of delay
-   * - Write to ``QBASE``, ``QSIZE``, ``RBASE`` or ``RSIZE`` while the channel is enabled, or while its queue ring holds words, or with a size below ``MAX_TXN`` for ``QSIZE``, or an invalid size
+   * - Write to ``QBASE``, ``QSIZE``, ``RBASE`` or ``RSIZE`` while the channel is enabled, or while either of its rings is in use, or with a size below ``MAX_TXN`` for ``QSIZE``, or an invalid size. The queue ring is in use from the edge that accepts a beat for it until the beat's transaction has been published and read, and the response ring while a record is open, unpublished or not yet sent. A beat accepted less than about 10 ns before the write may not be seen, and its transaction is then written whole at the new value.
      - refused: acknowledged, unchanged, refused-write bit set
    * - ``CTRL`` enable cleared while the channel runs
      - the sequencer and the BFM engine stop where they are (outstanding crossbar returns are still taken); steps are ignored by the channel and its pins hold; setting enable again resumes. The stall flag keeps following the stall rule, so a channel stopped while its commands owe drive words can hold ``emu_stall`` high until it is enabled again or a restart has cleared those commands.
@@ -394,11 +394,11 @@ Where requests meet
    * - A step that finds no loaded drive word
      - underrun: pins hold, the command does not advance, ``UNDERRUN`` counts it
    * - Ring size change
-     - only while the channel is disabled and its queue ring is empty (see above); ring positions continue, and the new size applies from the next access
+     - only while the channel is disabled and both of its rings are out of use (see above); ring positions continue, and the new size applies from the next access
    * - ``core_rst_n`` alone in mid-transfer
      - every channel, the crossbar, the rings and the registers are reset; the host side sees the reset, clears its FIFO sides and reloads every credit to the full ring, drops the rest of any transaction already started (up to its last beat), and keeps ``ingress_ready`` and ``egress_valid`` low until the core side is out of reset and the drain has been synchronized back; a record partly sent on egress is cut off without ``egress_last``. A register access raised during the reset, or cut by it before the core side has answered it, is performed and acknowledged after the reset, even if a write had already taken effect before. An access that the core side had answered is not repeated, the reset clears what it wrote unless that was microcode, and its acknowledge can still come in the first two ``cfg_clk`` cycles of the reset.
    * - ``host_rst_n`` alone in mid-transfer
-     - the host side is reset; the core side stops both host requesters, waits for their outstanding requests, rewinds unpublished queue tails (every transaction not yet published is lost, including whole ones still in the ingress FIFO), clears both FIFOs, and reloads the credits from the published pointers; queued transactions survive and a partly sent record is sent again whole
+     - the host side is reset from the second ``host_clk`` edge after ``host_rst_n`` falls, so ``ingress_ready`` and ``egress_valid`` can still be high at the first two edges, and a beat that transfers there counts as taken (an ingress beat is then lost with its transaction); the core side stops both host requesters, waits for their outstanding requests, rewinds unpublished queue tails (every transaction not yet published is lost, including whole ones still in the ingress FIFO), clears both FIFOs, and reloads the credits from the published pointers; queued transactions survive and a partly sent record is sent again whole
    * - ``cfg_rst_n`` alone in mid-transfer
      - the register port's handshake state is reset; an access in flight takes effect once or not at all; ``reg_ack`` is low until ``cfg_rst_n`` is released and the port is idle; a ``reg_req`` that is still high when the port leaves reset is taken as a new access, so the master must drop it during the reset if the access must not be repeated
    * - An access in the first cycle after a reset ends

@@ -161,7 +161,12 @@ The credits need each channel's ring size and transaction limit in beats.
 The link controller captures the snapshot when it sees the toggle and toggles its acknowledge back.
 The snapshot is reloaded only after the acknowledge returns, so it is stable for two ``host_clk`` cycles before every capture.
 The loop repeats without a pause, so the ``host_clk`` copy is a few ``host_clk`` cycles old.
-The sizes change only while a channel is disabled with an empty queue, so a copy that old is harmless.
+The sizes change only while a channel is disabled and no beat of its queue ring is on its way or waiting, so a copy that old is harmless.
+
+A ring register write is refused while a beat of that ring is anywhere between the port and its publication.
+``u_ingress`` flags each channel that has beats accepted past its published tail, or entries in the FIFO that ``u_write`` has not finished, and the flags cross as levels.
+``u_write`` adds the beats in its two stages, the positions written and not yet published, and the writes of a dropped transaction that are not yet acknowledged.
+A dropped transaction gives its credits back when its mark enters the FIFO, so the FIFO entries and the outstanding writes cover its beats until they are done.
 
 Crossings
 ~~~~~~~~~
@@ -201,6 +206,9 @@ Every crossing of the host unit is listed below, with instance names inside ``u_
    * - ``g_pointer[c].u_q_tail_gray.gray``
      - ``u_ingress.u_sync_q_tail``
      - Gray beat count, 10 bits a channel, one step a cycle
+   * - ``u_ingress.queue_busy``
+     - ``u_write.u_sync_ingress_busy``
+     - level, one bit a channel
    * - ``u_drain.drain_req``
      - ``u_link.u_sync_drain_req``
      - level of a four-phase handshake

@@ -593,7 +593,9 @@ Every copy is a single flop, so all units enter and leave reset at the same edge
 After ``core_rst_n`` falls, every unit is reset at the second ``core_clk`` edge, and ``emu_drive`` and ``emu_stall`` hold their reset values from that edge on.
 After ``core_rst_n`` rises, the units are still reset at the third edge and run from the fourth.
 The copies are kit flip-flops inside ``xtr_reset_copy``, because synthesis would merge equal inferred flops back into one.
-The ``host_clk`` and ``cfg_clk`` resets reach a few hundred flops within their own bands, so they are taken straight from their synchronizers.
+The ``cfg_clk`` reset reaches a few hundred flops within its own band, so it is taken straight from its synchronizer.
+The host unit registers one copy of ``host_rst`` on ``host_clk`` for its ``host_clk`` side, because the reset asserts asynchronously and some of those flops, the pointers that ``core_clk`` reads, are not cleared by it.
+A reset that asserts asynchronously must reach only flops that it clears, so that none captures a next state half changed by it, and ``make checks-reset-reach`` checks this on the RTL.
 
 .. list-table::
    :header-rows: 1

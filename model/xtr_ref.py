@@ -168,6 +168,9 @@ class Channel:
     def queue_words(self):
         return self.qtail - self.qhead
 
+    def response_words(self):
+        return self.rwrite - self.rhead
+
     def update_queue_head(self):
         self.qhead = min(self.qoutstanding) if self.qoutstanding else self.qread
 
@@ -667,7 +670,7 @@ class Block:
             return
         channel = self.channels[channel_index]
         if offset in (REG_QBASE, REG_QSIZE, REG_RBASE, REG_RSIZE):
-            if channel.enabled or channel.queue_words():
+            if channel.enabled or channel.queue_words() or channel.response_words():
                 self.refused.append(address)
                 return
             if offset in (REG_QSIZE, REG_RSIZE) and not valid_ring_size(data):

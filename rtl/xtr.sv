@@ -87,6 +87,8 @@ module xtr
   logic [NUM_CHANNELS*16-1:0]  q_head_pub;
   logic [NUM_CHANNELS*16-1:0]  r_tail_pub;
   logic [NUM_CHANNELS*16-1:0]  r_head_pub;
+  logic [NUM_CHANNELS-1:0]     queue_busy;
+  logic [NUM_CHANNELS-1:0]     record_busy;
   logic                        drop_event;
 
   logic [NUM_CHANNELS-1:0]     ucode_req;
@@ -179,6 +181,8 @@ module xtr
     .q_head_pub     (q_head_pub),
     .r_tail_pub     (r_tail_pub),
     .r_head_pub     (r_head_pub),
+    .queue_busy     (queue_busy),
+    .record_busy    (record_busy),
     .ucode_req      (ucode_req),
     .ucode_write    (ucode_write),
     .ucode_addr     (ucode_addr),
@@ -233,6 +237,7 @@ module xtr
       .q_head_pub    (q_head_pub[c*16 +: 16]),
       .r_tail_pub    (r_tail_pub[c*16 +: 16]),
       .r_head_pub    (r_head_pub[c*16 +: 16]),
+      .record_busy   (record_busy[c]),
       /* verilator lint_off PINCONNECTEMPTY */
       .q_read_pos    (),
       /* verilator lint_on PINCONNECTEMPTY */
@@ -285,6 +290,7 @@ module xtr
     .q_head_pub        (q_head_pub),
     .r_tail_pub        (r_tail_pub),
     .r_head_pub        (r_head_pub),
+    .queue_busy        (queue_busy),
     .drop_event        (drop_event),
     .wr_xbar_req_valid (xbar_req_valid[HOST_WRITE]),
     .wr_xbar_req_write (xbar_req_write[HOST_WRITE]),

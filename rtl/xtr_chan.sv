@@ -26,6 +26,7 @@ module xtr_chan
   input  logic [15:0]      q_tail_pub,
   output logic [15:0]      q_head_pub,
   output logic [15:0]      r_tail_pub,
+  output logic             record_busy,
   input  logic [15:0]      r_head_pub,
   output logic [15:0]      q_read_pos,
 
@@ -207,6 +208,7 @@ module xtr_chan
   logic              rec_at_limit;
   logic              rec_blocked;
   logic              publish_pending;
+  logic              record_open;
 
   // BFM commands
   logic              bfm_push;
@@ -596,8 +598,18 @@ module xtr_chan
     .rec_padded      (rec_padded),
     .rec_at_limit    (rec_at_limit),
     .rec_blocked     (rec_blocked),
-    .publish_pending (publish_pending)
+    .publish_pending (publish_pending),
+    .record_open     (record_open)
   );
+
+  // register the open record for the ring register refusal
+  always_ff @(posedge clk) begin
+    if (part_rst[9]) begin
+      record_busy <= 1'b0;
+    end else begin
+      record_busy <= record_open;
+    end
+  end
 
   xtr_chan_drive u_drive (
     .gated_clk  (gated_clk),

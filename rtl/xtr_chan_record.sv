@@ -27,7 +27,8 @@ module xtr_chan_record
   output logic              rec_padded,
   output logic              rec_at_limit,
   output logic              rec_blocked,
-  output logic              publish_pending
+  output logic              publish_pending,
+  output logic              record_open
 );
 
   logic [POS_W-1:0] pending_end [2];
@@ -174,6 +175,9 @@ module xtr_chan_record
   assign publish = pending_valid[publish_parity] && write_count[publish_parity] == '0
                 && !(write_last && parity_last == publish_parity);
   assign publish_pending = publish;
+
+  // a record started or closed and not yet published
+  assign record_open = !rec_first || pending_valid != '0;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin

@@ -37,6 +37,7 @@ module xtr_host
   input  logic [NUM_CHANNELS*16-1:0]    r_tail_pub,
   output logic [NUM_CHANNELS*16-1:0]    r_head_pub,
   output logic                          drop_event,
+  output logic [NUM_CHANNELS-1:0]       queue_busy,
   // crossbar requester N, host write
   output logic                          wr_xbar_req_valid,
   output logic                          wr_xbar_req_write,
@@ -96,11 +97,23 @@ module xtr_host
   logic [4:0]                        egress_sent_gray;
   logic [NUM_CHANNELS*10-1:0]        q_head_gray;
   logic [NUM_CHANNELS*10-1:0]        q_tail_gray;
+  logic [NUM_CHANNELS-1:0]           ingress_busy;
+
+  // Register the host reset before the host side uses it. The reset asserts asynchronously, and
+  // the pointers that core_clk reads are not cleared by it, so a next state that it reached could
+  // capture a mix of old and new bits.
+  logic host_side_rst;
+
+  xtr_reset_copy u_host_side_reset (
+    .clk   (host_clk),
+    .rst_in(host_rst),
+    .rst   (host_side_rst)
+  );
 
   // host side
   xtr_host_link #(.NUM_CHANNELS(NUM_CHANNELS)) u_link (
     .clk             (host_clk),
-    .rst             (host_rst),
+    .rst             (host_side_rst),
     .core_rst_at_host(core_rst_at_host),
     .drain_req       (drain_req),
     .drain_ack       (drain_ack),
@@ -119,7 +132,7 @@ module xtr_host
 
   xtr_host_ingress #(.NUM_CHANNELS(NUM_CHANNELS)) u_ingress (
     .clk              (host_clk),
-    .rst              (host_rst),
+    .rst              (host_side_rst),
     .pointer_rst      (pointer_rst),
     .run              (run),
     .run_next         (run_next),
@@ -136,12 +149,13 @@ module xtr_host
     .q_tail_gray      (q_tail_gray),
     .ingress_storage  (ingress_storage),
     .ingress_wptr_gray(ingress_wptr_gray),
-    .ingress_rptr_gray(ingress_rptr_gray)
+    .ingress_rptr_gray(ingress_rptr_gray),
+    .queue_busy       (ingress_busy)
   );
 
   xtr_host_egress u_egress (
     .clk              (host_clk),
-    .rst              (host_rst),
+    .rst              (host_side_rst),
     .pointer_rst      (pointer_rst),
     .run              (run),
     .run_next         (run_next),
@@ -213,6 +227,8 @@ module xtr_host
     .q_tail_pub       (q_tail_pub),
     .drop_event       (drop_event),
     .idle             (write_idle),
+    .ingress_busy     (ingress_busy),
+    .queue_busy       (queue_busy),
     .xbar_req_valid   (wr_xbar_req_valid),
     .xbar_req_write   (wr_xbar_req_write),
     .xbar_req_addr    (wr_xbar_req_addr),

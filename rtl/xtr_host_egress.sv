@@ -49,8 +49,8 @@ module xtr_host_egress
 
   assign wptr = gray_to_bin5(wptr_sync);
 
-  // Count beats taken at the port. A beat shown at the edge where the reset asserts is not taken.
-  assign transfer = egress_valid && egress_ready && !rst;
+  // count beats taken at the port
+  assign transfer = egress_valid && egress_ready;
   assign sent_next = sent + {4'd0, transfer};
 
   always_ff @(posedge clk) begin

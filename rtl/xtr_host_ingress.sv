@@ -26,7 +26,9 @@ module xtr_host_ingress
   // FIFO
   output logic [8*(BEAT_W+CHAN_ID_W+2)-1:0]     ingress_storage,
   output logic [3:0]                            ingress_wptr_gray,
-  input  logic [3:0]                            ingress_rptr_gray
+  input  logic [3:0]                            ingress_rptr_gray,
+  // channels with beats accepted and not yet published, one level each
+  output logic [NUM_CHANNELS-1:0]               queue_busy
 );
 
   localparam int ENTRY_W = BEAT_W + CHAN_ID_W + 2;
@@ -116,10 +118,13 @@ module xtr_host_ingress
   logic [INGRESS_PORTS-1:0] ready_more;
   logic [INGRESS_PORTS-1:0] ready_end;
 
-  // follow the published heads
+  // follow the published heads and tails
+  logic [BEATS_W-1:0]       tail [NUM_CHANNELS];
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       head[c] <= gray_to_bin10(head_sync[c*BEATS_W +: BEATS_W]);
+      tail[c] <= gray_to_bin10(tail_sync[c*BEATS_W +: BEATS_W]);
     end
   end
 
@@ -249,6 +254,43 @@ module xtr_host_ingress
       if (fifo_write && wptr[2:0] == 3'(e)) begin
         ingress_storage[e*ENTRY_W +: ENTRY_W] <= entry;
       end
+    end
+  end
+
+  // Flag each channel while it has beats accepted and not yet published, or entries in the FIFO
+  // that the core side has not finished. A dropped transaction gives its credits back at once,
+  // so its beats still in the FIFO are found from the entries. The read pointer arrives late,
+  // which only holds the flag longer.
+  logic [3:0]              rptr_bin;
+  logic [3:0]              fifo_used;
+  logic [7:0]              fifo_occupied;
+  logic [NUM_CHANNELS-1:0] busy_next;
+
+  assign rptr_bin = gray_to_bin4(rptr_sync);
+  assign fifo_used = wptr - rptr_bin;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      fifo_occupied[e] = {1'b0, 3'(3'(e) - rptr_bin[2:0])} < fifo_used;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      busy_next[c] = accepted_next[c] != tail[c];
+      for (int e = 0; e < DEPTH; e++) begin
+        if (fifo_occupied[e] && ingress_storage[e*ENTRY_W + BEAT_W +: CHAN_ID_W] == c[CHAN_ID_W-1:0]) begin
+          busy_next[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !run) begin
+      queue_busy <= '0;
+    end else begin
+      queue_busy <= busy_next;
     end
   end
 

@@ -18,6 +18,9 @@ module xtr_host_write
   output logic [NUM_CHANNELS*POS_W-1:0]         q_tail_pub,
   output logic                                  drop_event,
   output logic                                  idle,
+  // channels with beats accepted and not yet published, from host_clk and here
+  input  logic [NUM_CHANNELS-1:0]               ingress_busy,
+  output logic [NUM_CHANNELS-1:0]               queue_busy,
   // crossbar requester
   output logic                                  xbar_req_valid,
   output logic                                  xbar_req_write,
@@ -373,5 +376,37 @@ module xtr_host_write
   end
 
   assign idle = issue_seq == retire_seq && !s1_valid && !s2_valid;
+
+  // count each channel's writes in flight
+  logic [SEQ_W-1:0] chan_writes [NUM_CHANNELS];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (rst) begin
+        chan_writes[c] <= '0;
+      end else begin
+        chan_writes[c] <= chan_writes[c] + SEQ_W'(issue_fire && s2_select[c])
+                          - SEQ_W'(retire && table_chan[retire_seq[3:0]] == c[CHAN_ID_W-1:0]);
+      end
+    end
+  end
+
+  // A ring register write is refused while any beat of the ring is on its way: at the port or
+  // in the FIFO (flagged from host_clk), in a stage here, written and not yet published, or
+  // written by a dropped transaction and not yet acknowledged.
+  logic [NUM_CHANNELS-1:0] ingress_busy_sync;
+
+  xtr_sync2 #(.WIDTH(NUM_CHANNELS)) u_sync_ingress_busy (
+    .clk(clk),
+    .d  (ingress_busy),
+    .q  (ingress_busy_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      queue_busy[c] <= ingress_busy_sync[c] || (s1_valid && s1_select[c]) || (s2_valid && s2_select[c])
+                       || write_pos[c] != q_tail_pub[c*POS_W +: POS_W] || chan_writes[c] != '0;
+    end
+  end
 
 endmodule

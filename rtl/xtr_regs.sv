@@ -37,6 +37,8 @@ module xtr_regs
   input  logic [NUM_CHANNELS*16-1:0]    q_head_pub,
   input  logic [NUM_CHANNELS*16-1:0]    r_tail_pub,
   input  logic [NUM_CHANNELS*16-1:0]    r_head_pub,
+  input  logic [NUM_CHANNELS-1:0]       queue_busy,
+  input  logic [NUM_CHANNELS-1:0]       record_busy,
   // microcode window
   output logic [NUM_CHANNELS-1:0]       ucode_req,
   output logic                          ucode_write,
@@ -133,6 +135,8 @@ module xtr_regs
     .q_head_pub    (q_head_pub),
     .r_tail_pub    (r_tail_pub),
     .r_head_pub    (r_head_pub),
+    .queue_busy    (queue_busy),
+    .record_busy   (record_busy),
     .ucode_req     (ucode_req),
     .ucode_write   (ucode_write),
     .ucode_addr    (ucode_addr),

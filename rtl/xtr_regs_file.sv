@@ -33,6 +33,8 @@ module xtr_regs_file
   input  logic [NUM_CHANNELS*16-1:0]    q_head_pub,
   input  logic [NUM_CHANNELS*16-1:0]    r_tail_pub,
   input  logic [NUM_CHANNELS*16-1:0]    r_head_pub,
+  input  logic [NUM_CHANNELS-1:0]       queue_busy,
+  input  logic [NUM_CHANNELS-1:0]       record_busy,
   // microcode window
   output logic [NUM_CHANNELS-1:0]       ucode_req,
   output logic                          ucode_write,
@@ -202,12 +204,17 @@ module xtr_regs_file
   // refuse writes that the map does not allow
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_refuse
     logic queue_holds_words;
+    logic response_holds_words;
+    logic ring_busy;
     logic ring_refused;
     logic ucode_refused;
 
     assign halted_or_error[c] = halted_seen[c] || illegal_seen[c];
+    // A ring in use counts beats on their way in and a record not yet published.
     assign queue_holds_words = (q_tail_pub[c*16 +: 16] != q_head_pub[c*16 +: 16]);
-    assign ring_refused = decode_ring && (enable[c] || queue_holds_words || (decode_size && !size_valid) || (decode_qsize && (command_wdata[10:0] < max_txn)));
+    assign response_holds_words = (r_tail_pub[c*16 +: 16] != r_head_pub[c*16 +: 16]);
+    assign ring_busy = queue_holds_words || queue_busy[c] || response_holds_words || record_busy[c];
+    assign ring_refused = decode_ring && (enable[c] || ring_busy || (decode_size && !size_valid) || (decode_qsize && (command_wdata[10:0] < max_txn)));
     assign ucode_refused = decode_ucode && enable[c] && !halted_or_error[c];
     assign refuse_chan[c] = decode_page[c] && (ring_refused || ucode_refused);
   end

@@ -148,6 +148,13 @@ from = ["u_host.g_pointer[*].u_q_tail_gray.gray"]
 to = ["u_host.u_ingress.u_sync_q_tail.first_stage"]
 reason = "published queue tail of each channel as a 10-bit Gray beat count that steps once per cycle and is loaded by the drain only while the host side ignores it"
 
+# channels with beats on their way in, for the ring register refusal
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_ingress.queue_busy"]
+to = ["u_host.u_write.u_sync_ingress_busy.first_stage"]
+reason = "one level per channel, each bit used alone; a level seen late only moves a refusal by the synchronizer's delay, and a transaction whose first beat is not yet seen is written whole at the ring register's new value"
+
 # handshake levels and toggles
 [[crossing]]
 scheme = "synchroniser"

@@ -148,7 +148,7 @@ module xtr_tb_egress (
     host_reset_edges <= host_rst_n ? 0 : host_reset_edges + 1;
     core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
     if (armed) begin
-      if (host_reset_edges >= 1 && egress_valid)
+      if (host_reset_edges >= 2 && egress_valid)
         fail("egress_valid high while host_rst_n is asserted");
       if (core_reset_edges >= 5 && egress_valid)
         fail("egress_valid high while core_rst_n is asserted");

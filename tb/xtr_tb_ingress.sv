@@ -182,7 +182,7 @@ module xtr_tb_ingress (
       fail($sformatf("ingress_ready fell from 0x%02h to 0x%02h with no beat accepted for %0d cycles",
                      ready_seen, ingress_ready, since_accept));
     if (armed) begin
-      if (host_reset_edges >= 1 && ingress_ready != '0)
+      if (host_reset_edges >= 2 && ingress_ready != '0)
         fail($sformatf("ingress_ready 0x%02h while host_rst_n is asserted", ingress_ready));
       if (core_reset_edges >= 5 && ingress_ready != '0)
         fail($sformatf("ingress_ready 0x%02h while core_rst_n is asserted", ingress_ready));

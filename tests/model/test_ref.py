@@ -157,6 +157,24 @@ body_end:
     raise AssertionError("the deadlock was not found")
 
 
+def test_ring_registers_refused_while_rings_hold_words():
+    # a ring register write waits until both rings of a stopped channel are empty
+    block = xtr_ref.Block(1, {0: []})
+    channel = block.channels[0]
+    channel.enabled = False
+    address = (1 << 12) | xtr_ref.REG_RBASE
+    channel.rwrite = 4
+    block.write_register(address, 0x800)
+    assert block.refused == [address] and channel.rbase != 0x800
+    channel.rhead = 4
+    channel.qtail = 2
+    block.write_register((1 << 12) | xtr_ref.REG_QBASE, 0x400)
+    assert len(block.refused) == 2
+    channel.qhead = 2
+    block.write_register(address, 0x800)
+    assert len(block.refused) == 2 and channel.rbase == 0x800
+
+
 def test_check_mode_finds_changed_file():
     with tempfile.TemporaryDirectory() as scratch:
         copy = Path(scratch) / "basic"

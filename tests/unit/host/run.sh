@@ -10,7 +10,7 @@ echo "building xtr_host_tb in $out"
 mkdir -p "$out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module xtr_host_tb -Mdir "$out" -o xtr_host_tb \
-  rtl/xtr_pkg.sv rtl/xtr_sync2.sv rtl/xtr_reset_sync.sv rtl/xtr_reset.sv rtl/xtr_xbar_port.sv \
+  rtl/xtr_pkg.sv tb/models/DFFHQNx1_ASAP7_75t_L.sv rtl/xtr_reset_copy.sv rtl/xtr_sync2.sv rtl/xtr_reset_sync.sv rtl/xtr_reset.sv rtl/xtr_xbar_port.sv \
   rtl/xtr_host_link.sv rtl/xtr_host_ingress.sv rtl/xtr_host_egress.sv \
   rtl/xtr_host_drain.sv rtl/xtr_host_config.sv rtl/xtr_host_gray_step.sv \
   rtl/xtr_host_write.sv rtl/xtr_host_read.sv rtl/xtr_host.sv \
