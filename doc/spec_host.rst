@@ -164,9 +164,10 @@ The loop repeats without a pause, so the ``host_clk`` copy is a few ``host_clk``
 The sizes change only while a channel is disabled and no beat of its queue ring is on its way or waiting, so a copy that old is harmless.
 
 A ring register write is refused while a beat of that ring is anywhere between the port and its publication.
-``u_ingress`` flags each channel that has beats accepted past its published tail, or entries in the FIFO that ``u_write`` has not finished, and the flags cross as levels.
-``u_write`` adds the beats in its two stages, the positions written and not yet published, and the writes of a dropped transaction that are not yet acknowledged.
+``u_ingress`` flags each channel that has beats accepted past its published tail, and the flags cross as levels.
+``u_write`` adds the FIFO entries that have arrived and are not yet taken, the beats in its two stages, the positions written and not yet published, and the writes of a dropped transaction that are not yet acknowledged.
 A dropped transaction gives its credits back when its mark enters the FIFO, so the FIFO entries and the outstanding writes cover its beats until they are done.
+``u_write`` takes an entry two cycles after its write pointer arrives, so a write decided before the refusal sees the entry has reached the requester's ring copies before the entry's addresses are formed, and no transaction is split between two rings.
 
 Crossings
 ~~~~~~~~~

@@ -257,40 +257,14 @@ module xtr_host_ingress
     end
   end
 
-  // Flag each channel while it has beats accepted and not yet published, or entries in the FIFO
-  // that the core side has not finished. A dropped transaction gives its credits back at once,
-  // so its beats still in the FIFO are found from the entries. The read pointer arrives late,
-  // which only holds the flag longer.
-  logic [3:0]              rptr_bin;
-  logic [3:0]              fifo_used;
-  logic [7:0]              fifo_occupied;
-  logic [NUM_CHANNELS-1:0] busy_next;
-
-  assign rptr_bin = gray_to_bin4(rptr_sync);
-  assign fifo_used = wptr - rptr_bin;
-
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      fifo_occupied[e] = {1'b0, 3'(3'(e) - rptr_bin[2:0])} < fifo_used;
-    end
-  end
-
-  always_comb begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      busy_next[c] = accepted_next[c] != tail[c];
-      for (int e = 0; e < DEPTH; e++) begin
-        if (fifo_occupied[e] && ingress_storage[e*ENTRY_W + BEAT_W +: CHAN_ID_W] == c[CHAN_ID_W-1:0]) begin
-          busy_next[c] = 1'b1;
-        end
-      end
-    end
-  end
-
+  // flag each channel with beats accepted past its published tail
   always_ff @(posedge clk) begin
-    if (rst || !run) begin
-      queue_busy <= '0;
-    end else begin
-      queue_busy <= busy_next;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (rst || !run) begin
+        queue_busy[c] <= 1'b0;
+      end else begin
+        queue_busy[c] <= accepted_next[c] != tail[c];
+      end
     end
   end
 

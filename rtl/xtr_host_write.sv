@@ -64,6 +64,21 @@ module xtr_host_write
 
   assign wptr = gray_to_bin4(wptr_sync);
 
+  // Take entries two cycles after their write pointer arrives. A ring register write decided
+  // before the refusal sees an entry then reaches the ring copies here before that entry's
+  // addresses are formed, so no transaction is split between an old and a new ring.
+  logic [3:0] wptr_late [2];
+
+  always_ff @(posedge clk) begin
+    if (align) begin
+      wptr_late[0] <= wptr;
+      wptr_late[1] <= wptr;
+    end else begin
+      wptr_late[0] <= wptr;
+      wptr_late[1] <= wptr_late[0];
+    end
+  end
+
   // pipeline stages
   logic                  s1_valid;
   logic [2:0]            s1_index;
@@ -148,7 +163,7 @@ module xtr_host_write
   assign s1_mark_done = s1_valid && s1_mark && !s2_valid;
   // A beat leaves the first stage no more often than every second cycle, so the stage refills in the
   // cycle after it empties without losing rate, and the take does not wait for the crossbar port.
-  assign s1_load = running && issue_ptr != wptr && (!s1_valid || s1_mark_done);
+  assign s1_load = running && issue_ptr != wptr_late[1] && (!s1_valid || s1_mark_done);
 
   // take the next entry
   always_ff @(posedge clk) begin
@@ -391,9 +406,28 @@ module xtr_host_write
     end
   end
 
-  // A ring register write is refused while any beat of the ring is on its way: at the port or
-  // in the FIFO (flagged from host_clk), in a stage here, written and not yet published, or
-  // written by a dropped transaction and not yet acknowledged.
+  // find the channels of the entries that have arrived and are not yet taken
+  logic [3:0]              waiting;
+  logic [NUM_CHANNELS-1:0] fifo_holds;
+
+  assign waiting = wptr - issue_ptr;
+
+  always_comb begin
+    fifo_holds = '0;
+    for (int e = 0; e < 8; e++) begin
+      if ({1'b0, 3'(3'(e) - issue_ptr[2:0])} < waiting) begin
+        for (int c = 0; c < NUM_CHANNELS; c++) begin
+          if (ingress_storage[e*ENTRY_W + BEAT_W +: CHAN_ID_W] == c[CHAN_ID_W-1:0]) begin
+            fifo_holds[c] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // A ring register write is refused while any beat of the ring is on its way: accepted at the
+  // port and not yet published (flagged from host_clk), in the FIFO, in a stage here, written and
+  // not yet published, or written by a dropped transaction and not yet acknowledged.
   logic [NUM_CHANNELS-1:0] ingress_busy_sync;
 
   xtr_sync2 #(.WIDTH(NUM_CHANNELS)) u_sync_ingress_busy (
@@ -404,8 +438,9 @@ module xtr_host_write
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      queue_busy[c] <= ingress_busy_sync[c] || (s1_valid && s1_select[c]) || (s2_valid && s2_select[c])
-                       || write_pos[c] != q_tail_pub[c*POS_W +: POS_W] || chan_writes[c] != '0;
+      queue_busy[c] <= ingress_busy_sync[c] || fifo_holds[c] || (s1_valid && s1_select[c])
+                       || (s2_valid && s2_select[c]) || write_pos[c] != q_tail_pub[c*POS_W +: POS_W]
+                       || chan_writes[c] != '0;
     end
   end
 

@@ -153,7 +153,7 @@ reason = "published queue tail of each channel as a 10-bit Gray beat count that 
 scheme = "synchroniser"
 from = ["u_host.u_ingress.queue_busy"]
 to = ["u_host.u_write.u_sync_ingress_busy.first_stage"]
-reason = "one level per channel, each bit used alone; a level seen late only moves a refusal by the synchronizer's delay, and a transaction whose first beat is not yet seen is written whole at the ring register's new value"
+reason = "one level per channel, each bit used alone; a level seen late only moves a refusal by the synchronizer's delay, and the FIFO slots themselves are counted again from the write pointer on the core side"
 
 # handshake levels and toggles
 [[crossing]]
@@ -196,8 +196,8 @@ reason = "register port answer, level of a four-phase handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_host.u_ingress.ingress_storage"]
-to = ["u_host.u_write.s1_chan", "u_host.u_write.s1_last", "u_host.u_write.s1_mark", "u_host.u_write.s1_select", "u_host.u_write.u_port.xbar_req_wdata"]
-reason = "ingress FIFO slots, read only between the read pointer and the write pointer from u_write.u_sync_ingress_wptr and freed through the Gray read pointer"
+to = ["u_host.u_write.s1_chan", "u_host.u_write.s1_last", "u_host.u_write.s1_mark", "u_host.u_write.s1_select", "u_host.u_write.u_port.xbar_req_wdata", "u_host.u_write.queue_busy"]
+reason = "ingress FIFO slots, read only between the read pointer and the write pointer from u_write.u_sync_ingress_wptr and freed through the Gray read pointer; the ring register refusal reads the channel of each slot below that write pointer"
 
 [[crossing]]
 scheme = "qualified"
