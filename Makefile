@@ -33,6 +33,7 @@ function:
 include flow/Makefile.flow
 include flow/views/Makefile.views
 include checks/Makefile.checks
+include tests/unit/Makefile.unit
 
 early: global-place
 	signoff run signoff/xtr.toml --early build/flow/global_place.odb --out build/signoff/early

@@ -115,9 +115,9 @@
       "+test=case +case=bfm_modes",
       "+test=case +case=loops_branches",
       "+test=case +case=loads_order,flags",
-      "+test=case +case=records",
-      "+test=case +case=drops",
-      "+test=case +case=full_ring"
+      "+test=case +case=records,drops,full_ring",
+      "+test=ring_writes",
+      "+test=egress_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -201,6 +201,8 @@ module xtr_tb;
       "resets": timeout_us = 400.0;
       "reset_min": timeout_us = 800.0;
       "mixed": timeout_us = 400.0;
+      "ring_writes": timeout_us = 200.0;
+      "egress_rate": timeout_us = 200.0;
       default: timeout_us = 100.0;
     endcase
     if ($value$plusargs("timeout_us=%f", timeout_us)) ;
@@ -389,17 +391,39 @@ module xtr_tb;
 
   // egress beats
 
+  // With beat_summary set, wrong beats are counted and the first is kept for one error line.
+  bit beat_summary;
+  int beats_wrong [N];
+  string first_wrong [N];
+
+  initial begin
+    beat_summary = 0;
+    for (int c = 0; c < N; c++) begin
+      beats_wrong[c] = 0;
+      first_wrong[c] = "";
+    end
+  end
+
   function automatic void case_beat(int c, bit last, logic [127:0] data);
     int index;
+    string message;
     index = case_egress_got[c];
-    if (index >= case_egress_count[c]) begin
-      fail($sformatf("channel %0d egress beat %0d is beyond the %0d expected: 0x%032h",
-                     c, index, case_egress_count[c], data));
-      return;
+    message = "";
+    if (index >= case_egress_count[c])
+      message = $sformatf("channel %0d egress beat %0d is beyond the %0d expected: 0x%032h",
+                          c, index, case_egress_count[c], data);
+    else if (data !== case_egress[c][index][127:0] || last !== case_egress[c][index][128])
+      message = $sformatf("channel %0d egress beat %0d: last %0b data 0x%032h, expected last %0b data 0x%032h",
+                          c, index, last, data, case_egress[c][index][128], case_egress[c][index][127:0]);
+    if (message != "") begin
+      if (!beat_summary) begin
+        fail(message);
+        if (index >= case_egress_count[c]) return;
+      end else begin
+        if (beats_wrong[c] == 0) first_wrong[c] = message;
+        beats_wrong[c]++;
+      end
     end
-    if (data !== case_egress[c][index][127:0] || last !== case_egress[c][index][128])
-      fail($sformatf("channel %0d egress beat %0d: last %0b data 0x%032h, expected last %0b data 0x%032h",
-                     c, index, last, data, case_egress[c][index][128], case_egress[c][index][127:0]));
     case_egress_got[c]++;
   endfunction
 
@@ -1737,6 +1761,322 @@ module xtr_tb;
     echo_settle("full ring", 60000);
   endtask
 
+  // ring register writes with data in flight
+
+  int host_cycle;
+  int rate_beats;
+  int rate_first;
+  int rate_last;
+
+  initial begin
+    host_cycle = 0;
+    rate_beats = 0;
+    rate_first = -1;
+    rate_last = -1;
+  end
+
+  // count egress beats and the host cycles from the first to the last
+  always @(posedge host_clk) begin
+    host_cycle++;
+    if (beat_valid) begin
+      if (rate_first < 0) rate_first = host_cycle;
+      rate_last = host_cycle;
+      rate_beats++;
+    end
+  end
+
+  // read the queue ring in records of four payload words
+  function automatic void queue_record_program();
+    for (int i = 0; i < 256; i++) program_words[i] = op_halt();
+    program_words[0] = op_loop(0, 9, 8);
+    program_words[1] = op_ldq(0, 0);
+    program_words[2] = op_ldq(0, 1);
+    program_words[3] = op_ldq(0, 2);
+    program_words[4] = op_ldq(0, 3);
+    program_words[5] = op_std(0);
+    program_words[6] = op_std(1);
+    program_words[7] = op_std(2);
+    program_words[8] = op_std(3);
+    program_words[9] = op_end(16'h0A40);
+    program_words[10] = op_halt();
+  endfunction
+
+  // expected records of one 32-word transaction, four queue words each
+  function automatic void expect_queue_records(int c, int txn, int first_serial);
+    logic [63:0] header;
+    int index;
+    for (int r = 0; r < 8; r++) begin
+      header = record_header(6, 0, 1, first_serial + r, 16'h0A40, c);
+      index = case_egress_count[c];
+      case_egress[c][index] = {4'b0, queue_word(c, txn, 4 * r), header};
+      case_egress[c][index + 1] = {4'b0, queue_word(c, txn, 4 * r + 2), queue_word(c, txn, 4 * r + 1)};
+      case_egress[c][index + 2] = {4'b0001, 64'h0, queue_word(c, txn, 4 * r + 3)};
+      case_egress_count[c] = index + 3;
+    end
+  endfunction
+
+  // wait until every expected egress beat of a channel has arrived
+  task automatic wait_records(input int c, input int limit_ns, input string what);
+    int waited;
+    waited = 0;
+    while (case_egress_got[c] < case_egress_count[c] && waited < limit_ns) begin
+      #(100.0);
+      waited += 100;
+    end
+    if (case_egress_got[c] < case_egress_count[c])
+      fail($sformatf("%s: channel %0d sent %0d of %0d expected egress beats",
+                     what, c, case_egress_got[c], case_egress_count[c]));
+  endtask
+
+  // report the wrong beats counted since the last call
+  task automatic report_wrong_beats(input string what);
+    for (int c = 0; c < num_channels; c++) begin
+      if (beats_wrong[c] != 0)
+        fail($sformatf("%s: %0d wrong egress beats, the first: %s", what, beats_wrong[c], first_wrong[c]));
+      beats_wrong[c] = 0;
+    end
+  endtask
+
+  task automatic wait_queue_tail(input int c, input int position, input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 100; i++) begin
+      read_register(chan_reg(c, CH_QTAIL), value);
+      if (value == 32'(position)) return;
+    end
+    fail($sformatf("%s: QTAIL of channel %0d reads %0d, expected %0d", what, c, value, position));
+  endtask
+
+  // Send one 32-word transaction at half the beat rate and write a ring
+  // register about 28 host cycles after its first beat. The last beat is held
+  // back until the write is acknowledged, so that the write always meets
+  // accepted beats that are not yet published.
+  task automatic txn_with_ring_write(input int c, input int txn, input logic [11:0] offset,
+                                     input logic [31:0] value, input logic [31:0] unchanged,
+                                     input string what);
+    int accepted_before;
+    logic [31:0] status;
+    logic [31:0] tail;
+    read_register(chan_reg(c, CH_QTAIL), tail);
+    accepted_before = u_ingress.accepted_chan[c];
+    u_ingress.density = 50;
+    for (int b = 0; b < 15; b++)
+      u_ingress.push(c, 0, {queue_word(c, txn, 2 * b + 1), queue_word(c, txn, 2 * b)});
+    wait (u_ingress.accepted_chan[c] != accepted_before);
+    repeat (28) @(posedge host_clk);
+    write_register(chan_reg(c, offset), value);
+    note($sformatf("%s: written with %0d of 16 beats accepted", what,
+                   u_ingress.accepted_chan[c] - accepted_before));
+    read_register(chan_reg(c, CH_STATUS), status);
+    if (!status[ST_REFUSED])
+      fail($sformatf("%s: write during a transaction was not refused (STATUS 0x%08h)", what, status));
+    expect_register(chan_reg(c, offset), unchanged, $sformatf("%s: register after the write", what));
+    u_ingress.push(c, 1, {queue_word(c, txn, 31), queue_word(c, txn, 30)});
+    wait_queue_tail(c, int'(tail) + 32, what);
+    u_ingress.density = 100;
+  endtask
+
+  task automatic run_ring_writes();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] rbase;
+    localparam int QUEUE_CHAN = 2;
+    localparam int RESPONSE_CHAN = 1;
+    max_errors = 40;
+    beat_summary = 1;
+    u_ingress.strict_order = 1;
+    u_ingress.strict_ready = 1;
+
+    // QBASE of a channel never enabled while a transaction crosses
+    note("QBASE written while a transaction for its ring is in flight");
+    reset_all();
+    check_mode = CHECK_CASE;
+    case_used = num_channels;
+    for (int c = 0; c < num_channels; c++) begin
+      case_egress_count[c] = 0;
+      case_egress_got[c] = 0;
+      case_drive_count[c] = 0;
+    end
+    write_register(REG_MAX_TXN, 32);
+    expect_register(chan_reg(QUEUE_CHAN, CH_QBASE), 1024, "QBASE at reset");
+    expect_register(chan_reg(QUEUE_CHAN, CH_QSIZE), 256, "QSIZE at reset");
+    queue_record_program();
+    load_program(QUEUE_CHAN, program_words, 12);
+    txn_with_ring_write(QUEUE_CHAN, 0, CH_QBASE, 32'hDD5, 1024, "QBASE");
+    expect_queue_records(QUEUE_CHAN, 0, 0);
+    write_register(chan_reg(QUEUE_CHAN, CH_CTRL), 1);
+    wait_records(QUEUE_CHAN, 20000, "QBASE");
+    write_register(chan_reg(QUEUE_CHAN, CH_CTRL), 0);
+    note($sformatf("QBASE: %0d of %0d record beats arrived", case_egress_got[QUEUE_CHAN],
+                   case_egress_count[QUEUE_CHAN]));
+    report_wrong_beats("QBASE");
+
+    // QSIZE of a 32-word ring, positions past the first lap so that the mask matters
+    note("QSIZE written while a transaction fills its 32-word ring");
+    reset_all();
+    for (int c = 0; c < num_channels; c++) begin
+      case_egress_count[c] = 0;
+      case_egress_got[c] = 0;
+    end
+    write_register(REG_MAX_TXN, 32);
+    write_register(chan_reg(QUEUE_CHAN, CH_QSIZE), 32);
+    expect_register(chan_reg(QUEUE_CHAN, CH_QSIZE), 32, "QSIZE of an idle ring");
+    queue_record_program();
+    load_program(QUEUE_CHAN, program_words, 12);
+    for (int b = 0; b < 16; b++)
+      u_ingress.push(QUEUE_CHAN, b == 15, {queue_word(QUEUE_CHAN, 1, 2 * b + 1), queue_word(QUEUE_CHAN, 1, 2 * b)});
+    wait_queue_tail(QUEUE_CHAN, 32, "QSIZE first lap");
+    expect_queue_records(QUEUE_CHAN, 1, 0);
+    write_register(chan_reg(QUEUE_CHAN, CH_CTRL), 1);
+    wait_records(QUEUE_CHAN, 20000, "QSIZE first lap");
+    report_wrong_beats("QSIZE first lap");
+    write_register(chan_reg(QUEUE_CHAN, CH_CTRL), 0);
+    expect_register(chan_reg(QUEUE_CHAN, CH_QHEAD), 32, "QHEAD after the first lap");
+    txn_with_ring_write(QUEUE_CHAN, 2, CH_QSIZE, 64, 32, "QSIZE");
+    expect_queue_records(QUEUE_CHAN, 2, 8);
+    write_register(chan_reg(QUEUE_CHAN, CH_CTRL), 3);
+    wait_records(QUEUE_CHAN, 20000, "QSIZE");
+    write_register(chan_reg(QUEUE_CHAN, CH_CTRL), 0);
+    note($sformatf("QSIZE: %0d of %0d record beats arrived", case_egress_got[QUEUE_CHAN],
+                   case_egress_count[QUEUE_CHAN]));
+    report_wrong_beats("QSIZE");
+
+    // RBASE while 30 published records wait for egress
+    note("RBASE written while published records wait for egress");
+    reset_all();
+    for (int c = 0; c < num_channels; c++) begin
+      case_egress_count[c] = 0;
+      case_egress_got[c] = 0;
+    end
+    u_egress.ready_mode = READY_HOLD;
+    for (int i = 0; i < 256; i++) program_words[i] = op_halt();
+    program_words[0] = op_alu(0, 0, ALU_ANDI, 0);
+    program_words[1] = op_alu(1, 1, ALU_ANDI, 0);
+    program_words[2] = op_alu(2, 2, ALU_ANDI, 0);
+    program_words[3] = op_loop(0, 10, 30);
+    program_words[4] = op_alu(0, 0, ALU_ADDI, 1);
+    program_words[5] = op_alu(1, 1, ALU_ADDI, 3);
+    program_words[6] = op_alu(2, 2, ALU_ADDI, 7);
+    program_words[7] = op_std(0);
+    program_words[8] = op_std(1);
+    program_words[9] = op_std(2);
+    program_words[10] = op_end(16'h0B30);
+    program_words[11] = op_halt();
+    load_program(RESPONSE_CHAN, program_words, 13);
+    for (int r = 0; r < 30; r++) begin
+      case_egress[RESPONSE_CHAN][2 * r] = {4'b0, 64'(r + 1), record_header(4, 0, 0, r, 16'h0B30, RESPONSE_CHAN)};
+      case_egress[RESPONSE_CHAN][2 * r + 1] = {4'b0001, 64'(7 * (r + 1)), 64'(3 * (r + 1))};
+    end
+    case_egress_count[RESPONSE_CHAN] = 60;
+    write_register(chan_reg(RESPONSE_CHAN, CH_CTRL), 1);
+    poll_register(chan_reg(RESPONSE_CHAN, CH_RTAIL), 120, "RBASE: 30 records published");
+    write_register(chan_reg(RESPONSE_CHAN, CH_CTRL), 0);
+    read_register(chan_reg(RESPONSE_CHAN, CH_RBASE), rbase);
+    write_register(chan_reg(RESPONSE_CHAN, CH_RBASE), rbase + 64);
+    read_register(chan_reg(RESPONSE_CHAN, CH_STATUS), status);
+    read_register(chan_reg(RESPONSE_CHAN, CH_RBASE), value);
+    if (status[ST_REFUSED] && value == rbase)
+      note("RBASE: write refused");
+    else if (!status[ST_REFUSED] && value == rbase + 64)
+      note("RBASE: write taken");
+    else
+      fail($sformatf("RBASE reads 0x%08h after a write of 0x%08h, refused bit %0b",
+                     value, rbase + 64, status[ST_REFUSED]));
+    u_egress.ready_mode = READY_ALWAYS;
+    wait_records(RESPONSE_CHAN, 20000, "RBASE");
+    #(1000.0);
+    note($sformatf("RBASE: %0d of 60 record beats arrived, %0d beats in all",
+                   case_egress_got[RESPONSE_CHAN], u_egress.received));
+    report_wrong_beats("RBASE");
+    u_ingress.strict_ready = 0;
+    beat_summary = 0;
+    check_mode = CHECK_NONE;
+  endtask
+
+  // egress rate of short records
+
+  // publish records of one size on the chosen channels, then measure the egress
+  task automatic egress_rate(input int words, input int channels, input string what);
+    localparam int RATE_RECORDS_2 = 100;
+    localparam int RATE_RECORDS_4 = 60;
+    int records;
+    int cycles;
+    int waited;
+    real percent;
+    bit busy;
+    records = words == 2 ? RATE_RECORDS_2 : RATE_RECORDS_4;
+    reset_all();
+    check_mode = CHECK_CASE;
+    case_used = num_channels;
+    for (int c = 0; c < num_channels; c++) begin
+      case_egress_count[c] = 0;
+      case_egress_got[c] = 0;
+      case_drive_count[c] = 0;
+    end
+    u_egress.ready_mode = READY_HOLD;
+
+    // records of one payload word, or of three
+    for (int i = 0; i < 256; i++) program_words[i] = op_halt();
+    program_words[0] = op_alu(0, 0, ALU_ANDI, 0);
+    program_words[1] = op_loop(0, words == 2 ? 4 : 6, records);
+    program_words[2] = op_alu(0, 0, ALU_ADDI, 1);
+    program_words[3] = op_std(0);
+    if (words == 2) begin
+      program_words[4] = op_end(16'h0C00 | words);
+    end else begin
+      program_words[4] = op_std(0);
+      program_words[5] = op_std(0);
+      program_words[6] = op_end(16'h0C00 | words);
+    end
+    for (int c = 0; c < channels; c++) begin
+      load_program(c, program_words, 9);
+      for (int r = 0; r < records; r++) begin
+        if (words == 2) begin
+          case_egress[c][r] = {4'b0001, 64'(r + 1), record_header(2, 0, 0, r, 16'h0C00 | words, c)};
+        end else begin
+          case_egress[c][2 * r] = {4'b0, 64'(r + 1), record_header(4, 0, 0, r, 16'h0C00 | words, c)};
+          case_egress[c][2 * r + 1] = {4'b0001, 64'(r + 1), 64'(r + 1)};
+        end
+      end
+      case_egress_count[c] = records * words / 2;
+    end
+    for (int c = 0; c < channels; c++) write_register(chan_reg(c, CH_CTRL), 1);
+    for (int c = 0; c < channels; c++)
+      poll_register(chan_reg(c, CH_RTAIL), records * words, $sformatf("%s: records published", what));
+
+    // hold egress_ready high and take every beat
+    rate_beats = 0;
+    rate_first = -1;
+    rate_last = -1;
+    u_egress.ready_mode = READY_ALWAYS;
+    waited = 0;
+    do begin
+      #(100.0);
+      waited += 100;
+      busy = 0;
+      for (int c = 0; c < channels; c++) if (case_egress_got[c] < case_egress_count[c]) busy = 1;
+    end while (busy && waited < 20000);
+    #(200.0);
+    if (busy)
+      fail($sformatf("%s: egress beats%s of%s", what, per_channel(case_egress_got), per_channel(case_egress_count)));
+    report_wrong_beats(what);
+    cycles = rate_last - rate_first + 1;
+    percent = rate_first < 0 ? 0.0 : 100.0 * real'(rate_beats) / real'(cycles);
+    note($sformatf("egress rate, %s: %0d beats in %0d host cycles, %0.1f%%", what, rate_beats, cycles, percent));
+    if (percent < 95.0)
+      fail($sformatf("%s: egress rate %0.1f%%, below 95%%", what, percent));
+    for (int c = 0; c < channels; c++) write_register(chan_reg(c, CH_CTRL), 0);
+    check_mode = CHECK_NONE;
+  endtask
+
+  task automatic run_egress_rate();
+    max_errors = 20;
+    beat_summary = 1;
+    egress_rate(2, num_channels, "2-word records, every channel");
+    egress_rate(2, 1, "2-word records, one channel");
+    egress_rate(4, num_channels, "4-word records, every channel");
+    egress_rate(4, 1, "4-word records, one channel");
+  endtask
+
   initial begin
     logic [31:0] id;
     core_rst_n = 0;
@@ -1776,6 +2116,8 @@ module xtr_tb;
       "resets": run_resets();
       "reset_min": run_reset_min();
       "mixed": run_mixed();
+      "ring_writes": run_ring_writes();
+      "egress_rate": run_egress_rate();
       "case": run_cases();
       default: fail($sformatf("unknown test %s", test));
     endcase

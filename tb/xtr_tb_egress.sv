@@ -88,16 +88,18 @@ module xtr_tb_egress (
     beat_valid <= 0;
     cut_valid <= 0;
 
-    // a reset cuts off the record in progress; after a core reset that is
-    // seen once the core is back, since beats in flight may still arrive
-    if (!host_rst_n) cut_record(1);
+    // A reset cuts off the record in progress. The host side is reset from
+    // the second edge after host_rst_n falls, so beats at the first two edges
+    // still count. After a core reset the cut is seen once the core is back,
+    // since beats in flight may still arrive.
+    if (!host_rst_n && host_reset_edges >= 2) cut_record(1);
     if (!core_rst_n) core_was_reset = 1;
     else if (core_was_reset) begin
       cut_record(0);
       core_was_reset = 0;
     end
 
-    if (egress_valid && egress_ready && host_rst_n) begin
+    if (egress_valid && egress_ready && (host_rst_n || host_reset_edges < 2)) begin
       received++;
       received_chan[egress_chan]++;
       beat_valid <= 1;

@@ -22,6 +22,7 @@ module xtr_tb_ingress (
   int order [$];
 
   bit armed;
+  bit strict_ready;
   bit strict_order;
   bit hold_beat;
   int density;
@@ -37,6 +38,7 @@ module xtr_tb_ingress (
 
   initial begin
     armed = 0;
+    strict_ready = 0;
     strict_order = 0;
     hold_beat = 0;
     density = 100;
@@ -178,7 +180,7 @@ module xtr_tb_ingress (
     if (ingress_valid && ingress_ready[ingress_chan]) since_accept <= 0;
     else if (since_accept < 100) since_accept <= since_accept + 1;
     if (armed && host_rst_n && core_rst_n && host_reset_edges == 0 && core_reset_edges == 0
-        && since_accept > 2 && (ready_seen & ~ingress_ready & channel_mask()) != '0)
+        && since_accept > (strict_ready ? 0 : 2) && (ready_seen & ~ingress_ready & channel_mask()) != '0)
       fail($sformatf("ingress_ready fell from 0x%02h to 0x%02h with no beat accepted for %0d cycles",
                      ready_seen, ingress_ready, since_accept));
     if (armed) begin

@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 
 out=${OUT:-build/host/unit}
-tests="basic rate host_reset core_reset order ready sweep"
+tests="basic rate host_reset core_reset order ready sweep reset_window"
 
 echo "building xtr_host_tb in $out"
 mkdir -p "$out"

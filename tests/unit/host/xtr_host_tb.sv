@@ -761,9 +761,17 @@ module xtr_host_tb;
   logic [2:0]   shown_chan;
   logic         shown_last;
 
+  // count the edges since host_rst_n fell
+  // The host side is reset from the second edge, so a beat still transfers at the first two.
+  int host_low_edges = 0;
+
+  always @(posedge host_clk) begin
+    host_low_edges <= host_rst_n ? 0 : host_low_edges + 1;
+  end
+
   always @(negedge host_clk) begin
     // take the beat shown before the last edge
-    if (shown_valid && egress_ready && host_rst_n) begin
+    if (shown_valid && egress_ready && (host_rst_n || host_low_edges <= 2)) begin
       egress_beats++;
       if (record_chan < 0) begin
         record_chan = int'(shown_chan);
@@ -797,7 +805,8 @@ module xtr_host_tb;
 
   always @(negedge host_clk) begin
     core_rst_at_host_before <= core_rst_at_host;
-    if (host_rst || (core_rst_at_host && core_rst_at_host_before)) begin
+    if ((host_rst && host_low_edges == 0) || host_low_edges >= 2
+        || (core_rst_at_host && core_rst_at_host_before)) begin
       if (ingress_ready != '0) begin
         fail("ingress_ready high during a reset");
       end
@@ -810,12 +819,7 @@ module xtr_host_tb;
   // reset helpers
   // Resets change just after a falling host_clk edge, so the testbench and the unit agree on
   // which edges take transfers.
-  task automatic host_reset(input int length_ps);
-    @(negedge host_clk);
-    #1;
-    host_rst_n = 1'b0;
-    record_buffer.delete();
-    record_chan = -1;
+  task automatic give_up_ingress();
     // the transaction being sent is given up, as the host would after its own reset
     mark_unpublished_lossy();
     for (int c = 0; c < 8; c++) begin
@@ -824,6 +828,25 @@ module xtr_host_tb;
         send_beat[c] = 0;
       end
     end
+  endtask
+
+  // drop the record cut off, once the beats of the first two edges are in
+  task automatic give_up_record();
+    while (host_low_edges < 2) begin
+      @(posedge host_clk);
+    end
+    @(negedge host_clk);
+    #1;
+    record_buffer.delete();
+    record_chan = -1;
+  endtask
+
+  task automatic host_reset(input int length_ps);
+    @(negedge host_clk);
+    #1;
+    host_rst_n = 1'b0;
+    give_up_ingress();
+    give_up_record();
     #(length_ps);
     @(negedge host_clk);
     #1;
@@ -1039,7 +1062,7 @@ module xtr_host_tb;
     $display("rate: both ports at full rate");
     consume_pct = 100;
     produce_pct = 100;
-    for (int k = 0; k < 900; k++) begin
+    for (int k = 0; k < 1800; k++) begin
       add_txn(k % N, 8);
     end
     for (int c = 0; c < N; c++) begin
@@ -1061,6 +1084,31 @@ module xtr_host_tb;
     $display("  no contention, 4-word records: ingress %0d%%, egress %0d%%", in_pct, out_pct);
     if (in_pct < 95 || out_pct < 95) begin
       fail("a port stays below 95% of its beat rate");
+    end
+    record_fixed = 2;
+    wait_host(300);
+    measure(1500, in_pct, out_pct);
+    $display("  no contention, 2-word records: ingress %0d%%, egress %0d%%", in_pct, out_pct);
+    if (in_pct < 95 || out_pct < 95) begin
+      fail("a port stays below 95% of its beat rate");
+    end
+
+    // short records of one channel alone
+    for (int c = 1; c < N; c++) begin
+      produce_on[c] = 1'b0;
+    end
+    for (int words = 2; words <= 8; words = 2 * words) begin
+      record_fixed = words;
+      wait_host(300);
+      measure(1500, in_pct, out_pct);
+      $display("  no contention, %0d-word records of channel 0 alone: ingress %0d%%, egress %0d%%",
+               words, in_pct, out_pct);
+      if (in_pct < 95 || out_pct < 95) begin
+        fail("a port stays below 95% of its beat rate");
+      end
+    end
+    for (int c = 1; c < N; c++) begin
+      produce_on[c] = 1'b1;
     end
 
     // with one request in 20 held back by 1 to 8 cycles, for information
@@ -1344,6 +1392,207 @@ module xtr_host_tb;
     end
   endtask
 
+  // Gray pointers of host_clk move one bit at a time
+  bit         gray_watch = 1'b0;
+  logic [4:0] sent_gray_seen;
+  logic [4:0] fetch_gray_seen;
+  logic [3:0] wptr_gray_seen;
+
+  function automatic int bits_set(input logic [31:0] value);
+    int count;
+    count = 0;
+    for (int i = 0; i < 32; i++) begin
+      count += int'(value[i]);
+    end
+    return count;
+  endfunction
+
+  always @(negedge host_clk) begin
+    if (gray_watch) begin
+      if (bits_set(32'(dut.u_egress.egress_sent_gray ^ sent_gray_seen)) > 1) begin
+        fail($sformatf("egress_sent_gray jumped from %b to %b", sent_gray_seen,
+                       dut.u_egress.egress_sent_gray));
+      end
+      if (bits_set(32'(dut.u_egress.egress_fetch_gray ^ fetch_gray_seen)) > 1) begin
+        fail($sformatf("egress_fetch_gray jumped from %b to %b", fetch_gray_seen,
+                       dut.u_egress.egress_fetch_gray));
+      end
+      if (bits_set(32'(dut.u_ingress.ingress_wptr_gray ^ wptr_gray_seen)) > 1) begin
+        fail($sformatf("ingress_wptr_gray jumped from %b to %b", wptr_gray_seen,
+                       dut.u_ingress.ingress_wptr_gray));
+      end
+    end
+    sent_gray_seen = dut.u_egress.egress_sent_gray;
+    fetch_gray_seen = dut.u_egress.egress_fetch_gray;
+    wptr_gray_seen = dut.u_ingress.ingress_wptr_gray;
+  end
+
+  // Next state of every host_clk register that host_rst does not clear, other than the
+  // synchronizers. Each is read from the unit's own next-state signal or built from its enable.
+  localparam int CAPTURE_REGS = 10;
+  localparam int CAPTURE_W = 160;
+
+  typedef logic [CAPTURE_W-1:0] capture_t [CAPTURE_REGS + N];
+
+  string capture_names [CAPTURE_REGS] = '{
+    "u_egress.sent", "u_egress.egress_sent_gray", "u_egress.fetch", "u_egress.egress_fetch_gray",
+    "u_egress.egress_data", "u_ingress.wptr", "u_ingress.ingress_wptr_gray",
+    "u_ingress.ingress_storage slot", "u_link.ring_beats", "u_link.limit_beats"
+  };
+
+  function automatic logic [4:0] to_gray5(input logic [4:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] to_gray4(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic void next_state(output capture_t next);
+    int slot;
+    logic [132:0] stored;
+    slot = int'(dut.u_ingress.wptr[2:0]);
+    stored = dut.u_ingress.ingress_storage[slot*133 +: 133];
+    for (int i = 0; i < CAPTURE_REGS + N; i++) begin
+      next[i] = '0;
+    end
+    next[0] = CAPTURE_W'(dut.u_egress.sent_next);
+    next[1] = CAPTURE_W'(to_gray5(dut.u_egress.sent_next));
+    next[2] = CAPTURE_W'(dut.u_egress.fetch_next);
+    next[3] = CAPTURE_W'(to_gray5(dut.u_egress.fetch_next));
+    next[4] = CAPTURE_W'(dut.u_egress.load ? dut.u_egress.entry[127:0] : dut.u_egress.egress_data);
+    next[5] = CAPTURE_W'(dut.u_ingress.wptr_next);
+    next[6] = CAPTURE_W'(to_gray4(dut.u_ingress.wptr_next));
+    next[7] = CAPTURE_W'(dut.u_ingress.fifo_write ? dut.u_ingress.entry : stored);
+    next[8] = CAPTURE_W'(dut.u_link.capture ? dut.u_link.config_ring : dut.u_link.ring_beats);
+    next[9] = CAPTURE_W'(dut.u_link.capture ? dut.u_link.config_limit : dut.u_link.limit_beats);
+    for (int c = 0; c < N; c++) begin
+      next[CAPTURE_REGS + c] = CAPTURE_W'(dut.u_ingress.accepted_next[c]);
+    end
+  endfunction
+
+  function automatic string capture_name(input int i);
+    if (i < CAPTURE_REGS) begin
+      return capture_names[i];
+    end
+    return $sformatf("u_ingress.accepted[%0d]", i - CAPTURE_REGS);
+  endfunction
+
+  // Give every bit that differs the value without or with the reset at random, as a flop
+  // whose setup window the reset edge falls into would capture it.
+  task automatic deposit_capture(input capture_t clean, input capture_t reached, input int slot);
+    capture_t value;
+    for (int i = 0; i < CAPTURE_REGS + N; i++) begin
+      logic [CAPTURE_W-1:0] pick;
+      for (int w = 0; w < CAPTURE_W; w += 32) begin
+        pick[w +: 32] = $urandom;
+      end
+      value[i] = reached[i] ^ ((clean[i] ^ reached[i]) & pick);
+    end
+    dut.u_egress.sent = value[0][4:0];
+    dut.u_egress.egress_sent_gray = value[1][4:0];
+    dut.u_egress.fetch = value[2][4:0];
+    dut.u_egress.egress_fetch_gray = value[3][4:0];
+    dut.u_egress.egress_data = value[4][127:0];
+    dut.u_ingress.wptr = value[5][3:0];
+    dut.u_ingress.ingress_wptr_gray = value[6][3:0];
+    dut.u_ingress.ingress_storage[slot*133 +: 133] = value[7][132:0];
+    dut.u_link.ring_beats = value[8][N*10-1:0];
+    dut.u_link.limit_beats = value[9][N*10-1:0];
+    for (int c = 0; c < N; c++) begin
+      dut.u_ingress.accepted[c] = value[CAPTURE_REGS + c][9:0];
+    end
+  endtask
+
+  // Assert host_rst_n 10 ps before a host_clk edge at which an egress beat that does not end
+  // its record is taken, with the sent pointer at 15 or 31. The beat shown at that edge is not
+  // the last of its record, so the record is sent again whole whichever way the edge takes it,
+  // and an ingress beat shown there is never the last of its transaction.
+  task automatic host_reset_in_window(input int length_ps, output int differing);
+    capture_t clean;
+    capture_t reached;
+    int guard;
+    int slot;
+    differing = 0;
+    guard = 0;
+    forever begin
+      @(negedge host_clk);
+      #(HOST_HALF - 10);
+      if (egress_valid && egress_ready && !egress_last && dut.u_egress.sent[3:0] == 4'hf
+          && dut.run && !(ingress_valid && ingress_last)) begin
+        break;
+      end
+      guard++;
+      if (guard > 20000) begin
+        fail("no egress beat was taken with the sent pointer at 15 or 31");
+        return;
+      end
+    end
+
+    // next state with the reset just after the window and just inside it
+    $display("  host_rst_n falls 10 ps before an edge with the sent pointer at %0d%s",
+             dut.u_egress.sent, ingress_valid && ingress_ready[ingress_chan] ? " and an ingress beat" : "");
+    slot = int'(dut.u_ingress.wptr[2:0]);
+    next_state(clean);
+    host_rst_n = 1'b0;
+    #1;
+    next_state(reached);
+    for (int i = 0; i < CAPTURE_REGS + N; i++) begin
+      if (clean[i] != reached[i]) begin
+        for (int w = 0; w < CAPTURE_W; w += 32) begin
+          differing += bits_set(clean[i][w +: 32] ^ reached[i][w +: 32]);
+        end
+        fail($sformatf("host_rst reaches the next state of %s: %h without the reset, %h with it",
+                       capture_name(i), clean[i], reached[i]));
+      end
+    end
+    @(posedge host_clk);
+    #1;
+    deposit_capture(clean, reached, slot);
+    give_up_ingress();
+    give_up_record();
+    #(length_ps);
+    @(negedge host_clk);
+    #1;
+    host_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_window();
+    int differing;
+    int total;
+    $display("reset_window: host_rst asserted inside the setup window of a host_clk edge");
+    send_blocked_too = 1'b1;
+    egress_pct = 100;
+    record_max = 16;
+    produce_pct = 20;
+    for (int k = 0; k < 300; k++) begin
+      add_txn($urandom_range(N - 1), $urandom_range(6, 2));
+    end
+    for (int c = 0; c < N; c++) begin
+      produce_on[c] = 1'b1;
+    end
+    wait_host(100);
+    gray_watch = 1'b1;
+    total = 0;
+    for (int round = 0; round < 6; round++) begin
+      longint released;
+      host_reset_in_window(20000, differing);
+      released = host_tick;
+      total += differing;
+      $display("  round %0d: %0d register bits could capture either value, %0d beats sent, %0d records received",
+               round, differing, beats_sent, records_received);
+      wait_open("the reset", released);
+      wait_host($urandom_range(300, 100));
+    end
+    for (int c = 0; c < N; c++) begin
+      produce_on[c] = 1'b0;
+    end
+    wait_quiet(60000);
+    gray_watch = 1'b0;
+    check_all_received();
+    $display("  %0d bits in all reached by the reset inside the window", total);
+  endtask
+
   // watchdog
   initial begin
     #20ms;
@@ -1365,6 +1614,7 @@ module xtr_host_tb;
       "order": test_order();
       "ready": test_ready();
       "sweep": test_sweep();
+      "reset_window": test_reset_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin
