@@ -38,9 +38,14 @@ module xtr_host_read
   localparam int PAIRS_W = 10;
   // A ring holds at most 1,024 words, so read positions are kept modulo 2,048.
   localparam int READ_POS_W = 11;
-  // Headers are read ahead into a queue of their own, one per channel, so that short records of
-  // different channels follow each other without waiting for each header's round trip.
-  localparam int HEADERS = 3;
+  // Headers are read ahead into a queue of their own, so that short records follow each other
+  // without waiting for each header's round trip.
+  localparam int HEADERS = 8;
+  // A channel reads ahead at a guessed length only for records of up to 8 words, because longer
+  // records cover the round trip of their header by themselves.
+  localparam logic [PAIRS_W-1:0] GUESS_PAIRS = PAIRS_W'(4);
+  // Six entries of one channel cover a header's round trip for records of two words.
+  localparam logic [3:0] AHEAD = 4'd6;
   // Slots may run at most this many beats ahead of the publication pointer, so that the
   // per-beat record marks, kept for 32 beats, are never overwritten before they are used.
   localparam logic [4:0] MARK_WINDOW = 5'd24;
@@ -79,46 +84,77 @@ module xtr_host_read
     sent <= gray_to_bin5(sent_sync);
   end
 
-  // ring state
+  // per channel positions and pick state
   logic [ADDR_W-1:0]       ring_base [NUM_CHANNELS];
   logic [9:0]              ring_mask [NUM_CHANNELS];
   logic [READ_POS_W-1:0]   read_pos [NUM_CHANNELS];
-  logic [NUM_CHANNELS-1:0] eligible;
-  logic [NUM_CHANNELS-1:0] busy;
+  logic [READ_POS_W-1:0]   ahead_pos [NUM_CHANNELS];
+  logic [READ_POS_W-1:0]   ahead_next [NUM_CHANNELS];
+  logic [ADDR_W-1:0]       ahead_addr [NUM_CHANNELS];
+  logic [ADDR_W-1:0]       ahead_next_addr [NUM_CHANNELS];
+  logic [NUM_CHANNELS-1:0] ahead_ok;
+  logic [NUM_CHANNELS-1:0] ahead_next_ok;
+  logic [PAIRS_W-1:0]      guess [NUM_CHANNELS];
+  logic [NUM_CHANNELS-1:0] steady;
+  logic [READ_POS_W-1:0]   ring_tail [NUM_CHANNELS];
+  logic [3:0]              queued [NUM_CHANNELS];
+  logic [NUM_CHANNELS-1:0] taken;
+  logic [NUM_CHANNELS-1:0] settle;
+  logic [NUM_CHANNELS-1:0] candidate;
+  logic [NUM_CHANNELS-1:0] advance;
+  logic [NUM_CHANNELS-1:0] fix_select;
 
-  // header pick, two stages
-  logic [SEL_W-1:0]       last_chan;
-  logic                   pick_found;
-  logic [SEL_W-1:0]       pick_chan;
-  logic                   pick1_valid;
-  logic [SEL_W-1:0]       pick1_chan;
+  // header pick
+  logic [SEL_W-1:0]        last_chan;
+  logic                    pick_found;
+  logic [SEL_W-1:0]        pick_chan;
+  logic                    pick_load;
+  logic                    pick1_valid;
+  logic [SEL_W-1:0]        pick1_chan;
   logic [NUM_CHANNELS-1:0] pick1_select;
-  logic                   pick2_valid;
-  logic [SEL_W-1:0]       pick2_chan;
-  logic [READ_POS_W-1:0]  pick2_pos;
-  logic [ADDR_W-1:0]      pick2_base;
-  logic [9:0]             pick2_mask;
-  logic [ADDR_W-1:0]      pick2_addr;
-  logic [READ_POS_W-1:0]  sel_pos;
-  logic [ADDR_W-1:0]      sel_base;
-  logic [9:0]             sel_mask;
+  logic [READ_POS_W-1:0]   sel_pos;
+  logic [ADDR_W-1:0]       sel_addr;
+  logic [ADDR_W-1:0]       sel_base;
+  logic [9:0]              sel_mask;
+  logic [PAIRS_W-1:0]      sel_guess;
 
   // header queue
   logic [HEADERS-1:0]     header_used;
   logic [HEADERS-1:0]     header_back;
+  logic [HEADERS-1:0]     header_dead;
+  logic [HEADERS-1:0]     header_kill;
   logic [SEL_W-1:0]       header_chan [HEADERS];
   logic [READ_POS_W-1:0]  header_pos [HEADERS];
+  logic [READ_POS_W-1:0]  header_end [HEADERS];
+  logic [PAIRS_W-1:0]     header_guess [HEADERS];
   logic [ADDR_W-1:0]      header_base [HEADERS];
   logic [9:0]             header_mask [HEADERS];
   logic [WORD_W-1:0]      header_word [HEADERS];
-  logic [1:0]             header_alloc;
-  logic [1:0]             header_next;
+  logic [2:0]             header_alloc;
+  logic [2:0]             header_next;
   logic                   header_want;
   logic                   header_issue;
   logic                   header_return;
-  logic [1:0]             return_entry;
+  logic [2:0]             return_entry;
   logic                   return_short;
   logic [PAIRS_W-1:0]     next_pairs;
+  logic                   discard;
+
+  // returned headers, checked one cycle after their return
+  logic                   check_valid;
+  logic                   check_live;
+  logic [2:0]             check_entry;
+  logic [PAIRS_W-1:0]     check_pairs;
+  logic [SEL_W-1:0]       check_chan;
+  logic [READ_POS_W-1:0]  check_end;
+  logic                   check_miss;
+  logic                   check_steady;
+  logic                   fix;
+  logic                   mispredict;
+  logic                   recover;
+  logic                   reload;
+  logic                   recover_done;
+  logic                   live;
 
   // record being read
   logic                   body_valid;
@@ -132,7 +168,7 @@ module xtr_host_read
   logic [PAIRS_W:0]       body_left;
   logic                   body_last;
   logic                   header_write;
-  logic [1:0]             header_write_entry;
+  logic [2:0]             header_write_entry;
   logic [4:0]             header_write_slot;
   logic                   body_room;
   logic                   body_want;
@@ -187,92 +223,163 @@ module xtr_host_read
     return !ahead_of_fetch[4] && ahead_of_write < 5'd8 && ahead_of_pub < MARK_WINDOW;
   endfunction
 
-  // channels with a published record not yet taken
+  // A position may be read when it lies before the published tail, at most a ring behind it.
+  function automatic logic before_tail(input logic [READ_POS_W-1:0] pos,
+                                       input logic [READ_POS_W-1:0] tail);
+    logic [READ_POS_W-1:0] room;
+    room = tail + ~pos;
+    return room < 11'd1024;
+  endfunction
+
+  // Keep a local copy of each response ring's base, mask and published tail, because the
+  // registers and the channels sit across the die. A ring changes only while its channel is
+  // disabled, and a late tail only holds a read back.
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (rst) begin
-        eligible[c] <= 1'b0;
+      ring_base[c] <= rbase[c*ADDR_W +: ADDR_W];
+      ring_mask[c] <= rsize[c*11 +: 10] - 10'd1;
+      ring_tail[c] <= r_tail_pub[c*POS_W +: READ_POS_W];
+    end
+  end
+
+  // A channel whose last header matched its guess and was short is picked again before its
+  // headers return, at the position that the guess gives, with up to AHEAD entries in the queue.
+  // Any other channel is picked again only once its queued record has started.
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      advance[c] = header_issue && pick1_select[c];
+      candidate[c] = ahead_ok[c] && !settle[c]
+                     && (queued[c] == '0 || (steady[c] && queued[c] < AHEAD))
+                     && !(pick1_valid && pick1_select[c]);
+    end
+  end
+
+  // count each channel's entries in the queue
+  // An entry is counted out one cycle after it leaves, to keep the count off the start decision.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (rst || !running) begin
+        taken[c] <= 1'b0;
+        queued[c] <= '0;
       end else begin
-        eligible[c] <= read_pos[c] != r_tail_pub[c*POS_W +: READ_POS_W];
+        taken[c] <= (promote || discard) && header_chan[header_next] == SEL_W'(c);
+        queued[c] <= queued[c] + {3'd0, advance[c]} - {3'd0, taken[c]};
       end
     end
   end
 
-  // A channel with a header in the queue is not picked again until that record starts, because
-  // its read position moves only when the header returns.
-  always_comb begin
-    busy = '0;
-    for (int h = 0; h < HEADERS; h++) begin
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        if (header_used[h] && header_chan[h] == SEL_W'(c)) begin
-          busy[c] = 1'b1;
-        end
+  // Step the read-ahead position by the guess at each header read. The next position, its address
+  // and its tail check are prepared a cycle early, so that a channel can be read again two cycles
+  // after its last header read.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (rst || !running) begin
+        ahead_pos[c] <= r_head_pub[c*POS_W +: READ_POS_W];
+      end else if (recover_done) begin
+        ahead_pos[c] <= read_pos[c];
+      end else if (fix_select[c]) begin
+        ahead_pos[c] <= check_end;
+      end else if (advance[c]) begin
+        ahead_pos[c] <= ahead_next[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (advance[c]) begin
+        ahead_next[c] <= ahead_next[c] + {guess[c], 1'b0};
+        ahead_addr[c] <= ahead_next_addr[c];
+        ahead_ok[c] <= ahead_next_ok[c];
+      end else begin
+        ahead_next[c] <= ahead_pos[c] + {guess[c], 1'b0};
+        ahead_addr[c] <= ring_base[c] + {2'd0, ahead_pos[c][9:0] & ring_mask[c]};
+        ahead_ok[c] <= before_tail(ahead_pos[c], ring_tail[c]);
+      end
+      ahead_next_addr[c] <= ring_base[c] + {2'd0, ahead_next[c][9:0] & ring_mask[c]};
+      ahead_next_ok[c] <= before_tail(ahead_next[c], ring_tail[c]);
+    end
+  end
+
+  // A corrected position reaches the address and tail check one cycle later.
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      settle <= '0;
+    end else begin
+      settle <= fix_select;
+    end
+  end
+
+  // learn each channel's record length from its checked headers
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (rst || !running) begin
+        guess[c] <= PAIRS_W'(1);
+        steady[c] <= 1'b0;
+      end else if (check_live && check_chan == SEL_W'(c)) begin
+        guess[c] <= check_pairs;
+        steady[c] <= !check_miss && check_pairs <= GUESS_PAIRS;
       end
     end
   end
 
   // pick the next channel in round robin
+  // A channel that reads ahead may not pass a channel with records that waits for its queued
+  // record to start, so that no channel is served twice while another one waits.
   always_comb begin
+    logic passed;
     pick_found = 1'b0;
     pick_chan = '0;
+    passed = 1'b0;
     for (int k = 1; k <= NUM_CHANNELS; k++) begin
       int index;
       index = int'(last_chan) + k;
       if (index >= NUM_CHANNELS) begin
         index = index - NUM_CHANNELS;
       end
-      if (!pick_found && eligible[index] && !busy[index]) begin
-        pick_found = 1'b1;
+      if (!pick_found && candidate[index]) begin
+        pick_found = !(passed && queued[index] != '0);
         pick_chan = SEL_W'(index);
+      end
+      passed = passed | (ahead_ok[index] && !candidate[index]
+                         && !(pick1_valid && pick1_select[index]));
+    end
+  end
+
+  // The pick waits for its header read, and no pick is made while the queue recovers.
+  assign pick_load = !pick1_valid || header_issue;
+
+  always_ff @(posedge clk) begin
+    if (rst || !running || mispredict || recover || reload) begin
+      pick1_valid <= 1'b0;
+    end else if (pick_load) begin
+      pick1_valid <= pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick1_chan <= pick_chan;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        pick1_select[c] <= pick_found && pick_chan == SEL_W'(c);
       end
     end
   end
 
-  // A header read starts a new pick, so a pick never names a channel that has just been queued.
-  always_ff @(posedge clk) begin
-    if (rst || !running || header_issue) begin
-      pick1_valid <= 1'b0;
-      pick2_valid <= 1'b0;
-    end else begin
-      pick1_valid <= pick_found;
-      pick2_valid <= pick1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pick1_chan <= pick_chan;
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      pick1_select[c] <= pick_chan == SEL_W'(c);
-    end
-  end
-
-  // Keep a local copy of each response ring's base and mask, because the registers sit across
-  // the die. A ring changes only while its channel is disabled.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      ring_base[c] <= rbase[c*ADDR_W +: ADDR_W];
-      ring_mask[c] <= rsize[c*11 +: 10] - 10'd1;
-    end
-  end
-
-  // look up the picked channel's ring
+  // look up the picked channel
   always_comb begin
     sel_pos = '0;
+    sel_addr = '0;
     sel_base = '0;
     sel_mask = '0;
+    sel_guess = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      sel_pos = sel_pos | (pick1_select[c] ? read_pos[c] : '0);
+      sel_pos = sel_pos | (pick1_select[c] ? ahead_pos[c] : '0);
+      sel_addr = sel_addr | (pick1_select[c] ? ahead_addr[c] : '0);
       sel_base = sel_base | (pick1_select[c] ? ring_base[c] : '0);
       sel_mask = sel_mask | (pick1_select[c] ? ring_mask[c] : '0);
+      sel_guess = sel_guess | (pick1_select[c] ? guess[c] : '0);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    pick2_chan <= pick1_chan;
-    pick2_pos <= sel_pos;
-    pick2_base <= sel_base;
-    pick2_mask <= sel_mask;
-    pick2_addr <= sel_base + {2'd0, sel_pos[9:0] & sel_mask};
   end
 
   // Gate the reads with a registered copy of running, because running fans out to every position
@@ -287,7 +394,7 @@ module xtr_host_read
   end
 
   // choose this cycle's read, a header first
-  assign header_want = read_enable && pick2_valid && !header_used[header_alloc];
+  assign header_want = read_enable && pick1_valid && !header_used[header_alloc];
   assign body_want = read_enable && body_valid && body_room;
   assign issue_valid = header_want || body_want;
   assign header_issue = header_want && issue_ready;
@@ -296,8 +403,8 @@ module xtr_host_read
 
   always_comb begin
     if (header_want) begin
-      issue_addr = pick2_addr;
-      issue_tag = {1'b1, 2'd0, header_alloc};
+      issue_addr = sel_addr;
+      issue_tag = {1'b1, 1'b0, header_alloc};
     end else begin
       issue_addr = body_base + {2'd0, body_pos & body_mask};
       issue_tag = {1'b0, body_slot[3:0]};
@@ -307,46 +414,116 @@ module xtr_host_read
   always_ff @(posedge clk) begin
     if (rst) begin
       last_chan <= '0;
+    end else if (mispredict) begin
+      last_chan <= check_chan;
     end else if (header_issue) begin
-      last_chan <= pick2_chan;
+      last_chan <= pick1_chan;
     end
   end
 
   // header returns
   assign read_return = rsp_valid && !rsp_write;
   assign header_return = running && read_return && rsp_tag[TAG_W-1];
-  assign return_entry = rsp_tag[1:0];
+  assign return_entry = rsp_tag[2:0];
 
   // A record is at least two words long; a damaged header length of 0 is read as 2.
   assign return_short = rsp_rdata[PAIRS_W:1] == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= header_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_entry <= return_entry;
+    check_pairs <= return_short ? PAIRS_W'(1) : rsp_rdata[PAIRS_W:1];
+  end
+
+  // check a returned header against the guess that placed the channel's next read
+  // A wrong guess of a channel that reads ahead may have placed later reads of that channel, so
+  // every younger entry is dropped and the picks start again from the positions of the records
+  // taken, which keeps the round robin order. Other channels' guesses are corrected in place.
+  always_comb begin
+    check_chan = header_chan[check_entry];
+    check_end = header_pos[check_entry] + {check_pairs, 1'b0};
+    check_miss = check_pairs != header_guess[check_entry];
+    check_steady = 1'b0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      check_steady = check_steady | (steady[c] && check_chan == SEL_W'(c));
+    end
+  end
+
+  assign check_live = check_valid && !header_dead[check_entry];
+  assign mispredict = check_live && check_miss && (check_steady || recover);
+  assign fix = check_live && check_miss && !check_steady && !recover;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      fix_select[c] = fix && check_chan == SEL_W'(c);
+    end
+    for (int h = 0; h < HEADERS; h++) begin
+      header_kill[h] = header_used[h] && 3'(h - int'(header_next)) > check_entry - header_next;
+    end
+  end
+
+  // The recovery ends once every entry taken before the wrong guess has started its record and
+  // every dropped entry has returned, so that the queue is empty. The positions are then reloaded
+  // from the records taken, and the picks wait one more cycle for their addresses.
+  assign live = header_used != '0;
+  assign recover_done = recover && !live && !mispredict;
+
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      recover <= 1'b0;
+      reload <= 1'b0;
+    end else begin
+      recover <= mispredict || (recover && live);
+      reload <= recover_done;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < HEADERS; h++) begin
       if (rst || !running) begin
         header_used[h] <= 1'b0;
         header_back[h] <= 1'b0;
-      end else if (header_issue && header_alloc == 2'(h)) begin
+        header_dead[h] <= 1'b0;
+      end else if (header_issue && header_alloc == 3'(h)) begin
         header_used[h] <= 1'b1;
         header_back[h] <= 1'b0;
-      end else if (promote && header_next == 2'(h)) begin
+        header_dead[h] <= mispredict;
+      end else if ((promote || discard) && header_next == 3'(h)) begin
         header_used[h] <= 1'b0;
         header_back[h] <= 1'b0;
-      end else if (header_return && return_entry == 2'(h)) begin
-        header_back[h] <= 1'b1;
+        header_dead[h] <= 1'b0;
+      end else begin
+        if (check_valid && check_entry == 3'(h)) begin
+          header_back[h] <= 1'b1;
+        end
+        if (mispredict && header_kill[h]) begin
+          header_dead[h] <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < HEADERS; h++) begin
-      if (header_issue && header_alloc == 2'(h)) begin
-        header_chan[h] <= pick2_chan;
-        header_pos[h] <= pick2_pos;
-        header_base[h] <= pick2_base;
-        header_mask[h] <= pick2_mask;
+      if (header_issue && header_alloc == 3'(h)) begin
+        header_chan[h] <= pick1_chan;
+        header_pos[h] <= sel_pos;
+        header_guess[h] <= sel_guess;
+        header_base[h] <= sel_base;
+        header_mask[h] <= sel_mask;
       end
-      if (header_return && return_entry == 2'(h)) begin
+      if (header_return && return_entry == 3'(h)) begin
         header_word[h] <= rsp_rdata;
+      end
+      if (check_valid && check_entry == 3'(h)) begin
+        header_end[h] <= check_end;
       end
     end
   end
@@ -358,36 +535,33 @@ module xtr_host_read
       header_next <= '0;
     end else begin
       if (header_issue) begin
-        header_alloc <= header_alloc == 2'(HEADERS - 1) ? 2'd0 : header_alloc + 2'd1;
+        header_alloc <= header_alloc + 3'd1;
       end
-      if (promote) begin
-        header_next <= header_next == 2'(HEADERS - 1) ? 2'd0 : header_next + 2'd1;
+      if (promote || discard) begin
+        header_next <= header_next + 3'd1;
       end
     end
   end
 
-  // take records and rewind to the published heads while draining
-  // Both sums are formed before the length is checked, to keep the check off the carry chain.
+  // move each channel past the records taken, and rewind to the published heads while draining
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (rst) begin
         read_pos[c] <= '0;
       end else if (!running) begin
         read_pos[c] <= r_head_pub[c*POS_W +: READ_POS_W];
-      end else if (header_return && header_chan[return_entry] == SEL_W'(c)) begin
-        if (return_short) begin
-          read_pos[c] <= read_pos[c] + 11'd2;
-        end else begin
-          read_pos[c] <= read_pos[c] + {rsp_rdata[PAIRS_W:1], 1'b0};
-        end
+      end else if (promote && header_chan[header_next] == SEL_W'(c)) begin
+        read_pos[c] <= header_end[header_next];
       end
     end
   end
 
   // start the next record when the current one has issued its last read and the header's slot
-  // is free
+  // is free, and drop entries read at a wrong guess once they have returned
   assign promote = read_enable && header_used[header_next] && header_back[header_next]
-                   && (!body_valid || body_end) && slot_room(next_slot[5:1], fetch, wptr, pub_ptr);
+                   && !header_dead[header_next] && (!body_valid || body_end)
+                   && slot_room(next_slot[5:1], fetch, wptr, pub_ptr);
+  assign discard = header_used[header_next] && header_back[header_next] && header_dead[header_next];
   assign next_pairs = header_word[header_next][PAIRS_W:1] == '0 ? PAIRS_W'(1)
                       : header_word[header_next][PAIRS_W:1];
 
