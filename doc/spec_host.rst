@@ -126,9 +126,16 @@ At most 16 writes are in flight.
 Host read requester
 ~~~~~~~~~~~~~~~~~~~
 
-The read requester picks channels in round robin among those with a published record that has not been taken, skipping channels that already have a header waiting.
-It reads the header of the picked record into a header queue of three entries, and the header's length advances the channel's taken position.
+The read requester picks channels in round robin among those with a published record that has not been taken.
+It reads the header of the picked record into a header queue of eight entries, and the header's length advances the channel's taken position.
 Headers come back in any order, since each entry has its own tag.
+
+A header's length is known only about 11 cycles after its read issues, while a record of one beat lasts 2.125 cycles at the host rate, so a channel must have several headers in flight to send short records at that rate.
+A channel whose last checked header was at most 8 words long, and matched the length guessed for it, is therefore picked again at its position plus that length before the header returns, with up to six of its headers queued.
+A channel without such a guess waits until its queued record starts, as at its first record, and a pick that guesses never passes a waiting channel in the round robin.
+Each returned header is checked one cycle later against the guess.
+On a wrong guess the requester drops every younger queue entry, takes no new pick until the queue is empty, and reloads each channel's position from the records already started, so no record at a wrong position reaches the FIFO and the round robin order holds.
+The picks form each channel's next position, address and tail check a cycle ahead, so one channel can be picked every second cycle, and the requester keeps its own registered copy of each ``r_tail_pub``.
 When the current record has issued its last read and the oldest header has returned, that record starts.
 Its header word is written into its FIFO slot one cycle later, and its other words are read at one request per cycle.
 A header read goes before a body read in the same cycle.
@@ -351,6 +358,12 @@ Throughput
    * - 1 read in 20 held 1 to 8 extra cycles, records of 16 words
      - 100%
      - 100%
+   * - records of 2 words on every channel (six channels)
+     - 100%
+     - 97%
+   * - records of 2, 4 and 8 words on one channel alone
+     - 100%
+     - 100%
 
 The egress FIFO depth follows from its loop.
 A beat slot is busy from the first read of the beat, through the write pointer's crossing to ``host_clk``, the fetch at the port and the fetch pointer's crossing back, until the slot is free again.
@@ -361,6 +374,7 @@ With 8 beats (17 cycles) the typical loop had no slack, so a read held back at a
 
 A read held back by contention stops the in-order write pointer, and the 8-beat tag window lets later reads run up to 16 words ahead of it.
 The 5-bit tag stays as it is, so the crossbar and the other requesters are not widened.
+The testbench's ``egress_rate`` run measures records of 2 and 4 words on the whole block at N = 4, from every channel and from one channel alone, and each case reaches 100%.
 The testbench's sustained workload with the real crossbar gives the figure that counts.
 In it egress can only carry the records that the channels publish, which is 97.1% of the port's peak times the channel rate, so egress reaches 95% only when the channels reach about 98%.
 
@@ -369,6 +383,6 @@ Size
 
 The unit's flip-flops, cells and area at N = 4 are given in the specification's "Size by unit" table.
 About 3,200 of its flip-flops hold FIFO beats, 1,064 in the ingress FIFO (8 × 133 bits) and 2,112 in the egress FIFO (16 × 132 bits), so the FIFO depths set most of the unit's flip-flops.
-The rest hold the port registers (133 bits each way), the header queue (3 × 64 bits), the per-channel credits, positions and ring copies in both clocks, the write requester's table of 16 entries, the 32 record marks, the two crossbar ports, and the Gray pointer copies with their synchronizers.
+The rest hold the port registers (133 bits each way), the header queue (8 × 64 bits) with each channel's read-ahead positions, the per-channel credits, positions and ring copies in both clocks, the write requester's table of 16 entries, the 32 record marks, the two crossbar ports, and the Gray pointer copies with their synchronizers.
 Deepening the egress FIFO from 8 to 16 beats added 1,056 flip-flops with their selects, and the unit grew from 21,141 to 27,119 cells in that change (run ``host_timing``).
 The south band is sized from the unit's cell area in the synthesis of the whole block.
