@@ -8,6 +8,7 @@ Findings R-1 to R-6 came from a second reading of the plan and were checked agai
 Rows R-7 onward record later changes of the architecture, each worked through against the failing case that called for it.
 Findings DR-18 to DR-21 came from reviewing the clock plan, the outline and the scan chains again after the first full pass, against the figures of that run.
 DR-22 was found by reading the register port RTL while the clock-domain crossings were listed.
+DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the bench did not have, and DR-27 and DR-28 were found while the interface was checked against the RTL and are not yet fixed.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +129,36 @@ DR-22 was found by reading the register port RTL while the clock-domain crossing
      - low
      - The bridge starts no access while ``cfg_rst_at_core`` is high. The synchronized request is low again within 13 ns of the fall of ``cfg_rst_n``, so with the minimum reset of 40 ns it has been low for more than 30 ns when ``cfg_rst_at_core`` falls, and the bridge is idle with its done level low. A request raised after the release reaches ``core_clk`` at least 18 ns after ``cfg_rst_at_core`` has fallen, so it is neither held off nor repeated. The interface now states that an access in flight takes effect at most once.
      - register block unit test (``tests/unit/regs``, ``make test-regs``): no trial of its eight runs takes effect more than once, and its forced double write fails as it must. The top-level bench passes with or without the fix, so it does not cover this case.
+   * - DR-23
+     - A ``QBASE`` or ``QSIZE`` write while beats of a transaction were accepted at the port but not yet published was taken, because the refusal looked only at the published tail and head. The host write requester then placed the rest of the transaction at the new ring, and the channel read words that were never sent.
+     - high
+     - A ring register write is refused while either ring of the channel is in use: beats accepted past the published tail (a level per channel from ``host_clk``), FIFO entries that have arrived, the write requester's stages, unpublished positions and outstanding writes, a response ring holding words, and an open or unpublished record. The write requester takes an entry two cycles after its pointer arrives, so a write decided just before the refusal sees an entry reaches its ring copies first.
+     - bench ``test=ring_writes`` (``QBASE`` and ``QSIZE`` during a 16-beat transaction: refused, every word whole), which fails at commit 2a84110
+   * - DR-24
+     - An ``RBASE`` write while published records waited for egress was taken, and the read requester read the remaining records at the new base, so broken headers were sent and records were lost.
+     - high
+     - covered by the refusal of DR-23, which counts the response ring and an open record
+     - bench ``test=ring_writes`` (``RBASE`` with 30 records waiting: refused, all 30 whole), which fails at commit 2a84110
+   * - DR-25
+     - ``host_rst`` asserts asynchronously and reached the next state of the egress sent and fetch pointers, the ingress FIFO write pointer and the egress data register, none of which it clears. A reset inside a capture window could make a Gray pointer jump, and the core side could then free records that had not left the block. No zero-delay simulation shows it.
+     - high
+     - The host unit registers a copy of ``host_rst`` on ``host_clk`` for its ``host_clk`` side, as the core units do with ``core_rst``, and the egress counts every beat at an edge where valid and ready are high. The ports therefore close one ``host_clk`` edge later.
+     - host unit test ``reset_window`` (``make test-host``), which lands the reset 10 ps before an edge and fails at commit 2a84110, and ``make checks-reset-reach`` on the RTL (7 misses at commit 2a84110, none now)
+   * - DR-26
+     - The host read requester read one header per channel at a time and cleared both pick stages on a header read, so one channel alone sent records of 2, 4 and 8 words at 23%, 44% and 85% of the host rate, and every channel with 2-word records at 71%.
+     - medium
+     - The requester reads a channel's headers ahead at its last length for records of up to 8 words, checks each returned header against the guess, and on a wrong guess drops the younger entries and resumes from the records started (specification, "Host read requester").
+     - bench ``test=egress_rate`` (2- and 4-word records, every channel and one alone, 100% each), which fails at commit 2a84110, and the host unit test ``rate``
+   * - DR-27
+     - A beat past the transaction limit is given ``ingress_ready`` without ring room, and the drop decision is taken one edge later against the limit of that edge. If ``MAX_TXN`` rises at that edge, the beat is written as data without a credit and can overwrite a published queue word that the channel has not read. Found by reading ``xtr_host_ingress``; not simulated.
+     - medium
+     - not fixed
+     - none yet
+   * - DR-28
+     - A register access can be acknowledged during a ``core_rst_n`` pulse although the write it carried was cleared by the reset, and in a few phases a write takes effect both before and after the reset. A probe bench moved a 20 ns ``core_rst_n`` pulse across a ``QBASE`` write in 250 ps steps: 80 of 280 trials were acknowledged during the reset with the write lost, and 5 took effect twice. The interface states this behaviour.
+     - medium
+     - not fixed
+     - none yet; the probe bench is not part of the repository
    * - R-1
      - A two-word transaction leaves fewer loaded words than the watermark, so the stall never falls and the response is never written.
      - high

@@ -58,16 +58,16 @@ Parameters and sizes
 Size by unit
 ~~~~~~~~~~~~
 
-At N = 4 the block is planned at about 127,000 cells, 24,400 of them flip-flops, with 20 SRAMs.
+At N = 4 the block is planned at about 131,000 cells, 25,500 of them flip-flops, with 20 SRAMs.
 This replaces the earlier plan of about 48,000 cells, which fell short mainly in the crossbar's slot queues and the host FIFOs (run ``first_floorplan``).
 The ``cells`` setting of the sign-off limits stays at 96,000, and the synthesized netlist meets it under the sign-off size ratio of 1.5, which allows 144,000 cells (``size`` check of the first full pass).
 
-The figures below come from the flow's synthesis (``make synth``) at commit 04f4e17, which holds the frozen RTL of commit 169f85d.
+The figures below come from the flow's synthesis (``make synth``) of the RTL of commit d94150c.
 Synthesis counts each unit of the top as a module of its own (``synth_units.json`` in the build folder) and then flattens the netlist (``synth_stat.txt``).
 Cells include the SRAM macros and the clock gates, and the area leaves them out.
 The counts are taken before placement adds buffers, so they are estimates of the placed design.
 
-.. list-table:: Cells by unit at N = 4, flow synthesis at commit 04f4e17
+.. list-table:: Cells by unit at N = 4, flow synthesis of commit d94150c
    :header-rows: 1
 
    * - Unit
@@ -75,21 +75,21 @@ The counts are taken before placement adds buffers, so they are estimates of the
      - Cells
      - Area (um2)
    * - Channel (``xtr_chan``), each of 4
-     - 2,832
-     - 15,860 to 16,052
-     - 2,159 to 2,185
+     - 2,849
+     - 15,748 to 15,826
+     - 2,151 to 2,152
    * - Crossbar with the 16 banks (``xtr_xbar``)
      - 6,004
-     - 30,179
-     - 4,406
+     - 30,236
+     - 4,388
    * - Host ingress and egress (``xtr_host``)
-     - 5,933
-     - 27,183
-     - 3,845
+     - 6,978
+     - 31,570
+     - 4,515
    * - Register port and control (``xtr_regs``)
      - 1,278
-     - 5,768
-     - 813
+     - 5,863
+     - 827
    * - Step and stall (``xtr_step_stall``)
      - 4
      - 14
@@ -103,18 +103,18 @@ The counts are taken before placement adds buffers, so they are estimates of the
      - 8
      - 1.3
    * - Sum of the units
-     - 24,565
-     - 126,977
-     - 17,758
+     - 25,678
+     - 130,806
+     - 18,343
    * - Flattened netlist
-     - 24,401
-     - 127,423
-     - 17,704
+     - 25,514
+     - 131,239
+     - 18,288
 
-The four channels hold half of the cells (63,797).
-Flattening removes 164 flip-flops and 759 other cells whose outputs no other unit reads, and adds 788 buffers and 581 tie cells.
-Of the 24,401 flip-flops, 24,395 become scan flops, and the other six belong to the three reset synchronizers.
-Flip-flops take 7,116 um2, which is 40% of the cell area.
+The four channels hold almost half of the cells (63,087).
+Flattening removes 164 flip-flops and 769 other cells whose outputs no other unit reads, and adds 785 buffers and 581 tie cells.
+Of the 25,514 flip-flops, 25,508 become scan flops, and the other six belong to the three reset synchronizers.
+Flip-flops take 7,440 um2, which is 41% of the cell area.
 
 Most flip-flops hold data words, and much of the logic loads and selects them.
 The tables below derive the flip-flops of the crossbar and of a channel from the widths in the RTL.
@@ -702,5 +702,14 @@ Its commit message gives that reason, and a change that alters behaviour also ge
    * - d0ae903
      - The register bridge starts no access while ``cfg_rst_at_core`` is high.
      - Review row DR-22 and the register block unit test, which saw a write take effect two or three times when ``cfg_rst_n`` fell during it.
+   * - c507988, 1f9a205
+     - Ring register writes are refused while either ring of the channel is in use, counting beats on their way in and records not yet sent.
+     - Review rows DR-23 and DR-24 and the bench run ``ring_writes``, which failed before.
+   * - c507988
+     - The host unit's ``host_clk`` side takes a registered copy of ``host_rst``.
+     - Review row DR-25, the host unit test ``reset_window`` and ``make checks-reset-reach``, which failed before.
+   * - d94150c
+     - The host read requester reads a channel's headers ahead.
+     - Review row DR-26 and the bench run ``egress_rate``, which failed before.
 
 .. include:: spec_floorplan.rst
