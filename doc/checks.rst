@@ -123,7 +123,7 @@ A flop that the reset clears ends up cleared whatever it captures at that edge, 
 The script reads the RTL with Yosys, flattens it and walks back from the data, enable and reset inputs of every flop through the logic, stopping at flops and kit cells.
 It names a miss wherever a reset synchronizer's output reaches a flop of the same clock that is not cleared whenever that reset is asserted, which is the case unless the flop's synchronous reset is the reset itself, through inversions and OR gates.
 The registered reset copies are kit cells, so a reset may reach them, and flops of other clocks are left to the crossing check.
-Its bad input (``tests/cases/checks/host_reset_direct.json``) connects the host unit's egress and ingress straight to the synchronizer's reset again, and the check must name the egress sent pointer.
+Its bad input (``tests/cases/checks/host_reset_direct.json``) feeds the host unit's ``host_clk`` side straight from the synchronizer's reset again, and the check must name the egress sent pointer.
 
 Layout and timing figures
 -------------------------

@@ -1,0 +1,80 @@
+Four design faults and the new run from an empty build folder
+=============================================================
+
+Four faults of the RTL that had been laid out and signed off at commit 390ed9f were mended in commits c507988, 1f9a205 and d94150c (review rows DR-23 to DR-26), each with a test that fails on commit 2a84110 and passes after the mend.
+All four mends go into one new implementation, started from an empty build folder with the flow of commit d94150c.
+
+Faults, causes and mends
+------------------------
+
+Ring registers written during traffic (DR-23, DR-24).
+The register file refused a ``QBASE``, ``QSIZE``, ``RBASE`` or ``RSIZE`` write only while the published queue tail and head differed.
+Beats accepted at the port and not yet published, records waiting for egress and an open record were not counted, so the host write requester placed the rest of a transaction at the new ring and the read requester read the remaining records at the new base.
+The refusal now counts both rings of the channel: a level per channel from ``host_clk`` for beats accepted past the published tail, the FIFO entries that have arrived in ``core_clk``, the write requester's stages, unpublished positions and outstanding writes, a response ring that holds words, and an open or unpublished record.
+
+The first version (c507988) counted FIFO entries in ``host_clk`` and took each entry as soon as its pointer arrived.
+Reading the cycles showed a one-cycle gap: a write decided in the cycle in which an entry arrived could miss it, while the entry's addresses were formed from the ring copy before the copy changed, which splits a transaction between two rings.
+Commit 1f9a205 counts the entries where they arrive and takes each two cycles later, which covers the register file's commit cycle and the ring copy's register.
+
+The host reset's capture window (DR-25).
+``host_rst`` asserts asynchronously and reached the next state of registers that it does not clear, so a reset inside a capture window could leave the egress sent pointer with any mix of old and new bits.
+``checks/reset_reach.py`` (``make checks-reset-reach``) walks the RTL for this pattern in every domain::
+
+    reset_reach: miss u_host.u_egress.sent (5 bits) is not cleared by u_reset.u_host_reset_sync.released, which reaches its next state
+    reset_reach: 1197 flops and 60 kit flops read, 626 flop and reset pairs in one clock, 7 misses
+
+The seven misses at commit 2a84110 were the egress sent and fetch pointers with their Gray copies, the ingress FIFO write pointer and its Gray copy, and the egress data register, all in the host domain; the core and cfg domains had none.
+The host unit now registers a copy of ``host_rst`` on ``host_clk``, as the core units do with ``core_rst``, and the check finds no miss.
+The ports close one ``host_clk`` edge later, and a beat at the first two edges after ``host_rst_n`` falls counts as taken, which the interface now states and both benches' agents follow.
+
+The egress rate of short records (DR-26).
+A channel had one header read in flight at a time, its next position known only when the header returned (about 11 cycles), and a header read cleared both pick stages.
+The read requester now reads a channel's headers ahead at its last length for records of up to 8 words, checks each returned header against the guess, and on a wrong guess drops the younger queue entries and resumes from the records already started.
+
+Tests before and after
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Commit 2a84110
+     - Commit d94150c
+   * - bench ``ring_writes``, ``QBASE`` during a 16-beat transaction
+     - taken, 23 wrong egress beats
+     - refused, every word whole
+   * - bench ``ring_writes``, ``QSIZE`` 32 to 64 during a transaction
+     - taken, 23 wrong egress beats
+     - refused, every word whole
+   * - bench ``ring_writes``, ``RBASE`` with 30 records waiting
+     - taken, broken headers
+     - refused, 30 records whole
+   * - host unit ``reset_window`` (six landings 10 ps before an edge)
+     - the reset changes the next state of ``sent``, ``fetch``, their Gray copies and ``egress_data``; ``egress_fetch_gray`` jumps from 00000 to 10100
+     - no register bit reached by the reset
+   * - ``make checks-reset-reach``
+     - 7 misses
+     - none
+   * - bench ``egress_rate``, 2-word records, every channel
+     - 70.5%
+     - 100%
+   * - bench ``egress_rate``, 2-word records, one channel
+     - 23.0%
+     - 100%
+   * - bench ``egress_rate``, 4-word records, every channel
+     - 100%
+     - 100%
+   * - bench ``egress_rate``, 4-word records, one channel
+     - 44.3%
+     - 100%
+
+A scratch bench of the whole block, not in the repository, gave 100% for records of 8, 16 and 64 words too, from every channel and from one channel alone (one channel alone with 8-word records was at 84.8% before).
+At commit d94150c the bench passes its twelve runs, the host unit bench its eight tests, coverage is 98.74% of lines and 98.40% of branches, and 29 of 30 drawn mutants and 18 of 20 in control logic are caught, with the same three survivors as listed in ``runs/mutants.rst``.
+
+What was not tested: the ring register refusal with the write placed against beats still in the port registers or the FIFO (the bench holds the last beat until the write has been answered, so the write meets accepted, unpublished beats), egress with mixed short record lengths and with N above 4, and the header guess's recovery at the whole-block level beyond what the bench's record checks see.
+
+Synthesis
+---------
+
+The synthesized netlist has 131,239 cells and 25,514 flip-flops (``synth_stat.txt``), against 127,423 and 24,401 in the synthesis of commit 04f4e17; the host unit grew from 27,183 to 31,570 cells.
+Timing of the synthesized netlist without wires (``make sta-synth``) has no miss; the read requester's new position paths have 187 ps of slack at SS, next to the channel's BFM slot paths at 177 ps.
