@@ -10,10 +10,13 @@ set_thread_count 14
 
 # Passes: {size offset maze_iterations drc_cost marker_cost fixed_shape_cost marker_decay
 # ripup_mode follow_guide}, with ripup modes 0 at markers, 1 everything, 2 near markers and
-# 3 incremental (antenna rounds). Three passes route every net along its guides. The passes after
+# 3 incremental (antenna rounds). Two passes route every net along its guides. The passes after
 # them repair at the markers with worker windows stepped across the die, the costs of shapes and
 # markers doubling every seven passes, and the last ones rip up around the markers too.
-set schedule {{7 0 3 8 0 8 0.95 1 true} {7 -2 3 8 8 8 0.95 1 true} {7 -5 3 8 8 8 0.95 1 true}}
+# A third pass over every net took 19.7 min to go from 9,224 to 7,591 violations on the route of
+# the flow of commit 5f3f58e, where the first pass at the markers after it took 10.3 min to reach
+# 971, so the markers are repaired from the third pass on.
+set schedule {{7 0 3 8 0 8 0.95 1 true} {7 -2 3 8 8 8 0.95 1 true}}
 foreach scale {1 2 4 8 16} {
   foreach offset {0 -1 -2 -3 -4 -5 -6} {
     lappend schedule [list 7 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] 0 0.95 0 false]
@@ -57,7 +60,7 @@ if {$violations == 0} {
       detailed_route -single_step_dr -output_drc $build/route_drc.rpt -verbose 1
       drt::step_dr {*}$reentry
       set violations [drt::detailed_route_num_drvs]
-      foreach step [lrange $schedule 3 10] {
+      foreach step [lrange $schedule 2 9] {
         if {$violations == 0} {
           break
         }
