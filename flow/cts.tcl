@@ -817,7 +817,16 @@ read_sdc flow/sdc/xtr.sdc
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 0 -max_passes 50 -skip_last_gasp -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 80
+
+# Call the hold repair again while it stops short with RSZ-0064. On the placement of commit d94150c
+# one call stopped at -40.3 ps after 1,710 buffers, and each buffer left to the global-routing stage
+# costs about four times as much there.
+for {set call 0} {$call < 3} {incr call} {
+  repair_timing -hold -hold_margin 10 -max_utilization 80
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
+    break
+  }
+}
 global_connect
 detailed_placement
 check_placement -verbose

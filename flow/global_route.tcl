@@ -11,6 +11,16 @@ set_propagated_clock [all_clocks]
 # route on M4 to M7: held to M6 and M7, they kept the router repairing overflow for over ten
 # minutes on a test copy, where M4 to M7 routed without overflow in four.
 
+# Repair hold, again while a call stops short with RSZ-0064
+proc repair_hold {} {
+  for {set call 0} {$call < 3} {incr call} {
+    repair_timing -hold -hold_margin 10 -max_utilization 80
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
+      break
+    }
+  }
+}
+
 # Route, and keep the database of a congested result for inspection
 if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_file $build/congestion.rpt} message]} {
   write_db $build/global_route_failed.odb
@@ -27,7 +37,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp -max_utilization 80
-repair_timing -hold -hold_margin 10 -max_utilization 80
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -50,7 +60,7 @@ if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_f
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp -max_utilization 80
-repair_timing -hold -hold_margin 10 -max_utilization 80
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
