@@ -8,15 +8,13 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 
 ![Routed layout of xtr at N = 4: M1 to M3 blue, M4 and M5 green, M6 and M7 orange, the supply grid grey, SRAMs as dark blocks, the clock trunk red](runs/xtr_route.png)
 
-The picture is the routed layout of the final database (ECO stage of commit 06eb6f1, wire-fix stage of commit 390ed9f, final stage of commit e8ad54c), drawn by `flow/layout_picture.py` (`make route-picture`).
+The picture is the routed layout of the last signed-off database (ECO stage of commit 06eb6f1, wire-fix stage of commit 390ed9f, final stage of commit e8ad54c), drawn by `flow/layout_picture.py` (`make route-picture`). It holds the RTL from before the mends below.
 
-**The final database passes sign-off.** The whole `signoff run --record` of commit 390ed9f (`runs/wire_fix.rst`) gave SIGNOFF PASS, with `make checks` and the floorplan check passing beside it, and `signoff/pending` is empty.
-The design is not yet signed off in the project's sense, which needs that verdict from one `make signoff` from a clean checkout with an empty build folder.
-The database was built across sessions from the stages saved in the build folder (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/eco_closure.rst`, `runs/wire_fix.rst`), because one `make signoff` from an empty build folder takes about 9.5 hours on this machine, more than the six hours that a release run allows.
-Release 1.0 has therefore not been made (see Release below).
-
-The flow has changed since that database (`runs/flow_time.rst`): the M5 straps stand on the track grid, global routing repairs slew again after its second full route, the ECO stage tries the threshold-voltage swap before routing, and the router runs 14 threads.
-A new run of these stages from an empty build folder routed with no violation left after 16 passes in 106 minutes (the signed-off build's route: 6 markers after 40 passes in 143 minutes). Its ECO stage needs the router (a hold miss, three slew misses and 16 clock pins over the limit were left after the swap), and was stopped after the router had stopped twice with `DRT-1231`; the ECO, final, views and sign-off stages are still to run, so the committed views and the figures below still come from the signed-off database.
+**The block is not signed off.**
+Four faults of the RTL were mended after that database was signed off (review rows DR-23 to DR-26, `runs/design_faults.rst`): ring register writes were taken while beats or records of the ring were in flight, the asynchronous assertion of `host_rst` reached the next state of pointers that it does not clear, and one channel's short records left at 23 to 85% of the egress rate.
+The database of commit 390ed9f passed the whole `signoff run --record` (SIGNOFF PASS, `runs/wire_fix.rst`), but it holds the RTL from before these mends, and so do the committed views in `views/` and the figures of `doc/integration.rst`.
+The mended RTL (commit d94150c and later) is being implemented again from an empty build folder (`runs/design_faults.rst`); that run has not yet reached sign-off.
+Release 1.0 has not been made (see Release below).
 
 ## Targets and results
 
@@ -28,26 +26,27 @@ Each row names the run that gave its figure.
 | Lowest channel's crossbar accesses per core cycle at N = 4 | at least 95% | 99.5% | bench `test=workload` |
 | Host ingress beats per host cycle at N = 4 | at least 95% | 100% | bench `test=workload` |
 | Host egress beats per host cycle at N = 4 | at least 95% | 96.7% | bench `test=workload` |
-| Bench coverage of the RTL | 90% of lines and branches | 98.6% of lines, 98.2% of branches | `signoff run --only coverage` at commit 169f85d, and in CI |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only design,bench,mutants`, `runs/mutants.rst` |
-| Cells, planned size about 127,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 126,618 | flow synthesis at commit 0ac133c |
+| Host egress beats per host cycle at N = 4, records of 2 and 4 words from every channel and from one channel alone | at least 95% | 100% in each case | bench `test=egress_rate` |
+| Bench coverage of the RTL | 90% of lines and branches | 98.7% of lines, 98.4% of branches | `signoff run --only coverage` at commit d94150c, and in CI |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only mutants` at commit d94150c, and in CI; survivors in `runs/mutants.rst` |
+| Cells, planned size about 131,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 131,239 | flow synthesis of commit d94150c |
 | Die | at most 62,300 um2, aspect 1.25 to 1.35 | 62,272.9 um2 (284.04 by 219.24 um), aspect 1.30 | `make floorplan`, frozen outline |
-| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -14.9 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.3 ps | `make place` at commit fbdc06f, `runs/empty_build.rst` |
+| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -3.8 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.2 ps | `make place` of commit d94150c, `runs/design_faults.rst` |
 | Tree-stage setup and hold, SS and FF | met | -2.5 ps setup, -32.7 ps hold (estimated wires; the hold repair stopped with RSZ-0064) | `make cts` at commit fbdc06f, `runs/empty_build.rst` |
 | Global-route setup and hold, SS and FF | met | +0.01 ps setup, +10.0 ps hold, no overflow | `make global-route` at commit fbdc06f, `runs/empty_build.rst` |
-| SLVT share of cells | at most 32% | 1.5% (2,438 of 161,826) | `make checks` beside the whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
-| Routed setup and hold at SS, TT and FF, both modes | met | setup +4.0 ps (`func`, SS), hold +2.2 ps (both modes, FF) | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
-| Routing, DRC and LVS | no violation | none in routing (no open, short or LEF rule broken), none from the DRC deck on the 128 of 638 windows drawn, and no LVS short or open | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
-| Slew and clock-pin slew | 320 ps; 60 ps on clock pins at TT | no pin over 320 ps at any corner (worst 317.8 ps at SS); clock pins at most 53.4 ps at TT | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
-| Port registers from the mean clock arrival | 5% of the period or 30 ps (sign-off); 30 ps on the north strip (own check) | `core_clk` 23.8 ps, `host_clk` 43.1 ps (limit 125 ps), `cfg_clk` 7.0 ps at SS; north strip 15.7 ps at SS and 14.1 ps at FF | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`, and `make checks` beside it |
-| Bank request and return slack at SS | met | request +4.0 ps (bank 6) to +100.1 ps, return +99.8 ps and more | `make checks` beside the whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
-| Static IR drop per rail | at most 2% | 1.32% VSS, 1.25% VDD (estimate: SRAM powers assumed) | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
-| Power at the sustained workload | reported | 118.8 mW at TT (estimate: typical-only SRAM views) | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst` |
+| SLVT share of cells | at most 32% | 1.5% (2,438 of 161,826) | `make checks` beside the whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`; RTL before the mends |
+| Routed setup and hold at SS, TT and FF, both modes | met | setup +4.0 ps (`func`, SS), hold +2.2 ps (both modes, FF) | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`; RTL before the mends |
+| Routing, DRC and LVS | no violation | none in routing (no open, short or LEF rule broken), none from the DRC deck on the 128 of 638 windows drawn, and no LVS short or open | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`; RTL before the mends |
+| Slew and clock-pin slew | 320 ps; 60 ps on clock pins at TT | no pin over 320 ps at any corner (worst 317.8 ps at SS); clock pins at most 53.4 ps at TT | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`; RTL before the mends |
+| Port registers from the mean clock arrival | 5% of the period or 30 ps (sign-off); 30 ps on the north strip (own check) | `core_clk` 23.8 ps, `host_clk` 43.1 ps (limit 125 ps), `cfg_clk` 7.0 ps at SS; north strip 15.7 ps at SS and 14.1 ps at FF | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`, and `make checks` beside it; RTL before the mends |
+| Bank request and return slack at SS | met | request +4.0 ps (bank 6) to +100.1 ps, return +99.8 ps and more | `make checks` beside the whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`; RTL before the mends |
+| Static IR drop per rail | at most 2% | 1.32% VSS, 1.25% VDD (estimate: SRAM powers assumed) | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`; RTL before the mends |
+| Power at the sustained workload | reported | 118.8 mW at TT (estimate: typical-only SRAM views) | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`; RTL before the mends |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model and its generated cases, the crossbar cycle model (`runs/xbar_cycle.rst`), the Murphi models of the queue protocol (`runs/murphi.rst`), the full RTL at N = 4 to 7, the testbench with its throughput goals met, the constraints, the flow stages from synthesis to GDS with scan insertion (32 chains) and clock trees, the crossing list (every one of 3,536 crossings listed by scheme), and the hand-off views (`make views`, `views/`, `doc/integration.rst`).
-On the final database, the whole `signoff run --record` of commit 390ed9f (`runs/wire_fix.rst`) passed every check of the command, among them routing, DRC, LVS, slack, clocks, electrical, power and IR drop, and `make checks` passed beside it.
+On the final database of the RTL before the mends, the whole `signoff run --record` of commit 390ed9f (`runs/wire_fix.rst`) passed every check of the command, among them routing, DRC, LVS, slack, clocks, electrical, power and IR drop, and `make checks` passed beside it.
 
 Open, with the main figures:
 
@@ -56,7 +55,9 @@ Open, with the main figures:
 * The M5 straps of the signed-off database stand at 112.5 tracks, so half of them keep ten M5 tracks from the signal routing instead of nine, with a track whose wire would touch the strap on each side; the route's three M5 shorts and the ECO router's one all lay on that half, and the wire-fix stage moved the ECO router's. The flow now puts every strap on the track grid (`flow/pdn.tcl`, pitch 5.376 um), and the new run's route ended clean; that database is not signed off yet.
 * `DRT-1231` (a pin without access point) stops every router session after the routing stage once or more, in each case seen on the SE pin of a scan flop (`m_data[22]`, `header_word[1][31]`, `command_bank[0]` on the signed-off build; four more flops in two attempts of the new run's ECO, `runs/flow_time.rst`), whose M2 bar in the kit's layout lies 36 to 54 nm above the cell's edge. The stage routes that net again and goes on, at about 20 min a stop; the new run's ECO was stopped in its third attempt at the end of the session. The cause in the router is not traced.
 
-The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change. One change has been made since: the register bridge no longer repeats an access when `cfg_rst_n` falls during it (review row DR-22, commit d0ae903).
+* Two faults found while the interface was checked against the RTL are not fixed (review rows DR-27 and DR-28): a `MAX_TXN` write that raises the limit at the edge where a beat past the old limit is judged lets that beat be written without ring room, which can overwrite a published queue word not yet read (found by reading the RTL, not simulated), and a register access can be acknowledged during a `core_rst_n` pulse although the reset cleared its write (80 of 280 trials of a probe that moved the pulse across a write, 5 of which took effect twice). The interface states the second behaviour as it is.
+
+The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change. Five changes have been made since, each listed in that section: the register bridge no longer repeats an access when `cfg_rst_n` falls during it (DR-22), and the four mends of DR-23 to DR-26.
 
 ## Release
 
@@ -71,9 +72,10 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, generated cases, the register block unit test, `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`, the four-state reset check and its fault, the flow through global placement with the floorplan targets, and `signoff run --early` |
+| `bash .ci/run` | the test command: model self-tests, generated cases, the register block and host unit tests, `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`, the four-state reset check and the reset reach check with their faults, the flow through global placement with the floorplan targets, and `signoff run --early` |
 | `make function` | the bench through `signoff` |
 | `make test-regs` | the register block unit test: a `cfg_rst_n` in every cycle of a write, which must take effect at most once (`tests/unit/regs`) |
+| `make test-host` | the host unit test: ports, credits, rates, resets and a host reset landing inside a capture window (`tests/unit/host`) |
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
 | `make place` | the same with scan chains, then buffering and setup repair |
 | `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (`flow/eco.tcl`), a wire fix that moves signal via stacks off the supply straps' edges (`flow/wire_fix.py`), a threshold-voltage swap that keeps every wire (`flow/vt_swap.tcl`), fill, final views |
