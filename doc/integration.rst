@@ -4,6 +4,10 @@ Sheffield-XTR integration notes
 The chip carries four instances of ``xtr``, one per host link, each taken as a hard block with the views below.
 This document is for you if you place and connect those instances, and it gives what the chip must provide at each edge.
 
+The block is not signed off at the present RTL.
+The views and every layout figure below come from a database of the RTL before the mends of review rows DR-23 to DR-26, which change the ring register refusal, the host reset and the host read requester but no port, pin or clock.
+They will be built again from the new implementation of the mended RTL, and until then the port timing and insertion delays below are those of the earlier database.
+
 The views come from the final database of the flow: the route of the ECO stage of commit 06eb6f1, the wire-fix stage of commit 390ed9f and the final stage of commit e8ad54c (``runs/eco_closure.rst``, ``runs/wire_fix.rst``).
 The ECO stage reads the constraints after the parasitics, inserts a clock buffer for the one register clock pin over the slew limit, buffers the nets over their slew limit and adds hold buffers.
 The wire-fix stage (``flow/wire_fix.py``) moves one M5 via stack of ``u_xbar.u_return.read_data[349]`` two tracks (96 nm) away from the edge of a VSS strap, where the ECO router had left a short.
