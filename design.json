@@ -112,12 +112,12 @@
       "+test=reset_min +seed=1",
       "+test=mixed",
       "+test=case +case=basic,short_txn",
-      "+test=case +case=bfm_modes",
-      "+test=case +case=loops_branches",
+      "+test=case +case=bfm_modes,loops_branches",
       "+test=case +case=loads_order,flags",
       "+test=case +case=records,drops,full_ring",
       "+test=ring_writes",
-      "+test=egress_rate"
+      "+test=egress_rate",
+      "+test=egress_mixed"
     ]
   },
   "spec": "doc/specification.rst",

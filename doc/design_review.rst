@@ -8,7 +8,7 @@ Findings R-1 to R-6 came from a second reading of the plan and were checked agai
 Rows R-7 onward record later changes of the architecture, each worked through against the failing case that called for it.
 Findings DR-18 to DR-21 came from reviewing the clock plan, the outline and the scan chains again after the first full pass, against the figures of that run.
 DR-22 was found by reading the register port RTL while the clock-domain crossings were listed.
-DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the bench did not have, and DR-27 and DR-28 were found while the interface was checked against the RTL and are not yet fixed.
+DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the bench did not have, DR-27 and DR-28 were found while the interface was checked against the RTL, and DR-29 by a bench run added after the mend of DR-26. DR-27 to DR-29 are not yet fixed.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the b
      - A ``QBASE`` or ``QSIZE`` write while beats of a transaction were accepted at the port but not yet published was taken, because the refusal looked only at the published tail and head. The host write requester then placed the rest of the transaction at the new ring, and the channel read words that were never sent.
      - high
      - A ring register write is refused while either ring of the channel is in use: beats accepted past the published tail (a level per channel from ``host_clk``), FIFO entries that have arrived, the write requester's stages, unpublished positions and outstanding writes, a response ring holding words, and an open or unpublished record. The write requester takes an entry two cycles after its pointer arrives, so a write decided just before the refusal sees an entry reaches its ring copies first.
-     - bench ``test=ring_writes`` (``QBASE`` and ``QSIZE`` during a 16-beat transaction: refused, every word whole), which fails at commit 2a84110
+     - bench ``test=ring_writes`` (``QBASE`` and ``QSIZE`` during a 16-beat transaction: refused, every word whole), which fails at commit 2a84110, and its sweep of ``QBASE``, ``QSIZE`` and ``RBASE`` writes one host cycle at a time across a streaming transaction (47 steps each: taken only before the first beat, every transaction whole at the ring named)
    * - DR-24
      - An ``RBASE`` write while published records waited for egress was taken, and the read requester read the remaining records at the new base, so broken headers were sent and records were lost.
      - high
@@ -148,7 +148,7 @@ DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the b
      - The host read requester read one header per channel at a time and cleared both pick stages on a header read, so one channel alone sent records of 2, 4 and 8 words at 23%, 44% and 85% of the host rate, and every channel with 2-word records at 71%.
      - medium
      - The requester reads a channel's headers ahead at its last length for records of up to 8 words, checks each returned header against the guess, and on a wrong guess drops the younger entries and resumes from the records started (specification, "Host read requester").
-     - bench ``test=egress_rate`` (2- and 4-word records, every channel and one alone, 100% each), which fails at commit 2a84110, and the host unit test ``rate``
+     - bench ``test=egress_rate`` (2-, 4- and 8-word records, every channel and one alone, 100% each), which fails at commit 2a84110, the host unit test ``rate``, and bench ``test=egress_mixed`` (records of varying lengths from every channel, 100% and 99.2%); the same case from one channel alone is DR-29
    * - DR-27
      - A beat past the transaction limit is given ``ingress_ready`` without ring room, and the drop decision is taken one edge later against the limit of that edge. If ``MAX_TXN`` rises at that edge, the beat is written as data without a credit and can overwrite a published queue word that the channel has not read. Found by reading ``xtr_host_ingress``; not simulated.
      - medium
@@ -159,6 +159,11 @@ DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the b
      - medium
      - not fixed
      - none yet; the probe bench is not part of the repository
+   * - DR-29
+     - One channel alone whose record length changes at every record sends at 46.8% of the host rate (a repeated cycle of 2, 4, 2, 8, 6, 2, 10 and 4 words) and 69.4% (random lengths of 2 to 12 words, each unlike the one before). The read requester reads a channel's next header at its last length, and each wrong guess drops the younger entries and waits for the header's round trip, about 5 host cycles a record. From every channel the round robin hides the wait (100% and 99.2%).
+     - medium
+     - not fixed. The next header's place follows only from the current header, so the requester could instead read a channel's ring as one stream and find the record ends as the words return.
+     - ``make checks-egress-mixed`` (bench ``test=egress_mixed`` with the 95% bar on every case), which fails, listed in ``signoff/pending``
    * - R-1
      - A two-word transaction leaves fewer loaded words than the watermark, so the stall never falls and the response is never written.
      - high

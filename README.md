@@ -26,7 +26,8 @@ Each row names the run that gave its figure.
 | Lowest channel's crossbar accesses per core cycle at N = 4 | at least 95% | 99.5% | bench `test=workload` |
 | Host ingress beats per host cycle at N = 4 | at least 95% | 100% | bench `test=workload` |
 | Host egress beats per host cycle at N = 4 | at least 95% | 96.7% | bench `test=workload` |
-| Host egress beats per host cycle at N = 4, records of 2 and 4 words from every channel and from one channel alone | at least 95% | 100% in each case | bench `test=egress_rate` |
+| Host egress beats per host cycle at N = 4, records of 2, 4 and 8 words from every channel and from one channel alone | at least 95% | 100% in each case | bench `test=egress_rate` |
+| Host egress beats per host cycle at N = 4, records of varying lengths | at least 95% | 100% and 99.2% from every channel; **46.8% and 69.4%** from one channel alone (open, DR-29) | bench `test=egress_mixed`, which prints the one-channel cases as misses, and `make checks-egress-mixed`, which fails on them |
 | Bench coverage of the RTL | 90% of lines and branches | 98.7% of lines, 98.4% of branches | `signoff run --only coverage` at commit d94150c, and in CI |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only mutants` at commit d94150c, and in CI; survivors in `runs/mutants.rst` |
 | Cells, planned size about 131,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 131,239 | flow synthesis of commit d94150c |
@@ -55,6 +56,7 @@ Open, with the main figures:
 * The M5 straps of the signed-off database stand at 112.5 tracks, so half of them keep ten M5 tracks from the signal routing instead of nine, with a track whose wire would touch the strap on each side; the route's three M5 shorts and the ECO router's one all lay on that half, and the wire-fix stage moved the ECO router's. The flow now puts every strap on the track grid (`flow/pdn.tcl`, pitch 5.376 um), and the new run's route ended clean; that database is not signed off yet.
 * `DRT-1231` (a pin without access point) stops every router session after the routing stage once or more, in each case seen on the SE pin of a scan flop (`m_data[22]`, `header_word[1][31]`, `command_bank[0]` on the signed-off build; four more flops in two attempts of the new run's ECO, `runs/flow_time.rst`), whose M2 bar in the kit's layout lies 36 to 54 nm above the cell's edge. The stage routes that net again and goes on, at about 20 min a stop; the new run's ECO was stopped in its third attempt at the end of the session. The cause in the router is not traced.
 
+* One channel alone whose record length changes at every record reaches only 46.8% and 69.4% of the egress rate in the two patterns of bench `test=egress_mixed` (review row DR-29). Every bench run must pass for the sign-off command's coverage and mutant checks, so that run prints these two cases as misses, and `make checks-egress-mixed` runs it with the 95% bar on every case and fails; the miss is listed in `signoff/pending`. The read requester reads each next header at the channel's last length and waits out a header's round trip on every wrong guess. Records of one length reach 100%, and records of varying lengths from every channel 99.2% and more.
 * Two faults found while the interface was checked against the RTL are not fixed (review rows DR-27 and DR-28): a `MAX_TXN` write that raises the limit at the edge where a beat past the old limit is judged lets that beat be written without ring room, which can overwrite a published queue word not yet read (found by reading the RTL, not simulated), and a register access can be acknowledged during a `core_rst_n` pulse although the reset cleared its write (80 of 280 trials of a probe that moved the pulse across a write, 5 of which took effect twice). The interface states the second behaviour as it is.
 
 The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change. Five changes have been made since, each listed in that section: the register bridge no longer repeats an access when `cfg_rst_n` falls during it (DR-22), and the four mends of DR-23 to DR-26.
