@@ -116,3 +116,29 @@ Synthesis
 
 The synthesized netlist has 131,239 cells and 25,514 flip-flops (``synth_stat.txt``), against 127,423 and 24,401 in the synthesis of commit 04f4e17; the host unit grew from 27,183 to 31,570 cells.
 Timing of the synthesized netlist without wires (``make sta-synth``) has no miss; the read requester's new position paths have 187 ps of slack at SS, next to the channel's BFM slot paths at 177 ps.
+
+The run of the mended RTL from an empty build folder
+----------------------------------------------------
+
+``make gds`` was started at 03:55 on 2026-12-29 in an empty build folder, with the RTL and flow of commit 5c06a8e (the mended RTL of commit d94150c and later, detailed routing with two passes over every net, and the hold repair called again while it stops with ``RSZ-0064``).
+Stage times are read from the build folder's key and database files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Figures
+   * - synthesis to placement
+     - 32
+     - 131,239 cells after synthesis; placement ends at -1.16 ps setup and +11.11 ps hold (estimated wires), 35,787 um2 (60%), 1.0% SLVT cells
+   * - clock trees
+     - 38
+     - 7,385 hold buffers; -34.23 ps setup and +6.80 ps hold; ``core_clk`` mean register latency 433.0 ps (SS) and 248.1 ps (FF)
+   * - global routing
+     - 84
+     - 1,370 hold buffers in the first repair, then 138 slew buffers and one more hold buffer after the second full route (``RSZ-0064``); ends at -34.79 ps setup and +3.66 ps hold, no overflow, 1,926,737 um
+
+The worst path after global routing is a bank write-data request at SS, from ``u_xbar.command_write_slot[38]`` to ``u_xbar.g_bank[7].u_bank.u_ram/wd_in[27]``, at -34.8 ps.
+Five hold buffers lie on it (``hold61809``, ``hold61810``, ``hold61472``, ``hold61473`` and ``hold64146``, 246 ps together, 90.4 ps of them in the last one, a ``BUFx2`` that drives 11.8 fF at the SRAM pin with a 96.6 ps slew), and the SRAM's clock arrives 46.2 ps after the launching register's (518.5 against 472.3 ps), so the SRAM's 50 ps hold window with that skew asks the short paths for about 100 ps and the repair has added it on segments that the long path shares.
+The 12-28 run of the same RTL ended global routing at -10.5 ps, so this figure moves from run to run by tens of picoseconds on this one class of path.
