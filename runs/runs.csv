@@ -79,3 +79,6 @@ flow_time,global route,-0.0015,-0.0015,0.010,0,,,"commit 6587465 (slew repaired 
 flow_time,detailed route,,,,,0,,"14 threads: 105.6 min, no violation left after 16 passes, no antenna violation, peak 47.8 GB"
 flow_time,eco (first try),0.0066,,-0.0018,,,,"before -57.2 ps setup, -5.5 ps hold; after the swap -1.8 ps hold, 3 slew misses, 16 clock pins 61 to 86 ps at SS, so repair and routing of 55 nets followed; stopped after 14 min to add the clock pins to the swap path's gate"
 flow_time,eco (second try),0.0066,,-0.0018,,,,"commit eab16a9: the same repair, 55 nets to route; DRT-1231 on two SE pins in each of two router attempts (about 20 min each); stopped in the third attempt at the end of the session"
+design_faults,placement,-0.00116,-0.00116,0.01111,,,35787,"empty build folder, commit 5c06a8e (mended RTL): synthesis to placement 32 min, 131239 cells after synthesis"
+design_faults,clock tree,-0.03423,,0.00680,,,37197,"38 min; 7,385 hold buffers"
+design_faults,global route,-0.03479,-0.20858,0.00366,0,,,"84 min, 1,926,737 um; worst path a bank write-data request with five hold buffers (246 ps) on it"
