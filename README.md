@@ -32,9 +32,9 @@ Each row names the run that gave its figure.
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only mutants` at commit d94150c, and in CI; survivors in `runs/mutants.rst` |
 | Cells, planned size about 131,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 131,239 | flow synthesis of commit d94150c |
 | Die | at most 62,300 um2, aspect 1.25 to 1.35 | 62,272.9 um2 (284.04 by 219.24 um), aspect 1.30 | `make floorplan`, frozen outline |
-| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -3.8 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.2 ps | `make place` of commit d94150c, `runs/design_faults.rst` |
-| Tree-stage setup and hold, SS and FF | met | -2.5 ps setup, -32.7 ps hold (estimated wires; the hold repair stopped with RSZ-0064) | `make cts` at commit fbdc06f, `runs/empty_build.rst` |
-| Global-route setup and hold, SS and FF | met | +0.01 ps setup, +10.0 ps hold, no overflow | `make global-route` at commit fbdc06f, `runs/empty_build.rst` |
+| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -1.2 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.1 ps | `make place` of commit 5c06a8e, `runs/design_faults.rst` |
+| Tree-stage setup and hold, SS and FF | met | -34.2 ps setup, +6.8 ps hold (estimated wires) | `make cts` at commit 5c06a8e, `runs/design_faults.rst` |
+| Global-route setup and hold, SS and FF | met | -34.8 ps setup (a bank write-data path with five hold buffers), +3.7 ps hold, no overflow | `make global-route` at commit 5c06a8e, `runs/design_faults.rst` |
 | SLVT share of cells | at most 32% | 1.5% (2,438 of 161,826) | `make checks` beside the whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`; RTL before the mends |
 | Routed setup and hold at SS, TT and FF, both modes | met | setup +4.0 ps (`func`, SS), hold +2.2 ps (both modes, FF) | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`; RTL before the mends |
 | Routing, DRC and LVS | no violation | none in routing (no open, short or LEF rule broken), none from the DRC deck on the 128 of 638 windows drawn, and no LVS short or open | whole `signoff run` of commit 390ed9f, `runs/wire_fix.rst`; RTL before the mends |
