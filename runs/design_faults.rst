@@ -138,7 +138,16 @@ Stage times are read from the build folder's key and database files.
    * - global routing
      - 84
      - 1,370 hold buffers in the first repair, then 138 slew buffers and one more hold buffer after the second full route (``RSZ-0064``); ends at -34.79 ps setup and +3.66 ps hold, no overflow, 1,926,737 um
+   * - detailed routing
+     - 79
+     - 14 threads, 40 passes (60,468, 9,919, 1,297, 340, 103 and 36 violations after the first six), 1,546,467 um, peak 44.6 GB; one M4 short left, 3 nm wide, between ``u_xbar.u_return.read_data[110]`` and the obstruction of bank 4's SRAM at (118.74, 115.82) um; no antenna violation
+   * - ECO (running when the session ended)
+     - 
+     - before the ECO -52.6 ps setup and -22.8 ps hold (extracted); with a marker left, the stage repairs without trying the swap first: 259 new or resized cells, 540 nets to route again
 
 The worst path after global routing is a bank write-data request at SS, from ``u_xbar.command_write_slot[38]`` to ``u_xbar.g_bank[7].u_bank.u_ram/wd_in[27]``, at -34.8 ps.
 Five hold buffers lie on it (``hold61809``, ``hold61810``, ``hold61472``, ``hold61473`` and ``hold64146``, 246 ps together, 90.4 ps of them in the last one, a ``BUFx2`` that drives 11.8 fF at the SRAM pin with a 96.6 ps slew), and the SRAM's clock arrives 46.2 ps after the launching register's (518.5 against 472.3 ps), so the SRAM's 50 ps hold window with that skew asks the short paths for about 100 ps and the repair has added it on segments that the long path shares.
 The 12-28 run of the same RTL ended global routing at -10.5 ps, so this figure moves from run to run by tens of picoseconds on this one class of path.
+
+The ECO stage was still routing when the session had to stop, so the wire-fix, final, GDS, views and sign-off stages of this run were not reached, and none of its figures past the ECO's start exist.
+From an empty build folder, synthesis to the ECO's start took 3 h 53 min; the ECO stage's router has taken 50 to 130 min in earlier runs, and the whole sign-off run 123 to 161 min, so the whole chain does not fit in one working session of this machine, whose build folder has not survived from one session to the next.

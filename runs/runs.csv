@@ -82,3 +82,5 @@ flow_time,eco (second try),0.0066,,-0.0018,,,,"commit eab16a9: the same repair, 
 design_faults,placement,-0.00116,-0.00116,0.01111,,,35787,"empty build folder, commit 5c06a8e (mended RTL): synthesis to placement 32 min, 131239 cells after synthesis"
 design_faults,clock tree,-0.03423,,0.00680,,,37197,"38 min; 7,385 hold buffers"
 design_faults,global route,-0.03479,-0.20858,0.00366,0,,,"84 min, 1,926,737 um; worst path a bank write-data request with five hold buffers (246 ps) on it"
+design_faults,detailed route,,,,,1,,"79 min on 14 threads, 40 passes, 1,546,467 um, peak 44.6 GB; one M4 short between u_xbar.u_return.read_data[110] and bank 4's SRAM obstruction"
+design_faults,eco (started),-0.0526,,-0.0228,,,,"before the ECO (extracted): 259 new or resized cells, 540 nets to route again; not finished in the session"
