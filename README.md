@@ -51,7 +51,7 @@ On the final database of the RTL before the mends, the whole `signoff run --reco
 
 Open, with the main figures:
 
-* Flow time. One `make signoff` from an empty build folder took about 9.5 hours in the signed-off build: synthesis to placement 36 min, clock trees 41, global routing 60 to 74, detailed routing 143, the ECO stage 113 to 132, the wire fix 1, final and GDS 11, views 16 and the whole sign-off run 123 to 132 (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/eco_closure.rst`, `runs/wire_fix.rst`). The new run from an empty build folder (`runs/flow_time.rst`) took 27 min to placement, 31 for the clock trees, 71 for global routing and 106 for detailed routing. Its ECO stage could not pass the route on with the swap alone (-1.8 ps hold, 3 slew misses and 16 register clock pins over 60 ps at SS were left), so it routes again, which has cost 113 to 132 min; the whole flow therefore still takes more than the six hours of a release run. The stage profiles in `runs/flow_time.rst` show where the rest goes: two full global routes of about 10 min each, the global-routing stage's hold repair (16.5 min on the signed-off build's tree), and the router's first four passes (79 min on 14 threads).
+* Flow time. One `make signoff` from an empty build folder took about 9.5 hours in the signed-off build: synthesis to placement 36 min, clock trees 41, global routing 60 to 74, detailed routing 143, the ECO stage 113 to 132, the wire fix 1, final and GDS 11, views 16 and the whole sign-off run 123 to 132 (`runs/empty_build.rst`, `runs/eco_legalization.rst`, `runs/eco_closure.rst`, `runs/wire_fix.rst`). The new run from an empty build folder (`runs/flow_time.rst`) took 27 min to placement, 31 for the clock trees, 71 for global routing and 106 for detailed routing. Its ECO stage could not pass the route on with the swap alone (-1.8 ps hold, 3 slew misses and 16 register clock pins over 60 ps at SS were left), so it routes again, which has cost 113 to 132 min; the whole flow therefore still takes more than the six hours of a release run. The run of the mended RTL (commit 5c06a8e, `runs/design_faults.rst`) took 32 min to placement, 38 for the clock trees, 84 for global routing and 79 for detailed routing (one M4 short against an SRAM left), and its ECO stage started from -52.6 ps setup and -22.8 ps hold with 540 nets to route again; it had not finished, so that run has no final database. The stage profiles in `runs/flow_time.rst` show where the rest goes: two full global routes of about 10 min each, the global-routing stage's hold repair (16.5 min on the signed-off build's tree), and the router's first four passes (79 min on 14 threads).
 * Hold at FF is met by +2.2 ps on one endpoint (`u_host.g_pointer[0].u_q_head_gray.target_held[4]`, +5.4 ps on the next, +6.0 ps and more on every other). Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss there. The final swap works to a 6 ps margin, but every cell of that path is already of the slowest threshold voltage and its capture clock arrives 50 ps after its launch clock, so it needs a hold buffer and a routing change.
 * The M5 straps of the signed-off database stand at 112.5 tracks, so half of them keep ten M5 tracks from the signal routing instead of nine, with a track whose wire would touch the strap on each side; the route's three M5 shorts and the ECO router's one all lay on that half, and the wire-fix stage moved the ECO router's. The flow now puts every strap on the track grid (`flow/pdn.tcl`, pitch 5.376 um), and the new run's route ended clean; that database is not signed off yet.
 * `DRT-1231` (a pin without access point) stops every router session after the routing stage once or more, in each case seen on the SE pin of a scan flop (`m_data[22]`, `header_word[1][31]`, `command_bank[0]` on the signed-off build; four more flops in two attempts of the new run's ECO, `runs/flow_time.rst`), whose M2 bar in the kit's layout lies 36 to 54 nm above the cell's edge. The stage routes that net again and goes on, at about 20 min a stop; the new run's ECO was stopped in its third attempt at the end of the session. The cause in the router is not traced.
