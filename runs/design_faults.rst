@@ -141,13 +141,26 @@ Stage times are read from the build folder's key and database files.
    * - detailed routing
      - 79
      - 14 threads, 40 passes (60,468, 9,919, 1,297, 340, 103 and 36 violations after the first six), 1,546,467 um, peak 44.6 GB; one M4 short left, 3 nm wide, between ``u_xbar.u_return.read_data[110]`` and the obstruction of bank 4's SRAM at (118.74, 115.82) um; no antenna violation
-   * - ECO (running when the session ended)
-     - 
-     - before the ECO -52.6 ps setup and -22.8 ps hold (extracted); with a marker left, the stage repairs without trying the swap first: 259 new or resized cells, 540 nets to route again
+   * - ECO, first run (commit 226c13d)
+     - 78, stopped
+     - before the ECO -52.6 ps setup and -22.8 ps hold (extracted); with a marker left, the stage repairs without trying the swap first: 259 new or resized cells, 540 nets to route again; the router stopped twice with DRT-1231 and its third call in the same session ended in a segmentation fault
+   * - ECO, second run (commit 619cbae)
+     - 111
+     - the same 259 cells and 540 nets; three attempts (two stopped with DRT-1231), the third routed clean in six passes (1,217, 569, 37, 9, 9 and 0 violations; 23.4 and 24.7 min for the first two); after the ECO -6.2 ps setup and -6.3 ps hold (extracted)
+   * - wire fix, final and GDS
+     - 23
+     - no shape closer to a supply strap than the LEF's spacing; threshold-voltage swap: 214 cells to SLVT for setup and 204 one step slower for hold, ending at +7.4 ps setup and +5.0 ps hold (extracted, SS and FF), no slew miss; 37,458 um2 (62%); 25,508 scan flops in 32 chains
 
 The worst path after global routing is a bank write-data request at SS, from ``u_xbar.command_write_slot[38]`` to ``u_xbar.g_bank[7].u_bank.u_ram/wd_in[27]``, at -34.8 ps.
 Five hold buffers lie on it (``hold61809``, ``hold61810``, ``hold61472``, ``hold61473`` and ``hold64146``, 246 ps together, 90.4 ps of them in the last one, a ``BUFx2`` that drives 11.8 fF at the SRAM pin with a 96.6 ps slew), and the SRAM's clock arrives 46.2 ps after the launching register's (518.5 against 472.3 ps), so the SRAM's 50 ps hold window with that skew asks the short paths for about 100 ps and the repair has added it on segments that the long path shares.
 The 12-28 run of the same RTL ended global routing at -10.5 ps, so this figure moves from run to run by tens of picoseconds on this one class of path.
 
-The ECO stage was still routing when the session had to stop, so the wire-fix, final, GDS, views and sign-off stages of this run were not reached, and none of its figures past the ECO's start exist.
-From an empty build folder, synthesis to the ECO's start took 3 h 53 min; the ECO stage's router has taken 50 to 130 min in earlier runs, and the whole sign-off run 123 to 161 min, so the whole chain does not fit in one working session of this machine, whose build folder has not survived from one session to the next.
+The first run of the ECO stage (commit 226c13d) stopped twice in the router with DRT-1231, a pin without an access point, on the scan-enable pins of ``g_chan[0].u_chan.u_decode.e_b[57]`` (net ``net60617``) and then ``g_chan[0].u_chan.u_regfile.data[3][34]`` (net ``net60621``).
+Both nets exist in the routed database, where both pins have an access point.
+The stage then took the wires off each net and called the router a third time in the same session, which broke the wires of other nets (``checkConnectivity break`` on 74 nets) and ended in a segmentation fault.
+Commit 619cbae changed two things.
+New and resized cells keep one site free on each side while they are legalized, in case a new neighbour had taken the access point; the same pin failed again in the next run, so that was not the cause, and the cause is not known.
+Each attempt now runs in a session of its own (``flow/eco.sh``): the first saves the repaired, legalized database before routing, and a stop on pins without an access point starts the next from it, with the wires taken off the nets on every pin named so far.
+The first two attempts stopped on the same two pins in the same order, and the third routed clean.
+
+The second run of the ECO stage took 111 min from its start to its database: 10 min of repair and legalization to the saved database, then the three attempts, whose last spent 56.5 min in its six routing passes. The wire fix, final and GDS stages took 23 min more.
