@@ -83,4 +83,6 @@ design_faults,placement,-0.00116,-0.00116,0.01111,,,35787,"empty build folder, c
 design_faults,clock tree,-0.03423,,0.00680,,,37197,"38 min; 7,385 hold buffers"
 design_faults,global route,-0.03479,-0.20858,0.00366,0,,,"84 min, 1,926,737 um; worst path a bank write-data request with five hold buffers (246 ps) on it"
 design_faults,detailed route,,,,,1,,"79 min on 14 threads, 40 passes, 1,546,467 um, peak 44.6 GB; one M4 short between u_xbar.u_return.read_data[110] and bank 4's SRAM obstruction"
-design_faults,eco (started),-0.0526,,-0.0228,,,,"before the ECO (extracted): 259 new or resized cells, 540 nets to route again; not finished in the session"
+design_faults,eco (first run),-0.0526,,-0.0228,,,,"commit 226c13d, before the ECO (extracted): 259 new or resized cells, 540 nets to route again; DRT-1231 twice, then a segmentation fault in the third router call of the session"
+design_faults,eco,-0.0062,,-0.0063,,0,,"commit 619cbae: 111 min, three attempts in sessions of their own, the third clean after six passes (56.5 min)"
+design_faults,final,0.0074,0,0.0050,,,37458,"wire fix, final and GDS 23 min; 214 cells to SLVT for setup, 204 one step slower for hold; no slew miss"
