@@ -164,3 +164,47 @@ Each attempt now runs in a session of its own (``flow/eco.sh``): the first saves
 The first two attempts stopped on the same two pins in the same order, and the third routed clean.
 
 The second run of the ECO stage took 111 min from its start to its database: 10 min of repair and legalization to the saved database, then the three attempts, whose last spent 56.5 min in its six routing passes. The wire fix, final and GDS stages took 23 min more.
+
+Sign-off of the mended RTL
+--------------------------
+
+``make views`` built the views from the final database (16:58 to 17:15, 17 min), ``make views-update`` copied them into ``views/`` (commit 2270ac2; the abstract and the north pin order came out unchanged), and ``signoff run signoff/xtr.toml --record`` ran from 17:16 to 19:30 (134 min) on that tree.
+``make checks`` and the floorplan check ran beside it on its parasitics.
+
+::
+
+    PASS  slack        39 of 39 items passed, 3352 s
+    PASS  ir           2 of 2 items passed, 6853 s
+    PASS  routing      5 of 5 items passed, 7541 s
+    SIGNOFF PASS xtr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table:: Whole sign-off runs before and after the mends
+   :header-rows: 1
+
+   * - Figure
+     - Commit 390ed9f (RTL before the mends)
+     - Commit 2270ac2 (mended RTL)
+   * - Setup at SS, hold at SS and FF (ps)
+     - +4.0, +2.2 at FF
+     - +7.4, +5.0 and +6.0
+   * - Clock pins at TT, worst slew at SS (ps)
+     - 53.4, 317.8
+     - 35.3, 303.9
+   * - Static IR drop, worst rail
+     - 1.32%
+     - 1.43%
+   * - Power at the sustained workload
+     - 118.8 mW
+     - 120.7 mW
+   * - SLVT share (``make checks``)
+     - 1.5%
+     - 1.3%
+   * - Bank request slack at SS, worst (``make checks``)
+     - +4.0 ps (bank 6)
+     - +7.4 ps (bank 9)
+
+The worst setup path is a bank write-data request, ``u_xbar.command_write_slot[8]`` to ``u_xbar.g_bank[9].u_bank.u_ram/wd_in[56]``, the class of path that was worst at global routing.
+The floorplan check and every check of ``make checks`` passed except ``checks-egress-mixed``, which fails on the one-channel cases of DR-29 (46.8% and 69.4%) as it did on the RTL.
+The run wrote ``runs/signoff.csv``.
+The power, IR drop and SRAM paths rest on the SRAMs' typical-only views and assumed powers, so they are estimates, as the run's notes say.
+The verdict is on a database built across two sessions from saved stages, not from one ``make signoff`` in one go.
