@@ -4,22 +4,17 @@ Sheffield-XTR integration notes
 The chip carries four instances of ``xtr``, one per host link, each taken as a hard block with the views below.
 This document is for you if you place and connect those instances, and it gives what the chip must provide at each edge.
 
-The block is not signed off at the present RTL.
-The views and every layout figure below come from a database of the RTL before the mends of review rows DR-23 to DR-26, which change the ring register refusal, the host reset and the host read requester but no port, pin or clock.
-They will be built again from the new implementation of the mended RTL, and until then the port timing and insertion delays below are those of the earlier database.
+The views and every layout figure below come from the final database of the mended RTL: the route of the ECO stage of commit 619cbae, and the wire-fix, final and GDS stages run from the same tree (``runs/design_faults.rst``).
+The ECO stage reads the constraints after the parasitics, buffers the nets over their slew limit, repairs setup, adds hold buffers and routes the changed nets again.
+The wire-fix stage (``flow/wire_fix.py``) found no shape on M4 to M7 closer to a supply strap than the LEF's spacing in this database, so it moved nothing.
+The final stage then swaps threshold voltages to a setup margin of 4 ps at SS and a hold margin of 6 ps at FF, and fills the block.
+It moved 214 cells to SLVT for setup and 204 cells one threshold voltage slower for hold, and ended at +7.4 ps setup and +5.0 ps hold in its own extracted timing.
+The whole sign-off run of commit 2270ac2 gave SIGNOFF PASS on this database: setup +7.4 ps at SS, hold +5.0 ps at SS, +6.5 ps at TT and +6.0 ps at FF in both modes, clock pins at most 35.3 ps at TT, no slew miss, and no routing, DRC or LVS violation (the DRC deck ran on 128 of the die's 638 windows).
+The least hold margin lies on the scan path from ``g_chan[1].u_chan.u_bfm.sample_delay[18]`` to the scan input of ``g_chan[1].u_chan.u_bfm.drive[33]`` at SS, and at FF every endpoint keeps at least the 6 ps that the swap works to.
 
-The views come from the final database of the flow: the route of the ECO stage of commit 06eb6f1, the wire-fix stage of commit 390ed9f and the final stage of commit e8ad54c (``runs/eco_closure.rst``, ``runs/wire_fix.rst``).
-The ECO stage reads the constraints after the parasitics, inserts a clock buffer for the one register clock pin over the slew limit, buffers the nets over their slew limit and adds hold buffers.
-The wire-fix stage (``flow/wire_fix.py``) moves one M5 via stack of ``u_xbar.u_return.read_data[349]`` two tracks (96 nm) away from the edge of a VSS strap, where the ECO router had left a short.
-The final stage then swaps threshold voltages to a hold margin of 6 ps at FF and fills the block.
-The whole sign-off run of commit 390ed9f gave SIGNOFF PASS on this database (``runs/wire_fix.rst``): setup +4.0 ps at SS, hold +2.2 ps at FF in both modes, clock pins at most 53.4 ps at TT, no slew miss, and no routing, DRC or LVS violation.
-Two endpoints stay under the 6 ps hold margin at FF, ``u_host.g_pointer[0].u_q_head_gray.target_held[4]`` at +2.16 ps and ``u_host.g_pointer[1].u_q_head_gray.target_held[2]`` at +5.41 ps.
-The first lies on a path whose cells are all of the slowest threshold voltage already and whose capture clock arrives 50 ps after its launch clock, so the swap cannot widen its margin, and your flat timing of the chip may show less there.
-
-The views were committed at commit e8ad54c from the database before the last wire fix, and built again from the present database beside its sign-off run, where they came out byte for byte the same.
-The figures marked below as from the views run of commit e8ad54c come from the first of those runs.
-The power and IR-drop figures, the read latencies and the port-register spread are from the whole sign-off run of commit 390ed9f (``runs/wire_fix.rst``).
-The bank slacks and the check of the Liberty models are from ``make checks`` on the present database with the parasitics of that sign-off run.
+The views were built from this database by ``make views`` (the views run of commit 619cbae) and committed at commit 2270ac2.
+The power and IR-drop figures, the read latencies and the port-register spread are from the whole sign-off run of commit 2270ac2.
+The bank slacks and the check of the Liberty models are from ``make checks``, run beside it on the same database with the parasitics of that run.
 If the database changes, the views must be built again from the new one.
 
 Hand-off views
@@ -59,7 +54,7 @@ After a new final database, run ``make views-update``, which copies the new abst
 
 The netlists leave out the taps and fill cells, which have no signal pins.
 The kit has one set of extraction rules, so the three parasitics files hold the same extraction, as sign-off's do.
-The views run of commit 24b84a4 took 22 minutes, one OpenROAD session at a time.
+The views run of commit 619cbae took 22 minutes, one OpenROAD session at a time.
 Its memory was not measured.
 
 Outline and pins
@@ -70,7 +65,7 @@ The core sits 2.16 um inside the outline on every side.
 The abstract allows mirroring about either axis (``SYMMETRY X Y``) and no rotation, because the pins of each edge are on a layer of that edge's direction.
 Every pin is 0.024 um wide and reaches 0.4 um into the block from the outline.
 
-.. list-table:: Pins by edge, from the views run of commit e8ad54c
+.. list-table:: Pins by edge, from the views run of commit 619cbae
    :header-rows: 1
 
    * - Edge
@@ -94,7 +89,7 @@ Every pin is 0.024 um wide and reaches 0.4 um into the block from the outline.
      - none
      -
 
-The abstract and the north pin order of the views run of commit e8ad54c are identical to those built from the first full pass, so the outline, the pins and the supply straps have not changed.
+The abstract and the north pin order of the views run of commit 619cbae are byte for byte the same as those committed before it, so the outline, the pins and the supply straps have not changed.
 
 ``xtr_north_pins.txt`` lists the north edge bit by bit, west to east, with each pin's x position, layer, owning channel and the clock that times it.
 The abstract obstructs M1 to M7 and the cuts V1 to V7 over the whole outline, apart from a keep-out of one minimum spacing around each pin on its own layer.
@@ -128,11 +123,11 @@ The positions are the lower edges of the straps from the block's origin.
 Place each instance so that its straps fall on the chip's own M8 and M9 straps, or join them by your own straps with vias of 0.114 um cut pitch between M8 and M9, which the rule deck needs.
 
 The specification allows 2% static drop per rail, and the drops of the chip grid and the block add.
-With every M9 strap of the block held at the ideal supply, the block itself dropped 1.32% on VSS (9.24 mV at TT, 0.7 V, at bank 7) and 1.25% on VDD (8.76 mV, at the microcode SRAM of channel 3), in the whole sign-off run of commit 390ed9f.
-That leaves the chip grid 0.68% (4.8 mV) on VSS and 0.75% on VDD, from the bumps down to the block's M9 straps.
+With every M9 strap of the block held at the ideal supply, the block itself dropped 1.43% on VSS and 1.43% on VDD (10.0 mV each at TT, 0.7 V, both at the microcode SRAM of channel 3), in the whole sign-off run of commit 2270ac2.
+That leaves the chip grid 0.57% (4.0 mV) on each rail, from the bumps down to the block's M9 straps.
 Both drops rest on assumed SRAM powers of 1.5 mW per bank macro and 0.6 mW per microcode macro, so they are estimates.
 
-At the sustained workload (``test=workload``, ``func`` mode, TT) the block took 118.8 mW in the same run: 75.2 mW in the SRAMs (26.4 mW of it the assumed macro powers), 20.2 mW in the registers and 23.4 mW in the clock network and the other logic, with 2.8 mW of leakage among them.
+At the sustained workload (``test=workload``, ``func`` mode, TT) the block took 120.7 mW in the same run: 75.2 mW in the SRAMs (26.4 mW of it the assumed macro powers), 21.3 mW in the registers and 24.2 mW in the clock network and the other logic, with 2.8 mW of leakage among them.
 The SRAM share rests on their typical-only views and the assumed powers, so the total is an estimate, and activity came from a simulation without cell delays, so glitches are left out.
 
 Clocks
@@ -166,7 +161,7 @@ The three clocks are asynchronous to each other, and every path between them lie
 You may stop ``host_clk`` in mid traffic, and ``cfg_clk`` while the register port is idle, and the block goes on when the clock starts again.
 Nothing in the block waits for a set time on another clock, so a stopped clock only holds back the pointers and handshakes that cross from it.
 
-.. list-table:: Insertion delay from the clock pin (ps), views run of commit e8ad54c
+.. list-table:: Insertion delay from the clock pin (ps), views run of commit 619cbae
    :header-rows: 1
 
    * - Clock
@@ -176,54 +171,54 @@ Nothing in the block waits for a set time on another clock, so a stopped clock o
      - Mean of the registers
    * - ``core_clk``
      - SS
-     - 373.1
-     - 561.3
-     - 443.9
+     - 340.3
+     - 551.1
+     - 420.6
    * - ``core_clk``
      - TT
-     - 270.7
-     - 417.1
-     - 325.1
+     - 247.6
+     - 408.4
+     - 308.0
    * - ``core_clk``
      - FF
-     - 210.5
-     - 333.8
-     - 256.6
+     - 193.4
+     - 325.0
+     - 243.3
    * - ``host_clk``
      - SS
-     - 196.0
-     - 262.1
-     - 239.7
+     - 203.8
+     - 305.4
+     - 259.1
    * - ``host_clk``
      - TT
-     - 150.4
-     - 208.8
-     - 181.3
+     - 157.7
+     - 246.4
+     - 197.9
    * - ``host_clk``
      - FF
-     - 124.1
-     - 178.3
-     - 148.2
+     - 131.2
+     - 212.2
+     - 163.0
    * - ``cfg_clk``
      - SS
-     - 85.1
-     - 101.2
-     - 121.5
+     - 54.3
+     - 61.5
+     - 81.3
    * - ``cfg_clk``
      - TT
-     - 65.3
-     - 78.8
-     - 89.4
+     - 41.5
+     - 47.1
+     - 59.0
    * - ``cfg_clk``
      - FF
-     - 54.0
-     - 66.0
-     - 71.3
+     - 34.1
+     - 38.8
+     - 46.4
 
 The earliest and latest figures are the rising insertion delays of the Liberty models, taken with an ideal edge at the pin.
-The mean is the one that the port budgets count from, taken as sign-off takes it, with the ``BUFx2_ASAP7_75t_L`` driver of the constraints on the clock pin (7.2 fF on ``core_clk``, 5.7 fF on ``host_clk`` and 6.6 fF on ``cfg_clk`` in the SS model).
+The mean is the one that the port budgets count from, taken as sign-off takes it, with the ``BUFx2_ASAP7_75t_L`` driver of the constraints on the clock pin (7.0 fF on ``core_clk``, 5.9 fF on ``host_clk`` and 5.3 fF on ``cfg_clk`` in the SS model).
 The shift mode has the same figures at SS.
-In the whole sign-off run of commit 390ed9f the port registers lie at most 23.8 ps (``core_clk``), 43.1 ps (``host_clk``) and 7.0 ps (``cfg_clk``) from their clock's mean at SS, within the spread that the budgets assume.
+In the whole sign-off run of commit 2270ac2 the port registers lie at most 32.9 ps (``core_clk``), 67.7 ps (``host_clk``) and 1.9 ps (``cfg_clk``) from their clock's mean at SS, within the limits of sign-off's clocks check (58.8, 125 and 500 ps).
 
 Port budgets
 ------------
@@ -271,7 +266,7 @@ The files are in ps and fF, and they name ``BUFx2_ASAP7_75t_L``, so read the kit
 Port timing
 -----------
 
-The worst slack against the budgets in ``func``, from the flat timing of the routed block with its parasitics, the constraints and 5% OCV, in the views run of commit e8ad54c:
+The worst slack against the budgets in ``func``, from the flat timing of the routed block with its parasitics, the constraints and 5% OCV, in the views run of commit 619cbae:
 
 .. list-table:: Worst slack (ps)
    :header-rows: 1
@@ -284,44 +279,44 @@ The worst slack against the budgets in ``func``, from the flat timing of the rou
      - Output hold
    * - North (``emu_*``)
      - SS
-     - 121.3 (``emu_sample[177]``)
-     - 54.8
-     - 215.4 (``emu_drive[124]``)
-     - 76.8
+     - 101.9 (``emu_sample[122]``)
+     - 71.3
+     - 207.8 (``emu_drive[104]``)
+     - 76.0
    * - North (``emu_*``)
      - FF
-     - 248.2
-     - 11.5 (``emu_sample[112]``)
-     - 299.8
-     - 30.9 (``emu_drive[47]``)
+     - 243.9
+     - 22.3 (``emu_sample[117]``)
+     - 295.6
+     - 29.1 (``emu_drive[13]``)
    * - South (``ingress_*``, ``egress_*``)
      - SS
-     - 906.4
-     - 17.8 (``ingress_data[95]``)
-     - 1,337.2
-     - 97.9
+     - 692.3 (``egress_ready``)
+     - 26.7 (``ingress_chan[1]``)
+     - 1,269.4
+     - 109.4
    * - South (``ingress_*``, ``egress_*``)
      - FF
-     - 1,170.9
-     - 5.8 (``ingress_data[113]``)
-     - 1,442.9
-     - 48.0
+     - 1,011.9
+     - 8.3 (``ingress_data[85]``)
+     - 1,392.9
+     - 55.0
    * - West (``reg_*``)
      - SS
-     - 4,806.9
-     - 28.9
-     - 4,811.6
-     - 93.5
+     - 4,823.4
+     - 29.2
+     - 4,808.3
+     - 99.2
    * - West (``reg_*``)
      - FF
-     - 4,880.4
-     - 10.0
-     - 4,886.0
-     - 44.4
+     - 4,884.7
+     - 9.2 (``reg_wdata[25]``)
+     - 4,886.5
+     - 48.2
 
-Every port meets its budget in ``func`` at both corners, on a database that is not yet signed off.
-The smallest margins are in the hold of the inputs at FF, with 5.8 ps on the south edge, 10.0 ps on the west edge and 11.5 ps on the north edge.
-The resets are bounded by 1,176 ps from the port to their synchronizers and met that with 1,115.2 ps to spare at SS (``core_rst_n``), in the same run.
+Every port meets its budget in ``func`` at both corners.
+The smallest margins are in the hold of the inputs at FF, with 8.3 ps on the south edge, 9.2 ps on the west edge and 22.3 ps on the north edge.
+The resets are bounded by 1,176 ps from the port to their synchronizers and met that with 1,099.2 ps to spare at SS (``core_rst_n``), in the same run.
 
 Resets
 ------
@@ -356,12 +351,12 @@ The Liberty models have no arcs on the resets, and ``xtr_func.sdc`` gives each o
 Scan and the shift mode
 -----------------------
 
-The block has 32 scan chains with 24,463 scan flops in all, each chain within one clock domain, so shift needs no lockup latches.
+The block has 32 scan chains with 25,508 scan flops in all, each chain within one clock domain, so shift needs no lockup latches.
 In ``func`` you must hold ``scan_en`` and ``scan_mode`` low, and the models and constraints of that mode hold ``scan_in`` at 0.
 For shift, hold ``scan_en`` and ``scan_mode`` high and run all three clocks at 100 MHz.
 ``scan_mode`` holds the reset synchronizers released and the clock gates open.
 
-.. list-table:: Chains of the final database (``scan_chains.txt`` of the flow)
+.. list-table:: Chains of the final database, final stage of commit 619cbae (``scan_chains.txt`` of the flow)
    :header-rows: 1
 
    * - Chains
@@ -370,12 +365,12 @@ For shift, hold ``scan_en`` and ``scan_mode`` high and run all three clocks at 1
      - Inverting
    * - 0 to 27
      - ``core_clk``
-     - 808 (chains 4, 9, 13, 18, 23 and 27) or 807
-     - all but chains 4, 9, 13, 18, 23 and 27
+     - 842 (chains 0 and 14) or 843
+     - all but chains 0 and 14
    * - 28 to 30
      - ``host_clk``
-     - 591
-     - all three
+     - 606
+     - no
    * - 31
      - ``cfg_clk``
      - 88
@@ -413,7 +408,7 @@ Each model is written by ``write_timing_model`` in a session of its own, with on
 
 ``write_timing_model`` takes clock-to-output from the output driver alone, with the load lumped at the driver and without the wire from the driver to the pin.
 On ports with a long wire the result is too early.
-In the views run of commit e8ad54c, at SS and at the 4 fF of the constraints, the tool wrote a rising clock-to-output of 379.6 ps on ``ingress_ready[3]`` where the flat timing gives 415.1 ps, with a 128.2 ps transition at the pin against 28.7 ps.
+In the views run of commit 619cbae, at SS and at the 4 fF of the constraints, the tool wrote a rising clock-to-output of 376.3 ps on ``ingress_ready[3]`` where the flat timing gives 418.8 ps, with a 135.8 ps transition at the pin against 28.5 ps.
 ``flow/views/liberty.py`` therefore moves each clock-to-output and transition table onto the flat figures of its pin at no load and at the 4 fF of the constraints, and scales the load term between them, so the tables are exact at those two loads and follow the driver's shape elsewhere.
 The models were written without the input drivers and loads of the constraints, since ``write_timing_model`` counts the driver of the clock pin into every arc and the output load on top of its own table's.
 In ``shift`` the enables of the four channel clock gates are set unknown while the model is written, because OpenSTA passes no clock through an ICG whose enable is held at 1.
@@ -422,15 +417,15 @@ With ideal clocks, OpenSTA places the ideal edge at the block's registers and mo
 
 ``make checks-liberty`` holds each model to the flat timing of the routed block at its corner and mode: every setup, hold, clock-to-output and output transition figure, the last two at each pin's load, must agree within 2 ps or 2%, whichever is larger.
 It then makes two copies of the ``func`` SS model, one with the setup of ``emu_step`` moved by 20 ps and one with the rise transition of ``egress_last`` moved by 20 ps, and passes only if the check fails on each.
-In the ``make checks`` run on the final database of commit e8ad54c with the parasitics of the whole sign-off run of this database, the models of commit e8ad54c passed in every mode and corner, with 882 setup, 882 hold, 924 clock-to-output and 924 transition figures in ``func`` and 946, 946, 924 and 924 in ``shift``, all within 0.01 ps.
-The altered copies failed on the setup of ``emu_step`` (model -219.2 ps against -239.2 ps flat) and on the rise transition of ``egress_last`` (model 51.9 ps against 31.9 ps flat).
+In the ``make checks`` run beside the whole sign-off run of commit 2270ac2, on the same database with the parasitics of that run, the models of commit 2270ac2 passed in every mode and corner, with 882 setup, 882 hold, 924 clock-to-output and 924 transition figures in ``func`` and 946, 946, 924 and 924 in ``shift``, all within 0.01 ps.
+The altered copies failed on the setup of ``emu_step`` (model -188.8 ps against -208.8 ps flat) and on the rise transition of ``egress_last`` (model 52.0 ps against 32.0 ps flat).
 The setup and hold figures come from the same timer and parasitics as the models, and the clock-to-output and transition tables were fitted to the flat figures at 0 and 4 fF, so the check shows that each model belongs to its database, mode and corner and holds what the timer gave, not that the timer is right.
 
 Latency and bank slack
 ----------------------
 
 The bench's latency run (``test=latency`` in ``make function`` and in sign-off's ``bench`` check) reads the latency registers after one uncontended read of every bank by every requester and prints the table below.
-The figures are from the bench run of the whole sign-off run of commit 390ed9f (``runs/wire_fix.rst``), on the RTL, which gave 6 as both the least and the greatest latency.
+The figures are from the bench run of the whole sign-off run of commit 2270ac2, on the RTL, which gave 6 as both the least and the greatest latency.
 
 .. list-table:: Read latency in core cycles, requester by bank
    :header-rows: 1
@@ -445,7 +440,7 @@ The figures are from the bench run of the whole sign-off run of commit 390ed9f (
      - 6 for every bank
 
 ``make checks-bank-slack`` gives the worst setup slack at SS of the request paths into each bank and of the return paths out of it, from the extracted parasitics.
-The figures are from the ``make checks`` run on the final database of commit e8ad54c with the SS parasitics of the whole sign-off run of this database, and they are estimates because of the SRAM views.
+The figures are from the ``make checks`` run beside the whole sign-off run of commit 2270ac2, on the same database with the SS parasitics of that run, and they are estimates because of the SRAM views.
 
 .. list-table:: Worst setup slack per bank at SS (ps)
    :header-rows: 1
@@ -454,52 +449,53 @@ The figures are from the ``make checks`` run on the final database of commit e8a
      - Request
      - Return
    * - 0
-     - 27.1
-     - 261.3
+     - 23.4
+     - 113.0
    * - 1
-     - 22.6
-     - 252.9
+     - 24.3
+     - 116.2
    * - 2
-     - 34.5
-     - 329.2
+     - 17.6
+     - 323.3
    * - 3
-     - 27.8
-     - 264.2
+     - 48.8
+     - 277.1
    * - 4
-     - 47.0
-     - 266.6
+     - 74.2
+     - 341.7
    * - 5
-     - 51.4
-     - 290.6
+     - 67.2
+     - 360.2
    * - 6
-     - 4.0
-     - 99.8
+     - 38.5
+     - 163.3
    * - 7
-     - 7.6
-     - 114.8
+     - 26.7
+     - 98.9
    * - 8
-     - 19.6
-     - 228.4
+     - 14.9
+     - 234.7
    * - 9
-     - 15.7
-     - 233.1
+     - 7.4
+     - 179.8
    * - 10
-     - 38.2
-     - 306.2
+     - 35.2
+     - 263.5
    * - 11
-     - 70.2
-     - 333.3
+     - 33.2
+     - 293.0
    * - 12
-     - 100.1
-     - 250.7
+     - 34.9
+     - 321.7
    * - 13
-     - 13.0
-     - 248.9
+     - 42.0
+     - 334.4
    * - 14
-     - 15.0
-     - 112.3
+     - 22.8
+     - 137.7
    * - 15
-     - 6.3
-     - 144.8
+     - 10.8
+     - 110.7
 
-Every bank meets setup at SS on both paths, so the six-cycle latency holds in the layout. The request path into bank 6 has the least margin (4.0 ps). The east-side banks 6, 7 and 15 are among the four lowest on both paths, with bank 13 next on the request path and bank 14 on the return path.
+Every bank meets setup at SS on both paths, so the six-cycle latency holds in the layout.
+The request path into bank 9 has the least margin (7.4 ps), followed by banks 15, 8 and 2, and the return path out of bank 7 has the least (98.9 ps), followed by banks 15, 0 and 1.

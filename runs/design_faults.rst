@@ -168,7 +168,7 @@ The second run of the ECO stage took 111 min from its start to its database: 10 
 Sign-off of the mended RTL
 --------------------------
 
-``make views`` built the views from the final database (16:58 to 17:15, 17 min), ``make views-update`` copied them into ``views/`` (commit 2270ac2; the abstract and the north pin order came out unchanged), and ``signoff run signoff/xtr.toml --record`` ran from 17:16 to 19:30 (134 min) on that tree.
+``make views`` built the views from the final database (16:51 to 17:13, 22 min), ``make views-update`` copied them into ``views/`` (commit 2270ac2; the abstract and the north pin order came out unchanged), and ``signoff run signoff/xtr.toml --record`` ran from 17:16 to 19:22 (126 min) on that tree.
 ``make checks`` and the floorplan check ran beside it on its parasitics.
 
 ::

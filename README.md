@@ -52,7 +52,7 @@ On the final database of the mended RTL, the whole `signoff run --record` of com
 
 Open, with the main figures:
 
-* Flow time. One `make signoff` from an empty build folder takes longer than one six-hour release run. The signed-off build of the mended RTL took 32 min to placement, 38 for the clock trees, 84 for global routing and 79 for detailed routing (commit 5c06a8e), then 111 min for the ECO stage (commit 619cbae, three router attempts), 23 for the wire fix, final and GDS, 17 for the views and 134 for the whole sign-off run (`runs/design_faults.rst`), about 8.6 hours in two sessions. The stage profiles in `runs/flow_time.rst` show where the time goes: two full global routes of about 10 min each, the global-routing stage's hold repair, and the router's first passes (the ECO's first two passes took 23.4 and 24.7 min).
+* Flow time. One `make signoff` from an empty build folder takes longer than one six-hour release run. The signed-off build of the mended RTL took 32 min to placement, 38 for the clock trees, 84 for global routing and 79 for detailed routing (commit 5c06a8e), then 111 min for the ECO stage (commit 619cbae, three router attempts), 23 for the wire fix, final and GDS, 22 for the views and 126 for the whole sign-off run (`runs/design_faults.rst`), about 8.6 hours in two sessions. The stage profiles in `runs/flow_time.rst` show where the time goes: two full global routes of about 10 min each, the global-routing stage's hold repair, and the router's first passes (the ECO's first two passes took 23.4 and 24.7 min).
 * Hold is met by +5.0 ps at SS and +6.0 ps at FF at worst (scan-in paths of the channel BFM registers and a bank write-data input). Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss on those endpoints.
 * The supply straps now stand on the M5 track grid (`flow/pdn.tcl`, pitch 5.376 um). The wire-fix stage (`flow/wire_fix.py`), which moved a signal via stack off a strap's edge in the database before the mends, found nothing to move in the signed-off database and stays in the flow.
 * `DRT-1231` (a pin without access point) stops router sessions after the routing stage, in each case seen on the SE pin of a scan flop (three on the build before the mends, four in the run of `runs/flow_time.rst`, and `g_chan[0].u_chan.u_decode.e_b[57]` and `g_chan[0].u_chan.u_regfile.data[3][34]` in the signed-off build). A second router call in the same session broke other nets' wires and crashed, so the ECO stage (`flow/eco.sh`) starts each new attempt in a session of its own from the database saved before routing, with the named nets routed again (about 13 min an attempt). A site of padding around new cells did not prevent it. The cause in the router is not traced.
