@@ -57,6 +57,7 @@ module xtr
   logic                        core_rst_at_host;
   logic                        cfg_rst_at_core;
   logic                        core_rst_at_cfg;
+  logic                        core_rst_cfg;
 
   logic [NUM_REQ-1:0]          xbar_req_valid;
   logic [NUM_REQ-1:0]          xbar_req_write;
@@ -120,7 +121,8 @@ module xtr
     .host_rst_at_core(host_rst_at_core),
     .core_rst_at_host(core_rst_at_host),
     .cfg_rst_at_core (cfg_rst_at_core),
-    .core_rst_at_cfg (core_rst_at_cfg)
+    .core_rst_at_cfg (core_rst_at_cfg),
+    .core_rst_cfg    (core_rst_cfg)
   );
 
   // One registered copy of core_rst per unit keeps the reset nets local. Every unit leaves
@@ -154,6 +156,7 @@ module xtr
     .cfg_clk        (cfg_clk),
     .cfg_rst        (cfg_rst),
     .core_rst_at_cfg(core_rst_at_cfg),
+    .core_rst_cfg   (core_rst_cfg),
     .core_clk       (core_clk),
     .core_rst       (regs_core_rst),
     .cfg_rst_at_core(cfg_rst_at_core),

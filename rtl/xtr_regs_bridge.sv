@@ -58,10 +58,10 @@ module xtr_regs_bridge (
     end
   end
 
-  // The done level belongs to the handshake, so a core_clk reset leaves an answer standing.
-  // An access cut off by that reset starts again after it.
+  // A core_clk reset withdraws the answer, because it clears what the access wrote. The cfg side
+  // still holds the request then, so the access starts again after the reset.
   always_ff @(posedge clk) begin
-    if (cfg_rst_at_core) begin
+    if (rst || cfg_rst_at_core) begin
       done_level <= 1'b0;
     end else if (command_done && request_at_core) begin
       done_level <= 1'b1;

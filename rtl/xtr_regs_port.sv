@@ -3,6 +3,7 @@ module xtr_regs_port (
   input  logic        clk,
   input  logic        rst,
   input  logic        core_rst_at_cfg,
+  input  logic        core_rst_cfg,
   // port
   input  logic        reg_req,
   output logic        reg_ack,
@@ -51,7 +52,8 @@ module xtr_regs_port (
     .q  (done_at_cfg)
   );
 
-  // An answer is taken only while core_clk is out of reset, so no access is acknowledged then.
+  // Hold the answer while the core reset is seen here. An answer from before that reset is
+  // withdrawn by the core side, and its done level falls before this copy of the reset does.
   assign answer = request_level && done_at_cfg && !core_rst_at_cfg;
 
   // raise the request level; drop it at the answer
@@ -66,8 +68,13 @@ module xtr_regs_port (
   end
 
   // acknowledge until the master drops the request
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  // The core reset clears the acknowledge at once and holds it low, because the reset clears what
+  // the access wrote. The request level has fallen with the answer, so the access starts again
+  // once the reset is over and the master still holds reg_req.
+  always_ff @(posedge clk or posedge core_rst_cfg) begin
+    if (core_rst_cfg) begin
+      reg_ack <= 1'b0;
+    end else if (rst) begin
       reg_ack <= 1'b0;
     end else if (answer) begin
       reg_ack <= 1'b1;
@@ -77,8 +84,11 @@ module xtr_regs_port (
   end
 
   // take the read data with the answer
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  // The core reset clears the data with the acknowledge, so it stays 0 while reg_ack is low.
+  always_ff @(posedge clk or posedge core_rst_cfg) begin
+    if (core_rst_cfg) begin
+      reg_rdata <= '0;
+    end else if (rst) begin
       reg_rdata <= '0;
     end else if (answer && !request_write) begin
       reg_rdata <= done_rdata;

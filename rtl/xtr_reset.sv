@@ -13,7 +13,8 @@ module xtr_reset (
   output logic host_rst_at_core,
   output logic core_rst_at_host,
   output logic cfg_rst_at_core,
-  output logic core_rst_at_cfg
+  output logic core_rst_at_cfg,
+  output logic core_rst_cfg
 );
 
   // domain resets
@@ -62,6 +63,16 @@ module xtr_reset (
     .clk(cfg_clk),
     .d  (core_rst),
     .q  (core_rst_at_cfg)
+  );
+
+  // The register port's acknowledge must fall as soon as core_rst_n does, which the level copy
+  // above shows two cfg_clk edges late, so core_rst_n also gets a reset synchronizer of its own
+  // on cfg_clk.
+  xtr_reset_sync u_core_reset_cfg_sync (
+    .clk      (cfg_clk),
+    .rst_n    (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst      (core_rst_cfg)
   );
 
 endmodule

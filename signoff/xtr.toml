@@ -70,8 +70,8 @@ reason = "the host write port only ever loads 1 into this flop, which has no res
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset.u_core_reset_sync.released"]
-reason = "core_rst_n is asserted asynchronously and released through its own two-flop reset synchronizer on core_clk"
+to = ["u_reset.u_core_reset_sync.released", "u_reset.u_core_reset_cfg_sync.released"]
+reason = "core_rst_n is asserted asynchronously and released through its own two-flop reset synchronizers on core_clk and on cfg_clk, the second of which clears the register port's acknowledge"
 
 [[crossing]]
 scheme = "reset"

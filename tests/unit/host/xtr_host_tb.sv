@@ -39,6 +39,7 @@ module xtr_host_tb;
   logic core_rst_at_host;
   logic cfg_rst_at_core;
   logic core_rst_at_cfg;
+  logic core_rst_cfg;
 
   xtr_reset u_reset (
     .core_clk        (core_clk),
@@ -54,7 +55,8 @@ module xtr_host_tb;
     .host_rst_at_core(host_rst_at_core),
     .core_rst_at_host(core_rst_at_host),
     .cfg_rst_at_core (cfg_rst_at_core),
-    .core_rst_at_cfg (core_rst_at_cfg)
+    .core_rst_at_cfg (core_rst_at_cfg),
+    .core_rst_cfg    (core_rst_cfg)
   );
 
   // unit under test

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Register block unit test: a cfg reset in every cycle of a write
+# Register block unit test: a cfg reset in every cycle of a write, and core resets across a
+# write and a read
 set -e
 cd "$(dirname "$0")/../../.."
 
@@ -36,6 +37,18 @@ for access in restart ucode; do
     log="$out/${access}_phase$phase.log"
     echo "regs: running $access with core_clk $phase ps after cfg_clk"
     "$out/xtr_regs_tb" +access=$access +phase_ps=$phase $ARGS 2>&1 | tee "$log" |
+      grep --line-buffered -v "^    "
+    if ! grep -q "^BENCH PASS" "$log"; then
+      failed=1
+    fi
+  done
+done
+
+for test in core_cut core_sweep; do
+  for phase in $phases; do
+    log="$out/${test}_phase$phase.log"
+    echo "regs: running $test with core_clk $phase ps after cfg_clk"
+    "$out/xtr_regs_tb" +test=$test +phase_ps=$phase $ARGS 2>&1 | tee "$log" |
       grep --line-buffered -v "^    "
     if ! grep -q "^BENCH PASS" "$log"; then
       failed=1

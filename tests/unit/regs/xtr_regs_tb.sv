@@ -46,6 +46,7 @@ module xtr_regs_tb;
   logic core_rst_at_host;
   logic cfg_rst_at_core;
   logic core_rst_at_cfg;
+  logic core_rst_cfg;
   logic regs_core_rst;
 
   xtr_reset u_reset (
@@ -62,7 +63,8 @@ module xtr_regs_tb;
     .host_rst_at_core(host_rst_at_core),
     .core_rst_at_host(core_rst_at_host),
     .cfg_rst_at_core (cfg_rst_at_core),
-    .core_rst_at_cfg (core_rst_at_cfg)
+    .core_rst_at_cfg (core_rst_at_cfg),
+    .core_rst_cfg    (core_rst_cfg)
   );
 
   xtr_reset_copy u_regs_reset (
@@ -96,6 +98,7 @@ module xtr_regs_tb;
     .cfg_clk        (cfg_clk),
     .cfg_rst        (cfg_rst),
     .core_rst_at_cfg(core_rst_at_cfg),
+    .core_rst_cfg   (core_rst_cfg),
     .core_clk       (core_clk),
     .core_rst       (regs_core_rst),
     .cfg_rst_at_core(cfg_rst_at_core),
@@ -161,10 +164,12 @@ module xtr_regs_tb;
   bit     tracing = 1'b0;
   string  trace [$];
 
+  int     max_errors = 20;
+
   task automatic fail(input string message);
     errors++;
     $display("ERROR %0t ps: %s", $time, message);
-    if (errors > 20) begin
+    if (errors > max_errors) begin
       $display("BENCH FAIL");
       $finish;
     end
@@ -225,6 +230,8 @@ module xtr_regs_tb;
   always @(dut.u_port.request_level) note($sformatf("u_port.request_level %0b", dut.u_port.request_level));
   always @(dut.u_bridge.request_at_core) note($sformatf("u_bridge.request_at_core %0b", dut.u_bridge.request_at_core));
   always @(cfg_rst_at_core) note($sformatf("cfg_rst_at_core %0b", cfg_rst_at_core));
+  always @(core_rst_n) note($sformatf("core_rst_n %0b", core_rst_n));
+  always @(core_rst_at_cfg) note($sformatf("core_rst_at_cfg %0b", core_rst_at_cfg));
   always @(dut.u_bridge.done_level) note($sformatf("u_bridge.done_level %0b", dut.u_bridge.done_level));
   always @(dut.u_port.done_at_cfg) note($sformatf("u_port.done_at_cfg %0b", dut.u_port.done_at_cfg));
 
@@ -253,9 +260,16 @@ module xtr_regs_tb;
   longint ack_rise_tick = -1;
   longint ack_fall_tick = -1;
 
+  longint ack_last_rise_tick = -1;
+  bit     ack_rose_in_reset;
+
   always @(posedge reg_ack) begin
     if (ack_rise_tick < 0) begin
       ack_rise_tick = $time;
+    end
+    ack_last_rise_tick = $time;
+    if (!core_rst_n) begin
+      ack_rose_in_reset = 1'b1;
     end
   end
 
@@ -357,6 +371,227 @@ module xtr_regs_tb;
              real'(first_ps) / 1000.0, real'(last_ps) / 1000.0, count, plural, trials, mark);
   endtask
 
+  // MAX_TXN accesses cut by a core reset
+  localparam logic [15:0] MAX_TXN_ADDR = 16'h0001;
+  localparam logic [31:0] MAX_TXN_BEFORE = 32'd128;
+  localparam logic [31:0] MAX_TXN_WRITTEN = 32'd64;
+  localparam logic [31:0] MAX_TXN_RESET = 32'd256;
+  localparam longint SETUP_AT = 160_000;
+  localparam longint READBACK_AT = 700_000;
+
+  longint      core_fall_tick = -1;
+  longint      core_rise_tick = -1;
+  logic [31:0] answer_rdata;
+  longint      answer_tick;
+
+  // run one access through the handshake, starting at a falling cfg edge
+  task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata);
+    @(negedge cfg_clk);
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    answer_rdata = 'x;
+    fork
+      begin
+        wait (reg_ack);
+        @(negedge cfg_clk);
+        answer_rdata = reg_rdata;
+        wait (!reg_ack);
+      end
+      begin
+        #(60 * CFG_PERIOD);
+        fail($sformatf("access to %04h not answered", addr));
+      end
+    join_any
+    disable fork;
+    rdata = answer_rdata;
+  endtask
+
+  // Power up, set MAX_TXN to 128, then cut a write of 64 or a read of MAX_TXN with a core_rst_n
+  // pulse that falls fall_ps after reg_req rises. The outcome names the acknowledge that the
+  // master took: 0 before the reset, 1 after it, 2 any reg_ack rise while core_rst_n was low,
+  // 3 none.
+  task automatic core_cut(input longint start_tick, input bit write, input int fall_ps,
+                          input int length_ps, output int outcome, output longint ack_rise,
+                          output logic [31:0] rdata, output logic [31:0] readback);
+    longint      request_tick;
+    logic [31:0] setup_rdata;
+
+    wait_until(start_tick);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #100_000;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+
+    // known value before the cut access
+    wait_until(start_tick + SETUP_AT);
+    access(1'b1, MAX_TXN_ADDR, MAX_TXN_BEFORE, setup_rdata);
+
+    // Raise the access 3 ns after a rising cfg edge. The core side then answers about 24 ns
+    // later, and cfg_clk first samples that answer after a reset falling at 25.8 ns.
+    wait_until(start_tick + REQUEST_AT + CFG_HALF + 3_000);
+    request_tick = $time;
+    mark_tick = request_tick;
+    trace = {};
+    ack_rise_tick = -1;
+    ack_fall_tick = -1;
+    core_fall_tick = request_tick + fall_ps;
+    core_rise_tick = core_fall_tick + length_ps;
+    reg_write = write;
+    reg_addr = MAX_TXN_ADDR;
+    reg_wdata = MAX_TXN_WRITTEN;
+    reg_req = 1'b1;
+    answer_rdata = 'x;
+    answer_tick = -1;
+    ack_rose_in_reset = 1'b0;
+    fork
+      begin
+        wait_until(core_fall_tick);
+        core_rst_n = 1'b0;
+        wait_until(core_rise_tick);
+        core_rst_n = 1'b1;
+      end
+      begin
+        fork
+          begin
+            @(negedge cfg_clk iff reg_ack);
+            answer_tick = ack_last_rise_tick;
+            answer_rdata = reg_rdata;
+          end
+          wait_until(start_tick + READBACK_AT - CFG_PERIOD);
+        join_any
+        disable fork;
+      end
+    join
+    rdata = answer_rdata;
+
+    // read back once the port is quiet
+    wait_until(start_tick + READBACK_AT);
+    if (reg_req || reg_ack) begin
+      fail("cut access left without an answer");
+    end
+    access(1'b0, MAX_TXN_ADDR, '0, readback);
+    ack_rise = answer_tick - request_tick;
+    if (ack_rose_in_reset) begin
+      outcome = 2;
+    end else if (answer_tick < 0) begin
+      outcome = 3;
+    end else if (answer_tick < core_fall_tick) begin
+      outcome = 0;
+    end else begin
+      outcome = 1;
+    end
+  endtask
+
+  function automatic string access_name(input bit write);
+    string name;
+    name = "read";
+    if (write) begin
+      name = "write";
+    end
+    return name;
+  endfunction
+
+  function automatic string outcome_name(input int outcome);
+    string name;
+    case (outcome)
+      0: name = "before the reset";
+      1: name = "after the reset";
+      2: name = "while core_rst_n was low";
+      default: name = "never";
+    endcase
+    return name;
+  endfunction
+
+  // check the outcome of one cut access
+  // An acknowledge that the core reset withdraws before the master takes it does not count, and
+  // the access is then performed again after the reset.
+  task automatic check_cut(input bit write, input int fall_ps, input int outcome,
+                           input logic [31:0] rdata, input logic [31:0] readback);
+    string what;
+    string when;
+    bit    after;
+    what = $sformatf("%s cut %0.3f ns after reg_req", access_name(write), real'(fall_ps) / 1000.0);
+    after = outcome == 1;
+    when = after ? "after" : "before";
+    if (outcome == 2) begin
+      fail($sformatf("%s: reg_ack rose while core_rst_n was low", what));
+    end else if (outcome == 3) begin
+      fail($sformatf("%s: never answered", what));
+    end else if (write && readback != (after ? MAX_TXN_WRITTEN : MAX_TXN_RESET)) begin
+      fail($sformatf("%s: answered %s the reset, MAX_TXN reads %0d, %0d expected", what, when,
+                     readback, after ? MAX_TXN_WRITTEN : MAX_TXN_RESET));
+    end else if (!write && rdata != (after ? MAX_TXN_RESET : MAX_TXN_BEFORE)) begin
+      fail($sformatf("%s: answered %s the reset with %0d, %0d expected", what, when, rdata,
+                     after ? MAX_TXN_RESET : MAX_TXN_BEFORE));
+    end
+  endtask
+
+  // a write of 64 with core_rst_n low from 25.8 to 46.7 ns after reg_req
+  task automatic test_core_cut();
+    int          outcome;
+    longint      ack_rise;
+    logic [31:0] rdata;
+    logic [31:0] readback;
+
+    $display("regs: MAX_TXN write of %0d cut by core_rst_n 25.8 to 46.7 ns after reg_req, core_clk %0d ps after cfg_clk",
+             MAX_TXN_WRITTEN, phase_ps);
+    tracing = 1'b1;
+    core_cut(FIRST_TRIAL, 1'b1, 25_801, 20_900, outcome, ack_rise, rdata, readback);
+    tracing = 1'b0;
+    $display("  reg_ack %0.3f ns after reg_req, MAX_TXN then reads %0d", real'(ack_rise) / 1000.0,
+             readback);
+    foreach (trace[k]) begin
+      $display("%s", trace[k]);
+    end
+    if (outcome != 1) begin
+      fail("the write was not answered after the reset");
+    end
+    check_cut(1'b1, 25_801, outcome, rdata, readback);
+  endtask
+
+  // Move the same pulse across a write and a read, a third of a cfg cycle at a time.
+  task automatic test_core_sweep();
+    longint      start_tick;
+    int          outcome;
+    longint      ack_rise;
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    int          tally [4];
+    int          errors_before;
+
+    $display("regs: core_rst_n pulses of 20.9 ns across a MAX_TXN write and read, core_clk %0d ps after cfg_clk",
+             phase_ps);
+    start_tick = FIRST_TRIAL;
+    for (int write = 1; write >= 0; write--) begin
+      tally = '{0, 0, 0, 0};
+      for (int k = 0; k < 48; k++) begin
+        int fall_ps;
+        fall_ps = 1 + k * 3334;
+        errors_before = errors;
+        tracing = 1'b1;
+        core_cut(start_tick, write[0], fall_ps, 20_900, outcome, ack_rise, rdata, readback);
+        tracing = 1'b0;
+        start_tick += TRIAL_PS;
+        check_cut(write[0], fall_ps, outcome, rdata, readback);
+        tally[outcome]++;
+        $display("    %s, core_rst_n falls %7.3f ns after reg_req: reg_ack at %7.3f ns, %s, read %0d, MAX_TXN %0d",
+                 access_name(write[0]), real'(fall_ps) / 1000.0, real'(ack_rise) / 1000.0,
+                 outcome_name(outcome), rdata, readback);
+        if (errors > errors_before && errors_before == 0) begin
+          foreach (trace[j]) begin
+            $display("%s", trace[j]);
+          end
+        end
+      end
+      $display("  %s: acknowledged before the reset in %0d trials, after it in %0d, reg_ack rose in the reset in %0d, never in %0d",
+               access_name(write[0]), tally[0], tally[1], tally[2], tally[3]);
+    end
+  endtask
+
   // watchdog
   initial begin
     #20ms;
@@ -365,8 +600,9 @@ module xtr_regs_tb;
     $finish;
   end
 
-  initial begin
+  initial begin : main
     string  access = "restart";
+    string  test_name;
     string  kind;
     int     step_ps = 146;
     int     span_ps = 150_000;
@@ -387,6 +623,22 @@ module xtr_regs_tb;
     bit     traced;
 
     void'($value$plusargs("phase_ps=%d", phase_ps));
+    void'($value$plusargs("max_errors=%d", max_errors));
+
+    // core reset tests
+    if ($value$plusargs("test=%s", test_name)) begin
+      if (test_name == "core_cut") begin
+        test_core_cut();
+      end else if (test_name == "core_sweep") begin
+        test_core_sweep();
+      end else begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+      $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
+      $finish;
+      disable main;
+    end
+
     void'($value$plusargs("access=%s", access));
     void'($value$plusargs("step_ps=%d", step_ps));
     void'($value$plusargs("span_ps=%d", span_ps));
