@@ -59,15 +59,19 @@ module xtr_host_ingress
   logic [CHAN_ID_W-1:0]     in_chan;
   logic                     in_last;
   logic [INGRESS_PORTS-1:0] ready_seen;
+  logic [INGRESS_PORTS-1:0] over_ahead;
+  logic [INGRESS_PORTS-1:0] over_seen;
   logic                     take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
       ready_seen <= '0;
+      over_seen <= '0;
     end else begin
       in_valid <= ingress_valid;
       ready_seen <= ingress_ready;
+      over_seen <= over_ahead;
     end
   end
 
@@ -117,6 +121,8 @@ module xtr_host_ingress
   logic [INGRESS_PORTS-1:0] ready_idle;
   logic [INGRESS_PORTS-1:0] ready_more;
   logic [INGRESS_PORTS-1:0] ready_end;
+  logic [INGRESS_PORTS-1:0] over_idle;
+  logic [INGRESS_PORTS-1:0] over_more;
 
   // follow the published heads and tails
   logic [BEATS_W-1:0]       tail [NUM_CHANNELS];
@@ -128,7 +134,8 @@ module xtr_host_ingress
     end
   end
 
-  // classify the beat and update each channel
+  // Classify each beat as oversize by the decision that gave it its ready, so that a new limit
+  // between the two edges cannot write a beat that was let in without a credit.
   always_comb begin
     for (int c = 0; c < INGRESS_PORTS; c++) begin
       logic                hit;
@@ -138,6 +145,7 @@ module xtr_host_ingress
       logic [BEATS_W-1:0]  limit;
       logic [BEATS_W-1:0]  ring;
       logic                over_next;
+      logic                more_over;
       logic                free_one;
       logic                free_two;
       logic                free_mark;
@@ -145,7 +153,7 @@ module xtr_host_ingress
       if (c < NUM_CHANNELS) begin
         limit = limit_beats[c*BEATS_W +: BEATS_W];
         ring = ring_beats[c*BEATS_W +: BEATS_W];
-        over = open_beats[c] >= limit;
+        over = over_seen[c];
         write_data[c] = hit && !dropping[c] && !over;
         write_mark[c] = hit && !dropping[c] && over;
         dropping_after = hit ? (dropping[c] || over) && !in_last : dropping[c];
@@ -178,18 +186,21 @@ module xtr_host_ingress
           open_next[c] = open_after;
         end
 
-        // Prepare the next ready for each kind of beat that the port can take at this edge, so
-        // the port inputs only select one. Beats that will be dropped need no credit.
+        // Prepare the next ready and oversize flag for each kind of beat that the port can take
+        // at this edge, so the port inputs only select one. A beat taken at this edge carries the
+        // flag registered with its ready. Beats that will be dropped need no credit.
         over_next = open_next[c] >= limit;
+        more_over = {1'b0, open_next[c]} + 11'd1 >= {1'b0, limit};
         free_one = {1'b0, accepted_next[c] - head[c]} + 11'd1 <= {1'b0, ring};
         free_two = {1'b0, accepted_next[c] - head[c]} + 11'd2 <= {1'b0, ring};
         free_mark = {1'b0, accepted_next[c] - open_next[c] - head[c]} + 11'd1 <= {1'b0, ring};
+        over_idle[c] = over_next;
+        over_more[c] = more_over;
         ready_idle[c] = free_one || dropping_next[c] || over_next;
-        ready_more[c] = free_two || dropping_next[c] || over_next
-                        || {1'b0, open_next[c]} + 11'd1 >= {1'b0, limit};
+        ready_more[c] = free_two || dropping_next[c] || over_ahead[c] || more_over;
         if (dropping_next[c]) begin
           ready_end[c] = free_one;
-        end else if (over_next) begin
+        end else if (over_ahead[c]) begin
           ready_end[c] = free_mark;
         end else begin
           ready_end[c] = free_two;
@@ -198,6 +209,8 @@ module xtr_host_ingress
         write_data[c] = 1'b0;
         write_mark[c] = hit && !dropping[c];
         dropping_next[c] = hit ? !in_last : dropping[c];
+        over_idle[c] = 1'b0;
+        over_more[c] = 1'b0;
         ready_idle[c] = 1'b1;
         ready_more[c] = 1'b1;
         ready_end[c] = 1'b1;
@@ -274,6 +287,7 @@ module xtr_host_ingress
   logic [INGRESS_PORTS-1:0] arrive;
   logic                     arrive_write;
   logic [INGRESS_PORTS-1:0] ready_next;
+  logic [INGRESS_PORTS-1:0] over_ahead_next;
 
   assign arrive = ingress_valid ? ingress_ready & (INGRESS_PORTS'(1) << ingress_chan) : '0;
   assign arrive_write = (arrive & ~dropping_next) != '0;
@@ -282,24 +296,30 @@ module xtr_host_ingress
   assign used_next = wptr_next - gray_to_bin4(rptr_sync);
   assign fifo_ok = arrive_write ? used_next < 4'(DEPTH - 1) : used_next < 4'(DEPTH);
 
+  // The beat after a last one starts a transaction and is never oversize.
   always_comb begin
     for (int c = 0; c < INGRESS_PORTS; c++) begin
       if (!arrive[c]) begin
         ready_next[c] = ready_idle[c];
+        over_ahead_next[c] = over_idle[c];
       end else if (ingress_last) begin
         ready_next[c] = ready_end[c];
+        over_ahead_next[c] = 1'b0;
       end else begin
         ready_next[c] = ready_more[c];
+        over_ahead_next[c] = over_more[c];
       end
     end
   end
 
-  // ready, registered at the port
+  // ready and oversize flag, registered at the port
   always_ff @(posedge clk) begin
     if (rst) begin
       ingress_ready <= '0;
+      over_ahead <= '0;
     end else begin
       ingress_ready <= (run && run_next && fifo_ok) ? ready_next : '0;
+      over_ahead <= over_ahead_next;
     end
   end
 

@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 
 out=${OUT:-build/host/unit}
-tests="basic rate host_reset core_reset order ready sweep reset_window"
+tests="basic rate host_reset core_reset order ready sweep reset_window limit_rise"
 
 echo "building xtr_host_tb in $out"
 mkdir -p "$out"

@@ -1394,6 +1394,110 @@ module xtr_host_tb;
     end
   endtask
 
+  // A MAX_TXN rise while a transaction one beat over the old limit arrives at a queue with room
+  // for all but its last beat. The transaction must be dropped, or kept with its last beat held
+  // back until the channel reads words.
+  task automatic test_limit_rise();
+    int     c;
+    int     first_ps;
+    int     step_ps;
+    int     seq;
+    int     drops_before;
+    int     held;
+    int     dropped;
+    int     kept;
+    longint start;
+
+    c = 2;
+    if (!$value$plusargs("first_ps=%d", first_ps)) begin
+      first_ps = 10_001;
+    end
+    if (!$value$plusargs("step_ps=%d", step_ps)) begin
+      step_ps = 500;
+    end
+    $display("limit_rise: MAX_TXN 32 to 64 while 17 beats arrive at a queue with room for 16");
+    qsize_of[c] = 64;
+    held = 0;
+    dropped = 0;
+    kept = 0;
+    for (int k = 0; k < 40; k++) begin
+      int delay_ps;
+      delay_ps = first_ps + k * step_ps;
+
+      // let MAX_TXN of 32 reach host_clk and empty the queue
+      max_txn = 11'd32;
+      consume_on[c] = 1'b1;
+      wait_host(50);
+      while (q_head[c] != q_tail(c)) begin
+        wait_host(1);
+      end
+      consume_on[c] = 1'b0;
+      if (dut.limit_beats[c*10 +: 10] != 10'd16) begin
+        fail("MAX_TXN of 32 did not reach host_clk");
+      end
+
+      // one transaction of 32 words published and not read
+      add_txn(c, 16);
+      alternate = '{c, c};
+      while (sending(c)) begin
+        wait_host(1);
+      end
+      wait_host(40);
+      if (((q_tail(c) - q_head[c]) & 16'hffff) != 32) begin
+        fail($sformatf("queue %0d holds %0d words, 32 expected", c,
+                       (q_tail(c) - q_head[c]) & 16'hffff));
+      end
+
+      // start 17 beats and raise MAX_TXN while they arrive
+      drops_before = drops_seen;
+      seq = txn_count[c];
+      add_txn(c, 17);
+      @(negedge host_clk);
+      #1;
+      start = $time;
+      fork
+        begin
+          #(delay_ps);
+          max_txn = 11'd64;
+        end
+        begin
+          while (send_beat[c] < 16 && $time - start < 200_000) begin
+            wait_host(1);
+          end
+          wait_host(60);
+        end
+      join
+
+      // the last beat is either held back, or the transaction was dropped
+      if (sending(c)) begin
+        held++;
+        if (txn_drop[c][seq]) begin
+          txn_drop[c][seq] = 1'b0;
+          drops_expected--;
+        end
+      end else if (drops_seen > drops_before) begin
+        dropped++;
+      end else begin
+        kept++;
+        fail($sformatf("MAX_TXN raised %0.3f ns after the transaction started: 17 beats taken into room for 16, queue %0d holds %0d words",
+                       real'(delay_ps) / 1000.0, c, (q_tail(c) - q_head[c]) & 16'hffff));
+        if (txn_drop[c][seq]) begin
+          txn_drop[c][seq] = 1'b0;
+          drops_expected--;
+        end
+      end
+      alternate = '{-1, -1};
+      consume_on[c] = 1'b1;
+      wait_quiet(20000);
+    end
+    $display("  40 trials, MAX_TXN raised %0.3f to %0.3f ns after the transaction started: %0d with the last beat held back, %0d dropped, %0d taken without room",
+             real'(first_ps) / 1000.0, real'(first_ps + 39 * step_ps) / 1000.0, held, dropped, kept);
+    check_all_received();
+    if (drops_seen != drops_expected) begin
+      fail($sformatf("%0d drops counted, %0d expected", drops_seen, drops_expected));
+    end
+  endtask
+
   // Gray pointers of host_clk move one bit at a time
   bit         gray_watch = 1'b0;
   logic [4:0] sent_gray_seen;
@@ -1617,6 +1721,7 @@ module xtr_host_tb;
       "ready": test_ready();
       "sweep": test_sweep();
       "reset_window": test_reset_window();
+      "limit_rise": test_limit_rise();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin
