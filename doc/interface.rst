@@ -205,7 +205,8 @@ Each response record is sent whole, as consecutive beats with ``egress_chan`` se
 Word ``2i`` of the record is ``egress_data[63:0]`` of beat i and word ``2i+1`` is ``egress_data[127:64]``, so the header is in the low half of the first beat.
 Once ``egress_valid`` is high, it and the beat hold until the beat is taken, unless a reset closes the link.
 Records of different channels never interleave.
-The channels with published records are served in round robin, one record each.
+The channels with published records are served in turns, in round robin.
+A turn sends one or more whole records of its channel. While no other channel has a published record waiting, a turn goes on as long as its channel publishes. Once another channel waits, the turn ends with the records that its channel had published by then.
 The block reads up to 16 beats ahead into its egress FIFO, so while published records wait and ``egress_ready`` is high, a beat is sent in every ``host_clk`` cycle except where bank conflicts hold the reads back for longer than the FIFO covers.
 The header format is given in the specification's "Response records" section.
 

@@ -126,19 +126,17 @@ At most 16 writes are in flight.
 Host read requester
 ~~~~~~~~~~~~~~~~~~~
 
-The read requester picks channels in round robin among those with a published record that has not been taken.
-It reads the header of the picked record into a header queue of eight entries, and the header's length advances the channel's taken position.
-Headers come back in any order, since each entry has its own tag.
+The read requester serves the channels in turns, picked in round robin among the channels with published records that have not been read.
+A turn reads the channel's response ring as one stream of words, from the channel's read position up to its published tail, at one request per cycle.
+It needs no header to find the next record, because the published tail always lies at a record end and every word before it belongs to a whole record.
+While no other channel waits, the turn follows the channel's tail as it grows, so a channel alone streams without a pause whatever its record lengths.
+Once another channel waits, the turn's count stops growing and the turn ends at the tail seen then, which is also a record end.
+A turn therefore sends at least one record, and at most what its channel had published when another channel began to wait, never more than one ring.
 
-A header's length is known only about 11 cycles after its read issues, while a record of one beat lasts 2.125 cycles at the host rate, so a channel must have several headers in flight to send short records at that rate.
-A channel whose last checked header was at most 8 words long, and matched the length guessed for it, is therefore picked again at its position plus that length before the header returns, with up to six of its headers queued.
-A channel without such a guess waits until its queued record starts, as at its first record, and a pick that guesses never passes a waiting channel in the round robin.
-Each returned header is checked one cycle later against the guess.
-On a wrong guess the requester drops every younger queue entry, takes no new pick until the queue is empty, and reloads each channel's position from the records already started, so no record at a wrong position reaches the FIFO and the round robin order holds.
-The picks form each channel's next position, address and tail check a cycle ahead, so one channel can be picked every second cycle, and the requester keeps its own registered copy of each ``r_tail_pub``.
-When the current record has issued its last read and the oldest header has returned, that record starts.
-Its header word is written into its FIFO slot one cycle later, and its other words are read at one request per cycle.
-A header read goes before a body read in the same cycle.
+The next turn is picked a cycle ahead, with its read position, word count and first address formed in registers, so it starts in the cycle after the last read of the turn before.
+Turns follow each other in the FIFO slots without a gap, and the requester keeps its own registered copy of each ``r_tail_pub``.
+A channel whose turn has ended waits one cycle before it can be picked again, until its count follows the new read position.
+A turn that runs out of published words while no other channel waits ends too, so every turn starts from the ring registers of that moment.
 
 The egress FIFO has 32 word slots, two for each of its 16 beats.
 A word is read only for a beat that meets all three of these limits:
@@ -151,14 +149,19 @@ The requester decides in the cycle before a read whether the beat has room, from
 The 5-bit tag of a body read carries the beat modulo 8 and the word within the beat.
 Because every word in flight belongs to one of the 8 beats from the write pointer on, the tag and the write pointer name the slot of a returned word exactly.
 Returned words go straight into their slots, and the write pointer passes a beat once both of its words are in.
-The channel and last flag of a beat are written when its second word is requested.
+The channel of a beat is written when its second word is requested.
+
+A turn finds its record ends only from the headers that come back.
+One cycle after a beat completes, the requester marks it: a beat that opens a record takes the length from the header in its low word, and each later beat counts down the record's words, so the beat that ends the record gets its last flag.
+Only then does the beat pass the write pointer that the host side sees, one cycle later than without the mark.
 
 A response head is published when the last beat of a record has been taken at the egress port.
 The sent pointer comes back from ``host_clk``.
 For each sent beat, the requester reads the beat's channel and last flag from a record of 32 beats that it keeps itself, counts the record's words and, at its last beat, moves the channel's ``r_head_pub`` past the record.
 A record is therefore freed only once it has left the block, and a reset of either side never frees a record that was not sent whole.
 
-A record header with a length of 0 is read as a record of two words, so a damaged header cannot stop the requester.
+A record header with a length of 0 is read as a record of two words.
+A header's length is written by the channel's record unit, and the marks trust it, so a length that did not match the ring would set the last flags of the beats after it wrongly.
 
 Ring sizes in host_clk
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +388,6 @@ Size
 
 The unit's flip-flops, cells and area at N = 4 are given in the specification's "Size by unit" table.
 About 3,200 of its flip-flops hold FIFO beats, 1,064 in the ingress FIFO (8 × 133 bits) and 2,112 in the egress FIFO (16 × 132 bits), so the FIFO depths set most of the unit's flip-flops.
-The rest hold the port registers (133 bits each way), the header queue (8 × 64 bits) with each channel's read-ahead positions, the per-channel credits, positions and ring copies in both clocks, the write requester's table of 16 entries, the 32 record marks, the two crossbar ports, and the Gray pointer copies with their synchronizers.
+The rest hold the port registers (133 bits each way), the turn registers with each channel's read position, the per-channel credits, positions and ring copies in both clocks, the write requester's table of 16 entries, the 32 record marks, the two crossbar ports, and the Gray pointer copies with their synchronizers.
 Deepening the egress FIFO from 8 to 16 beats added 1,056 flip-flops with their selects, and the unit grew from 21,141 to 27,119 cells in that change (run ``host_timing``).
 The south band is sized from the unit's cell area in the synthesis of the whole block.

@@ -232,7 +232,7 @@ The host write requester splits each beat into two word writes at the tail of th
 The channel's microcode reads queue words (``LDQ``), decodes them, loads drive words into its drive buffer, and issues BFM commands.
 On each step the BFM engine drives the next word onto the channel's pins and captures the pins into the sample buffer.
 The microcode stores samples into a response record in the channel's response ring and closes the record (``END``), which publishes it.
-The host read requester takes whole published records, in round robin over the channels, and sends them on the egress port.
+The host read requester takes whole published records, in turns over the channels in round robin, and sends them on the egress port.
 
 Transaction memory and rings
 ----------------------------

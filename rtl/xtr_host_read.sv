@@ -38,14 +38,6 @@ module xtr_host_read
   localparam int PAIRS_W = 10;
   // A ring holds at most 1,024 words, so read positions are kept modulo 2,048.
   localparam int READ_POS_W = 11;
-  // Headers are read ahead into a queue of their own, so that short records follow each other
-  // without waiting for each header's round trip.
-  localparam int HEADERS = 8;
-  // A channel reads ahead at a guessed length only for records of up to 8 words, because longer
-  // records cover the round trip of their header by themselves.
-  localparam logic [PAIRS_W-1:0] GUESS_PAIRS = PAIRS_W'(4);
-  // Six entries of one channel cover a header's round trip for records of two words.
-  localparam logic [3:0] AHEAD = 4'd6;
   // Slots may run at most this many beats ahead of the publication pointer, so that the
   // per-beat record marks, kept for 32 beats, are never overwritten before they are used.
   localparam logic [4:0] MARK_WINDOW = 5'd24;
@@ -84,130 +76,87 @@ module xtr_host_read
     sent <= gray_to_bin5(sent_sync);
   end
 
-  // per channel positions and pick state
+  // per channel rings and read positions
   logic [ADDR_W-1:0]       ring_base [NUM_CHANNELS];
   logic [9:0]              ring_mask [NUM_CHANNELS];
-  logic [READ_POS_W-1:0]   read_pos [NUM_CHANNELS];
-  logic [READ_POS_W-1:0]   ahead_pos [NUM_CHANNELS];
-  logic [READ_POS_W-1:0]   ahead_next [NUM_CHANNELS];
-  logic [ADDR_W-1:0]       ahead_addr [NUM_CHANNELS];
-  logic [ADDR_W-1:0]       ahead_next_addr [NUM_CHANNELS];
-  logic [NUM_CHANNELS-1:0] ahead_ok;
-  logic [NUM_CHANNELS-1:0] ahead_next_ok;
-  logic [PAIRS_W-1:0]      guess [NUM_CHANNELS];
-  logic [NUM_CHANNELS-1:0] steady;
   logic [READ_POS_W-1:0]   ring_tail [NUM_CHANNELS];
-  logic [3:0]              queued [NUM_CHANNELS];
-  logic [NUM_CHANNELS-1:0] taken;
-  logic [NUM_CHANNELS-1:0] settle;
+  logic [READ_POS_W-1:0]   read_pos [NUM_CHANNELS];
+  logic [READ_POS_W-1:0]   chan_left [NUM_CHANNELS];
+  logic [ADDR_W-1:0]       chan_addr [NUM_CHANNELS];
+  logic [NUM_CHANNELS-1:0] ended;
   logic [NUM_CHANNELS-1:0] candidate;
-  logic [NUM_CHANNELS-1:0] advance;
-  logic [NUM_CHANNELS-1:0] fix_select;
 
-  // header pick
+  // next turn
   logic [SEL_W-1:0]        last_chan;
   logic                    pick_found;
   logic [SEL_W-1:0]        pick_chan;
-  logic                    pick_load;
-  logic                    pick1_valid;
-  logic [SEL_W-1:0]        pick1_chan;
-  logic [NUM_CHANNELS-1:0] pick1_select;
-  logic [READ_POS_W-1:0]   sel_pos;
-  logic [ADDR_W-1:0]       sel_addr;
-  logic [ADDR_W-1:0]       sel_base;
-  logic [9:0]              sel_mask;
-  logic [PAIRS_W-1:0]      sel_guess;
+  logic [NUM_CHANNELS-1:0] pick_select;
+  logic                    next_valid;
+  logic [SEL_W-1:0]        next_chan;
+  logic [NUM_CHANNELS-1:0] next_select;
+  logic [READ_POS_W-1:0]   next_pos;
+  logic [READ_POS_W-1:0]   next_left;
+  logic [ADDR_W-1:0]       next_addr;
+  logic [ADDR_W-1:0]       next_base;
+  logic [9:0]              next_mask;
 
-  // header queue
-  logic [HEADERS-1:0]     header_used;
-  logic [HEADERS-1:0]     header_back;
-  logic [HEADERS-1:0]     header_dead;
-  logic [HEADERS-1:0]     header_kill;
-  logic [SEL_W-1:0]       header_chan [HEADERS];
-  logic [READ_POS_W-1:0]  header_pos [HEADERS];
-  logic [READ_POS_W-1:0]  header_end [HEADERS];
-  logic [PAIRS_W-1:0]     header_guess [HEADERS];
-  logic [ADDR_W-1:0]      header_base [HEADERS];
-  logic [9:0]             header_mask [HEADERS];
-  logic [WORD_W-1:0]      header_word [HEADERS];
-  logic [2:0]             header_alloc;
-  logic [2:0]             header_next;
-  logic                   header_want;
-  logic                   header_issue;
-  logic                   header_return;
-  logic [2:0]             return_entry;
-  logic                   return_short;
-  logic [PAIRS_W-1:0]     next_pairs;
-  logic                   discard;
-
-  // returned headers, checked one cycle after their return
-  logic                   check_valid;
-  logic                   check_live;
-  logic [2:0]             check_entry;
-  logic [PAIRS_W-1:0]     check_pairs;
-  logic [SEL_W-1:0]       check_chan;
-  logic [READ_POS_W-1:0]  check_end;
-  logic                   check_miss;
-  logic                   check_steady;
-  logic                   fix;
-  logic                   mispredict;
-  logic                   recover;
-  logic                   reload;
-  logic                   recover_done;
-  logic                   live;
-
-  // record being read
-  logic                   body_valid;
-  logic [SEL_W-1:0]       body_chan;
-  logic [5:0]             body_slot;
-  logic [9:0]             body_pos;
-  logic [9:0]             body_start;
-  logic                   body_low_full;
-  logic [ADDR_W-1:0]      body_base;
-  logic [9:0]             body_mask;
-  logic [PAIRS_W:0]       body_left;
-  logic                   body_last;
-  logic                   header_write;
-  logic [2:0]             header_write_entry;
-  logic [4:0]             header_write_slot;
-  logic                   body_room;
-  logic                   body_want;
-  logic                   body_issue;
-  logic                   body_end;
-  logic                   promote;
-  logic [5:0]             next_slot;
+  // turn being read
+  logic                    turn_valid;
+  logic [SEL_W-1:0]        turn_chan;
+  logic [NUM_CHANNELS-1:0] turn_select;
+  logic [READ_POS_W-1:0]   turn_pos;
+  logic [READ_POS_W-1:0]   turn_pos_next;
+  logic [READ_POS_W-1:0]   turn_left;
+  logic [READ_POS_W-1:0]   turn_tail;
+  logic [ADDR_W-1:0]       turn_addr;
+  logic [ADDR_W-1:0]       turn_base;
+  logic [9:0]              turn_mask;
+  logic                    turn_empty;
+  logic                    turn_stop;
+  logic                    turn_load;
+  logic [5:0]              body_slot;
+  logic                    body_room;
+  logic                    body_want;
+  logic                    body_issue;
 
   // crossbar port
-  logic                   read_enable;
-  logic                   port_rst;
-  logic                   issue_valid;
-  logic                   issue_ready;
-  logic [ADDR_W-1:0]      issue_addr;
-  logic [TAG_W-1:0]       issue_tag;
-  logic                   rsp_valid;
-  logic                   rsp_write;
-  logic [TAG_W-1:0]       rsp_tag;
-  logic [WORD_W-1:0]      rsp_rdata;
-  logic                   read_return;
-  logic [4:0]             outstanding;
+  logic                    read_enable;
+  logic                    port_rst;
+  logic                    issue_ready;
+  logic                    rsp_valid;
+  logic                    rsp_write;
+  logic [TAG_W-1:0]        rsp_tag;
+  logic [WORD_W-1:0]       rsp_rdata;
+  logic                    read_return;
+  logic [4:0]              outstanding;
 
   // egress FIFO write side
-  logic                   body_return;
-  logic [3:0]             return_beat;
-  logic [31:0]            filled;
-  logic [1:0]             wptr_filled;
-  logic [4:0]             wptr;
-  logic [4:0]             wptr_next;
-  logic                   complete;
-  logic [31:0]            mark_last;
-  logic [SEL_W-1:0]       mark_chan [32];
-  logic [4:0]             pub_ptr;
-  logic [PAIRS_W:0]       pub_words;
-  logic                   pub_record;
+  logic                    body_return;
+  logic [3:0]              return_beat;
+  logic [31:0]             filled;
+  logic [1:0]              wptr_filled;
+  logic [4:0]              wptr;
+  logic                    complete;
+
+  // record marks
+  logic [4:0]              mark_ptr;
+  logic [4:0]              mark_ptr_next;
+  logic                    mark_step;
+  logic [PAIRS_W-1:0]      mark_left;
+  logic [PAIRS_W-1:0]      mark_field;
+  logic [PAIRS_W-1:0]      mark_pairs;
+  logic                    mark_end;
+  logic [31:0]             mark_last;
+  logic [SEL_W-1:0]        mark_chan [32];
+
+  // publication
+  logic [4:0]              pub_ptr;
+  logic [PAIRS_W:0]        pub_words;
+  logic                    pub_record;
   logic [NUM_CHANNELS-1:0] pub_select;
-  logic [PAIRS_W:0]       pub_record_words;
-  logic                   pub_step;
-  logic                   pub_enable;
+  logic [PAIRS_W:0]        pub_record_words;
+  logic                    pub_step;
+  logic                    pub_enable;
 
   // A beat may be read when the host side has freed its slot, when it is less than 8 beats ahead
   // of the write pointer, and when its mark is free. The tag carries the beat modulo 8 and the
@@ -223,17 +172,9 @@ module xtr_host_read
     return !ahead_of_fetch[4] && ahead_of_write < 5'd8 && ahead_of_pub < MARK_WINDOW;
   endfunction
 
-  // A position may be read when it lies before the published tail, at most a ring behind it.
-  function automatic logic before_tail(input logic [READ_POS_W-1:0] pos,
-                                       input logic [READ_POS_W-1:0] tail);
-    logic [READ_POS_W-1:0] room;
-    room = tail + ~pos;
-    return room < 11'd1024;
-  endfunction
-
   // Keep a local copy of each response ring's base, mask and published tail, because the
   // registers and the channels sit across the die. A ring changes only while its channel is
-  // disabled, and a late tail only holds a read back.
+  // disabled and nothing is left to send, and a late tail only holds a read back.
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       ring_base[c] <= rbase[c*ADDR_W +: ADDR_W];
@@ -242,95 +183,26 @@ module xtr_host_read
     end
   end
 
-  // A channel whose last header matched its guess and was short is picked again before its
-  // headers return, at the position that the guess gives, with up to AHEAD entries in the queue.
-  // Any other channel is picked again only once its queued record has started.
+  // count each channel's unread words and address its first
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      chan_left[c] <= ring_tail[c] - read_pos[c];
+      chan_addr[c] <= ring_base[c] + {2'd0, read_pos[c][9:0] & ring_mask[c]};
+    end
+  end
+
+  // A channel whose turn has just ended waits one cycle, until its count follows the new position.
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      advance[c] = header_issue && pick1_select[c];
-      candidate[c] = ahead_ok[c] && !settle[c]
-                     && (queued[c] == '0 || (steady[c] && queued[c] < AHEAD))
-                     && !(pick1_valid && pick1_select[c]);
+      candidate[c] = chan_left[c] != '0 && !turn_select[c] && !ended[c]
+                     && !(turn_load && next_select[c]);
     end
   end
 
-  // count each channel's entries in the queue
-  // An entry is counted out one cycle after it leaves, to keep the count off the start decision.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (rst || !running) begin
-        taken[c] <= 1'b0;
-        queued[c] <= '0;
-      end else begin
-        taken[c] <= (promote || discard) && header_chan[header_next] == SEL_W'(c);
-        queued[c] <= queued[c] + {3'd0, advance[c]} - {3'd0, taken[c]};
-      end
-    end
-  end
-
-  // Step the read-ahead position by the guess at each header read. The next position, its address
-  // and its tail check are prepared a cycle early, so that a channel can be read again two cycles
-  // after its last header read.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (rst || !running) begin
-        ahead_pos[c] <= r_head_pub[c*POS_W +: READ_POS_W];
-      end else if (recover_done) begin
-        ahead_pos[c] <= read_pos[c];
-      end else if (fix_select[c]) begin
-        ahead_pos[c] <= check_end;
-      end else if (advance[c]) begin
-        ahead_pos[c] <= ahead_next[c];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (advance[c]) begin
-        ahead_next[c] <= ahead_next[c] + {guess[c], 1'b0};
-        ahead_addr[c] <= ahead_next_addr[c];
-        ahead_ok[c] <= ahead_next_ok[c];
-      end else begin
-        ahead_next[c] <= ahead_pos[c] + {guess[c], 1'b0};
-        ahead_addr[c] <= ring_base[c] + {2'd0, ahead_pos[c][9:0] & ring_mask[c]};
-        ahead_ok[c] <= before_tail(ahead_pos[c], ring_tail[c]);
-      end
-      ahead_next_addr[c] <= ring_base[c] + {2'd0, ahead_next[c][9:0] & ring_mask[c]};
-      ahead_next_ok[c] <= before_tail(ahead_next[c], ring_tail[c]);
-    end
-  end
-
-  // A corrected position reaches the address and tail check one cycle later.
-  always_ff @(posedge clk) begin
-    if (rst || !running) begin
-      settle <= '0;
-    end else begin
-      settle <= fix_select;
-    end
-  end
-
-  // learn each channel's record length from its checked headers
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (rst || !running) begin
-        guess[c] <= PAIRS_W'(1);
-        steady[c] <= 1'b0;
-      end else if (check_live && check_chan == SEL_W'(c)) begin
-        guess[c] <= check_pairs;
-        steady[c] <= !check_miss && check_pairs <= GUESS_PAIRS;
-      end
-    end
-  end
-
-  // pick the next channel in round robin
-  // A channel that reads ahead may not pass a channel with records that waits for its queued
-  // record to start, so that no channel is served twice while another one waits.
+  // pick the next turn in round robin
   always_comb begin
-    logic passed;
     pick_found = 1'b0;
     pick_chan = '0;
-    passed = 1'b0;
     for (int k = 1; k <= NUM_CHANNELS; k++) begin
       int index;
       index = int'(last_chan) + k;
@@ -338,48 +210,48 @@ module xtr_host_read
         index = index - NUM_CHANNELS;
       end
       if (!pick_found && candidate[index]) begin
-        pick_found = !(passed && queued[index] != '0);
+        pick_found = 1'b1;
         pick_chan = SEL_W'(index);
       end
-      passed = passed | (ahead_ok[index] && !candidate[index]
-                         && !(pick1_valid && pick1_select[index]));
     end
-  end
-
-  // The pick waits for its header read, and no pick is made while the queue recovers.
-  assign pick_load = !pick1_valid || header_issue;
-
-  always_ff @(posedge clk) begin
-    if (rst || !running || mispredict || recover || reload) begin
-      pick1_valid <= 1'b0;
-    end else if (pick_load) begin
-      pick1_valid <= pick_found;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pick_load) begin
-      pick1_chan <= pick_chan;
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        pick1_select[c] <= pick_found && pick_chan == SEL_W'(c);
-      end
-    end
-  end
-
-  // look up the picked channel
-  always_comb begin
-    sel_pos = '0;
-    sel_addr = '0;
-    sel_base = '0;
-    sel_mask = '0;
-    sel_guess = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      sel_pos = sel_pos | (pick1_select[c] ? ahead_pos[c] : '0);
-      sel_addr = sel_addr | (pick1_select[c] ? ahead_addr[c] : '0);
-      sel_base = sel_base | (pick1_select[c] ? ring_base[c] : '0);
-      sel_mask = sel_mask | (pick1_select[c] ? ring_mask[c] : '0);
-      sel_guess = sel_guess | (pick1_select[c] ? guess[c] : '0);
+      pick_select[c] = pick_found && pick_chan == SEL_W'(c);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [READ_POS_W-1:0] pos;
+    logic [READ_POS_W-1:0] left;
+    logic [ADDR_W-1:0]     addr;
+    logic [ADDR_W-1:0]     base;
+    logic [9:0]            mask;
+    pos = '0;
+    left = '0;
+    addr = '0;
+    base = '0;
+    mask = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      pos = pos | (pick_select[c] ? read_pos[c] : '0);
+      left = left | (pick_select[c] ? chan_left[c] : '0);
+      addr = addr | (pick_select[c] ? chan_addr[c] : '0);
+      base = base | (pick_select[c] ? ring_base[c] : '0);
+      mask = mask | (pick_select[c] ? ring_mask[c] : '0);
+    end
+    next_chan <= pick_chan;
+    next_select <= pick_select;
+    next_pos <= pos;
+    next_left <= left;
+    next_addr <= addr;
+    next_base <= base;
+    next_mask <= mask;
   end
 
   // Gate the reads with a registered copy of running, because running fans out to every position
@@ -393,263 +265,113 @@ module xtr_host_read
     end
   end
 
-  // choose this cycle's read, a header first
-  assign header_want = read_enable && pick1_valid && !header_used[header_alloc];
-  assign body_want = read_enable && body_valid && body_room;
-  assign issue_valid = header_want || body_want;
-  assign header_issue = header_want && issue_ready;
-  assign body_issue = body_want && !header_want && issue_ready;
-  assign body_end = body_issue && body_last;
+  // read the turn's words in ring order
+  assign body_want = read_enable && turn_valid && body_room && turn_left != '0;
+  assign body_issue = body_want && issue_ready;
+  assign turn_pos_next = turn_pos + 11'd1;
 
   always_comb begin
-    if (header_want) begin
-      issue_addr = sel_addr;
-      issue_tag = {1'b1, 1'b0, header_alloc};
+    turn_tail = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      turn_tail = turn_tail | (turn_select[c] ? ring_tail[c] : '0);
+    end
+  end
+
+  // end the turn at the last word counted
+  // While no other channel waits, the turn follows its channel's published tail. Once one waits,
+  // the count stops growing, so the turn ends at a tail seen earlier, which is always a record end.
+  always_comb begin
+    if (next_valid) begin
+      turn_empty = turn_left == (body_issue ? 11'd1 : 11'd0);
     end else begin
-      issue_addr = body_base + {2'd0, body_pos & body_mask};
-      issue_tag = {1'b0, body_slot[3:0]};
+      turn_empty = turn_tail == (body_issue ? turn_pos_next : turn_pos);
+    end
+  end
+
+  assign turn_stop = turn_valid && turn_empty;
+  assign turn_load = next_valid && (!turn_valid || turn_stop);
+
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      turn_valid <= 1'b0;
+      turn_select <= '0;
+      ended <= '0;
+    end else begin
+      if (turn_load) begin
+        turn_valid <= 1'b1;
+        turn_select <= next_select;
+      end else if (turn_stop) begin
+        turn_valid <= 1'b0;
+        turn_select <= '0;
+      end
+      ended <= turn_stop ? turn_select : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (turn_load) begin
+      turn_chan <= next_chan;
+      turn_base <= next_base;
+      turn_mask <= next_mask;
+      turn_pos <= next_pos;
+      turn_addr <= next_addr;
+      turn_left <= next_left;
+    end else begin
+      if (body_issue) begin
+        turn_pos <= turn_pos_next;
+        turn_addr <= turn_base + {2'd0, turn_pos_next[9:0] & turn_mask};
+      end
+      if (next_valid) begin
+        turn_left <= turn_left - {10'd0, body_issue};
+      end else begin
+        turn_left <= turn_tail - (body_issue ? turn_pos_next : turn_pos);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       last_chan <= '0;
-    end else if (mispredict) begin
-      last_chan <= check_chan;
-    end else if (header_issue) begin
-      last_chan <= pick1_chan;
+    end else if (turn_load) begin
+      last_chan <= next_chan;
     end
   end
 
-  // header returns
-  assign read_return = rsp_valid && !rsp_write;
-  assign header_return = running && read_return && rsp_tag[TAG_W-1];
-  assign return_entry = rsp_tag[2:0];
-
-  // A record is at least two words long; a damaged header length of 0 is read as 2.
-  assign return_short = rsp_rdata[PAIRS_W:1] == '0;
-
-  always_ff @(posedge clk) begin
-    if (rst || !running) begin
-      check_valid <= 1'b0;
-    end else begin
-      check_valid <= header_return;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    check_entry <= return_entry;
-    check_pairs <= return_short ? PAIRS_W'(1) : rsp_rdata[PAIRS_W:1];
-  end
-
-  // check a returned header against the guess that placed the channel's next read
-  // A wrong guess of a channel that reads ahead may have placed later reads of that channel, so
-  // every younger entry is dropped and the picks start again from the positions of the records
-  // taken, which keeps the round robin order. Other channels' guesses are corrected in place.
-  always_comb begin
-    check_chan = header_chan[check_entry];
-    check_end = header_pos[check_entry] + {check_pairs, 1'b0};
-    check_miss = check_pairs != header_guess[check_entry];
-    check_steady = 1'b0;
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      check_steady = check_steady | (steady[c] && check_chan == SEL_W'(c));
-    end
-  end
-
-  assign check_live = check_valid && !header_dead[check_entry];
-  assign mispredict = check_live && check_miss && (check_steady || recover);
-  assign fix = check_live && check_miss && !check_steady && !recover;
-
-  always_comb begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      fix_select[c] = fix && check_chan == SEL_W'(c);
-    end
-    for (int h = 0; h < HEADERS; h++) begin
-      header_kill[h] = header_used[h] && 3'(h - int'(header_next)) > check_entry - header_next;
-    end
-  end
-
-  // The recovery ends once every entry taken before the wrong guess has started its record and
-  // every dropped entry has returned, so that the queue is empty. The positions are then reloaded
-  // from the records taken, and the picks wait one more cycle for their addresses.
-  assign live = header_used != '0;
-  assign recover_done = recover && !live && !mispredict;
-
-  always_ff @(posedge clk) begin
-    if (rst || !running) begin
-      recover <= 1'b0;
-      reload <= 1'b0;
-    end else begin
-      recover <= mispredict || (recover && live);
-      reload <= recover_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < HEADERS; h++) begin
-      if (rst || !running) begin
-        header_used[h] <= 1'b0;
-        header_back[h] <= 1'b0;
-        header_dead[h] <= 1'b0;
-      end else if (header_issue && header_alloc == 3'(h)) begin
-        header_used[h] <= 1'b1;
-        header_back[h] <= 1'b0;
-        header_dead[h] <= mispredict;
-      end else if ((promote || discard) && header_next == 3'(h)) begin
-        header_used[h] <= 1'b0;
-        header_back[h] <= 1'b0;
-        header_dead[h] <= 1'b0;
-      end else begin
-        if (check_valid && check_entry == 3'(h)) begin
-          header_back[h] <= 1'b1;
-        end
-        if (mispredict && header_kill[h]) begin
-          header_dead[h] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < HEADERS; h++) begin
-      if (header_issue && header_alloc == 3'(h)) begin
-        header_chan[h] <= pick1_chan;
-        header_pos[h] <= sel_pos;
-        header_guess[h] <= sel_guess;
-        header_base[h] <= sel_base;
-        header_mask[h] <= sel_mask;
-      end
-      if (header_return && return_entry == 3'(h)) begin
-        header_word[h] <= rsp_rdata;
-      end
-      if (check_valid && check_entry == 3'(h)) begin
-        header_end[h] <= check_end;
-      end
-    end
-  end
-
-  // queue order
-  always_ff @(posedge clk) begin
-    if (rst || !running) begin
-      header_alloc <= '0;
-      header_next <= '0;
-    end else begin
-      if (header_issue) begin
-        header_alloc <= header_alloc + 3'd1;
-      end
-      if (promote || discard) begin
-        header_next <= header_next + 3'd1;
-      end
-    end
-  end
-
-  // move each channel past the records taken, and rewind to the published heads while draining
+  // move a channel past its turn, and rewind to the published heads while draining
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (rst) begin
         read_pos[c] <= '0;
       end else if (!running) begin
         read_pos[c] <= r_head_pub[c*POS_W +: READ_POS_W];
-      end else if (promote && header_chan[header_next] == SEL_W'(c)) begin
-        read_pos[c] <= header_end[header_next];
+      end else if (turn_stop && turn_select[c]) begin
+        read_pos[c] <= body_issue ? turn_pos_next : turn_pos;
       end
     end
   end
 
-  // start the next record when the current one has issued its last read and the header's slot
-  // is free, and drop entries read at a wrong guess once they have returned
-  assign promote = read_enable && header_used[header_next] && header_back[header_next]
-                   && !header_dead[header_next] && (!body_valid || body_end)
-                   && slot_room(next_slot[5:1], fetch, wptr, pub_ptr);
-  assign discard = header_used[header_next] && header_back[header_next] && header_dead[header_next];
-  assign next_pairs = header_word[header_next][PAIRS_W:1] == '0 ? PAIRS_W'(1)
-                      : header_word[header_next][PAIRS_W:1];
-
-  always_ff @(posedge clk) begin
-    if (rst || !running) begin
-      body_valid <= 1'b0;
-    end else if (promote) begin
-      body_valid <= 1'b1;
-    end else if (body_end) begin
-      body_valid <= 1'b0;
-    end
-  end
-
   // Decide one cycle ahead whether the beat read next has room, from pointers that can only be
-  // late and so only hold a read back. The beat moves on after its second word or jumps to the
-  // next record's first beat.
+  // late and so only hold a read back. Turns follow each other in the slots without a gap.
   always_ff @(posedge clk) begin
-    if (promote) begin
-      body_room <= slot_room(next_slot[5:1], fetch, wptr, pub_ptr);
-    end else if (body_issue && body_slot[0]) begin
+    if (body_issue && body_slot[0]) begin
       body_room <= slot_room(body_slot[5:1] + 5'd1, fetch, wptr, pub_ptr);
     end else begin
       body_room <= slot_room(body_slot[5:1], fetch, wptr, pub_ptr);
     end
   end
 
-  // The read position counts in two halves, with a flag that the low half is full, so that the
-  // late issue decision does not ripple through all ten bits.
-  assign body_start = header_pos[header_next][9:0] + 10'd1;
-
-  always_ff @(posedge clk) begin
-    if (promote) begin
-      body_pos <= body_start;
-      body_low_full <= body_start[3:0] == 4'hF;
-    end else if (body_issue) begin
-      body_pos[3:0] <= body_pos[3:0] + 4'd1;
-      if (body_low_full) begin
-        body_pos[9:4] <= body_pos[9:4] + 6'd1;
-      end
-      body_low_full <= body_pos[3:0] == 4'hE;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (promote) begin
-      body_chan <= header_chan[header_next];
-      body_slot <= next_slot + 6'd1;
-      body_base <= header_base[header_next];
-      body_mask <= header_mask[header_next];
-      body_left <= {next_pairs, 1'b0} - 11'd1;
-      body_last <= next_pairs == PAIRS_W'(1);
-    end else if (body_issue) begin
-      body_slot <= body_slot + 6'd1;
-      body_left <= body_left - 11'd1;
-      body_last <= body_left == 11'd2;
-    end
-  end
-
-  // write the record's header into its slot in the cycle after the record starts
-  // The header queue entry keeps its word until its next header returns, at least six cycles on.
-  always_ff @(posedge clk) begin
-    if (rst || !running) begin
-      header_write <= 1'b0;
-    end else begin
-      header_write <= promote;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (promote) begin
-      header_write_entry <= header_next;
-      header_write_slot <= next_slot[4:0];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (align) begin
-      next_slot <= {fetch, 1'b0};
-    end else if (promote) begin
-      next_slot <= next_slot + {next_pairs[4:0], 1'b0};
+      body_slot <= {fetch, 1'b0};
+    end else if (body_issue) begin
+      body_slot <= body_slot + 6'd1;
     end
   end
 
-  // mark each beat with its channel and record end when its second word is requested
+  // mark each beat with its channel when its second word is requested
   always_ff @(posedge clk) begin
     if (body_issue && body_slot[0]) begin
-      mark_last[body_slot[5:1]] <= body_end;
-      mark_chan[body_slot[5:1]] <= body_chan;
+      mark_chan[body_slot[5:1]] <= turn_chan;
     end
   end
 
@@ -667,12 +389,12 @@ module xtr_host_read
   ) u_port (
     .clk           (clk),
     .rst           (port_rst),
-    .issue_valid   (issue_valid),
+    .issue_valid   (body_want),
     .issue_ready   (issue_ready),
     .issue_write   (1'b0),
-    .issue_addr    (issue_addr),
+    .issue_addr    (turn_addr),
     .issue_wdata   ('0),
-    .issue_tag     (issue_tag),
+    .issue_tag     ({1'b0, body_slot[3:0]}),
     .resp_valid    (rsp_valid),
     .resp_write    (rsp_write),
     .resp_tag      (rsp_tag),
@@ -694,17 +416,18 @@ module xtr_host_read
     if (rst) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + {4'd0, issue_valid && issue_ready} - {4'd0, read_return};
+      outstanding <= outstanding + {4'd0, body_issue} - {4'd0, read_return};
     end
   end
 
   // name the returned word's slot from its tag and the write pointer
-  assign body_return = running && read_return && !rsp_tag[TAG_W-1];
+  assign read_return = rsp_valid && !rsp_write;
+  assign body_return = running && read_return;
   assign return_beat = {wptr[3] ^ (rsp_tag[3:1] < wptr[2:0]), rsp_tag[3:1]};
 
-  // write words into their slots and the beat's channel and end with its second request
-  // The header word comes from the header queue when the record starts. Data that returns while
-  // draining is dropped.
+  // write words into their slots, the beat's channel with its second request and its record
+  // end when it is marked
+  // Data that returns while draining is dropped.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
       if (body_return && return_beat == i[3:0]) begin
@@ -714,29 +437,26 @@ module xtr_host_read
           egress_storage[i*ENTRY_W +: WORD_W] <= rsp_rdata;
         end
       end
-      if (header_write && header_write_slot[4:1] == i[3:0]) begin
-        egress_storage[i*ENTRY_W +: WORD_W] <= header_word[header_write_entry];
-      end
       if (body_issue && body_slot[0] && body_slot[4:1] == i[3:0]) begin
-        egress_storage[i*ENTRY_W + BEAT_W +: CHAN_ID_W] <= CHAN_ID_W'(body_chan);
-        egress_storage[i*ENTRY_W + ENTRY_W - 1] <= body_end;
+        egress_storage[i*ENTRY_W + BEAT_W +: CHAN_ID_W] <= CHAN_ID_W'(turn_chan);
+      end
+      if (mark_step && mark_ptr[3:0] == i[3:0]) begin
+        egress_storage[i*ENTRY_W + ENTRY_W - 1] <= mark_end;
       end
     end
   end
 
-  // hand complete beats to the host in order, counting a word that returns in this cycle
+  // complete beats in order, counting a word that returns in this cycle
   // A returned word belongs to the beat at the write pointer exactly when its tag matches the
   // pointer modulo 8.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       wptr_filled[h] = filled[{wptr[3:0], h[0]}]
-                       || (body_return && rsp_tag[3:0] == {wptr[2:0], h[0]})
-                       || (header_write && header_write_slot == {wptr[3:0], h[0]});
+                       || (body_return && rsp_tag[3:0] == {wptr[2:0], h[0]});
     end
   end
 
   assign complete = running && wptr_filled[0] && wptr_filled[1];
-  assign wptr_next = wptr + 5'd1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
@@ -746,8 +466,6 @@ module xtr_host_read
         filled[i] <= 1'b0;
       end else if (body_return && {return_beat, rsp_tag[0]} == i[4:0]) begin
         filled[i] <= 1'b1;
-      end else if (header_write && header_write_slot == i[4:0]) begin
-        filled[i] <= 1'b1;
       end
     end
   end
@@ -755,10 +473,44 @@ module xtr_host_read
   always_ff @(posedge clk) begin
     if (align) begin
       wptr <= fetch;
-      egress_wptr_gray <= fetch ^ (fetch >> 1);
     end else if (complete) begin
-      wptr <= wptr_next;
-      egress_wptr_gray <= wptr_next ^ (wptr_next >> 1);
+      wptr <= wptr + 5'd1;
+    end
+  end
+
+  // find record ends in the completed beats and hand them to the host
+  // A turn reads its ring as one stream, so the record ends follow only from the headers that
+  // come back. Each beat is marked one cycle after it completes, from the length in the header
+  // of its record.
+  always_comb begin
+    mark_field = '0;
+    for (int i = 0; i < 16; i++) begin
+      mark_field = mark_field | (mark_ptr[3:0] == i[3:0] ? egress_storage[i*ENTRY_W + 1 +: PAIRS_W]
+                                                         : '0);
+    end
+  end
+
+  // A record is at least two words long; a damaged header length of 0 is read as 2.
+  assign mark_pairs = mark_field == '0 ? PAIRS_W'(1) : mark_field;
+  assign mark_end = mark_left == '0 ? mark_pairs == PAIRS_W'(1) : mark_left == PAIRS_W'(1);
+  assign mark_step = running && mark_ptr != wptr;
+  assign mark_ptr_next = mark_ptr + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (align) begin
+      mark_ptr <= fetch;
+      mark_left <= '0;
+      egress_wptr_gray <= fetch ^ (fetch >> 1);
+    end else if (mark_step) begin
+      mark_ptr <= mark_ptr_next;
+      mark_left <= (mark_left == '0 ? mark_pairs : mark_left) - PAIRS_W'(1);
+      egress_wptr_gray <= mark_ptr_next ^ (mark_ptr_next >> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_step) begin
+      mark_last[mark_ptr] <= mark_end;
     end
   end
 

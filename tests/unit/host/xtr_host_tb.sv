@@ -1231,7 +1231,8 @@ module xtr_host_tb;
   endtask
 
   task automatic test_order();
-    $display("order: round robin over channels with published records");
+    int turns [$];
+    $display("order: turns in round robin over channels with published records");
     egress_pct = 0;
     for (int c = 0; c < N; c++) begin
       produce(c, 2 * (c + 1));
@@ -1244,17 +1245,22 @@ module xtr_host_tb;
     egress_pct = 100;
     wait_quiet(20000);
     $display("  served %p", served_order);
+
+    // a turn sends every record its channel had published, so each channel is one run
+    foreach (served_order[k]) begin
+      if (k == 0 || served_order[k] != served_order[k-1]) begin
+        turns.push_back(served_order[k]);
+      end
+    end
+    $display("  turns %p", turns);
     if (served_order.size() != N + 4) begin
       fail("not every record was served");
+    end else if (turns.size() != N) begin
+      fail("a channel's published records were split over more than one turn");
     end else begin
       for (int k = 1; k < N; k++) begin
-        if (served_order[k] != (served_order[0] + k) % N) begin
-          fail("the first round is not in round-robin order");
-        end
-      end
-      for (int k = N; k < N + 4; k++) begin
-        if (served_order[k] != 0 && served_order[k] != 3 || served_order[k] == served_order[k-1]) begin
-          fail("channels 0 and 3 do not alternate");
+        if (turns[k] != (turns[0] + k) % N) begin
+          fail("the turns are not in round-robin order");
         end
       end
     end
