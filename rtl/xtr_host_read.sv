@@ -194,8 +194,7 @@ module xtr_host_read
   // A channel whose turn has just ended waits one cycle, until its count follows the new position.
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      candidate[c] = chan_left[c] != '0 && !turn_select[c] && !ended[c]
-                     && !(turn_load && next_select[c]);
+      candidate[c] = chan_left[c] != '0 && !turn_select[c] && !ended[c];
     end
   end
 
@@ -219,11 +218,13 @@ module xtr_host_read
     end
   end
 
+  // Drop the pick made while a turn starts, because it can name the channel of that turn. The
+  // turn's own exclusion would otherwise sit behind the turn's end on the pick path.
   always_ff @(posedge clk) begin
     if (rst || !running) begin
       next_valid <= 1'b0;
     end else begin
-      next_valid <= pick_found;
+      next_valid <= pick_found && !turn_load;
     end
   end
 
