@@ -1,7 +1,9 @@
 // Sheffield-XTR top-level testbench
 `timescale 1ns/1ps
 
-module xtr_tb;
+module xtr_tb #(
+  parameter int NUM_CHANNELS = 4
+);
   import xtr_tb_pkg::*;
 
   localparam int N = MAX_CHANNELS;
@@ -71,14 +73,24 @@ module xtr_tb;
   logic [31:0]    reg_wdata;
   logic [31:0]    reg_rdata;
   logic [31:0]    scan_out;
+  logic [64*NUM_CHANNELS-1:0] dut_drive;
 
-  xtr dut (
+  // the emulator model is sized for the largest channel count
+  assign emu_drive = (64*N)'(dut_drive);
+
+  // A netlist has no NUM_CHANNELS parameter and fails to build with one given,
+  // so the value is passed only in builds that define XTR_TB_CHANNELS.
+  xtr
+`ifdef XTR_TB_CHANNELS
+    #(.NUM_CHANNELS (NUM_CHANNELS))
+`endif
+  dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .emu_step      (emu_step),
     .emu_stall     (emu_stall),
-    .emu_drive     (emu_drive),
-    .emu_sample    (emu_sample),
+    .emu_drive     (dut_drive),
+    .emu_sample    (emu_sample[64*NUM_CHANNELS-1:0]),
     .host_clk      (host_clk),
     .host_rst_n    (host_rst_n),
     .ingress_valid (ingress_valid),
@@ -201,9 +213,11 @@ module xtr_tb;
       "resets": timeout_us = 400.0;
       "reset_min": timeout_us = 800.0;
       "mixed": timeout_us = 400.0;
-      "ring_writes": timeout_us = 600.0;
+      "ring_writes": timeout_us = 900.0;
+      "reset_access": timeout_us = 300.0;
+      "max_txn_rise": timeout_us = 500.0;
       "egress_rate": timeout_us = 200.0;
-      "egress_mixed": timeout_us = 400.0;
+      "egress_mixed": timeout_us = 800.0;
       default: timeout_us = 100.0;
     endcase
     if ($value$plusargs("timeout_us=%f", timeout_us)) ;
@@ -1574,6 +1588,9 @@ module xtr_tb;
     #(3000.0);
     echo_settle("resets", 60000);
     note($sformatf("%0d transactions and %0d records lost to resets", echo_lost_txns, echo_skipped_records));
+
+    note("register accesses cut by core_rst_n");
+    run_reset_access();
   endtask
 
   // one reset event at the minimum lengths, then the block back in use
@@ -1679,6 +1696,120 @@ module xtr_tb;
     end
     note("register crossing swept");
     recovered("reset_min");
+  endtask
+
+  // register accesses cut by core_rst_n
+
+  localparam real CUT_RESET_NS = 20.9;
+  localparam real CUT_AT_NS = 25.8;
+  localparam int CUT_POSITIONS = 48;
+  localparam int CUT_EARLIEST = 6;
+
+  bit cut_watch;
+  string cut_what;
+  realtime cut_ack;
+  realtime cut_fall;
+
+  initial begin
+    cut_watch = 0;
+    cut_what = "";
+    cut_ack = -1.0;
+    cut_fall = 0;
+  end
+
+  // no acknowledge may rise while the core side is in reset
+  always @(posedge reg_ack) begin
+    cut_ack = $realtime;
+    if (cut_watch && !core_rst_n)
+      fail($sformatf("%s: reg_ack rose %0.1f ns into the core reset", cut_what, $realtime - cut_fall));
+  end
+
+  // One access of MAX_TXN, a write of 64 or a read, with core_rst_n pulsed
+  // at the given time after reg_req rises. MAX_TXN holds 128 before it.
+  // Returns -1, 0 or 1 for an acknowledge before, during or after the reset;
+  // the monitor above fails the second.
+  task automatic cut_access(input bit write, input real position, input string what, output int when);
+    logic [31:0] data;
+    logic [31:0] value;
+    realtime fall;
+    realtime rise;
+    realtime ack;
+    bit done;
+    write_register(REG_MAX_TXN, 128);
+    expect_register(REG_MAX_TXN, 128, {what, ": MAX_TXN before the access"});
+    cut_what = what;
+    cut_ack = -1.0;
+    fall = 0;
+    rise = 0;
+    fork
+      begin
+        u_regs.access(write, REG_MAX_TXN, 64, data, done);
+        ack = cut_ack;
+      end
+      begin
+        @(posedge reg_req);
+        #(position);
+        fall = $realtime;
+        cut_fall = fall;
+        u_emu.reset_fall = fall;
+        core_rst_n = 0;
+        #(CUT_RESET_NS);
+        core_rst_n = 1;
+        rise = $realtime;
+      end
+    join
+    wait_ports_open(what);
+    read_register(REG_MAX_TXN, value);
+
+    // outcome by the time of the acknowledge
+    if (!done) fail($sformatf("%s: the access did not complete", what));
+    when = ack < fall ? -1 : (ack > rise ? 1 : 0);
+    if (write && when < 0 && value != 256)
+      fail($sformatf("%s: write acknowledged before the reset, MAX_TXN reads %0d after it, expected 256", what, value));
+    if (write && when > 0 && value != 64)
+      fail($sformatf("%s: write acknowledged %0.1f ns after the reset, MAX_TXN reads %0d, expected 64",
+                     what, ack - rise, value));
+    if (!write && when < 0 && data != 128)
+      fail($sformatf("%s: read acknowledged before the reset returned %0d, expected 128", what, data));
+    if (!write && when > 0 && data != 256)
+      fail($sformatf("%s: read acknowledged %0.1f ns after the reset returned %0d, expected 256 from after it",
+                     what, ack - rise, data));
+    if (!write && value != 256)
+      fail($sformatf("%s: MAX_TXN reads %0d after the reset, expected 256", what, value));
+  endtask
+
+  // the reset at one point, then moved a third of a cfg cycle at a time across a write and a read
+  task automatic run_reset_access();
+    int when;
+    int acks_before;
+    int acks_after;
+    int acks_during;
+    real step;
+    step = cfg_period / 3.0;
+    u_emu.run = 0;
+    for (int c = 0; c < num_channels; c++) u_emu.active[c] = 0;
+    check_mode = CHECK_NONE;
+    cut_watch = 1;
+    note($sformatf("core_rst_n %0.1f ns long, %0.1f ns into a write of MAX_TXN", CUT_RESET_NS, CUT_AT_NS));
+    cut_access(1, CUT_AT_NS, "write cut by a core reset", when);
+    note($sformatf("core_rst_n %0.1f ns long, %0.1f ns into a read of MAX_TXN", CUT_RESET_NS, CUT_AT_NS));
+    cut_access(0, CUT_AT_NS, "read cut by a core reset", when);
+    for (int write = 1; write >= 0; write--) begin
+      acks_before = 0;
+      acks_after = 0;
+      acks_during = 0;
+      for (int k = 0; k < CUT_POSITIONS; k++) begin
+        cut_access(write, CUT_AT_NS + real'(k - CUT_EARLIEST) * step,
+                   $sformatf("%s, reset %0.1f ns after reg_req", write ? "write" : "read",
+                             CUT_AT_NS + real'(k - CUT_EARLIEST) * step), when);
+        if (when < 0) acks_before++;
+        if (when > 0) acks_after++;
+        if (when == 0) acks_during++;
+      end
+      note($sformatf("%s swept over %0d reset positions: acknowledged %0d before the reset, %0d during it, %0d after it",
+                     write ? "write" : "read", CUT_POSITIONS, acks_before, acks_during, acks_after));
+    end
+    cut_watch = 0;
   endtask
 
   // mixed traffic
@@ -2139,6 +2270,177 @@ module xtr_tb;
     sweep_ring_write(QUEUE_CHAN, CH_RBASE, 512 * QUEUE_CHAN + 256, 12'hD00, txn, serial, "RBASE");
     u_ingress.density = 100;
     u_ingress.strict_ready = 0;
+
+    run_max_txn_rise();
+  endtask
+
+  // MAX_TXN raised while a transaction meets a full queue ring
+
+  localparam int RISE_TRIALS = 40;
+  localparam int RISE_WINDOW_PS = 6000;
+  localparam int RISE_SWEEP = 48;
+  localparam real RISE_SWEEP_FIRST_NS = -34.0;
+  localparam int RISE_LEAD = 4;
+  localparam int RISE_QSIZE = 64;
+
+  // read the queue ring in records of two payload words
+  function automatic void pair_record_program(int records);
+    for (int i = 0; i < 256; i++) program_words[i] = op_halt();
+    program_words[0] = op_loop(0, 5, records);
+    program_words[1] = op_ldq(0, 0);
+    program_words[2] = op_ldq(0, 1);
+    program_words[3] = op_std(0);
+    program_words[4] = op_std(1);
+    program_words[5] = op_end(16'h0A20);
+    program_words[6] = op_halt();
+  endfunction
+
+  // expected records of the words of a list of transactions, two words each
+  function automatic void expect_pair_records(int c, int txn_words [$]);
+    logic [63:0] words [$];
+    int index;
+    index = 0;
+    foreach (txn_words[t])
+      for (int k = 0; k < txn_words[t]; k++) words.push_back(queue_word(c, t, k));
+    for (int r = 0; r < words.size() / 2; r++) begin
+      case_egress[c][index++] = {4'b0, words[2 * r], record_header(4, 0, 1, r, 16'h0A20, c)};
+      case_egress[c][index++] = {4'b0001, 64'h0, words[2 * r + 1]};
+    end
+    case_egress_count[c] = index;
+  endfunction
+
+  // One trial: a 32-word transaction published and left unread in a 64-word
+  // ring, then MAX_TXN raised from 32 to 64 while a 34-word transaction
+  // starts at the given time after reg_req rises.
+  task automatic max_txn_rise(input int c, input real start_ns, input string what, output bit dropped);
+    int accepted_before;
+    int accepted;
+    logic [31:0] drops_before;
+    logic [31:0] drops;
+    logic [31:0] head;
+    logic [31:0] tail;
+    int txn_words [$];
+    realtime pushed;
+    realtime request;
+    u_ingress.clear();
+    reset_all();
+    check_mode = CHECK_CASE;
+    case_used = num_channels;
+    for (int k = 0; k < num_channels; k++) begin
+      case_egress_count[k] = 0;
+      case_egress_got[k] = 0;
+      case_drive_count[k] = 0;
+    end
+    u_egress.ready_mode = READY_ALWAYS;
+    write_register(REG_MAX_TXN, 32);
+    write_register(chan_reg(c, CH_QSIZE), RISE_QSIZE);
+    expect_register(chan_reg(c, CH_QSIZE), RISE_QSIZE, {what, ": QSIZE"});
+    pair_record_program(33);
+    load_program(c, program_words, 8);
+
+    // first transaction, published and not read
+    for (int b = 0; b < 16; b++)
+      u_ingress.push(c, b == 15, {queue_word(c, 0, 2 * b + 1), queue_word(c, 0, 2 * b)});
+    wait_queue_tail(c, 32, what);
+    read_register(REG_DROP_COUNT, drops_before);
+    accepted_before = u_ingress.accepted_chan[c];
+
+    // Limit raised as the second transaction starts, one beat per host cycle.
+    // The master raises reg_req at the falling edge after the call, so the
+    // beats can also be started ahead of it.
+    @(negedge cfg_clk);
+    fork
+      begin
+        repeat (RISE_LEAD) @(negedge cfg_clk);
+        write_register(REG_MAX_TXN, 64);
+      end
+      begin
+        #(real'(RISE_LEAD + 1) * cfg_period + start_ns);
+        pushed = $realtime;
+        for (int b = 0; b < 17; b++)
+          u_ingress.push(c, b == 16, {queue_word(c, 1, 2 * b + 1), queue_word(c, 1, 2 * b)});
+      end
+      begin
+        @(posedge reg_req);
+        request = $realtime;
+      end
+    join
+    #(400.0);
+    accepted = u_ingress.accepted_chan[c] - accepted_before;
+    read_register(chan_reg(c, CH_QTAIL), tail);
+    read_register(chan_reg(c, CH_QHEAD), head);
+    read_register(REG_DROP_COUNT, drops);
+    expect_register(REG_MAX_TXN, 64, {what, ": MAX_TXN after the write"});
+    if (int'(tail) - int'(head) > RISE_QSIZE)
+      fail($sformatf("%s: QTAIL - QHEAD is %0d with QSIZE %0d", what, int'(tail) - int'(head), RISE_QSIZE));
+
+    // dropped against the old limit, or held at beat 17 until the ring has room
+    dropped = drops == drops_before + 1;
+    if (dropped) note($sformatf("%s: beats started %0.3f ns after reg_req, transaction dropped", what, pushed - request));
+    else note($sformatf("%s: beats started %0.3f ns after reg_req, transaction kept", what, pushed - request));
+    if (dropped) begin
+      if (accepted != 17)
+        fail($sformatf("%s: dropped, but %0d of 17 beats accepted", what, accepted));
+      if (tail != 32)
+        fail($sformatf("%s: dropped, but QTAIL reads %0d, expected 32", what, tail));
+      txn_words = '{32};
+    end else begin
+      if (drops != drops_before)
+        fail($sformatf("%s: DROP_COUNT went from %0d to %0d", what, drops_before, drops));
+      if (accepted != 16)
+        fail($sformatf("%s: kept, and %0d of 17 beats accepted with room for 16", what, accepted));
+      if (ingress_ready[c])
+        fail($sformatf("%s: ingress_ready[%0d] high with the ring full", what, c));
+      if (tail != 32)
+        fail($sformatf("%s: QTAIL reads %0d before the last beat was accepted, expected 32", what, tail));
+      txn_words = '{32, 34};
+    end
+
+    // the channel reads the ring, and every word must be the one written
+    expect_pair_records(c, txn_words);
+    write_register(chan_reg(c, CH_CTRL), 1);
+    wait_records(c, 20000, what);
+    if (!dropped) begin
+      wait_queue_tail(c, 66, what);
+      if (u_ingress.accepted_chan[c] - accepted_before != 17)
+        fail($sformatf("%s: %0d beats accepted once the ring had room", what,
+                       u_ingress.accepted_chan[c] - accepted_before));
+    end
+    write_register(chan_reg(c, CH_CTRL), 0);
+    report_wrong_beats(what);
+  endtask
+
+  task automatic run_max_txn_rise();
+    int c;
+    int drops;
+    real start_ns;
+    bit dropped;
+    c = num_channels - 1;
+    drops = 0;
+    beat_summary = 1;
+    u_ingress.clear();
+    u_ingress.strict_order = 1;
+    u_ingress.density = 100;
+    note($sformatf("MAX_TXN raised from 32 to 64 as a 34-word transaction meets the full ring of channel %0d", c));
+    for (int trial = 0; trial < RISE_TRIALS; trial++) begin
+      start_ns = real'(random_range(0, RISE_WINDOW_PS - 1)) / 1000.0;
+      max_txn_rise(c, start_ns, $sformatf("MAX_TXN rise, trial %0d", trial), dropped);
+      if (dropped) drops++;
+    end
+    note($sformatf("MAX_TXN rise: %0d of %0d transactions dropped, %0d kept",
+                   drops, RISE_TRIALS, RISE_TRIALS - drops));
+
+    // The new limit reaches the host side some cycles after reg_req, so the
+    // start is also moved a third of a host cycle at a time from well ahead
+    // of reg_req, until beat 17 has met the change at every edge around it.
+    drops = 0;
+    for (int k = 0; k < RISE_SWEEP; k++) begin
+      start_ns = RISE_SWEEP_FIRST_NS + real'(k) * host_period / 3.0;
+      max_txn_rise(c, start_ns, $sformatf("MAX_TXN rise, sweep step %0d", k), dropped);
+      if (dropped) drops++;
+    end
+    note($sformatf("MAX_TXN rise swept: %0d of %0d transactions dropped, %0d kept",
+                   drops, RISE_SWEEP, RISE_SWEEP - drops));
     beat_summary = 0;
     check_mode = CHECK_NONE;
   endtask
@@ -2235,96 +2537,94 @@ module xtr_tb;
     egress_rate(8, 1, "8-word records, one channel");
   endtask
 
-  // egress rate of records of mixed lengths
+  // egress rate of records of varying lengths
 
   localparam int ALU_INSI = 6;
-  localparam int MIXED_WORDS = 240;
-  localparam int MIXED_RECORDS = 60;
+  localparam int PATTERN_REPEATS = 3;
+  localparam int RANDOM_RECORDS = 18;
+  localparam int LEAD_RECORDS = 8;
+  localparam int LEAD_WORDS = 4;
+  localparam int RUN_RECORDS = 24;
 
-  // payload words of each record, per channel; a record is padded when the count is even
+  // payload words of each record of the program being built, per channel;
+  // a record is padded when the count is even
   int mixed_payload [N][$];
+
+  // records and payload words that each channel has published since its reset
+  int mixed_records [N];
+  int mixed_words [N];
+  int mixed_published [N];
 
   function automatic int mixed_length(int payload);
     return (payload + 2) & ~1;
   endfunction
 
-  // payload word k of channel c
+  // payload word k of channel c, counted from its reset
   function automatic logic [63:0] mixed_word(int c, int k);
     return 64'({16'hC000 | 16'(c), 16'h0}) + 64'(k + 1);
   endfunction
 
-  // repeat the lengths 2, 4, 2, 8, 6, 2, 10, 4, each channel from its own point of the cycle
-  function automatic void mixed_cycle(int c);
-    int lengths [8] = '{2, 4, 2, 8, 6, 2, 10, 4};
-    int total;
+  // records of the given lengths, unpadded, the whole list repeated
+  function automatic void mixed_pattern(int c, int lengths [$], int repeats);
     mixed_payload[c].delete();
-    total = 0;
-    for (int r = 0; total + lengths[(r + 3 * c) % 8] <= MIXED_WORDS; r++) begin
-      mixed_payload[c].push_back(lengths[(r + 3 * c) % 8] - 1);
-      total += lengths[(r + 3 * c) % 8];
-    end
+    repeat (repeats)
+      foreach (lengths[i]) mixed_payload[c].push_back(lengths[i] - 1);
   endfunction
 
-  // Draw lengths of 2 to 12 words, each differing from the one before, padded
-  // ones among them. The record count is capped so that the program fits its
-  // 256 microcode words at four a record.
-  function automatic void mixed_random(int c);
+  // Draw even lengths of 2 to 12 words, each unlike the one before, with
+  // padded records among them.
+  function automatic void mixed_random(int c, int records);
     int payload;
     int previous;
-    int total;
     mixed_payload[c].delete();
-    total = 0;
     previous = 0;
-    forever begin
+    repeat (records) begin
       do payload = random_range(1, 11);
       while (mixed_length(payload) == previous);
-      if (total + mixed_length(payload) > MIXED_WORDS || mixed_payload[c].size() == MIXED_RECORDS) break;
       mixed_payload[c].push_back(payload);
-      total += mixed_length(payload);
       previous = mixed_length(payload);
     end
   endfunction
 
   // One record per four instructions: a loop stores the counted payload
-  // words, and END pads and publishes. Record r carries the user field D000 + r.
+  // words, and END pads and publishes. The user field is D000 plus the
+  // record's number since reset, and d0 carries on from the last word published.
   function automatic void mixed_program(int c);
     int pc;
     for (int i = 0; i < 256; i++) program_words[i] = op_halt();
     program_words[0] = op_alu(0, 0, ALU_ANDI, 0);
     program_words[1] = op_alu(0, 0, ALU_INSI, 16'hC000 | c);
-    program_words[2] = op_alu(0, 0, ALU_INSI, 0);
+    program_words[2] = op_alu(0, 0, ALU_INSI, mixed_words[c]);
     pc = 3;
     foreach (mixed_payload[c][r]) begin
       program_words[pc] = op_loop(0, pc + 2, mixed_payload[c][r]);
       program_words[pc + 1] = op_alu(0, 0, ALU_ADDI, 1);
       program_words[pc + 2] = op_std(0);
-      program_words[pc + 3] = op_end(16'hD000 | r);
+      program_words[pc + 3] = op_end(16'hD000 | (mixed_records[c] + r));
       pc += 4;
     end
   endfunction
 
-  // expected beats of the channel's records; returns the words published
-  function automatic int expect_mixed_records(int c);
+  // append the expected beats of the program's records
+  function automatic void expect_mixed_records(int c);
     logic [63:0] words [$];
     int index;
-    int count;
-    int total;
     int length;
-    index = 0;
-    count = 0;
-    total = 0;
+    int serial;
+    index = case_egress_count[c];
     foreach (mixed_payload[c][r]) begin
       length = mixed_length(mixed_payload[c][r]);
+      serial = mixed_records[c] + r;
       words.delete();
-      words.push_back(record_header(length, 0, mixed_payload[c][r] % 2 == 0, r, 16'hD000 | r, c));
-      for (int k = 0; k < mixed_payload[c][r]; k++) words.push_back(mixed_word(c, count++));
+      words.push_back(record_header(length, 0, mixed_payload[c][r] % 2 == 0, serial & 255, 16'hD000 | serial, c));
+      for (int k = 0; k < mixed_payload[c][r]; k++) words.push_back(mixed_word(c, mixed_words[c]++));
       if (mixed_payload[c][r] % 2 == 0) words.push_back(64'h0);
       for (int b = 0; b < length / 2; b++)
         case_egress[c][index++] = {3'b0, b == length / 2 - 1, words[2 * b + 1], words[2 * b]};
-      total += length;
+      mixed_published[c] += length;
     end
+    mixed_records[c] += mixed_payload[c].size();
     case_egress_count[c] = index;
-    return total;
   endfunction
 
   function automatic string mixed_lengths_text(int c);
@@ -2334,45 +2634,86 @@ module xtr_tb;
     return text;
   endfunction
 
-  // publish records of varying lengths with egress_ready low, then measure
-  task automatic egress_mixed(input bit random_lengths, input int channels, input bit bar, input string what);
-    int total [N];
-    real percent;
-    start_egress_case();
+  // load and start each channel's program, then wait until its records are published
+  task automatic publish_mixed(input int channels, input string what);
     for (int c = 0; c < channels; c++) begin
-      if (random_lengths) mixed_random(c);
-      else mixed_cycle(c);
+      write_register(chan_reg(c, CH_CTRL), 0);
       mixed_program(c);
       load_program(c, program_words, 4 * mixed_payload[c].size() + 4);
-      total[c] = expect_mixed_records(c);
       note($sformatf("%s: channel %0d publishes %0d records of%s words", what, c,
                      mixed_payload[c].size(), mixed_lengths_text(c)));
+      expect_mixed_records(c);
     end
-    for (int c = 0; c < channels; c++) write_register(chan_reg(c, CH_CTRL), 1);
+    for (int c = 0; c < channels; c++) write_register(chan_reg(c, CH_CTRL), 3);
     for (int c = 0; c < channels; c++)
-      poll_register(chan_reg(c, CH_RTAIL), total[c], $sformatf("%s: records published", what));
-
-    drain_egress(channels, what, percent);
-    if (percent < 95.0) begin
-      if (bar) fail($sformatf("%s: egress rate %0.1f%%, below 95%%", what, percent));
-      else note($sformatf("MISS %s: egress rate %0.1f%%, below 95%%", what, percent));
-    end
-    for (int c = 0; c < channels; c++) write_register(chan_reg(c, CH_CTRL), 0);
-    check_mode = CHECK_NONE;
+      poll_register(chan_reg(c, CH_RTAIL), mixed_published[c], $sformatf("%s: records published", what));
   endtask
 
-  // One channel alone whose record length changes falls below 95%, an open miss of the
-  // read requester. Every bench run must pass for coverage and mutants, so its bar only
-  // fails with +strict_rate, which the project's own check sets.
+  // reset, with egress_ready low and no record expected
+  task automatic start_mixed_case();
+    start_egress_case();
+    for (int c = 0; c < num_channels; c++) begin
+      mixed_records[c] = 0;
+      mixed_words[c] = 0;
+      mixed_published[c] = 0;
+    end
+  endtask
+
+  // drain what was published and hold the rate to 95%
+  task automatic measure_mixed(input int channels, input string what);
+    real percent;
+    drain_egress(channels, what, percent);
+    if (percent < 95.0)
+      fail($sformatf("%s: egress rate %0.1f%%, below 95%%", what, percent));
+    u_egress.ready_mode = READY_HOLD;
+  endtask
+
+  // the same lengths on every channel taking part
+  task automatic egress_pattern(input int lengths [$], input int channels, input string what);
+    start_mixed_case();
+    for (int c = 0; c < channels; c++) mixed_pattern(c, lengths, PATTERN_REPEATS);
+    publish_mixed(channels, what);
+    measure_mixed(channels, what);
+  endtask
+
+  task automatic egress_random(input int channels, input string what);
+    start_mixed_case();
+    for (int c = 0; c < channels; c++) mixed_random(c, RANDOM_RECORDS);
+    publish_mixed(channels, what);
+    measure_mixed(channels, what);
+  endtask
+
+  // A run of records of one length, then a run of another length published
+  // once the first has been sent. Nothing is reset in between, so the second
+  // run starts from whatever the first left behind.
+  task automatic egress_new_run(input int words, input int channels, input string what);
+    int lead [$];
+    int run [$];
+    lead = '{LEAD_WORDS};
+    run = '{words};
+    start_mixed_case();
+    for (int c = 0; c < channels; c++) mixed_pattern(c, lead, LEAD_RECORDS);
+    publish_mixed(channels, {what, ", first run"});
+    measure_mixed(channels, {what, ", first run"});
+    for (int c = 0; c < channels; c++) mixed_pattern(c, run, RUN_RECORDS);
+    publish_mixed(channels, what);
+    measure_mixed(channels, what);
+  endtask
+
   task automatic run_egress_mixed();
-    bit strict;
-    strict = $test$plusargs("strict_rate");
+    int pattern_a [$] = '{2, 4, 2, 8, 6, 2, 10, 4};
+    int pattern_b [$] = '{2, 2, 4, 4, 2, 2, 8, 8};
     max_errors = 20;
     beat_summary = 1;
-    egress_mixed(0, num_channels, 1, "repeated cycle of lengths, every channel");
-    egress_mixed(1, num_channels, 1, "a new length every record, every channel");
-    egress_mixed(0, 1, strict, "repeated cycle of lengths, one channel");
-    egress_mixed(1, 1, strict, "a new length every record, one channel");
+    egress_pattern(pattern_a, 1, "A, one channel alone");
+    egress_pattern(pattern_b, 1, "B, one channel alone");
+    egress_random(1, "C, one channel alone");
+    egress_pattern(pattern_a, num_channels, "A, every channel");
+    egress_pattern(pattern_b, num_channels, "B, every channel");
+    egress_new_run(8, num_channels, "D of 8 words, every channel");
+    egress_new_run(10, num_channels, "D of 10 words, every channel");
+    for (int c = 0; c < num_channels; c++) write_register(chan_reg(c, CH_CTRL), 0);
+    check_mode = CHECK_NONE;
   endtask
 
   initial begin
@@ -2398,8 +2739,8 @@ module xtr_tb;
     #(1.0);
     reset_all();
     u_regs.read(REG_ID, id);
-    if (id[31:8] != ID_PREFIX || id[7:0] < 4 || id[7:0] > MAX_CHANNELS)
-      fail($sformatf("ID reads 0x%08h", id));
+    if (id[31:8] != ID_PREFIX || int'(id[7:0]) != NUM_CHANNELS)
+      fail($sformatf("ID reads 0x%08h with NUM_CHANNELS %0d", id, NUM_CHANNELS));
     else
       num_channels = int'(id[7:0]);
     note($sformatf("%0d channels", num_channels));
@@ -2415,6 +2756,8 @@ module xtr_tb;
       "reset_min": run_reset_min();
       "mixed": run_mixed();
       "ring_writes": run_ring_writes();
+      "reset_access": run_reset_access();
+      "max_txn_rise": run_max_txn_rise();
       "egress_rate": run_egress_rate();
       "egress_mixed": run_egress_mixed();
       "case": run_cases();
