@@ -8,7 +8,8 @@ Findings R-1 to R-6 came from a second reading of the plan and were checked agai
 Rows R-7 onward record later changes of the architecture, each worked through against the failing case that called for it.
 Findings DR-18 to DR-21 came from reviewing the clock plan, the outline and the scan chains again after the first full pass, against the figures of that run.
 DR-22 was found by reading the register port RTL while the clock-domain crossings were listed.
-DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the bench did not have, DR-27 and DR-28 were found while the interface was checked against the RTL, and DR-29 by a bench run added after the mend of DR-26. DR-27 to DR-29 are not yet fixed.
+DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the bench did not have, DR-27 and DR-28 were found while the interface was checked against the RTL, and DR-29 by a bench run added after the mend of DR-26.
+R-11 to R-14 came from working cases through the turn-based read requester that mends DR-29, before its RTL was run.
 
 .. list-table::
    :header-rows: 1
@@ -147,23 +148,23 @@ DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the b
    * - DR-26
      - The host read requester read one header per channel at a time and cleared both pick stages on a header read, so one channel alone sent records of 2, 4 and 8 words at 23%, 44% and 85% of the host rate, and every channel with 2-word records at 71%.
      - medium
-     - The requester reads a channel's headers ahead at its last length for records of up to 8 words, checks each returned header against the guess, and on a wrong guess drops the younger entries and resumes from the records started (specification, "Host read requester").
-     - bench ``test=egress_rate`` (2-, 4- and 8-word records, every channel and one alone, 100% each), which fails at commit 2a84110, the host unit test ``rate``, and bench ``test=egress_mixed`` (records of varying lengths from every channel, 100% and 99.2%); the same case from one channel alone is DR-29
+     - The requester read a channel's headers ahead at its last length. That read-ahead was replaced by the turns of DR-29, which mend this case too (specification, "Host read requester").
+     - bench ``test=egress_rate`` (2-, 4- and 8-word records, every channel and one alone, 100% each), which fails at commit 2a84110, and the host unit test ``rate``
    * - DR-27
-     - A beat past the transaction limit is given ``ingress_ready`` without ring room, and the drop decision is taken one edge later against the limit of that edge. If ``MAX_TXN`` rises at that edge, the beat is written as data without a credit and can overwrite a published queue word that the channel has not read. Found by reading ``xtr_host_ingress``; not simulated.
+     - A beat past the transaction limit is given ``ingress_ready`` without ring room, and the drop decision was taken one edge later against the limit of that edge. If ``MAX_TXN`` rises between the two edges, the beat is written as data without a credit and overwrites a published queue word that the channel has not read (``QTAIL`` - ``QHEAD`` reads 66 in a 64-word ring).
      - medium
-     - not fixed
-     - none yet
+     - The oversize flag of a beat is formed with the ready that lets it in and is carried with the beat, and the classification reads that flag, so one limit decides both.
+     - bench ``test=max_txn_rise`` (also run at the end of ``ring_writes``) and the host unit test ``limit_rise``, both failing at commit 6f73a4a
    * - DR-28
      - A register access can be acknowledged during a ``core_rst_n`` pulse although the write it carried was cleared by the reset, and in a few phases a write takes effect both before and after the reset. A probe bench moved a 20 ns ``core_rst_n`` pulse across a ``QBASE`` write in 250 ps steps: 80 of 280 trials were acknowledged during the reset with the write lost, and 5 took effect twice. The interface states this behaviour.
      - medium
-     - not fixed
-     - none yet; the probe bench is not part of the repository
+     - ``core_rst_n`` has a second reset synchronizer on ``cfg_clk``, which clears ``reg_ack`` and ``reg_rdata`` at once and holds them low through the reset, and the core reset clears the bridge's done level. An access whose acknowledge the master has not taken is performed again after the reset.
+     - bench ``test=reset_access`` (also run at the end of ``resets``: the 20.9 ns pulse 25.8 ns into a write and a read, then 48 positions across each) and the register unit tests ``core_cut`` and ``core_sweep``, all failing at commit 6f73a4a
    * - DR-29
-     - One channel alone whose record length changes at every record sends at 46.8% of the host rate (a repeated cycle of 2, 4, 2, 8, 6, 2, 10 and 4 words) and 69.4% (random lengths of 2 to 12 words, each unlike the one before). The read requester reads a channel's next header at its last length, and each wrong guess drops the younger entries and waits for the header's round trip, about 5 host cycles a record. From every channel the round robin hides the wait (100% and 99.2%).
+     - One channel alone whose record length changes at every record sends at 56.4% of the host rate (a repeated cycle of 2, 4, 2, 8, 6, 2, 10 and 4 words), 44.4% (2, 2, 4, 4, 2, 2, 8, 8) and 81.6% (random even lengths of 2 to 12 words), and every channel with the second pattern at 40.9% to 42.6% for N = 4 to 7. The requester reads a channel's next header at its last length, and a wrong guess of a channel that reads ahead drops every younger queue entry of every channel.
      - medium
-     - not fixed. The next header's place follows only from the current header, so the requester could instead read a channel's ring as one stream and find the record ends as the words return.
-     - ``make checks-egress-mixed`` (bench ``test=egress_mixed`` with the 95% bar on every case), which fails, listed in ``signoff/pending``
+     - Channels are served in turns. A turn reads its channel's ring as one stream up to the published tail, which always lies at a record end, and the record ends are found from the headers as their beats complete (specification, "Host read requester"). The interface's rule of one record each becomes turns in round robin.
+     - bench ``test=egress_mixed`` (cases A, B and C from one channel alone, A, B and D from every channel, 95% bar on each) and ``make checks-egress-mixed``, which runs it at N = 4 to 7; A, B and C fail at commit 6f73a4a
    * - R-1
      - A two-word transaction leaves fewer loaded words than the watermark, so the stall never falls and the response is never written.
      - high
@@ -214,3 +215,23 @@ DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the b
      - high
      - Each unit, and each of a channel's parts, takes ``core_rst`` through its own registered copy, built from a kit flop so that synthesis cannot merge the copies. Every flop leaves reset at the same edge, and the host requesters' crossbar ports one edge later, which the drain covers.
      - bench ``resets`` and ``reset_min``; placement at four channels
+   * - R-11
+     - A channel whose microcode closes a record in every few cycles keeps its published tail ahead of the reads, so a turn that always followed the tail would never end, and every other channel's response ring would fill and stall.
+     - high
+     - A turn follows its tail only while no other channel waits. Once one waits, the turn's count stops growing, so the turn ends within one ring of words.
+     - bench ``workload``, in which every channel publishes while egress runs; not tested with one channel publishing faster than egress
+   * - R-12
+     - A channel whose turn has just ended has a count of unread words registered from its old read position, so it could be picked again at once and its records read a second time.
+     - high
+     - A channel waits one cycle after its turn, until its count follows the new read position.
+     - bench ``egress_rate`` and ``egress_mixed``, which compare every record word by word
+   * - R-13
+     - A channel alone whose turn stayed open after its ring was empty would keep that ring's base and size. Once the ring is out of use its registers may change, and the open turn would then read at the old base.
+     - medium
+     - A turn that runs out of published words while no other channel waits ends, so every turn takes the ring registers of the moment it starts.
+     - bench ``ring_writes``
+   * - R-14
+     - The pick made in the cycle that a turn starts can name the channel of that turn, which would then be served twice in a row. Excluding it there put the turn's end in front of the pick, 41 ps over the cycle in the synthesized netlist.
+     - medium
+     - That pick is not marked valid. The next pick comes one cycle later, before the shortest turn ends.
+     - ``make sta-synth`` (+230 ps on the requester's paths at SS); bench ``egress_rate`` with 2-word records from every channel

@@ -377,9 +377,8 @@ With 8 beats (17 cycles) the typical loop had no slack, so a read held back at a
 
 A read held back by contention stops the in-order write pointer, and the 8-beat tag window lets later reads run up to 16 words ahead of it.
 The 5-bit tag stays as it is, so the crossbar and the other requesters are not widened.
-The testbench's ``egress_rate`` run measures records of 2, 4 and 8 words on the whole block at N = 4, from every channel and from one channel alone, and each case reaches 100%.
-Its ``egress_mixed`` run gives 100% and 99.2% for the two patterns of varying record lengths from every channel.
-From one channel alone whose record length changes at every record, each wrong guess costs a header's round trip, and the rate falls to 46.8% and 69.4% in the two patterns of that run, against the interface's rule. This is open (review row DR-29).
+The testbench's ``egress_rate`` run measures records of 2, 4 and 8 words on the whole block, from every channel and from one channel alone, and each case reaches 100% at N = 4 and N = 7.
+Its ``egress_mixed`` run measures records whose length changes (cases A, B and C from one channel alone, A, B and D from every channel), and ``make checks-egress-mixed`` runs it at N = 4 to 7. Every case reaches 100% there.
 The testbench's sustained workload with the real crossbar gives the figure that counts.
 In it egress can only carry the records that the channels publish, which is 97.1% of the port's peak times the channel rate, so egress reaches 95% only when the channels reach about 98%.
 

@@ -118,7 +118,7 @@ Both models check these properties:
 The models leave out the following, which the testbench covers:
 
 * More than one channel, so the host read requester's round robin and beats of different channels in one FIFO.
-* Records longer than two words, the continuation flag and the header read ahead of the rest of a record.
+* Records longer than two words, the continuation flag, and record ends found from returned headers.
 * Oversize transactions, bad channel numbers, ``core_rst_n``, ``cfg_rst_n``, and the host reset in the pipeline model.
 * Microcode, steps and stalls, and a channel's own loads and stores.
 * Full sizes: 8 requesters, 16 banks, 8 credits and queue entries, and a window of 4. With one credit more than the queue depth the pipeline model reaches no overflow at its size, so the rule that credits equal the depth is covered by the crossbar section only.

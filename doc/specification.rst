@@ -58,16 +58,16 @@ Parameters and sizes
 Size by unit
 ~~~~~~~~~~~~
 
-At N = 4 the block is planned at about 131,000 cells, 25,500 of them flip-flops, with 20 SRAMs.
+At N = 4 the block is planned at about 125,000 cells, 24,400 of them flip-flops, with 20 SRAMs.
 This replaces the earlier plan of about 48,000 cells, which fell short mainly in the crossbar's slot queues and the host FIFOs (run ``first_floorplan``).
 The ``cells`` setting of the sign-off limits stays at 96,000, and the synthesized netlist meets it under the sign-off size ratio of 1.5, which allows 144,000 cells (``size`` check of the first full pass).
 
-The figures below come from the flow's synthesis (``make synth``) of the RTL of commit d94150c.
+The figures below come from the flow's synthesis (``make synth``) of the RTL of commit 9e748fb.
 Synthesis counts each unit of the top as a module of its own (``synth_units.json`` in the build folder) and then flattens the netlist (``synth_stat.txt``).
 Cells include the SRAM macros and the clock gates, and the area leaves them out.
 The counts are taken before placement adds buffers, so they are estimates of the placed design.
 
-.. list-table:: Cells by unit at N = 4, flow synthesis of commit d94150c
+.. list-table:: Cells by unit at N = 4, flow synthesis of commit 9e748fb
    :header-rows: 1
 
    * - Unit
@@ -76,45 +76,46 @@ The counts are taken before placement adds buffers, so they are estimates of the
      - Area (um2)
    * - Channel (``xtr_chan``), each of 4
      - 2,849
-     - 15,748 to 15,826
-     - 2,151 to 2,152
+     - 15,669 to 15,792
+     - 2,146 to 2,156
    * - Crossbar with the 16 banks (``xtr_xbar``)
      - 6,004
-     - 30,236
-     - 4,388
+     - 30,283
+     - 4,391
    * - Host ingress and egress (``xtr_host``)
-     - 6,978
-     - 31,570
-     - 4,515
+     - 5,887
+     - 25,066
+     - 3,654
    * - Register port and control (``xtr_regs``)
      - 1,278
-     - 5,863
-     - 827
+     - 5,856
+     - 828
    * - Step and stall (``xtr_step_stall``)
      - 4
      - 14
      - 1.8
    * - Reset synchronizers (``xtr_reset``)
-     - 14
-     - 28
-     - 5.4
+     - 16
+     - 31
+     - 6.2
    * - Reset copies of the crossbar, host, register port and step units
      - 4
      - 8
      - 1.3
    * - Sum of the units
-     - 25,678
-     - 130,806
-     - 18,343
+     - 24,589
+     - 124,248
+     - 17,490
    * - Flattened netlist
-     - 25,514
-     - 131,239
-     - 18,288
+     - 24,425
+     - 124,728
+     - 17,438
 
-The four channels hold almost half of the cells (63,087).
-Flattening removes 164 flip-flops and 769 other cells whose outputs no other unit reads, and adds 785 buffers and 581 tie cells.
-Of the 25,514 flip-flops, 25,508 become scan flops, and the other six belong to the three reset synchronizers.
-Flip-flops take 7,440 um2, which is 41% of the cell area.
+The four channels hold half of the cells (62,990).
+Flattening removes 164 flip-flops and other cells whose outputs no other unit reads, and adds 785 buffers and 626 tie cells, 480 cells more in all.
+Of the 24,425 flip-flops, 24,384 become scan flops.
+The other 41 have an asynchronous clear and no scan twin: the eight of the four reset synchronizers, and the register port's ``reg_ack`` and ``reg_rdata`` (33), which a core reset clears at once.
+Flip-flops take 7,126 um2, which is 41% of the cell area.
 
 Most flip-flops hold data words, and much of the logic loads and selects them.
 The tables below derive the flip-flops of the crossbar and of a channel from the widths in the RTL.
@@ -711,5 +712,14 @@ Its commit message gives that reason, and a change that alters behaviour also ge
    * - d94150c
      - The host read requester reads a channel's headers ahead.
      - Review row DR-26 and the bench run ``egress_rate``, which failed before.
+   * - 8cf89a6
+     - A core reset clears ``reg_ack`` and ``reg_rdata`` at once through a ``cfg_clk`` reset synchronizer of ``core_rst_n``, and clears the bridge's done level, so a cut access is performed again after the reset.
+     - Review row DR-28 and the bench run ``reset_access``, which failed before.
+   * - ceea447
+     - The host ingress carries each beat's oversize flag with the ready that admitted it.
+     - Review row DR-27 and the bench run ``max_txn_rise``, which failed before.
+   * - 4c4cf68, 9e748fb
+     - The host read requester serves channels in turns that read a ring as one stream, and marks record ends from the returned headers. The header queue and its read-ahead are gone.
+     - Review row DR-29 and the bench run ``egress_mixed``, which failed before.
 
 .. include:: spec_floorplan.rst
