@@ -320,10 +320,10 @@ if {!$resume} {
     }
   }
   utl::info FLW 61 "$moving new or resized cells to legalize, [llength $locked] locked"
-  # The router chooses each row's pin access again, neighbours included, and the two pins that it
-  # found without an access point in the first ECO of the mended RTL (SE of two SDFHx1 that the ECO
-  # did not touch) may have lost it to a new cell placed against them. New and resized cells keep
-  # one site free on each side while they are legalized.
+  # Keep one site free on each side of new and resized cells while they are legalized. This does
+  # not prevent the router's stops on pins without an access point (DRT-1231), which came on the
+  # scan enable of untouched flops in two of three attempts of the ECO of commit 619cbae with the
+  # padding in place; eco.sh starts a new attempt for those.
   if {[llength $padded]} {
     set_placement_padding -instances $padded -left 1 -right 1
   }

@@ -1,14 +1,14 @@
 # Xtr fill and final views
 
 set corners {slow fast}
-read_db $::env(XTR_BUILD)/wire_fix.odb
+read_db $::env(XTR_BUILD)/eco.odb
 source flow/common.tcl
 set block [ord::get_db_block]
 
 # Time the routed database from its own wires, extracted in a session of its own (extraction drops
 # the router's patches from the database that it reads), and swap threshold voltages where setup,
 # hold or slew still miss. The swap keeps every wire, so the parasitics stay as extracted.
-set ::env(XTR_EXTRACT_ODB) $build/wire_fix.odb
+set ::env(XTR_EXTRACT_ODB) $build/eco.odb
 set ::env(XTR_EXTRACT_SPEF) $build/final_before.spef
 exec openroad -exit -no_init flow/extract.tcl > $build/final_before.log 2>@1
 

@@ -54,7 +54,7 @@ Open, with the main figures:
 
 * Flow time. One `make signoff` from an empty build folder takes longer than one six-hour release run. The signed-off build of the mended RTL took 32 min to placement, 38 for the clock trees, 84 for global routing and 79 for detailed routing (commit 5c06a8e), then 111 min for the ECO stage (commit 619cbae, three router attempts), 23 for the wire fix, final and GDS, 22 for the views and 126 for the whole sign-off run (`runs/design_faults.rst`), about 8.6 hours in two sessions. The stage profiles in `runs/flow_time.rst` show where the time goes: two full global routes of about 10 min each, the global-routing stage's hold repair, and the router's first passes (the ECO's first two passes took 23.4 and 24.7 min).
 * Hold is met by +5.0 ps at SS and +6.0 ps at FF at worst (scan-in paths of the channel BFM registers and a bank write-data input). Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss on those endpoints.
-* The supply straps now stand on the M5 track grid (`flow/pdn.tcl`, pitch 5.376 um). The wire-fix stage (`flow/wire_fix.py`), which moved a signal via stack off a strap's edge in the database before the mends, found nothing to move in the signed-off database and stays in the flow.
+* The supply straps now stand on the M5 track grid (`flow/pdn.tcl`, pitch 5.376 um). The wire fix (`flow/wire_fix.py`), which moved a signal via stack off a strap's edge in the database of commit 390ed9f and found nothing to move in that of commit 2270ac2, is no longer a stage of the flow. It stays in the tree, and at commit ecee464 and earlier `make wire-fix` runs it between the ECO and final stages.
 * `DRT-1231` (a pin without access point) stops router sessions after the routing stage, in each case seen on the SE pin of a scan flop (three on the build before the mends, four in the run of `runs/flow_time.rst`, and `g_chan[0].u_chan.u_decode.e_b[57]` and `g_chan[0].u_chan.u_regfile.data[3][34]` in the signed-off build). A second router call in the same session broke other nets' wires and crashed, so the ECO stage (`flow/eco.sh`) starts each new attempt in a session of its own from the database saved before routing, with the named nets routed again (about 13 min an attempt). A site of padding around new cells did not prevent it. The cause in the router is not traced.
 
 * One channel alone whose record length changes at every record reaches only 46.8% and 69.4% of the egress rate in the two patterns of bench `test=egress_mixed` (review row DR-29). Every bench run must pass for the sign-off command's coverage and mutant checks, so that run prints these two cases as misses, and `make checks-egress-mixed` runs it with the 95% bar on every case and fails; the miss is listed in `signoff/pending`. The read requester reads each next header at the channel's last length and waits out a header's round trip on every wrong guess. Records of one length reach 100%, and records of varying lengths from every channel 99.2% and more.
@@ -81,7 +81,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 | `make test-host` | the host unit test: ports, credits, rates, resets and a host reset landing inside a capture window (`tests/unit/host`) |
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
 | `make place` | the same with scan chains, then buffering and setup repair |
-| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (`flow/eco.tcl`), a wire fix that moves signal via stacks off the supply straps' edges (`flow/wire_fix.py`), a threshold-voltage swap that keeps every wire (`flow/vt_swap.tcl`), fill, final views |
+| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (`flow/eco.tcl`), a threshold-voltage swap that keeps every wire (`flow/vt_swap.tcl`), fill, final views |
 | `make route-picture` | draws the routed metals of `final.gds` into `build/flow/xtr_route.png` |
 | `make views` | the hand-off views from the final database: abstract LEF, Liberty models, netlists, SPEF, assembly SDC and north pin order (`doc/integration.rst`); `make views-update` copies the committed ones into `views/` |
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run`, the floorplan and scan targets on the final database, and `make checks` |
