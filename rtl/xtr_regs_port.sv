@@ -24,6 +24,7 @@ module xtr_regs_port (
   logic idle;
   logic done_at_cfg;
   logic answer;
+  logic ack_clear;
 
   // sample the request
   always_ff @(posedge clk) begin
@@ -67,14 +68,15 @@ module xtr_regs_port (
     end
   end
 
+  // Clear the acknowledge and read data at once with either reset. The core reset clears what the
+  // access wrote, and the request level has fallen with the answer, so the access starts again
+  // once the reset is over and the master still holds reg_req. Both resets come from reset
+  // synchronizers on cfg_clk, so the clear is released at a cfg_clk edge.
+  assign ack_clear = core_rst_cfg || rst;
+
   // acknowledge until the master drops the request
-  // The core reset clears the acknowledge at once and holds it low, because the reset clears what
-  // the access wrote. The request level has fallen with the answer, so the access starts again
-  // once the reset is over and the master still holds reg_req.
-  always_ff @(posedge clk or posedge core_rst_cfg) begin
-    if (core_rst_cfg) begin
-      reg_ack <= 1'b0;
-    end else if (rst) begin
+  always_ff @(posedge clk or posedge ack_clear) begin
+    if (ack_clear) begin
       reg_ack <= 1'b0;
     end else if (answer) begin
       reg_ack <= 1'b1;
@@ -84,11 +86,8 @@ module xtr_regs_port (
   end
 
   // take the read data with the answer
-  // The core reset clears the data with the acknowledge, so it stays 0 while reg_ack is low.
-  always_ff @(posedge clk or posedge core_rst_cfg) begin
-    if (core_rst_cfg) begin
-      reg_rdata <= '0;
-    end else if (rst) begin
+  always_ff @(posedge clk or posedge ack_clear) begin
+    if (ack_clear) begin
       reg_rdata <= '0;
     end else if (answer && !request_write) begin
       reg_rdata <= done_rdata;
