@@ -62,6 +62,8 @@ Each check also has its own target.
      - the port register arrivals at SS and at FF
    * - ``checks-bank-slack``
      - the slack per bank at SS
+   * - ``checks-egress-mixed``
+     - the bench's ``egress_mixed`` run at N = 4, 5, 6 and 7, which fails on any case of varying record lengths below 95% of the host rate (it failed on the read requester of commit 6f73a4a)
    * - ``checks-faults``
      - every check on its bad input, each of which must fail
 
