@@ -62,12 +62,12 @@ At N = 4 the block is planned at about 125,000 cells, 24,400 of them flip-flops,
 This replaces the earlier plan of about 48,000 cells, which fell short mainly in the crossbar's slot queues and the host FIFOs (run ``first_floorplan``).
 The ``cells`` setting of the sign-off limits stays at 96,000, and the synthesized netlist meets it under the sign-off size ratio of 1.5, which allows 144,000 cells (``size`` check of the first full pass).
 
-The figures below come from the flow's synthesis (``make synth``) of the RTL of commit 9e748fb.
+The figures below come from the flow's synthesis (``make synth``) of the RTL of commit 8168549.
 Synthesis counts each unit of the top as a module of its own (``synth_units.json`` in the build folder) and then flattens the netlist (``synth_stat.txt``).
 Cells include the SRAM macros and the clock gates, and the area leaves them out.
 The counts are taken before placement adds buffers, so they are estimates of the placed design.
 
-.. list-table:: Cells by unit at N = 4, flow synthesis of commit 9e748fb
+.. list-table:: Cells by unit at N = 4, flow synthesis of commit 8168549
    :header-rows: 1
 
    * - Unit
@@ -88,8 +88,8 @@ The counts are taken before placement adds buffers, so they are estimates of the
      - 3,654
    * - Register port and control (``xtr_regs``)
      - 1,278
-     - 5,856
-     - 828
+     - 5,847
+     - 827
    * - Step and stall (``xtr_step_stall``)
      - 4
      - 14
@@ -104,12 +104,12 @@ The counts are taken before placement adds buffers, so they are estimates of the
      - 1.3
    * - Sum of the units
      - 24,589
-     - 124,248
+     - 124,239
      - 17,490
    * - Flattened netlist
      - 24,425
-     - 124,728
-     - 17,438
+     - 124,719
+     - 17,437
 
 The four channels hold half of the cells (62,990).
 Flattening removes 164 flip-flops and other cells whose outputs no other unit reads, and adds 785 buffers and 626 tie cells, 480 cells more in all.
@@ -712,7 +712,7 @@ Its commit message gives that reason, and a change that alters behaviour also ge
    * - d94150c
      - The host read requester reads a channel's headers ahead.
      - Review row DR-26 and the bench run ``egress_rate``, which failed before.
-   * - 8cf89a6
+   * - 8cf89a6, 8168549
      - A core reset clears ``reg_ack`` and ``reg_rdata`` at once through a ``cfg_clk`` reset synchronizer of ``core_rst_n``, and clears the bridge's done level, so a cut access is performed again after the reset.
      - Review row DR-28 and the bench run ``reset_access``, which failed before.
    * - ceea447

@@ -82,5 +82,5 @@ The register and reset tests were run again on commit 8168549.
 Synthesis
 ---------
 
-The flow's synthesis of commit 9e748fb has 124,728 cells and 24,425 flip-flops, against 131,239 and 25,514 before, since the header queue and its read-ahead are gone.
+The flow's synthesis of commit 8168549 has 124,719 cells and 24,425 flip-flops, against 131,239 and 25,514 before, since the header queue and its read-ahead are gone.
 41 flip-flops have an asynchronous clear and no scan twin: the eight of the reset synchronizers and the register port's 33 output flops.
