@@ -639,6 +639,9 @@ Each two-flop synchronizer is an ``xtr_sync2`` and each reset synchronizer an ``
    * - ``core_rst_n``
      - ``u_reset.u_core_reset_sync``
      - reset synchronizer, asserted asynchronously and released after two ``core_clk`` edges
+   * - ``core_rst_n``
+     - ``u_reset.u_core_reset_cfg_sync``
+     - reset synchronizer, asserted asynchronously and released after two ``cfg_clk`` edges; it clears the register port's ``reg_ack`` and ``reg_rdata`` at once
    * - ``host_rst_n``
      - ``u_reset.u_host_reset_sync``
      - reset synchronizer, asserted asynchronously and released after two ``host_clk`` edges
