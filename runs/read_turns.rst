@@ -34,7 +34,11 @@ With that clear alone, the synchronous clear by ``cfg_rst`` folded into the flop
     reset_reach: miss reg_rdata (32 bits) is not cleared by u_reset.u_cfg_reset_sync.released, which reaches its next state
 
 Commit 8168549 clears the two outputs asynchronously with either reset, and the check passes.
-The fall of both outputs on a reset has a false path in the constraints, since no clock captures it.
+A false path from the two reset ports to ``reg_ack`` and ``reg_rdata`` was added with the first version and taken out again, because ``signoff run --early`` on the placed database found that it matches no path (the timing tool does not trace a path through a flop's asynchronous clear to its output)::
+
+    fail paths: 1 of 16 exceptions match no path in any mode: set_false_path at flow/sdc/xtr.sdc:162
+
+That cost one more start of the flow from global placement.
 
 A ``MAX_TXN`` rise at a full queue ring (DR-27).
 ``ingress_ready`` was decided at one edge against the ``host_clk`` copy of the limit, and the beat was classified one edge later against the limit of that edge.

@@ -155,11 +155,6 @@ set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {core_rst_n host_rst_n cfg_rst_n}]
 # Reset release is synchronized in each domain, so the removal check is replaced by the bound above.
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n cfg_rst_n}]
-# core_rst_n and cfg_rst_n clear the register port's acknowledge and read data at once through
-# their cfg_clk reset synchronizers. That fall is a reset assertion that no clock captures, so it has
-# no budget at the port. Every other change of these outputs is launched by cfg_clk and keeps the
-# port budget.
-set_false_path -from [get_ports {core_rst_n cfg_rst_n}] -to [get_ports {reg_ack reg_rdata[*]}]
 
 # Clock crossings
 # Ingress FIFO words and pointers, and the host side's reset handshakes, reach core_clk only through
