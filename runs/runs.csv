@@ -86,3 +86,6 @@ design_faults,detailed route,,,,,1,,"79 min on 14 threads, 40 passes, 1,546,467 
 design_faults,eco (first run),-0.0526,,-0.0228,,,,"commit 226c13d, before the ECO (extracted): 259 new or resized cells, 540 nets to route again; DRT-1231 twice, then a segmentation fault in the third router call of the session"
 design_faults,eco,-0.0062,,-0.0063,,0,,"commit 619cbae: 111 min, three attempts in sessions of their own, the third clean after six passes (56.5 min)"
 design_faults,final,0.0074,0,0.0050,,,37458,"wire fix, final and GDS 23 min; 214 cells to SLVT for setup, 204 one step slower for hold; no slew miss"
+read_turns,synthesis,,,,,,17437,"commit 8168549 (mends of DR-27 to DR-29): 124719 cells, 24425 flops, 41 of them with an asynchronous clear; make sta-synth +230 ps on the read requester, no miss"
+read_turns,placement,-0.00097,-0.00302,0.01121,,,34646,"constraints of commit 4e21ff5: global placement 16 min, repair and detailed placement 6 min; SLVT 1481 of 143151 cells (1.0%)"
+read_turns,clock tree,0.00758,0,0.00602,,,36037,"34 min; 11,028 hold buffers"
