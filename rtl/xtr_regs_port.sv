@@ -25,6 +25,7 @@ module xtr_regs_port (
   logic done_at_cfg;
   logic answer;
   logic ack_clear;
+  logic ack_taken;
 
   // sample the request
   always_ff @(posedge clk) begin
@@ -35,7 +36,20 @@ module xtr_regs_port (
     end
   end
 
-  assign idle = !request_level && !reg_ack;
+  // The master has taken the acknowledge once reg_ack is high at a cfg_clk edge. Until reg_req is
+  // seen low after that, a request that is still up is the one already answered, also when a core
+  // reset has cleared reg_ack since, so the port is not idle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_taken <= 1'b0;
+    end else if (!request_seen) begin
+      ack_taken <= 1'b0;
+    end else if (reg_ack) begin
+      ack_taken <= 1'b1;
+    end
+  end
+
+  assign idle = !request_level && !reg_ack && !ack_taken;
 
   // The command registers follow the port while idle and hold from the edge that raises the
   // request level, so the core side captures stable values.
@@ -69,9 +83,10 @@ module xtr_regs_port (
   end
 
   // Clear the acknowledge and read data at once with either reset. The core reset clears what the
-  // access wrote, and the request level has fallen with the answer, so the access starts again
-  // once the reset is over and the master still holds reg_req. Both resets come from reset
-  // synchronizers on cfg_clk, so the clear is released at a cfg_clk edge.
+  // access wrote. When no cfg_clk edge saw the acknowledge, the request level has fallen with the
+  // answer and the access starts again once the reset is over and the master still holds reg_req;
+  // when an edge saw it, ack_taken keeps the port from starting it again. Both resets come from
+  // reset synchronizers on cfg_clk, so the clear is released at a cfg_clk edge.
   assign ack_clear = core_rst_cfg || rst;
 
   // acknowledge until the master drops the request

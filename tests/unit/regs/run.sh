@@ -1,6 +1,6 @@
 #!/bin/sh
 # Register block unit test: a cfg reset in every cycle of a write, and core resets across a
-# write and a read
+# write and a read, and core resets while the master still holds reg_req after its acknowledge
 set -e
 cd "$(dirname "$0")/../../.."
 
@@ -44,7 +44,7 @@ for access in restart ucode; do
   done
 done
 
-for test in core_cut core_sweep; do
+for test in core_cut core_sweep core_held; do
   for phase in $phases; do
     log="$out/${test}_phase$phase.log"
     echo "regs: running $test with core_clk $phase ps after cfg_clk"

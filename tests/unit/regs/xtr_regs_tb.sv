@@ -197,9 +197,12 @@ module xtr_regs_tb;
     end
   end
 
-  // drop the request once answered, and at once when the port is reset
+  // drop the request once answered, and at once when the port is reset; the core_held test
+  // drops it itself
+  bit auto_drop = 1'b1;
+
   always @(negedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n || reg_ack) begin
+    if (!cfg_rst_n || (auto_drop && reg_ack)) begin
       reg_req <= 1'b0;
     end
   end
@@ -592,6 +595,177 @@ module xtr_regs_tb;
     end
   endtask
 
+  // A register master that holds reg_req for 1 to 4 cfg cycles after it has seen reg_ack high at
+  // a cfg_clk edge, with a core_rst_n pulse of 20.9 ns falling in that time, then raises its next
+  // access, a read of ID, in the next cfg cycle. The access that was acknowledged before the reset
+  // must not be performed again: MAX_TXN reads its reset value afterwards, the read of ID returns
+  // ID, and reg_ack rises once for each request, only while reg_req is high.
+  localparam logic [15:0] ID_ADDR = 16'h0000;
+  localparam logic [31:0] ID_VALUE = 32'h5854_0100 + N;
+
+  int          held_acks;
+  bit          held_watch = 1'b0;
+  bit          held_cut;
+  bit          held_fell;
+  logic [31:0] held_rdata;
+
+  always @(posedge reg_ack) begin
+    if (held_watch) begin
+      held_acks++;
+      if (!reg_req) begin
+        fail("reg_ack rose while reg_req was low");
+      end
+      if (held_acks > 1) begin
+        fail("reg_ack rose a second time for one request");
+      end
+    end
+  end
+
+  always @(posedge reg_req) begin
+    held_acks = 0;
+  end
+
+  task automatic core_held(input longint start_tick, input bit write, input int hold,
+                           input int fall_ps, output logic [31:0] first_rdata,
+                           output logic [31:0] id_rdata, output logic [31:0] readback,
+                           output bit cut_before_seen);
+    logic [31:0] setup_rdata;
+    longint      seen_tick;
+
+    wait_until(start_tick);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #100_000;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+
+    wait_until(start_tick + SETUP_AT);
+    access(1'b1, MAX_TXN_ADDR, MAX_TXN_BEFORE, setup_rdata);
+
+    // the held access
+    wait_until(start_tick + REQUEST_AT);
+    mark_tick = $time;
+    trace = {};
+    auto_drop = 1'b0;
+    held_watch = 1'b1;
+    ack_rose_in_reset = 1'b0;
+    held_cut = 1'b0;
+    held_fell = 1'b0;
+    held_rdata = 'x;
+    id_rdata = 'x;
+    @(negedge cfg_clk);
+    reg_write = write;
+    reg_addr = MAX_TXN_ADDR;
+    reg_wdata = MAX_TXN_WRITTEN;
+    reg_req = 1'b1;
+    fork
+      begin
+        wait (reg_ack);
+        // the first rising cfg edge that sees reg_ack high
+        @(posedge cfg_clk);
+        seen_tick = $time;
+        if (!reg_ack) begin
+          held_cut = 1'b1;
+        end
+        held_rdata = reg_rdata;
+        fork
+          begin
+            #(fall_ps);
+            core_rst_n = 1'b0;
+            held_fell = 1'b1;
+            #20_900;
+            core_rst_n = 1'b1;
+          end
+          begin
+            repeat (hold) @(posedge cfg_clk);
+            @(negedge cfg_clk);
+            if (!held_fell) begin
+              fail("the reset did not fall while reg_req was held");
+            end
+            reg_req = 1'b0;
+          end
+        join
+      end
+      begin
+        #(60 * CFG_PERIOD);
+        fail("held access not answered");
+      end
+    join_any
+    disable fork;
+    auto_drop = 1'b1;
+    cut_before_seen = held_cut;
+    first_rdata = held_rdata;
+
+    // the next access at once: a read of ID
+    access(1'b0, ID_ADDR, '0, id_rdata);
+    held_watch = 1'b0;
+
+    // read back once the port is quiet
+    wait_until(start_tick + READBACK_AT);
+    if (reg_req || reg_ack) begin
+      fail("read of ID left without an answer");
+    end
+    access(1'b0, MAX_TXN_ADDR, '0, readback);
+  endtask
+
+  task automatic test_core_held();
+    longint      start_tick;
+    logic [31:0] first_rdata;
+    logic [31:0] id_rdata;
+    logic [31:0] readback;
+    bit          cut_before_seen;
+    int          errors_before;
+    int          failed_trials;
+
+    $display("regs: core_rst_n pulses of 20.9 ns while the master holds reg_req 1 to 4 cfg cycles after reg_ack, then a read of ID, core_clk %0d ps after cfg_clk",
+             phase_ps);
+    start_tick = FIRST_TRIAL;
+    failed_trials = 0;
+    for (int write = 1; write >= 0; write--) begin
+      for (int hold = 1; hold <= 4; hold++) begin
+        for (int k = 0; k < 4; k++) begin
+          int fall_ps;
+          fall_ps = 5_901 + k * hold * 2_500;
+          errors_before = errors;
+          tracing = 1'b1;
+          core_held(start_tick, write[0], hold, fall_ps, first_rdata, id_rdata, readback,
+                    cut_before_seen);
+          tracing = 1'b0;
+          start_tick += TRIAL_PS;
+          if (cut_before_seen) begin
+            fail("the reset cut reg_ack before the master saw it");
+          end
+          if (ack_rose_in_reset) begin
+            fail("reg_ack rose while core_rst_n was low");
+          end
+          if (!write[0] && first_rdata != MAX_TXN_BEFORE) begin
+            fail($sformatf("read of MAX_TXN answered with %0d, %0d expected", first_rdata,
+                           MAX_TXN_BEFORE));
+          end
+          if (id_rdata != ID_VALUE) begin
+            fail($sformatf("read of ID answered with %08h, %08h expected", id_rdata, ID_VALUE));
+          end
+          if (readback != MAX_TXN_RESET) begin
+            fail($sformatf("MAX_TXN reads %0d after the reset, %0d expected", readback,
+                           MAX_TXN_RESET));
+          end
+          $display("    %s held %0d cycles, core_rst_n falls %6.3f ns after the edge that saw reg_ack: ID read %08h, MAX_TXN %0d%s",
+                   access_name(write[0]), hold, real'(fall_ps) / 1000.0, id_rdata, readback,
+                   errors > errors_before ? "  FAIL" : "");
+          if (errors > errors_before) begin
+            failed_trials++;
+            if (failed_trials == 1) begin
+              foreach (trace[j]) begin
+                $display("%s", trace[j]);
+              end
+            end
+          end
+        end
+      end
+    end
+    $display("  %0d of 32 trials failed", failed_trials);
+  endtask
+
   // watchdog
   initial begin
     #20ms;
@@ -631,6 +805,8 @@ module xtr_regs_tb;
         test_core_cut();
       end else if (test_name == "core_sweep") begin
         test_core_sweep();
+      end else if (test_name == "core_held") begin
+        test_core_held();
       end else begin
         fail($sformatf("unknown test %s", test_name));
       end
