@@ -8,7 +8,7 @@ Findings R-1 to R-6 came from a second reading of the plan and were checked agai
 Rows R-7 onward record later changes of the architecture, each worked through against the failing case that called for it.
 Findings DR-18 to DR-21 came from reviewing the clock plan, the outline and the scan chains again after the first full pass, against the figures of that run.
 DR-22 was found by reading the register port RTL while the clock-domain crossings were listed.
-DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the bench did not have, DR-27 and DR-28 were found while the interface was checked against the RTL, and DR-29 by a bench run added after the mend of DR-26.
+DR-23 to DR-26 are faults of the laid-out RTL, each shown on an input that the bench did not have, DR-27 and DR-28 were found while the interface was checked against the RTL, DR-29 by a bench run added after the mend of DR-26, and DR-30 by a register master that holds its request after the acknowledge, against the mend of DR-28.
 R-11 to R-14 came from working cases through the turn-based read requester that mends DR-29, before its RTL was run.
 
 .. list-table::
@@ -165,6 +165,11 @@ R-11 to R-14 came from working cases through the turn-based read requester that 
      - medium
      - Channels are served in turns. A turn reads its channel's ring as one stream up to the published tail, which always lies at a record end, and the record ends are found from the headers as their beats complete (specification, "Host read requester"). The interface's rule of one record each becomes turns in round robin.
      - bench ``test=egress_mixed`` (cases A, B and C from one channel alone, A, B and D from every channel, 95% bar on each) and ``make checks-egress-mixed``, which runs it at N = 4 to 7; A, B and C fail at commit 6f73a4a
+   * - DR-30
+     - After the mend of DR-28, a core reset that falls while the master still holds ``reg_req`` after it has seen ``reg_ack`` clears ``reg_ack`` and leaves the port idle with the request up. The port then performs the old access again after the reset and gives its acknowledge to the master's next access: a write acknowledged before the reset takes effect after it, and a read of ``ID`` that follows returns another register's value.
+     - medium
+     - The port keeps a flag from the ``cfg_clk`` edge that sees ``reg_ack`` high until ``reg_req`` is seen low, and is not idle while it is set. An acknowledge that the reset clears before any edge saw it still leaves the access to be performed after the reset.
+     - register unit test ``core_held`` (``make test-regs``: ``reg_req`` held 1 to 4 cycles after the acknowledge, the 20.9 ns pulse at four places in that time, a write and a read, then a read of ``ID``), 32 of 32 trials failing at commit 8168549
    * - R-1
      - A two-word transaction leaves fewer loaded words than the watermark, so the stall never falls and the response is never written.
      - high

@@ -397,7 +397,7 @@ Where requests meet
    * - Ring size change
      - only while the channel is disabled and both of its rings are out of use (see above); ring positions continue, and the new size applies from the next access
    * - ``core_rst_n`` alone in mid-transfer
-     - every channel, the crossbar, the rings and the registers are reset; the host side sees the reset, clears its FIFO sides and reloads every credit to the full ring, drops the rest of any transaction already started (up to its last beat), and keeps ``ingress_ready`` and ``egress_valid`` low until the core side is out of reset and the drain has been synchronized back; a record partly sent on egress is cut off without ``egress_last``. ``reg_ack`` and ``reg_rdata`` fall as soon as ``core_rst_n`` falls and stay low through the reset. A register access raised during the reset, or cut by it before the master has taken its acknowledge, is performed and acknowledged after the reset, even if a write had already taken effect before. An access whose acknowledge the master took before the reset is not repeated, and the reset clears what it wrote unless that was microcode.
+     - every channel, the crossbar, the rings and the registers are reset; the host side sees the reset, clears its FIFO sides and reloads every credit to the full ring, drops the rest of any transaction already started (up to its last beat), and keeps ``ingress_ready`` and ``egress_valid`` low until the core side is out of reset and the drain has been synchronized back; a record partly sent on egress is cut off without ``egress_last``. ``reg_ack`` and ``reg_rdata`` fall as soon as ``core_rst_n`` falls and stay low through the reset. A register access raised during the reset, or cut by it before the master has taken its acknowledge, is performed and acknowledged after the reset, even if a write had already taken effect before. An access whose acknowledge the master took before the reset (``reg_ack`` seen high at a ``cfg_clk`` edge) is not repeated, also while the master still holds ``reg_req`` after the reset, and the reset clears what it wrote unless that was microcode; the port takes only a ``reg_req`` that rises after the master has dropped it as a new access.
    * - ``host_rst_n`` alone in mid-transfer
      - the host side is reset from the second ``host_clk`` edge after ``host_rst_n`` falls, so ``ingress_ready`` and ``egress_valid`` can still be high at the first two edges, and a beat that transfers there counts as taken (an ingress beat is then lost with its transaction); the core side stops both host requesters, waits for their outstanding requests, rewinds unpublished queue tails (every transaction not yet published is lost, including whole ones still in the ingress FIFO), clears both FIFOs, and reloads the credits from the published pointers; queued transactions survive and a partly sent record is sent again whole
    * - ``cfg_rst_n`` alone in mid-transfer

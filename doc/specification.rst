@@ -62,12 +62,12 @@ At N = 4 the block is planned at about 125,000 cells, 24,400 of them flip-flops,
 This replaces the earlier plan of about 48,000 cells, which fell short mainly in the crossbar's slot queues and the host FIFOs (run ``first_floorplan``).
 The ``cells`` setting of the sign-off limits stays at 96,000, and the synthesized netlist meets it under the sign-off size ratio of 1.5, which allows 144,000 cells (``size`` check of the first full pass).
 
-The figures below come from the flow's synthesis (``make synth``) of the RTL of commit 8168549.
+The figures below come from the flow's synthesis (``make synth``) of the RTL of commit dc69716.
 Synthesis counts each unit of the top as a module of its own (``synth_units.json`` in the build folder) and then flattens the netlist (``synth_stat.txt``).
 Cells include the SRAM macros and the clock gates, and the area leaves them out.
 The counts are taken before placement adds buffers, so they are estimates of the placed design.
 
-.. list-table:: Cells by unit at N = 4, flow synthesis of commit 8168549
+.. list-table:: Cells by unit at N = 4, flow synthesis of commit dc69716
    :header-rows: 1
 
    * - Unit
@@ -87,9 +87,9 @@ The counts are taken before placement adds buffers, so they are estimates of the
      - 25,066
      - 3,654
    * - Register port and control (``xtr_regs``)
-     - 1,278
-     - 5,847
-     - 827
+     - 1,279
+     - 5,843
+     - 826
    * - Step and stall (``xtr_step_stall``)
      - 4
      - 14
@@ -103,17 +103,17 @@ The counts are taken before placement adds buffers, so they are estimates of the
      - 8
      - 1.3
    * - Sum of the units
-     - 24,589
-     - 124,239
-     - 17,490
+     - 24,590
+     - 124,241
+     - 17,486
    * - Flattened netlist
-     - 24,425
-     - 124,719
-     - 17,437
+     - 24,426
+     - 124,720
+     - 17,434
 
-The four channels hold half of the cells (62,990).
-Flattening removes 164 flip-flops and other cells whose outputs no other unit reads, and adds 785 buffers and 626 tie cells, 480 cells more in all.
-Of the 24,425 flip-flops, 24,384 become scan flops.
+The four channels hold half of the cells (62,996).
+Flattening removes 164 flip-flops and other cells whose outputs no other unit reads, and adds 785 buffers and 626 tie cells, 479 cells more in all.
+Of the 24,426 flip-flops, 24,385 become scan flops.
 The other 41 have an asynchronous clear and no scan twin: the eight of the four reset synchronizers, and the register port's ``reg_ack`` and ``reg_rdata`` (33), which a core reset clears at once.
 Flip-flops take 7,126 um2, which is 41% of the cell area.
 
@@ -724,5 +724,8 @@ Its commit message gives that reason, and a change that alters behaviour also ge
    * - 4c4cf68, 9e748fb
      - The host read requester serves channels in turns that read a ring as one stream, and marks record ends from the returned headers. The header queue and its read-ahead are gone.
      - Review row DR-29 and the bench run ``egress_mixed``, which failed before.
+   * - dc69716
+     - The register port stays busy from the ``cfg_clk`` edge that sees ``reg_ack`` high until ``reg_req`` is seen low, so a core reset that clears ``reg_ack`` meanwhile does not start the access again.
+     - Review row DR-30 and the register unit test ``core_held``, which failed before.
 
 .. include:: spec_floorplan.rst

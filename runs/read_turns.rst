@@ -88,3 +88,78 @@ Synthesis
 
 The flow's synthesis of commit 8168549 has 124,719 cells and 24,425 flip-flops, against 131,239 and 25,514 before, since the header queue and its read-ahead are gone.
 41 flip-flops have an asynchronous clear and no scan twin: the eight of the reset synchronizers and the register port's 33 output flops.
+
+Implementation
+--------------
+
+The flow of commit 4e21ff5 ran from an empty build folder on the mended RTL.
+Synthesis started three times and global placement twice, each time after a finding on the run before it: the requester's pick path (``make sta-synth``), the reset reach of the register port's flops (``make checks-reset-reach``) and the unmatched false path (``signoff run --early``).
+The stages that decided the database ran as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup at SS
+     - Hold
+     - Other figures
+   * - global placement, repair and detailed placement
+     - 16 and 6 min
+     - -1.0 ps (estimated wires, ideal clocks)
+     - +11.2 ps
+     - 34,646 um2 (58%), SLVT 1.0%
+   * - clock trees with hold repair
+     - 34 min
+     - +7.6 ps (estimated wires)
+     - +6.0 ps
+     - 11,028 hold buffers, 36,037 um2 (60%)
+   * - global routing with repair
+     - 68 min
+     - -13.6 ps (estimated wires)
+     - +10.0 ps
+     - no overflow, 1,834,636 um
+   * - detailed routing, 40 passes
+     - 93 min
+     - not measured
+     - not measured
+     - 4 violations left (passes 0 to 2: 56,670, 9,084 and 970; 6 from pass 19, 4 at pass 39)
+
+The clock trees and global routing came out 42 and 21 ps better in setup than the run of commit 5c06a8e (-34.2 and -34.8 ps), with 6,520 fewer cells after synthesis, most of them the header queue of the south band's read requester.
+The check of the floorplan targets passed on the placed database (2,940 passed, 0 failed), and ``signoff run --early`` passed on it (lock, placement, constrained, exceptions, sdc).
+CI passed on commit 4e21ff5 (14 passed, 0 failed), with mutants at 29 of 30 and 18 of 20 (the three survivors listed in ``runs/mutants.rst``) and coverage at 98.7% of lines and 98.2% of branches.
+
+This implementation was not carried past detailed routing: the ECO, final, GDS, views and sign-off stages were not run on it, and its build folder was not kept.
+The register port fault of the next section changed the RTL again, so the block is laid out anew from synthesis.
+
+Register port: a request held after its acknowledge
+----------------------------------------------------
+
+The mend of DR-28 clears ``reg_ack`` as soon as ``core_rst_n`` falls.
+A master that has seen ``reg_ack`` high at a ``cfg_clk`` edge and still holds ``reg_req`` then meets a port that is idle with the request up: the port raised the request level again with the old command, the bridge performed the access after the reset, and its answer acknowledged the master's next access (review row DR-30).
+Commit dc69716 adds a flag to ``rtl/xtr_regs_port.sv`` that is set while ``reg_ack`` is high at an edge and cleared once ``reg_req`` is seen low; the port is not idle while it is set.
+
+The register unit test ``core_held`` (``make test-regs``) holds ``reg_req`` 1 to 4 cycles after the edge that saw ``reg_ack``, lets a 20.9 ns ``core_rst_n`` pulse fall at four places in that time (5.9 ns after that edge, then in steps of a quarter of the held time), for a write of 64 to ``MAX_TXN`` and a read of it, and then raises a read of ``ID`` in the next cycle.
+Each of its 32 trials checks the read of ``ID`` (0x58540104), ``MAX_TXN`` after the reset (256), a read's first answer (128), and that ``reg_ack`` rises once a request, only while ``reg_req`` is high and not while ``core_rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``core_held``
+     - Other register unit tests
+   * - commit 8168549 (before)
+     - 32 of 32 trials fail: the read of ``ID`` returns 0 after a cut write and 0x00000100 after a cut read, and ``MAX_TXN`` reads 64 after a cut write
+     - pass
+   * - commit dc69716
+     - 0 of 32 fail at each of the four ``core_clk`` phases (0, 300, 600 and 900 ps after ``cfg_clk``)
+     - pass
+
+On the RTL of commit dc69716, ``signoff run --only lock,design,bench`` passed (bench figures unchanged: 99.53% channel access, 100% ingress, 96.74% egress, latency 6 to 6 cycles), and ``make checks-four-state``, ``make checks-reset-reach`` and ``make test-host`` passed.
+The unit test is at N = 4 only; the chip-level bench's register master drops ``reg_req`` at the first falling edge after ``reg_ack`` and does not meet this fault.
+
+Implementation of commit dc69716
+--------------------------------
+
+The flow ran from an empty build folder on the RTL of commit dc69716.
+Its synthesis has 124,720 cells and 24,426 flip-flops, 41 of them with an asynchronous clear: one flip-flop and one cell more than at commit 8168549, from the port's new flag.

@@ -89,3 +89,5 @@ design_faults,final,0.0074,0,0.0050,,,37458,"wire fix, final and GDS 23 min; 214
 read_turns,synthesis,,,,,,17437,"commit 8168549 (mends of DR-27 to DR-29): 124719 cells, 24425 flops, 41 of them with an asynchronous clear; make sta-synth +230 ps on the read requester, no miss"
 read_turns,placement,-0.00097,-0.00302,0.01121,,,34646,"constraints of commit 4e21ff5: global placement 16 min, repair and detailed placement 6 min; SLVT 1481 of 143151 cells (1.0%)"
 read_turns,clock tree,0.00758,0,0.00602,,,36037,"34 min; 11,028 hold buffers"
+read_turns,global route,-0.01358,-0.04718,0.01000,0,,,"68 min, 1,834,636 um; 452 hold buffers in the stage's repair"
+read_turns,detailed route,,,,,4,,"93 min, 40 passes, 4 violations left; not carried on, since the register port mend of commit dc69716 follows"

@@ -8,18 +8,17 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 
 ![Routed layout of xtr at N = 4: M1 to M3 blue, M4 and M5 green, M6 and M7 orange, the supply grid grey, SRAMs as dark blocks, the clock trunk red](runs/xtr_route.png)
 
-The picture is the routed layout of the signed-off database (stages to the ECO of commit 619cbae, views and sign-off at commit 2270ac2), drawn by `flow/layout_picture.py` (`make route-picture`).
+The picture is the routed layout of the database signed off at commit 2270ac2, the RTL before the mends of review rows DR-27 to DR-29, drawn by `flow/layout_picture.py` (`make route-picture`).
 
-**The block is signed off at the present RTL.**
-The whole `signoff run --record` on the final database of the mended RTL gave SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record), with `make checks` and the floorplan check beside it (`runs/design_faults.rst`).
-The four RTL mends of review rows DR-23 to DR-26 are in that database, and so are the committed views in `views/`.
-One own check fails, `make checks-egress-mixed` (review row DR-29, below), and two review findings are open (DR-27 and DR-28).
-The database was built across two sessions from saved stages; one `make signoff` from an empty build folder in one go has not given the verdict.
+**The block is not signed off at the present RTL.**
+Commits 8cf89a6 to dc69716 mend four faults of the RTL that was signed off at commit 2270ac2 (review rows DR-27 to DR-30): the host read requester serves channels in turns that read a response ring as one stream, a core reset clears the register port's acknowledge at once and the port does not repeat an access whose acknowledge the master has seen, and the host ingress carries each beat's oversize flag with its ready (`runs/read_turns.rst`).
+Their implementation from an empty build folder is running from synthesis at commit dc69716; the stages it has reached and their figures are in `runs/read_turns.rst`, and the layout rows of the table below are updated as it ends.
+The last SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record) was on the final database of the RTL before these mends, at commit 2270ac2 (`runs/design_faults.rst`). The committed views in `views/`, `doc/integration.rst` and the layout rows of the table below come from that database.
 Release 1.0 has not been made (see Release below).
 
 ## Targets and results
 
-Each row names the run that gave its figure.
+Each row names the run that gave its figure. The placement, clock-tree and global-route rows are of the implementation of commit 4e21ff5, with the first three mends; the rows after them are of the database of commit 2270ac2, before the mends, until the implementation of commit dc69716 has been signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,15 +26,15 @@ Each row names the run that gave its figure.
 | Lowest channel's crossbar accesses per core cycle at N = 4 | at least 95% | 99.5% | bench `test=workload` |
 | Host ingress beats per host cycle at N = 4 | at least 95% | 100% | bench `test=workload` |
 | Host egress beats per host cycle at N = 4 | at least 95% | 96.7% | bench `test=workload` |
-| Host egress beats per host cycle at N = 4, records of 2, 4 and 8 words from every channel and from one channel alone | at least 95% | 100% in each case | bench `test=egress_rate` |
-| Host egress beats per host cycle at N = 4, records of varying lengths | at least 95% | 100% and 99.2% from every channel; **46.8% and 69.4%** from one channel alone (open, DR-29) | bench `test=egress_mixed`, which prints the one-channel cases as misses, and `make checks-egress-mixed`, which fails on them |
-| Bench coverage of the RTL | 90% of lines and branches | 98.7% of lines, 98.4% of branches | `signoff run --only coverage` at commit d94150c, and in CI |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only mutants` at commit d94150c, and in CI; survivors in `runs/mutants.rst` |
-| Cells, planned size about 131,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 131,239 | flow synthesis of commit 5c06a8e |
+| Host egress beats per host cycle, records of 2, 4 and 8 words from every channel and from one channel alone | at least 95% | 100% in each case at N = 4 and N = 7 | bench `test=egress_rate` at commit 9e748fb |
+| Host egress beats per host cycle, records of varying lengths (cases A, B and C from one channel alone, A, B and D from every channel) | at least 95% | 100% in every case at N = 4, 5, 6 and 7 | `make checks-egress-mixed` (bench `test=egress_mixed`) on the RTL of commit 9e748fb |
+| Bench coverage of the RTL | 90% of lines and branches | 98.7% of lines, 98.2% of branches | `signoff run --only coverage` at commit 8168549, and in CI |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only mutants` at commit 8168549, and in CI; survivors in `runs/mutants.rst` |
+| Cells, planned size about 125,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 124,720 | flow synthesis of commit dc69716 |
 | Die | at most 62,300 um2, aspect 1.25 to 1.35 | 62,272.9 um2 (284.04 by 219.24 um), aspect 1.30 | `make floorplan`, frozen outline |
-| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -1.2 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.1 ps | `make place` of commit 5c06a8e, `runs/design_faults.rst` |
-| Tree-stage setup and hold, SS and FF | met | -34.2 ps setup, +6.8 ps hold (estimated wires) | `make cts` at commit 5c06a8e, `runs/design_faults.rst` |
-| Global-route setup and hold, SS and FF | met | -34.8 ps setup (a bank write-data path with five hold buffers), +3.7 ps hold, no overflow | `make global-route` at commit 5c06a8e, `runs/design_faults.rst` |
+| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | -1.0 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.2 ps | `make place` of commit 4e21ff5, `runs/read_turns.rst` |
+| Tree-stage setup and hold, SS and FF | met | +7.6 ps setup, +6.0 ps hold (estimated wires) | `make cts` at commit 4e21ff5, `runs/read_turns.rst` |
+| Global-route setup and hold, SS and FF | met | -13.6 ps setup, +10.0 ps hold, no overflow (estimated wires) | `make global-route` at commit 4e21ff5, `runs/read_turns.rst` |
 | SLVT share of cells | at most 32% | 1.3% (2,186 of 167,972) | `make checks` beside the whole `signoff run` of commit 2270ac2, `runs/design_faults.rst` |
 | Routed setup and hold at SS, TT and FF, both modes | met | setup +7.4 ps (`func`, SS, a bank 9 write-data request), hold +5.0 ps (both modes, SS) and +6.0 ps at FF | whole `signoff run` of commit 2270ac2, `runs/design_faults.rst` |
 | Routing, DRC and LVS | no violation | none in routing (no open, short or LEF rule broken), 1,546,353 um of wire, none from the DRC deck on the 128 of 638 windows drawn, and no LVS short or open | whole `signoff run` of commit 2270ac2, `runs/design_faults.rst` |
@@ -48,19 +47,22 @@ Each row names the run that gave its figure.
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model and its generated cases, the crossbar cycle model (`runs/xbar_cycle.rst`), the Murphi models of the queue protocol (`runs/murphi.rst`), the full RTL at N = 4 to 7, the testbench with its throughput goals met, the constraints, the flow stages from synthesis to GDS with scan insertion (32 chains) and clock trees, the crossing list (every one of 3,536 crossings listed by scheme), and the hand-off views (`make views`, `views/`, `doc/integration.rst`).
-On the final database of the mended RTL, the whole `signoff run --record` of commit 2270ac2 (`runs/design_faults.rst`) passed every check of the command, among them routing, DRC, LVS, slack, clocks, electrical, power and IR drop, and `make checks` passed beside it except `checks-egress-mixed` (DR-29). The database before the mends had passed the same run at commit 390ed9f (`runs/wire_fix.rst`).
+On the final database of the RTL with the mends of DR-23 to DR-26, the whole `signoff run --record` of commit 2270ac2 (`runs/design_faults.rst`) passed every check of the command, among them routing, DRC, LVS, slack, clocks, electrical, power and IR drop, and `make checks` passed beside it except `checks-egress-mixed` (DR-29). The database before the mends had passed the same run at commit 390ed9f (`runs/wire_fix.rst`).
 
 Open, with the main figures:
 
 * Flow time. One `make signoff` from an empty build folder takes longer than one six-hour release run. The signed-off build of the mended RTL took 32 min to placement, 38 for the clock trees, 84 for global routing and 79 for detailed routing (commit 5c06a8e), then 111 min for the ECO stage (commit 619cbae, three router attempts), 23 for the wire fix, final and GDS, 22 for the views and 126 for the whole sign-off run (`runs/design_faults.rst`), about 8.6 hours in two sessions. The stage profiles in `runs/flow_time.rst` show where the time goes: two full global routes of about 10 min each, the global-routing stage's hold repair, and the router's first passes (the ECO's first two passes took 23.4 and 24.7 min).
-* Hold is met by +5.0 ps at SS and +6.0 ps at FF at worst (scan-in paths of the channel BFM registers and a bank write-data input). Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss on those endpoints.
+* In the database of commit 2270ac2, hold is met by +5.0 ps at SS and +6.0 ps at FF at worst (scan-in paths of the channel BFM registers and a bank write-data input). Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss on those endpoints.
 * The supply straps now stand on the M5 track grid (`flow/pdn.tcl`, pitch 5.376 um). The wire fix (`flow/wire_fix.py`), which moved a signal via stack off a strap's edge in the database of commit 390ed9f and found nothing to move in that of commit 2270ac2, is no longer a stage of the flow. It stays in the tree, and at commit ecee464 and earlier `make wire-fix` runs it between the ECO and final stages.
 * `DRT-1231` (a pin without access point) stops router sessions after the routing stage, in each case seen on the SE pin of a scan flop (three on the build before the mends, four in the run of `runs/flow_time.rst`, and `g_chan[0].u_chan.u_decode.e_b[57]` and `g_chan[0].u_chan.u_regfile.data[3][34]` in the signed-off build). A second router call in the same session broke other nets' wires and crashed, so the ECO stage (`flow/eco.sh`) starts each new attempt in a session of its own from the database saved before routing, with the named nets routed again (about 13 min an attempt). A site of padding around new cells did not prevent it. The cause in the router is not traced.
 
-* One channel alone whose record length changes at every record reaches only 46.8% and 69.4% of the egress rate in the two patterns of bench `test=egress_mixed` (review row DR-29). Every bench run must pass for the sign-off command's coverage and mutant checks, so that run prints these two cases as misses, and `make checks-egress-mixed` runs it with the 95% bar on every case and fails; the miss is listed in `signoff/pending`. The read requester reads each next header at the channel's last length and waits out a header's round trip on every wrong guess. Records of one length reach 100%, and records of varying lengths from every channel 99.2% and more.
-* Two faults found while the interface was checked against the RTL are not fixed (review rows DR-27 and DR-28): a `MAX_TXN` write that raises the limit at the edge where a beat past the old limit is judged lets that beat be written without ring room, which can overwrite a published queue word not yet read (found by reading the RTL, not simulated), and a register access can be acknowledged during a `core_rst_n` pulse although the reset cleared its write (80 of 280 trials of a probe that moved the pulse across a write, 5 of which took effect twice). The interface states the second behaviour as it is.
+* The implementation of the mended RTL is not finished (`runs/read_turns.rst`). An earlier implementation of the first three mends (commit 4e21ff5) reached detailed routing with 4 violations left and was not carried on, since the fourth mend changed the RTL again.
+* A turn sends every record that its channel had published when another channel began to wait, up to one ring (1,024 words), so a channel can wait that long for its first record while another channel's backlog leaves. The stall that a full response ring raises is tested only in the sustained workload, where every channel publishes while egress runs; one channel publishing faster than egress is not tested.
+* Bench case D (a run of 8- or 10-word records after 4-word ones from every channel) passes on the read requester before the mend as well, so it does not show that fault by itself; cases A and B do.
+* The chip-level bench's register master drops `reg_req` at the first falling `cfg_clk` edge after `reg_ack`; a master that holds `reg_req` longer across a core reset is tested only in the register unit test `core_held`.
+* The register port's `reg_ack` and `reg_rdata` fall asynchronously when `core_rst_n` or `cfg_rst_n` falls (interface, "Where requests meet"). A master that samples `reg_ack` on `cfg_clk` sees that fall as it sees any reset assertion.
 
-The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change. Five changes have been made since, each listed in that section: the register bridge no longer repeats an access when `cfg_rst_n` falls during it (DR-22), and the four mends of DR-23 to DR-26.
+The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A later RTL change needs a reason from a report, a review finding or a failing test, and CI measures bench coverage on every change. Nine changes have been made since, each listed in that section: the register bridge no longer repeats an access when `cfg_rst_n` falls during it (DR-22), the four mends of DR-23 to DR-26, and the four mends of DR-27 to DR-30.
 
 ## Release
 
@@ -77,7 +79,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: model self-tests, generated cases, the register block and host unit tests, `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`, the four-state reset check and the reset reach check with their faults, the flow through global placement with the floorplan targets, and `signoff run --early` |
 | `make function` | the bench through `signoff` |
-| `make test-regs` | the register block unit test: a `cfg_rst_n` in every cycle of a write, which must take effect at most once (`tests/unit/regs`) |
+| `make test-regs` | the register block unit test: a `cfg_rst_n` in every cycle of a write, which must take effect at most once, `core_rst_n` pulses across a write and a read, during which `reg_ack` must not rise, and `core_rst_n` pulses while the master still holds `reg_req` after its acknowledge, which must not repeat the access (`tests/unit/regs`) |
 | `make test-host` | the host unit test: ports, credits, rates, resets and a host reset landing inside a capture window (`tests/unit/host`) |
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
 | `make place` | the same with scan chains, then buffering and setup repair |
