@@ -163,3 +163,43 @@ Implementation of commit dc69716
 
 The flow ran from an empty build folder on the RTL of commit dc69716.
 Its synthesis has 124,720 cells and 24,426 flip-flops, 41 of them with an asynchronous clear: one flip-flop and one cell more than at commit 8168549, from the port's new flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup at SS
+     - Hold
+     - Other figures
+   * - synthesis, floorplan, pins, grid and scan
+     - 5 min
+     - 
+     - 
+     - 124,720 cells
+   * - global placement, repair and detailed placement
+     - 14 and 5 min
+     - -1.8 ps (estimated wires, ideal clocks)
+     - +11.1 ps
+     - 34,656 um2 (58%), SLVT 1,448 of 143,277 cells (1.0%)
+   * - clock trees with hold repair
+     - 29 min
+     - +1.2 ps (estimated wires)
+     - -1.3 ps (+10.0 ps before legalization)
+     - 11,413 hold buffers, 36,064 um2 (60%)
+   * - global routing with repair
+     - 121 min
+     - -34.5 ps (estimated wires)
+     - +6.7 ps
+     - no overflow, 1,847,012 um
+   * - detailed routing, 40 passes
+     - 82 min
+     - not measured
+     - not measured
+     - 6 violations left (two shorts and a spacing on M4, a spacing on M3, two cut spacings on V3); passes 0 to 2: 58,362, 9,396 and 1,162 in 19.4, 23.5 and 10.7 min; 1,487,367 um; peak 47.8 GB
+
+The global-routing stage took 53 min longer than in the run of commit 4e21ff5.
+Its first hold repair took 72 min over 1,041 endpoints and stopped at -21.2 ps with ``RSZ-0064``, on scan-in pins of the register file's flip-flops (``u_regs.u_file.g_channel[0].underrun_count[3]``, ``decode_page[3]``).
+On the clock-tree database with placement parasitics, those links meet hold by +15 ps at FF, with their capture clock 40 ps after the launch clock, so the global routes' clock wires moved that margin.
+The second full route and its repair cleared them (+6.7 ps).
+The worst setup path after global routing runs from a slot queue of channel 2 through the crossbar's grant to ``u_xbar.command_valid[14]``, with five repeaters across the die and its capture clock 74 ps before its launch clock; the ECO stage repairs setup on extracted wires.

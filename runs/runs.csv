@@ -91,3 +91,8 @@ read_turns,placement,-0.00097,-0.00302,0.01121,,,34646,"constraints of commit 4e
 read_turns,clock tree,0.00758,0,0.00602,,,36037,"34 min; 11,028 hold buffers"
 read_turns,global route,-0.01358,-0.04718,0.01000,0,,,"68 min, 1,834,636 um; 452 hold buffers in the stage's repair"
 read_turns,detailed route,,,,,4,,"93 min, 40 passes, 4 violations left; not carried on, since the register port mend of commit dc69716 follows"
+read_turns,synthesis,,,,,,17434,"commit dc69716 (mends of DR-27 to DR-30): 124720 cells, 24426 flops, 41 of them with an asynchronous clear"
+read_turns,placement,-0.00184,-0.00422,0.01112,,,34656,"commit dc69716: global placement 14 min, repair and detailed placement 5 min; SLVT 1448 of 143277 cells (1.0%)"
+read_turns,clock tree,0.00122,0,-0.00133,,,36064,"commit dc69716: 29 min; 11,413 hold buffers (+10.0 ps after the repair, -1.3 ps after legalization)"
+read_turns,global route,-0.03451,-0.16791,0.00668,0,,,"commit dc69716: 121 min, 1,847,012 um; first hold repair 72 min over 1,041 endpoints (6 buffers, stopped at -21.2 ps on scan-in pins of the register file, RSZ-0064), cleared by the second full route; worst setup a crossbar grant path from queue 2 to bank 14's command_valid"
+read_turns,detailed route,,,,,6,,"commit dc69716: 82 min, 40 passes, 6 violations left (2 shorts and a spacing on M4, a spacing on M3, 2 cut spacings on V3); 1,487,367 um; peak 47.8 GB"
