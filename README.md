@@ -8,7 +8,7 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 
 ![Routed layout of xtr at N = 4: M1 to M3 blue, M4 and M5 green, M6 and M7 orange, the supply grid grey, SRAMs as dark blocks, the clock trunk red](runs/xtr_route.png)
 
-The picture is the routed layout of the database signed off at commit 2270ac2, the RTL before the mends of review rows DR-27 to DR-29, drawn by `flow/layout_picture.py` (`make route-picture`).
+The picture is the routed layout of the database signed off at commit 2270ac2, the RTL before the mends of review rows DR-27 to DR-30, drawn by `flow/layout_picture.py` (`make route-picture`).
 
 **The block is not signed off at the present RTL.**
 Commits 8cf89a6 to dc69716 mend four faults of the RTL that was signed off at commit 2270ac2 (review rows DR-27 to DR-30): the host read requester serves channels in turns that read a response ring as one stream, a core reset clears the register port's acknowledge at once and the port does not repeat an access whose acknowledge the master has seen, and the host ingress carries each beat's oversize flag with its ready (`runs/read_turns.rst`).
