@@ -198,6 +198,11 @@ Its synthesis has 124,720 cells and 24,426 flip-flops, 41 of them with an asynch
      - not measured
      - 6 violations left (two shorts and a spacing on M4, a spacing on M3, two cut spacings on V3); passes 0 to 2: 58,362, 9,396 and 1,162 in 19.4, 23.5 and 10.7 min; 1,487,367 um; peak 47.8 GB
 
+The ECO stage (``make eco``) started on the routed database: on extracted wires it read -82.4 ps setup and -7.6 ps hold before any change, repaired slew on three clock pins of channel 1's load unit (60.4 to 60.9 ps at SS), legalized 164 new or resized cells and routed 334 nets again, the 6 nets with routing violations among them.
+Its router passes left 1,117, 561, 30 and 15 violations (19.3, 20.3, 2.1 and 0.7 min), and 2 from pass 4 to pass 39: two shorts on M4 against the left edges of the SRAMs of banks 11 and 12 (``net48670`` at x = 102.42 um, ``net55733`` at x = 118.74 um), each 3 to 7 nm wide.
+The stage ended after 64 min with setup at -2.4 ps and hold at -6.9 ps on its own extraction, so neither timing nor routing is clean.
+The final, GDS and views stages and the whole sign-off run were not run on it.
+
 The global-routing stage took 53 min longer than in the run of commit 4e21ff5.
 Its first hold repair took 72 min over 1,041 endpoints and stopped at -21.2 ps with ``RSZ-0064``, on scan-in pins of the register file's flip-flops (``u_regs.u_file.g_channel[0].underrun_count[3]``, ``decode_page[3]``).
 On the clock-tree database with placement parasitics, those links meet hold by +15 ps at FF, with their capture clock 40 ps after the launch clock, so the global routes' clock wires moved that margin.

@@ -96,3 +96,4 @@ read_turns,placement,-0.00184,-0.00422,0.01112,,,34656,"commit dc69716: global p
 read_turns,clock tree,0.00122,0,-0.00133,,,36064,"commit dc69716: 29 min; 11,413 hold buffers (+10.0 ps after the repair, -1.3 ps after legalization)"
 read_turns,global route,-0.03451,-0.16791,0.00668,0,,,"commit dc69716: 121 min, 1,847,012 um; first hold repair 72 min over 1,041 endpoints (6 buffers, stopped at -21.2 ps on scan-in pins of the register file, RSZ-0064), cleared by the second full route; worst setup a crossbar grant path from queue 2 to bank 14's command_valid"
 read_turns,detailed route,,,,,6,,"commit dc69716: 82 min, 40 passes, 6 violations left (2 shorts and a spacing on M4, a spacing on M3, 2 cut spacings on V3); 1,487,367 um; peak 47.8 GB"
+read_turns,ECO,-0.0024,,-0.0069,,2,,"commit dc69716: 64 min; -82.4 ps setup and -7.6 ps hold before; 334 nets routed again; 2 shorts on M4 at the SRAM edges of banks 11 and 12 left after 40 passes"

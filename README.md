@@ -12,7 +12,7 @@ The picture is the routed layout of the database signed off at commit 2270ac2, t
 
 **The block is not signed off at the present RTL.**
 Commits 8cf89a6 to dc69716 mend four faults of the RTL that was signed off at commit 2270ac2 (review rows DR-27 to DR-30): the host read requester serves channels in turns that read a response ring as one stream, a core reset clears the register port's acknowledge at once and the port does not repeat an access whose acknowledge the master has seen, and the host ingress carries each beat's oversize flag with its ready (`runs/read_turns.rst`).
-Their implementation from an empty build folder at commit dc69716 has been run through detailed routing, which left 6 routing violations after 40 passes, and its ECO stage is not finished; the ECO, final, GDS, views and the whole sign-off run are still to come (`runs/read_turns.rst`).
+Their implementation from an empty build folder at commit dc69716 has been run through the ECO stage, which ended at -2.4 ps setup and -6.9 ps hold on its own extraction with 2 routing shorts left; the final, GDS and views stages and the whole sign-off run have not been run on it (`runs/read_turns.rst`).
 The last SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record) was on the final database of the RTL before these mends, at commit 2270ac2 (`runs/design_faults.rst`). The committed views in `views/`, `doc/integration.rst` and the layout rows of the table below come from that database.
 Release 1.0 has not been made (see Release below).
 
@@ -56,7 +56,7 @@ Open, with the main figures:
 * The supply straps now stand on the M5 track grid (`flow/pdn.tcl`, pitch 5.376 um). The wire fix (`flow/wire_fix.py`), which moved a signal via stack off a strap's edge in the database of commit 390ed9f and found nothing to move in that of commit 2270ac2, is no longer a stage of the flow. It stays in the tree, and at commit ecee464 and earlier `make wire-fix` runs it between the ECO and final stages.
 * `DRT-1231` (a pin without access point) stops router sessions after the routing stage, in each case seen on the SE pin of a scan flop (three on the build before the mends, four in the run of `runs/flow_time.rst`, and `g_chan[0].u_chan.u_decode.e_b[57]` and `g_chan[0].u_chan.u_regfile.data[3][34]` in the signed-off build). A second router call in the same session broke other nets' wires and crashed, so the ECO stage (`flow/eco.sh`) starts each new attempt in a session of its own from the database saved before routing, with the named nets routed again (about 13 min an attempt). A site of padding around new cells did not prevent it. The cause in the router is not traced.
 
-* The implementation of the mended RTL is not finished (`runs/read_turns.rst`). At commit dc69716 it has reached detailed routing, which left 6 violations after 40 passes (two shorts against the edge of bank 11's SRAM on M4, two metal spacings and two cut spacings), and global routing ended at -34.5 ps setup; the ECO stage, which repairs timing on extracted wires and routes again, had not finished when the session ended. An earlier implementation of the first three mends (commit 4e21ff5) reached detailed routing with 4 violations left and was not carried on, since the fourth mend changed the RTL again.
+* The implementation of the mended RTL is not finished (`runs/read_turns.rst`). At commit dc69716 it has reached detailed routing, which left 6 violations after 40 passes (two shorts against the edge of bank 11's SRAM on M4, two metal spacings and two cut spacings), and global routing ended at -34.5 ps setup; the ECO stage took setup from -82.4 ps to -2.4 ps and hold from -7.6 ps to -6.9 ps on extracted wires, and left two shorts on M4 against the left edges of the SRAMs of banks 11 and 12 after 40 router passes. Hold, setup and those shorts are still to close, by a further scripted ECO round on `eco.odb`, before the final stage and sign-off. An earlier implementation of the first three mends (commit 4e21ff5) reached detailed routing with 4 violations left and was not carried on, since the fourth mend changed the RTL again.
 * A turn sends every record that its channel had published when another channel began to wait, up to one ring (1,024 words), so a channel can wait that long for its first record while another channel's backlog leaves. The stall that a full response ring raises is tested only in the sustained workload, where every channel publishes while egress runs; one channel publishing faster than egress is not tested.
 * Bench case D (a run of 8- or 10-word records after 4-word ones from every channel) passes on the read requester before the mend as well, so it does not show that fault by itself; cases A and B do.
 * The chip-level bench's register master drops `reg_req` at the first falling `cfg_clk` edge after `reg_ack`; a master that holds `reg_req` longer across a core reset is tested only in the register unit test `core_held`.
