@@ -1,25 +1,71 @@
 #!/bin/bash
-# Timing ECO stage: runs flow/eco.tcl, and when the router stops on pins without an access point
-# (FLW-0063), runs it again from the database that the first attempt saved before routing, with the
-# nets on those pins routed again too. At most four attempts; any other failure ends the stage.
+# Timing ECO stage: runs flow/eco.tcl in rounds, each on the result of the one before, while a round
+# that routed leaves a setup or hold miss on its own extraction or a routing violation; at most three
+# rounds. The first round starts from the routed database and the routing stage's markers, a later
+# one from the last round's database (eco_round<N>.odb) and markers (eco_round<N>_drc.rpt).
+# Within a round, when the router stops on pins without an access point (FLW-0063), eco.tcl runs
+# again from the database that the attempt saved before routing, with the nets on those pins routed
+# again too. At most four attempts a round; any other failure ends the stage.
 # Environment: XTR_BUILD (the build folder) and OPENROAD (the command), with the stage's settings.
 set -u
 build=$XTR_BUILD
 log=$build/eco.log
-rm -f "$build/eco_noaccess.txt" "$build/eco_placed.odb" "$build/eco.odb"
+rm -f "$build"/eco_round*.odb "$build"/eco_round*_drc.rpt "$build/eco.odb"
 : > "$log"
-for attempt in 1 2 3 4; do
-  resume=
-  if [ "$attempt" -gt 1 ]; then
-    resume=1
-  fi
-  echo "flow/eco.sh: attempt $attempt" >> "$log"
-  if XTR_ECO_RESUME=$resume $OPENROAD -exit -no_init flow/eco.tcl >> "$log" 2>&1; then
+
+# One round: eco.tcl on the database $1 with the markers $2, both in the build folder
+round() {
+  local attempt resume
+  rm -f "$build/eco_noaccess.txt" "$build/eco_placed.odb" "$build/eco.odb" "$build/eco_drc.rpt"
+  for attempt in 1 2 3 4; do
+    resume=
+    if [ "$attempt" -gt 1 ]; then
+      resume=1
+    fi
+    echo "flow/eco.sh: attempt $attempt" >> "$log"
+    if XTR_ECO_INPUT=$1 XTR_ECO_MARKERS=$2 XTR_ECO_RESUME=$resume $OPENROAD -exit -no_init flow/eco.tcl >> "$log" 2>&1; then
+      return 0
+    fi
+    if ! tail -n 40 "$log" | grep -q 'ERROR FLW-0063' || [ ! -f "$build/eco_placed.odb" ]; then
+      return 1
+    fi
+  done
+  echo "flow/eco.sh: pins without an access point after $attempt attempts" >> "$log"
+  return 1
+}
+
+input=route.odb
+markers=route_drc.rpt
+for number in 1 2 3; do
+  echo "flow/eco.sh: round $number on $input and $markers" >> "$log"
+  start=$(wc -l < "$log")
+  round "$input" "$markers" || exit 1
+  # A round that routed ends with FLW-0043 and the slack of its extraction; one that passed the
+  # database on without routing (FLW-0041, FLW-0044, FLW-0078) has nothing for another round to do.
+  result=$(tail -n "+$((start + 1))" "$log" | grep 'FLW-0043' | tail -n 1)
+  if [ -z "$result" ]; then
     exit 0
   fi
-  if ! tail -n 40 "$log" | grep -q 'ERROR FLW-0063' || [ ! -f "$build/eco_placed.odb" ]; then
+  read -r setup hold < <(echo "$result" | sed -E 's/.*setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps.*/\1 \2/')
+  if ! [[ "$setup" =~ ^-?[0-9.]+$ && "$hold" =~ ^-?[0-9.]+$ ]]; then
+    echo "flow/eco.sh: slack not read from: $result" >> "$log"
     exit 1
   fi
+  if [ ! -f "$build/eco_drc.rpt" ]; then
+    echo "flow/eco.sh: round $number wrote no eco_drc.rpt" >> "$log"
+    exit 1
+  fi
+  violations=$(grep -c 'violation type:' "$build/eco_drc.rpt")
+  echo "flow/eco.sh: round $number: setup $setup ps, hold $hold ps, $violations routing violations" >> "$log"
+  if [ "$violations" -eq 0 ] && awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }'; then
+    exit 0
+  fi
+  if [ "$number" -lt 3 ]; then
+    mv "$build/eco.odb" "$build/eco_round$number.odb"
+    mv "$build/eco_drc.rpt" "$build/eco_round${number}_drc.rpt"
+    input=eco_round$number.odb
+    markers=eco_round${number}_drc.rpt
+  fi
 done
-echo "flow/eco.sh: pins without an access point after $attempt attempts" >> "$log"
-exit 1
+echo "flow/eco.sh: misses left after three rounds; eco.odb is the last round's result" >> "$log"
+exit 0

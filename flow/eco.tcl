@@ -7,7 +7,12 @@ set corners {slow fast}
 # this script again with XTR_ECO_RESUME set: it starts from the database that the first attempt saved
 # before routing, and takes the wires off the nets that the earlier attempts named.
 set resume [expr {[info exists ::env(XTR_ECO_RESUME)] && $::env(XTR_ECO_RESUME) ne ""}]
-read_db $::env(XTR_BUILD)/[expr {$resume ? "eco_placed.odb" : "route.odb"}]
+# The round's input database and the routing markers left on it, named in the build folder by
+# flow/eco.sh: the routed database and the routing stage's markers in the first round, the previous
+# round's result and markers in a later one
+set input [expr {[info exists ::env(XTR_ECO_INPUT)] ? $::env(XTR_ECO_INPUT) : "route.odb"}]
+set markers [expr {[info exists ::env(XTR_ECO_MARKERS)] ? $::env(XTR_ECO_MARKERS) : "route_drc.rpt"}]
+read_db $::env(XTR_BUILD)/[expr {$resume ? "eco_placed.odb" : $input}]
 source flow/common.tcl
 set block [ord::get_db_block]
 
@@ -51,7 +56,7 @@ if {!$resume} {
     extract $build/eco_renamed.odb eco_before
     file delete $build/eco_renamed.odb
   } else {
-    extract $build/route.odb eco_before
+    extract $build/$input eco_before
   }
 }
 
@@ -88,12 +93,12 @@ if {!$resume} {
     return $pins
   }
 
-  # The markers that the routing stage left, and the signal nets that they name
+  # The markers that the routing stage or the previous round left, and the signal nets that they name
   set violations unknown
   set marker_nets [dict create]
-  if {[file exists $build/route_drc.rpt]} {
+  if {[file exists $build/$markers]} {
     set violations 0
-    set file [open $build/route_drc.rpt]
+    set file [open $build/$markers]
     while {[gets $file line] >= 0} {
       if {[string match "*violation type:*" $line]} {
         incr violations
@@ -155,11 +160,11 @@ if {!$resume} {
   # only. On a route with many violations left, the router would take up every violation again, which
   # is the routing stage's work.
   if {$violations eq "unknown" || [dict size $marker_nets] > 200} {
-    utl::warn FLW 44 "$violations routing violations left by the routing stage; no ECO until the route is nearly clean"
+    utl::warn FLW 44 "$violations routing violations left on $input; no ECO until the route is nearly clean"
     write_db $build/eco.odb
     exit
   }
-  utl::info FLW 58 "$violations routing violations left by the routing stage on [dict size $marker_nets] signal nets, which are routed again"
+  utl::info FLW 58 "$violations routing violations left on $input on [dict size $marker_nets] signal nets, which are routed again"
   set before [net_pins $block]
 
   # The nets that repair_design leaves over their slew limit. Their routed wires are far longer than

@@ -37,12 +37,16 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 50 -skip_last_gasp -max_utilization 80
-repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 global_connect
 check_placement -verbose
+
+# Hold is repaired only after the full route below. The full route moves the clock wires enough that
+# a hold repair ahead of it does not hold (see below), and on the clock-tree database of commit
+# dc69716 the hold repair ahead of it took 72 of the stage's 121 min for 6 buffers, stopping at
+# -21.2 ps with RSZ-0064 on links that the repair after the full route then met.
 
 # Route every net again from the repaired placement
 if {[catch {global_route -congestion_iterations 30 -verbose -congestion_report_file $build/congestion.rpt} message]} {
