@@ -7,11 +7,28 @@
 # again from the database that the attempt saved before routing, with the nets on those pins routed
 # again too. At most four attempts a round; any other failure ends the stage.
 # Environment: XTR_BUILD (the build folder) and OPENROAD (the command), with the stage's settings.
+# A round that is followed by another leaves eco_round<N>.done, a copy of the stage's key
+# (eco.key, the hash of the stage's inputs); a stage started again with the same key, after a stop,
+# goes on from the last round so finished, and with another key it starts from the first.
 set -u
 build=$XTR_BUILD
 log=$build/eco.log
-rm -f "$build"/eco_round*.odb "$build"/eco_round*_drc.rpt "$build/eco.odb"
-: > "$log"
+key=$build/eco.key
+first=1
+for number in 2 1; do
+  if [ -f "$key" ] && [ -f "$build/eco_round$number.odb" ] && [ -f "$build/eco_round${number}_drc.rpt" ] \
+      && cmp -s "$key" "$build/eco_round$number.done"; then
+    first=$((number + 1))
+    break
+  fi
+done
+rm -f "$build/eco.odb"
+if [ "$first" -eq 1 ]; then
+  rm -f "$build"/eco_round*.odb "$build"/eco_round*_drc.rpt "$build"/eco_round*.done
+  : > "$log"
+else
+  echo "flow/eco.sh: going on after round $((first - 1)) of this key" >> "$log"
+fi
 
 # One round: eco.tcl on the database $1 with the markers $2, both in the build folder
 round() {
@@ -36,7 +53,11 @@ round() {
 
 input=route.odb
 markers=route_drc.rpt
-for number in 1 2 3; do
+if [ "$first" -gt 1 ]; then
+  input=eco_round$((first - 1)).odb
+  markers=eco_round$((first - 1))_drc.rpt
+fi
+for number in $(seq "$first" 3); do
   echo "flow/eco.sh: round $number on $input and $markers" >> "$log"
   start=$(wc -l < "$log")
   round "$input" "$markers" || exit 1
@@ -63,6 +84,7 @@ for number in 1 2 3; do
   if [ "$number" -lt 3 ]; then
     mv "$build/eco.odb" "$build/eco_round$number.odb"
     mv "$build/eco_drc.rpt" "$build/eco_round${number}_drc.rpt"
+    cp "$key" "$build/eco_round$number.done"
     input=eco_round$number.odb
     markers=eco_round${number}_drc.rpt
   fi
