@@ -208,3 +208,50 @@ Its first hold repair took 72 min over 1,041 endpoints and stopped at -21.2 ps w
 On the clock-tree database with placement parasitics, those links meet hold by +15 ps at FF, with their capture clock 40 ps after the launch clock, so the global routes' clock wires moved that margin.
 The second full route and its repair cleared them (+6.7 ps).
 The worst setup path after global routing runs from a slot queue of channel 2 through the crossbar's grant to ``u_xbar.command_valid[14]``, with five repeaters across the die and its capture clock 74 ps before its launch clock; the ECO stage repairs setup on extracted wires.
+
+Second implementation of commit dc69716
+---------------------------------------
+
+The machine that held the build of the run above was replaced, and its build folder was lost with it.
+The flow ran again from an empty build folder at 06:31, on the RTL of commit dc69716 with the flow of commits be31036 and 39e44d6: the global-routing stage repairs hold only after its second full route, and the ECO stage runs up to three rounds, each on the last round's database and markers, while a round that routed leaves a setup or hold miss or a routing violation.
+The synthesized netlist has the same 124,720 cells; placement differs from the run above from global placement on (the same script gave +3.3 ps where the run above had -1.8 ps), so its later figures are not those of the run above with one change.
+Stage times are read from the build folder's key files and databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup at SS
+     - Hold
+     - Other figures
+   * - synthesis, floorplan, pins, grid and scan
+     - 9 min
+     - 
+     - 
+     - 124,720 cells
+   * - global placement, repair and detailed placement
+     - 20 and 7 min
+     - +3.3 ps (estimated wires, ideal clocks)
+     - +11.1 ps
+     - 34,653 um2 (58%), SLVT 1,509 of 143,219 cells (1.1%)
+   * - clock trees with hold repair
+     - 41 min
+     - -5.4 ps (estimated wires)
+     - +6.7 ps
+     - 6,282 hold buffers over 4,800 endpoints, 36,030 um2 (60%)
+   * - global routing with repair
+     - 72 min
+     - -12.3 ps (estimated wires; -41.2 ps total)
+     - +1.7 ps
+     - no overflow, 1,825,265 um; one hold repair, after the second full route: 975 endpoints, 13 buffers, stopping with ``RSZ-0064`` above zero
+   * - detailed routing, 40 passes at most
+     - 125 min
+     - not measured
+     - not measured
+     - no violation after 11 passes (57,271, 9,250 and 1,234 after passes 0 to 2, about 35 and 40 min for the first two); 1,473,112 um; at most 45.3 GB in the router's reports
+
+The ECO stage started at 11:05 on the clean route.
+On its extraction the routed database read -58.6 ps setup and -13.9 ps hold; the threshold-voltage swap took that to +6.2 ps and -10.2 ps with no slew miss and no clock pin over 60 ps, so the first round repaired hold (10 endpoints), legalized 42 new or resized cells and took the wires off 71 nets.
+Its router session held 47.5 GB on glibc's allocator, with up to 19 GB in swap, and its first pass took 37.4 min and left 592 violations.
+The run was stopped in the second pass, so the ECO, final, GDS and views stages and the whole sign-off run have not finished on this implementation; ``make eco`` starts the stage again from the routed database.

@@ -97,3 +97,9 @@ read_turns,clock tree,0.00122,0,-0.00133,,,36064,"commit dc69716: 29 min; 11,413
 read_turns,global route,-0.03451,-0.16791,0.00668,0,,,"commit dc69716: 121 min, 1,847,012 um; first hold repair 72 min over 1,041 endpoints (6 buffers, stopped at -21.2 ps on scan-in pins of the register file, RSZ-0064), cleared by the second full route; worst setup a crossbar grant path from queue 2 to bank 14's command_valid"
 read_turns,detailed route,,,,,6,,"commit dc69716: 82 min, 40 passes, 6 violations left (2 shorts and a spacing on M4, a spacing on M3, 2 cut spacings on V3); 1,487,367 um; peak 47.8 GB"
 read_turns,ECO,-0.0024,,-0.0069,,2,,"commit dc69716: 64 min; -82.4 ps setup and -7.6 ps hold before; 334 nets routed again; 2 shorts on M4 at the SRAM edges of banks 11 and 12 left after 40 passes"
+read_turns_2,synthesis,,,,,,17434,"second implementation of commit dc69716 (flow of commits be31036 and 39e44d6), empty build folder: 124720 cells, 24426 flops"
+read_turns_2,placement,0.00327,0,0.01111,,,34653,"global placement 20 min, repair and detailed placement 7 min; SLVT 1509 of 143219 cells (1.1%)"
+read_turns_2,clock tree,-0.00538,-0.01022,0.00671,,,36030,"41 min; 6,282 hold buffers over 4,800 endpoints"
+read_turns_2,global route,-0.01226,-0.04118,0.00168,0,,,"72 min, 1,825,265 um; one hold repair, after the second full route (975 endpoints, 13 buffers, RSZ-0064 above zero)"
+read_turns_2,detailed route,,,,,0,,"125 min, 0 violations after 11 passes (57,271, 9,250 and 1,234 after passes 0 to 2); 1,473,112 um; 45.3 GB at most in the router's reports"
+read_turns_2,ECO,0.0062,,-0.0102,,,,"first round not finished: -58.6 ps setup and -13.9 ps hold before, +6.2 ps and -10.2 ps after the threshold-voltage swap; 71 nets to route again, first router pass 37.4 min with 592 violations (47.5 GB resident, up to 19 GB in swap); stopped in the second pass"
