@@ -3,10 +3,13 @@
 # that routed leaves a setup or hold miss on its own extraction or a routing violation; at most three
 # rounds. The first round starts from the routed database and the routing stage's markers, a later
 # one from the last round's database (eco_round<N>.odb) and markers (eco_round<N>_drc.rpt).
-# Within a round, when the router stops on pins without an access point (FLW-0063), eco.tcl runs
-# again from the database that the attempt saved before routing, with the nets on those pins routed
-# again too. At most four attempts a round; any other failure ends the stage.
-# Environment: XTR_BUILD (the build folder) and OPENROAD (the command), with the stage's settings.
+# A round repairs and legalizes in flow/eco.tcl, which saves eco_placed.odb, routes the changed nets
+# in flow/eco_route.tcl on the allocator named by ROUTE_MALLOC, and reports the result's timing in
+# flow/eco_report.tcl. When the router stops on pins without an access point (FLW-0063),
+# eco_route.tcl runs again from eco_placed.odb, with the nets on those pins routed again too: at most
+# four routing attempts a round. Any other failure ends the stage.
+# Environment: XTR_BUILD (the build folder), OPENROAD (the command) and ROUTE_MALLOC (the router's
+# allocator, preloaded), with the stage's settings.
 # A round that is followed by another leaves eco_round<N>.done, a copy of the stage's key
 # (eco.key, the hash of the stage's inputs); a stage started again with the same key, after a stop,
 # goes on from the last round so finished, and with another key it starts from the first.
@@ -30,20 +33,29 @@ else
   echo "flow/eco.sh: going on after round $((first - 1)) of this key" >> "$log"
 fi
 
-# One round: eco.tcl on the database $1 with the markers $2, both in the build folder
+# One round: eco.tcl on the database $1 with the markers $2, both in the build folder, then
+# eco_route.tcl and eco_report.tcl on its result
 round() {
-  local attempt resume
+  local attempt
   rm -f "$build/eco_noaccess.txt" "$build/eco_placed.odb" "$build/eco.odb" "$build/eco_drc.rpt"
+  echo "flow/eco.sh: repair" >> "$log"
+  XTR_ECO_INPUT=$1 XTR_ECO_MARKERS=$2 $OPENROAD -exit -no_init flow/eco.tcl >> "$log" 2>&1 || return 1
+  # A database passed on without routing (FLW-0041, FLW-0044, FLW-0078) ends the round
+  if [ -f "$build/eco.odb" ]; then
+    return 0
+  fi
+  if [ ! -f "$build/eco_placed.odb" ]; then
+    echo "flow/eco.sh: the repair wrote neither eco.odb nor eco_placed.odb" >> "$log"
+    return 1
+  fi
   for attempt in 1 2 3 4; do
-    resume=
-    if [ "$attempt" -gt 1 ]; then
-      resume=1
-    fi
-    echo "flow/eco.sh: attempt $attempt" >> "$log"
-    if XTR_ECO_INPUT=$1 XTR_ECO_MARKERS=$2 XTR_ECO_RESUME=$resume $OPENROAD -exit -no_init flow/eco.tcl >> "$log" 2>&1; then
+    echo "flow/eco.sh: routing attempt $attempt" >> "$log"
+    if LD_PRELOAD=$ROUTE_MALLOC $OPENROAD -exit -no_init flow/eco_route.tcl >> "$log" 2>&1; then
+      echo "flow/eco.sh: timing of the result" >> "$log"
+      $OPENROAD -exit -no_init flow/eco_report.tcl >> "$log" 2>&1 || return 1
       return 0
     fi
-    if ! tail -n 40 "$log" | grep -q 'ERROR FLW-0063' || [ ! -f "$build/eco_placed.odb" ]; then
+    if ! tail -n 40 "$log" | grep -q 'ERROR FLW-0063'; then
       return 1
     fi
   done

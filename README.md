@@ -83,7 +83,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 | `make test-host` | the host unit test: ports, credits, rates, resets and a host reset landing inside a capture window (`tests/unit/host`) |
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
 | `make place` | the same with scan chains, then buffering and setup repair |
-| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (`flow/eco.tcl`, in up to three rounds while a round leaves a timing miss or a routing violation, `flow/eco.sh`; a stage stopped between rounds goes on from the last finished round), a threshold-voltage swap that keeps every wire (`flow/vt_swap.tcl`), fill, final views |
+| `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (repair and legalization in `flow/eco.tcl`, routing of the changed nets in a session of its own in `flow/eco_route.tcl`, timing of the result in `flow/eco_report.tcl`, in up to three rounds while a round leaves a timing miss or a routing violation, `flow/eco.sh`; a stage stopped between rounds goes on from the last finished round), a threshold-voltage swap that keeps every wire (`flow/vt_swap.tcl`), fill, final views |
 | `make route-picture` | draws the routed metals of `final.gds` into `build/flow/xtr_route.png` |
 | `make views` | the hand-off views from the final database: abstract LEF, Liberty models, netlists, SPEF, assembly SDC and north pin order (`doc/integration.rst`); `make views-update` copies the committed ones into `views/` |
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run`, the floorplan and scan targets on the final database, and `make checks` |
