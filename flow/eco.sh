@@ -12,7 +12,9 @@
 # allocator, preloaded), with the stage's settings.
 # A round that is followed by another leaves eco_round<N>.done, a copy of the stage's key
 # (eco.key, the hash of the stage's inputs); a stage started again with the same key, after a stop,
-# goes on from the last round so finished, and with another key it starts from the first.
+# goes on from the last round so finished, and with another key it starts from the first. Within a
+# round, the repaired database is tagged likewise (eco_placed.done), so that a round started again
+# with the same key goes straight to its routing.
 set -u
 build=$XTR_BUILD
 log=$build/eco.log
@@ -28,26 +30,45 @@ done
 rm -f "$build/eco.odb"
 if [ "$first" -eq 1 ]; then
   rm -f "$build"/eco_round*.odb "$build"/eco_round*_drc.rpt "$build"/eco_round*.done
-  : > "$log"
+  if [ -f "$build/eco_placed.done" ] && cmp -s <(cat "$key"; echo "round 1") "$build/eco_placed.done"; then
+    echo "flow/eco.sh: started again with the same key" >> "$log"
+  else
+    : > "$log"
+  fi
 else
   echo "flow/eco.sh: going on after round $((first - 1)) of this key" >> "$log"
 fi
 
+# The tag of a repaired database: the stage's key and the round's number
+placed_tag() {
+  cat "$key"
+  echo "round $1"
+}
+
 # One round: eco.tcl on the database $1 with the markers $2, both in the build folder, then
-# eco_route.tcl and eco_report.tcl on its result
+# eco_route.tcl and eco_report.tcl on its result; $3 is the round's number. A round started again
+# with the same key, after a stop, goes on from its repaired database (eco_placed.odb) where the
+# repair had finished, as eco_placed.done tells.
 round() {
   local attempt
-  rm -f "$build/eco_noaccess.txt" "$build/eco_placed.odb" "$build/eco.odb" "$build/eco_drc.rpt"
-  echo "flow/eco.sh: repair" >> "$log"
-  XTR_ECO_INPUT=$1 XTR_ECO_MARKERS=$2 $OPENROAD -exit -no_init flow/eco.tcl >> "$log" 2>&1 || return 1
-  # A database passed on without routing (FLW-0041, FLW-0044, FLW-0078) ends the round
-  if [ -f "$build/eco.odb" ]; then
-    return 0
+  if [ -f "$build/eco_placed.odb" ] && [ -f "$build/eco_placed.done" ] \
+      && cmp -s <(placed_tag "$3") "$build/eco_placed.done"; then
+    echo "flow/eco.sh: going on from the repaired database of round $3" >> "$log"
+  else
+    rm -f "$build/eco_placed.odb" "$build/eco_placed.done" "$build/eco.odb"
+    echo "flow/eco.sh: repair" >> "$log"
+    XTR_ECO_INPUT=$1 XTR_ECO_MARKERS=$2 $OPENROAD -exit -no_init flow/eco.tcl >> "$log" 2>&1 || return 1
+    # A database passed on without routing (FLW-0041, FLW-0044, FLW-0078) ends the round
+    if [ -f "$build/eco.odb" ]; then
+      return 0
+    fi
+    if [ ! -f "$build/eco_placed.odb" ]; then
+      echo "flow/eco.sh: the repair wrote neither eco.odb nor eco_placed.odb" >> "$log"
+      return 1
+    fi
+    placed_tag "$3" > "$build/eco_placed.done"
   fi
-  if [ ! -f "$build/eco_placed.odb" ]; then
-    echo "flow/eco.sh: the repair wrote neither eco.odb nor eco_placed.odb" >> "$log"
-    return 1
-  fi
+  rm -f "$build/eco_noaccess.txt" "$build/eco.odb" "$build/eco_drc.rpt"
   for attempt in 1 2 3 4; do
     echo "flow/eco.sh: routing attempt $attempt" >> "$log"
     if LD_PRELOAD=$ROUTE_MALLOC $OPENROAD -exit -no_init flow/eco_route.tcl >> "$log" 2>&1; then
@@ -72,7 +93,7 @@ fi
 for number in $(seq "$first" 3); do
   echo "flow/eco.sh: round $number on $input and $markers" >> "$log"
   start=$(wc -l < "$log")
-  round "$input" "$markers" || exit 1
+  round "$input" "$markers" "$number" || exit 1
   # A round that routed ends with FLW-0043 and the slack of its extraction; one that passed the
   # database on without routing (FLW-0041, FLW-0044, FLW-0078) has nothing for another round to do.
   result=$(tail -n "+$((start + 1))" "$log" | grep 'FLW-0043' | tail -n 1)

@@ -81,6 +81,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 | `make function` | the bench through `signoff` |
 | `make test-regs` | the register block unit test: a `cfg_rst_n` in every cycle of a write, which must take effect at most once, `core_rst_n` pulses across a write and a read, during which `reg_ack` must not rise, and `core_rst_n` pulses while the master still holds `reg_req` after its acknowledge, which must not repeat the access (`tests/unit/regs`) |
 | `make test-host` | the host unit test: ports, credits, rates, resets and a host reset landing inside a capture window (`tests/unit/host`) |
+| `make test-eco` | the ECO stage's control (`flow/eco.sh`) with a stand-in for openroad (`tests/unit/eco`): rounds, routing attempts after a stop on pins without an access point, the stop after three rounds, and a restart from a finished repair; CI also runs it with `BREAK=1`, a key that differs from the repair's, which must fail |
 | `make flow-ci` | synthesis, floorplan, pins, power grid and global placement into `build/flow/`, with the floorplan check |
 | `make place` | the same with scan chains, then buffering and setup repair |
 | `make gds` | every stage to `build/flow/final.gds`: clock trees, global and detailed routing, a timing ECO on the routed wires (repair and legalization in `flow/eco.tcl`, routing of the changed nets in a session of its own in `flow/eco_route.tcl`, timing of the result in `flow/eco_report.tcl`, in up to three rounds while a round leaves a timing miss or a routing violation, `flow/eco.sh`; a stage stopped between rounds goes on from the last finished round), a threshold-voltage swap that keeps every wire (`flow/vt_swap.tcl`), fill, final views |
