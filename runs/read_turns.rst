@@ -254,4 +254,54 @@ Stage times are read from the build folder's key files and databases.
 The ECO stage started at 11:05 on the clean route.
 On its extraction the routed database read -58.6 ps setup and -13.9 ps hold; the threshold-voltage swap took that to +6.2 ps and -10.2 ps with no slew miss and no clock pin over 60 ps, so the first round repaired hold (10 endpoints), legalized 42 new or resized cells and took the wires off 71 nets.
 Its router session held 47.5 GB on glibc's allocator, with up to 19 GB in swap, and its first pass took 37.4 min and left 592 violations.
-The run was stopped in the second pass, so the ECO, final, GDS and views stages and the whole sign-off run have not finished on this implementation; ``make eco`` starts the stage again from the routed database.
+The run was stopped in the second pass, and the machine that held its build folder was then replaced, so this implementation's databases are lost; the ECO, final, GDS and views stages and the whole sign-off run never finished on it.
+
+Third implementation of commit dc69716
+---------------------------------------
+
+The flow ran again from an empty build folder at 16:09 on a new machine, on the same RTL, with the flow of commit be31036 up to detailed routing and the ECO stage of commits 065fd26 and 0bfd16d: each ECO round routes its changed nets in a session of its own on jemalloc, without constraints or parasitics loaded (``flow/eco_route.tcl``), reports the result's timing in a third session (``flow/eco_report.tcl``), and a round started again after a stop goes on from its repaired database.
+The synthesized netlist has the same 124,720 cells as the run above; from global placement on the figures differ from it, as between the two runs before.
+The project's CI ran on the same machine from 16:21 to about 17:05 (four threads), beside global placement and most of the clock-tree stage.
+Stage times are read from the build folder's databases and from a minute-by-minute record of the stage logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup at SS
+     - Hold
+     - Other figures
+   * - synthesis, floorplan, pins, grid and scan
+     - 10 min
+     - 
+     - 
+     - 124,720 cells
+   * - global placement, repair and detailed placement
+     - 24 and 9 min
+     - +1.4 ps (estimated wires, ideal clocks)
+     - +11.2 ps
+     - 34,667 um2 (58%), SLVT 1,557 of 143,355 cells (1.1%)
+   * - clock trees with hold repair
+     - 55 min
+     - -7.4 ps (estimated wires)
+     - +0.3 ps
+     - 11,027 hold buffers over 4,937 endpoints, 36,055 um2 (60%); core_clk mean register latency 464.1 ps (SS), 265.8 ps (FF)
+   * - global routing with repair
+     - 90 min
+     - -48.4 ps (estimated wires; -110.5 ps total)
+     - +6.2 ps
+     - no overflow, 1,829,409 um; the hold repair after the second full route found 1,048 endpoints and inserted 612 buffers
+   * - detailed routing, 40 passes at most
+     - over 160 min, not finished
+     - not measured
+     - not measured
+     - 57,059, 9,322 and 1,067 violations after passes 0 to 2 (41.3, 58.4 and 25.4 min), 35 after passes 9 and 10; pass 11 was running at 21:58, 40 GB in the router's reports
+
+The worst setup path after global routing runs from ``u_xbar.command_write_slot[37]`` to a write-data input of the bank 13 SRAM (``wd_in[47]``): eleven repeaters across the die, a 188.7 ps stage on one long wire, and a hold buffer of the clock-tree stage driving the SRAM pin at a slew of 143.8 ps.
+The hold repair of the clock-tree stage inserted 11,027 buffers here against 6,282 in the run above, and that of the global-routing stage started from -43.3 ps and inserted 612 buffers at 1,048 endpoints, against 13 buffers at 975 endpoints there.
+
+Pin access and track assignment took 7.9 min and the first two passes 100 min, against about 75 min in the run above; the passes at the markers then fell to 35 violations in ten minutes, and from pass 6 on each pass left 35 to 39.
+The routing stage had not finished when this record was written, and the session's stop ends it, since a route is never resumed (``flow/detail_route.tcl``); the ECO stage of commits 065fd26 and 0bfd16d has not run on a routed database.
+``make eco`` runs detailed routing again from the saved global-routing database, and then the ECO stage.
+

@@ -103,3 +103,8 @@ read_turns_2,clock tree,-0.00538,-0.01022,0.00671,,,36030,"41 min; 6,282 hold bu
 read_turns_2,global route,-0.01226,-0.04118,0.00168,0,,,"72 min, 1,825,265 um; one hold repair, after the second full route (975 endpoints, 13 buffers, RSZ-0064 above zero)"
 read_turns_2,detailed route,,,,,0,,"125 min, 0 violations after 11 passes (57,271, 9,250 and 1,234 after passes 0 to 2); 1,473,112 um; 45.3 GB at most in the router's reports"
 read_turns_2,ECO,0.0062,,-0.0102,,,,"first round not finished: -58.6 ps setup and -13.9 ps hold before, +6.2 ps and -10.2 ps after the threshold-voltage swap; 71 nets to route again, first router pass 37.4 min with 592 violations (47.5 GB resident, up to 19 GB in swap); stopped in the second pass"
+read_turns_3,synthesis,,,,,,17434,"third implementation of commit dc69716 (flow of commit be31036 to detailed routing, ECO stage of commit 0bfd16d), empty build folder on a new machine: 124720 cells, the same netlist as read_turns_2"
+read_turns_3,placement,0.00139,0,0.01122,,,34667,"global placement 24 min, repair and detailed placement 9 min (CI running beside them); SLVT 1557 of 143355 cells (1.1%)"
+read_turns_3,clock tree,-0.00735,-0.00735,0.00025,,,36055,"55 min (CI running beside it until about 17:05); 11,027 hold buffers over 4,937 endpoints"
+read_turns_3,global route,-0.04844,-0.11046,0.00622,0,,,"90 min, 1,829,409 um; hold repair after the second full route from -43.3 ps: 1,048 endpoints, 612 buffers"
+read_turns_3,detailed route,,,,,35,,"not finished: 57,059, 9,322 and 1,067 violations after passes 0 to 2 (41.3, 58.4 and 25.4 min), 35 after passes 9 and 10; pass 11 running at 21:58"

@@ -12,13 +12,13 @@ The picture is the routed layout of the database signed off at commit 2270ac2, t
 
 **The block is not signed off at the present RTL.**
 Commits 8cf89a6 to dc69716 mend four faults of the RTL that was signed off at commit 2270ac2 (review rows DR-27 to DR-30): the host read requester serves channels in turns that read a response ring as one stream, a core reset clears the register port's acknowledge at once and the port does not repeat an access whose acknowledge the master has seen, and the host ingress carries each beat's oversize flag with its ready (`runs/read_turns.rst`).
-A second implementation of the RTL of commit dc69716 from an empty build folder, by the flow of commit be31036, has routed without a violation (0 after 11 detailed-routing passes); on its extraction the routed database read -58.6 ps setup and -13.9 ps hold, the threshold-voltage swap took that to +6.2 ps and -10.2 ps, and the ECO stage's first round, which adds hold buffers and routes 71 nets again, had not finished when the run was stopped. The ECO, final, GDS and views stages and the whole sign-off run have not finished on it (`runs/read_turns.rst`).
+A third implementation of the RTL of commit dc69716, from an empty build folder on a new machine (the second one's build folder was lost with its machine), by the flow of commit be31036 with the ECO stage of commit 0bfd16d, reached detailed routing after global routing at -48.4 ps setup and +6.2 ps hold without overflow; the router was at 35 violations after 11 passes (160 min) when this was written, and a stop ends it, since a route is never resumed. The ECO, final, GDS and views stages and the whole sign-off run have not run on it (`runs/read_turns.rst`).
 The last SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record) was on the final database of the RTL before these mends, at commit 2270ac2 (`runs/design_faults.rst`). The committed views in `views/`, `doc/integration.rst` and the layout rows of the table below come from that database.
 Release 1.0 has not been made (see Release below).
 
 ## Targets and results
 
-Each row names the run that gave its figure. The placement, clock-tree and global-route rows are of the second implementation of the RTL of commit dc69716, with all four mends, by the flow of commit be31036; the rows after them are of the database of commit 2270ac2, before the mends, until that implementation has been signed off.
+Each row names the run that gave its figure. The placement, clock-tree and global-route rows are of the third implementation of the RTL of commit dc69716, with all four mends, by the flow of commit be31036; the rows after them are of the database of commit 2270ac2, before the mends, until an implementation of the mended RTL has been signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,9 +32,9 @@ Each row names the run that gave its figure. The placement, clock-tree and globa
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only mutants` in CI on commit 415b25c (RTL of commit dc69716); survivors in `runs/mutants.rst` |
 | Cells, planned size about 125,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 124,720 | flow synthesis of commit dc69716 |
 | Die | at most 62,300 um2, aspect 1.25 to 1.35 | 62,272.9 um2 (284.04 by 219.24 um), aspect 1.30 | `make floorplan`, frozen outline |
-| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +3.3 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.1 ps | `make place` at commit be31036 (RTL of commit dc69716), `runs/read_turns.rst` |
-| Tree-stage setup and hold, SS and FF | met | **-5.4 ps setup**, +6.7 ps hold (estimated wires) | `make cts` at commit be31036, `runs/read_turns.rst` |
-| Global-route setup and hold, SS and FF | met | **-12.3 ps setup**, +1.7 ps hold, no overflow (estimated wires) | `make global-route` at commit be31036, `runs/read_turns.rst` |
+| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +1.4 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.2 ps | `make place`, third implementation of commit dc69716 (flow of commit be31036), `runs/read_turns.rst` |
+| Tree-stage setup and hold, SS and FF | met | **-7.4 ps setup**, +0.3 ps hold (estimated wires) | `make cts`, third implementation, `runs/read_turns.rst` |
+| Global-route setup and hold, SS and FF | met | **-48.4 ps setup**, +6.2 ps hold, no overflow (estimated wires) | `make global-route`, third implementation, `runs/read_turns.rst` |
 | SLVT share of cells | at most 32% | 1.3% (2,186 of 167,972) | `make checks` beside the whole `signoff run` of commit 2270ac2, `runs/design_faults.rst` |
 | Routed setup and hold at SS, TT and FF, both modes | met | setup +7.4 ps (`func`, SS, a bank 9 write-data request), hold +5.0 ps (both modes, SS) and +6.0 ps at FF | whole `signoff run` of commit 2270ac2, `runs/design_faults.rst` |
 | Routing, DRC and LVS | no violation | none in routing (no open, short or LEF rule broken), 1,546,353 um of wire, none from the DRC deck on the 128 of 638 windows drawn, and no LVS short or open | whole `signoff run` of commit 2270ac2, `runs/design_faults.rst` |
@@ -51,12 +51,12 @@ On the final database of the RTL with the mends of DR-23 to DR-26, the whole `si
 
 Open, with the main figures:
 
-* Flow time. One `make signoff` from an empty build folder takes longer than one six-hour release run. The signed-off build of the mended RTL took 32 min to placement, 38 for the clock trees, 84 for global routing and 79 for detailed routing (commit 5c06a8e), then 111 min for the ECO stage (commit 619cbae, three router attempts), 23 for the wire fix, final and GDS, 22 for the views and 126 for the whole sign-off run (`runs/design_faults.rst`), about 8.6 hours in two sessions. The implementation of commit dc69716 took 24 min to placement, 29 for the clock trees, 121 for global routing (72 of them in one hold repair) and 82 for detailed routing (`runs/read_turns.rst`). The second implementation of that RTL took 36 min to placement, 41 for the clock trees, 72 for global routing (one hold repair, after its second full route) and 125 for detailed routing. The stage profiles in `runs/flow_time.rst` show where the time goes: two full global routes of about 10 min each, the global-routing stage's hold repair, and the router's first passes (the ECO's first two passes took 23.4 and 24.7 min).
+* Flow time. One `make signoff` from an empty build folder takes longer than one six-hour release run. The signed-off build of the mended RTL took 32 min to placement, 38 for the clock trees, 84 for global routing and 79 for detailed routing (commit 5c06a8e), then 111 min for the ECO stage (commit 619cbae, three router attempts), 23 for the wire fix, final and GDS, 22 for the views and 126 for the whole sign-off run (`runs/design_faults.rst`), about 8.6 hours in two sessions. The implementation of commit dc69716 took 24 min to placement, 29 for the clock trees, 121 for global routing (72 of them in one hold repair) and 82 for detailed routing (`runs/read_turns.rst`). The second implementation of that RTL took 36 min to placement, 41 for the clock trees, 72 for global routing (one hold repair, after its second full route) and 125 for detailed routing; the third, on a new machine, 43 min to placement, 55 for the clock trees, 90 for global routing and over 160 min in detailed routing without finishing (35 violations after 11 passes). The stage profiles in `runs/flow_time.rst` show where the time goes: two full global routes of about 10 min each, the global-routing stage's hold repair, and the router's first passes (the ECO's first two passes took 23.4 and 24.7 min).
 * In the database of commit 2270ac2, hold is met by +5.0 ps at SS and +6.0 ps at FF at worst (scan-in paths of the channel BFM registers and a bank write-data input). Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss on those endpoints.
 * The supply straps now stand on the M5 track grid (`flow/pdn.tcl`, pitch 5.376 um). The wire fix (`flow/wire_fix.py`), which moved a signal via stack off a strap's edge in the database of commit 390ed9f and found nothing to move in that of commit 2270ac2, is no longer a stage of the flow. It stays in the tree, and at commit ecee464 and earlier `make wire-fix` runs it between the ECO and final stages.
 * `DRT-1231` (a pin without access point) stops router sessions after the routing stage, in each case seen on the SE pin of a scan flop (three on the build before the mends, four in the run of `runs/flow_time.rst`, and `g_chan[0].u_chan.u_decode.e_b[57]` and `g_chan[0].u_chan.u_regfile.data[3][34]` in the signed-off build). A second router call in the same session broke other nets' wires and crashed, so the ECO stage (`flow/eco.sh`) starts each new attempt in a session of its own from the database saved before routing, with the named nets routed again (about 13 min an attempt). A site of padding around new cells did not prevent it. The cause in the router is not traced.
 
-* The implementation of the mended RTL is not finished (`runs/read_turns.rst`). The second implementation of commit dc69716 (flow of commit be31036) reached a clean detailed route: global routing -12.3 ps setup and +1.7 ps hold without overflow, then no routing violation after 11 passes. Its ECO stage is to run to the end (`make eco`), then the final, GDS and views stages and the whole sign-off run. In the ECO stage's router session the process held 47.5 GB on glibc's allocator on a machine of 48 GB, so it swapped (up to 19 GB) and its first pass took 37.4 min for 71 nets; the stage runs on glibc's allocator because, with jemalloc and both corners defined, `read_sdc` once stopped with a segmentation fault.
+* The implementation of the mended RTL is not finished (`runs/read_turns.rst`). The third implementation of commit dc69716 reached detailed routing, whose session had left 35 violations after 11 passes when this was written; a stop ends that session, so `make eco` starts again with detailed routing from the saved global-routing database; detailed routing, the ECO stage, the final, GDS and views stages and the whole sign-off run are still to run on it. Its global-routing stage left -48.4 ps of setup on estimated wires, on a bank write-data path across the die, against -12.3 ps in the second implementation of the same RTL and flow; in the second implementation the ECO stage's threshold-voltage swap took the routed database from -58.6 ps to +6.2 ps of setup on extracted wires, and in the first the ECO stage took it from -82.4 ps to -2.4 ps, so whether this one closes is not known. The ECO stage now routes in a session of its own on jemalloc (commit 065fd26); it has not yet run on a routed database, and its control is tested only with a stand-in for openroad (`make test-eco`).
 * A turn sends every record that its channel had published when another channel began to wait, up to one ring (1,024 words), so a channel can wait that long for its first record while another channel's backlog leaves. The stall that a full response ring raises is tested only in the sustained workload, where every channel publishes while egress runs; one channel publishing faster than egress is not tested.
 * Bench case D (a run of 8- or 10-word records after 4-word ones from every channel) passes on the read requester before the mend as well, so it does not show that fault by itself; cases A and B do.
 * The chip-level bench's register master drops `reg_req` at the first falling `cfg_clk` edge after `reg_ack`; a master that holds `reg_req` longer across a core reset is tested only in the register unit test `core_held`.
