@@ -296,7 +296,7 @@ Stage times are read from the build folder's databases and from a minute-by-minu
      - over 160 min, not finished
      - not measured
      - not measured
-     - 57,059, 9,322 and 1,067 violations after passes 0 to 2 (41.3, 58.4 and 25.4 min), 35 after passes 9 and 10; pass 11 was running at 21:58, 40 GB in the router's reports
+     - 57,059, 9,322 and 1,067 violations after passes 0 to 2 (41.3, 58.4 and 25.4 min), 35 after passes 9 and 10; pass 11 was running at 21:55, 40 GB in the router's reports
 
 The worst setup path after global routing runs from ``u_xbar.command_write_slot[37]`` to a write-data input of the bank 13 SRAM (``wd_in[47]``): eleven repeaters across the die, a 188.7 ps stage on one long wire, and a hold buffer of the clock-tree stage driving the SRAM pin at a slew of 143.8 ps.
 The hold repair of the clock-tree stage inserted 11,027 buffers here against 6,282 in the run above, and that of the global-routing stage started from -43.3 ps and inserted 612 buffers at 1,048 endpoints, against 13 buffers at 975 endpoints there.
