@@ -293,15 +293,15 @@ Stage times are read from the build folder's databases and from a minute-by-minu
      - +6.2 ps
      - no overflow, 1,829,409 um; the hold repair after the second full route found 1,048 endpoints and inserted 612 buffers
    * - detailed routing, 40 passes at most
-     - over 160 min, not finished
+     - 167 min
      - not measured
      - not measured
-     - 57,059, 9,322 and 1,067 violations after passes 0 to 2 (41.3, 58.4 and 25.4 min), 35 after passes 9 and 10; pass 11 was running at 21:55, 40 GB in the router's reports
+     - 57,059, 9,322 and 1,067 violations after passes 0 to 2 (41.3, 58.4 and 25.4 min), 35 after passes 9 and 10, 1 from pass 14 on; 1 left after 40 passes, a Metal Spacing marker on M3 between net ``_009685_`` and VSS at (29.34, 199.77); 1,923,266 vias; at most 45.1 GB in the router's reports
 
 The worst setup path after global routing runs from ``u_xbar.command_write_slot[37]`` to a write-data input of the bank 13 SRAM (``wd_in[47]``): eleven repeaters across the die, a 188.7 ps stage on one long wire, and a hold buffer of the clock-tree stage driving the SRAM pin at a slew of 143.8 ps.
 The hold repair of the clock-tree stage inserted 11,027 buffers here against 6,282 in the run above, and that of the global-routing stage started from -43.3 ps and inserted 612 buffers at 1,048 endpoints, against 13 buffers at 975 endpoints there.
 
-Pin access and track assignment took 7.9 min and the first two passes 100 min, against about 75 min in the run above; the passes at the markers then fell to 35 violations in ten minutes, and from pass 6 on each pass left 35 to 39.
-The routing stage had not finished when this record was written, and the session's stop ends it, since a route is never resumed (``flow/detail_route.tcl``); the ECO stage of commits 065fd26 and 0bfd16d has not run on a routed database.
-``make eco`` runs detailed routing again from the saved global-routing database, and then the ECO stage.
+Pin access and track assignment took 7.9 min and the first two passes 100 min, against about 75 min in the run above; the passes at the markers then fell to 35 violations in ten minutes, and to 1 from pass 14 on, each pass under a minute.
+The routing stage ended at 22:04 with that one marker and skipped antenna repair, as it does with a violation left (0 net and 0 pin antenna violations in its check).
+The ECO stage of commits 065fd26 and 0bfd16d has not run on it: its first round takes the wires off the marker's net with those of the nets that its repair changes, and routes them again (``make eco``).
 

@@ -107,4 +107,4 @@ read_turns_3,synthesis,,,,,,17434,"third implementation of commit dc69716 (flow 
 read_turns_3,placement,0.00139,0,0.01122,,,34667,"global placement 24 min, repair and detailed placement 9 min (CI running beside them); SLVT 1557 of 143355 cells (1.1%)"
 read_turns_3,clock tree,-0.00735,-0.00735,0.00025,,,36055,"55 min (CI running beside it until about 17:05); 11,027 hold buffers over 4,937 endpoints"
 read_turns_3,global route,-0.04844,-0.11046,0.00622,0,,,"90 min, 1,829,409 um; hold repair after the second full route from -43.3 ps: 1,048 endpoints, 612 buffers"
-read_turns_3,detailed route,,,,,35,,"not finished: 57,059, 9,322 and 1,067 violations after passes 0 to 2 (41.3, 58.4 and 25.4 min), 35 after passes 9 and 10; pass 11 running at 21:55"
+read_turns_3,detailed route,,,,,1,,"167 min: 57,059, 9,322 and 1,067 violations after passes 0 to 2 (41.3, 58.4 and 25.4 min), 35 after passes 9 and 10, 1 after 40 passes (M3 Metal Spacing, net _009685_ and VSS); 1,923,266 vias; 45.1 GB at most"

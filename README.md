@@ -12,7 +12,7 @@ The picture is the routed layout of the database signed off at commit 2270ac2, t
 
 **The block is not signed off at the present RTL.**
 Commits 8cf89a6 to dc69716 mend four faults of the RTL that was signed off at commit 2270ac2 (review rows DR-27 to DR-30): the host read requester serves channels in turns that read a response ring as one stream, a core reset clears the register port's acknowledge at once and the port does not repeat an access whose acknowledge the master has seen, and the host ingress carries each beat's oversize flag with its ready (`runs/read_turns.rst`).
-A third implementation of the RTL of commit dc69716, from an empty build folder on a new machine (the second one's build folder was lost with its machine), by the flow of commit be31036 with the ECO stage of commit 0bfd16d, reached detailed routing after global routing at -48.4 ps setup and +6.2 ps hold without overflow; the router was at 35 violations after 11 passes (160 min) when this was written, and a stop ends it, since a route is never resumed. The ECO, final, GDS and views stages and the whole sign-off run have not run on it (`runs/read_turns.rst`).
+A third implementation of the RTL of commit dc69716, from an empty build folder on a new machine (the second one's build folder was lost with its machine), by the flow of commit be31036 with the ECO stage of commit 0bfd16d, was routed in detailed routing with one violation left after 40 passes (an M3 spacing marker), after global routing at -48.4 ps setup and +6.2 ps hold without overflow. The ECO, final, GDS and views stages and the whole sign-off run have not run on it (`runs/read_turns.rst`).
 The last SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record) was on the final database of the RTL before these mends, at commit 2270ac2 (`runs/design_faults.rst`). The committed views in `views/`, `doc/integration.rst` and the layout rows of the table below come from that database.
 Release 1.0 has not been made (see Release below).
 
@@ -51,12 +51,12 @@ On the final database of the RTL with the mends of DR-23 to DR-26, the whole `si
 
 Open, with the main figures:
 
-* Flow time. One `make signoff` from an empty build folder takes longer than one six-hour release run. The signed-off build of the mended RTL took 32 min to placement, 38 for the clock trees, 84 for global routing and 79 for detailed routing (commit 5c06a8e), then 111 min for the ECO stage (commit 619cbae, three router attempts), 23 for the wire fix, final and GDS, 22 for the views and 126 for the whole sign-off run (`runs/design_faults.rst`), about 8.6 hours in two sessions. The implementation of commit dc69716 took 24 min to placement, 29 for the clock trees, 121 for global routing (72 of them in one hold repair) and 82 for detailed routing (`runs/read_turns.rst`). The second implementation of that RTL took 36 min to placement, 41 for the clock trees, 72 for global routing (one hold repair, after its second full route) and 125 for detailed routing; the third, on a new machine, 43 min to placement, 55 for the clock trees, 90 for global routing and over 160 min in detailed routing without finishing (35 violations after 11 passes). The stage profiles in `runs/flow_time.rst` show where the time goes: two full global routes of about 10 min each, the global-routing stage's hold repair, and the router's first passes (the ECO's first two passes took 23.4 and 24.7 min).
+* Flow time. One `make signoff` from an empty build folder takes longer than one six-hour release run. The signed-off build of the mended RTL took 32 min to placement, 38 for the clock trees, 84 for global routing and 79 for detailed routing (commit 5c06a8e), then 111 min for the ECO stage (commit 619cbae, three router attempts), 23 for the wire fix, final and GDS, 22 for the views and 126 for the whole sign-off run (`runs/design_faults.rst`), about 8.6 hours in two sessions. The implementation of commit dc69716 took 24 min to placement, 29 for the clock trees, 121 for global routing (72 of them in one hold repair) and 82 for detailed routing (`runs/read_turns.rst`). The second implementation of that RTL took 36 min to placement, 41 for the clock trees, 72 for global routing (one hold repair, after its second full route) and 125 for detailed routing; the third, on a new machine, 43 min to placement, 55 for the clock trees, 90 for global routing and 167 for detailed routing (one violation left after 40 passes). The stage profiles in `runs/flow_time.rst` show where the time goes: two full global routes of about 10 min each, the global-routing stage's hold repair, and the router's first passes (the ECO's first two passes took 23.4 and 24.7 min).
 * In the database of commit 2270ac2, hold is met by +5.0 ps at SS and +6.0 ps at FF at worst (scan-in paths of the channel BFM registers and a bank write-data input). Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss on those endpoints.
 * The supply straps now stand on the M5 track grid (`flow/pdn.tcl`, pitch 5.376 um). The wire fix (`flow/wire_fix.py`), which moved a signal via stack off a strap's edge in the database of commit 390ed9f and found nothing to move in that of commit 2270ac2, is no longer a stage of the flow. It stays in the tree, and at commit ecee464 and earlier `make wire-fix` runs it between the ECO and final stages.
 * `DRT-1231` (a pin without access point) stops router sessions after the routing stage, in each case seen on the SE pin of a scan flop (three on the build before the mends, four in the run of `runs/flow_time.rst`, and `g_chan[0].u_chan.u_decode.e_b[57]` and `g_chan[0].u_chan.u_regfile.data[3][34]` in the signed-off build). A second router call in the same session broke other nets' wires and crashed, so the ECO stage (`flow/eco.sh`) starts each new attempt in a session of its own from the database saved before routing, with the named nets routed again (about 13 min an attempt). A site of padding around new cells did not prevent it. The cause in the router is not traced.
 
-* The implementation of the mended RTL is not finished (`runs/read_turns.rst`). The third implementation of commit dc69716 reached detailed routing, whose session had left 35 violations after 11 passes when this was written; a stop ends that session, so `make eco` starts again with detailed routing from the saved global-routing database; detailed routing, the ECO stage, the final, GDS and views stages and the whole sign-off run are still to run on it. Its global-routing stage left -48.4 ps of setup on estimated wires, on a bank write-data path across the die, against -12.3 ps in the second implementation of the same RTL and flow; in the second implementation the ECO stage's threshold-voltage swap took the routed database from -58.6 ps to +6.2 ps of setup on extracted wires, and in the first the ECO stage took it from -82.4 ps to -2.4 ps, so whether this one closes is not known. The ECO stage now routes in a session of its own on jemalloc (commit 065fd26); it has not yet run on a routed database, and its control is tested only with a stand-in for openroad (`make test-eco`).
+* The implementation of the mended RTL is not finished (`runs/read_turns.rst`). The third implementation of commit dc69716 was routed with one M3 spacing violation left after 40 passes, which the ECO stage's first round routes again with the nets that its repair changes; the ECO stage (`make eco`), the final, GDS and views stages and the whole sign-off run are still to run on it. Its global-routing stage left -48.4 ps of setup on estimated wires, on a bank write-data path across the die, against -12.3 ps in the second implementation of the same RTL and flow; in the second implementation the ECO stage's threshold-voltage swap took the routed database from -58.6 ps to +6.2 ps of setup on extracted wires, and in the first the ECO stage took it from -82.4 ps to -2.4 ps, so whether this one closes is not known. The ECO stage now routes in a session of its own on jemalloc (commit 065fd26); it has not yet run on a routed database, and its control is tested only with a stand-in for openroad (`make test-eco`).
 * A turn sends every record that its channel had published when another channel began to wait, up to one ring (1,024 words), so a channel can wait that long for its first record while another channel's backlog leaves. The stall that a full response ring raises is tested only in the sustained workload, where every channel publishes while egress runs; one channel publishing faster than egress is not tested.
 * Bench case D (a run of 8- or 10-word records after 4-word ones from every channel) passes on the read requester before the mend as well, so it does not show that fault by itself; cases A and B do.
 * The chip-level bench's register master drops `reg_req` at the first falling `cfg_clk` edge after `reg_ack`; a master that holds `reg_req` longer across a core reset is tested only in the register unit test `core_held`.
