@@ -16,7 +16,14 @@ set_thread_count 14
 # A third pass over every net took 19.7 min to go from 9,224 to 7,591 violations on the route of
 # the flow of commit 5f3f58e, where the first pass at the markers after it took 10.3 min to reach
 # 971, so the markers are repaired from the third pass on.
-set schedule {{7 0 3 8 0 8 0.95 1 true} {7 -2 3 8 8 8 0.95 1 true}}
+# The passes over every net, and the antenna rounds' incremental pass, take windows of 14 gcells
+# (7.98 um): the router keeps every worker of a quarter of the die in memory until that quarter
+# is done, and each worker's share grows with its window and the margin around it. On the same
+# clock-tree database the first pass held at most 32 GB in its first quarter with 7-gcell windows
+# and 17 GB with 14-gcell windows, at the same speed (runs/route_memory.rst); with 7-gcell windows
+# the routing stage peaked at 45 to 48 GB, more than a 48 GB machine without swap can give it.
+# The second pass sets its windows' edges half a window from the first pass's.
+set schedule {{14 0 3 8 0 8 0.95 1 true} {14 -7 3 8 8 8 0.95 1 true}}
 foreach scale {1 2 4 8 16} {
   foreach offset {0 -1 -2 -3 -4 -5 -6} {
     lappend schedule [list 7 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] 0 0.95 0 false]
@@ -25,7 +32,7 @@ foreach scale {1 2 4 8 16} {
 foreach offset {0 -2 -4 -6} {
   lappend schedule [list 7 $offset 8 128 512 0 0.9 2 false]
 }
-set reentry {7 0 3 8 8 8 0.95 3 true}
+set reentry {14 0 3 8 8 8 0.95 3 true}
 set passes [expr {min($::env(ROUTE_PASSES), [llength $schedule])}]
 
 proc elapsed_minutes {start} {

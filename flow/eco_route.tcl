@@ -30,8 +30,10 @@ set_thread_count 14
 # Route the changed nets, one router step at a time: an incremental pass over the changed nets and
 # the markers around them, then the routing stage's repair passes at the markers (its schedule from
 # the fourth pass on), until no violation is left. The router's own schedule would rip up every net
-# of the die in its second and third passes, 20 minutes each on this design.
-set eco_schedule {{7 0 3 8 8 8 0.95 3 true}}
+# of the die in its second and third passes, 20 minutes each on this design. The incremental pass
+# still builds a worker for every window of the die, so it takes the routing stage's 14-gcell
+# windows, which hold about half the memory of 7-gcell ones (flow/detail_route.tcl).
+set eco_schedule {{14 0 3 8 8 8 0.95 3 true}}
 foreach scale {1 2 4 8 16} {
   foreach offset {0 -1 -2 -3 -4 -5 -6} {
     lappend eco_schedule [list 7 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] 0 0.95 0 false]

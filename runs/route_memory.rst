@@ -1,0 +1,160 @@
+Router memory and worker windows: a route on a machine without swap
+===================================================================
+
+``make signoff`` from a clean checkout of commit eeccb1d stopped at detailed routing on machines with 47 GB of memory and no swap: the stage's memory check asked for 56 GB of memory and swap, because the routing stage had peaked at 45,1xx to 47,8xx MB (44 to 47 GiB) in the router's reports of the runs before (``runs/read_turns.rst``, ``runs/flow_time.rst``).
+This record finds what the router's memory follows, changes the router's worker windows on the passes that route every net, and routes the RTL of commit dc69716 again from an empty build folder on such a machine (15 cores, 47 GB, no swap file), on 2027-01-01.
+
+The build
+---------
+
+A new build folder was started empty at 05:37 with ``make global-route`` at commit eeccb1d (the flow of commit be31036 up to global routing).
+The synthesized netlist has the same 124,720 cells as the implementations before it.
+The trials below ran beside the clock-tree and global-routing stages from 06:03 on (6 threads each, one of 14), so those stages' times are upper bounds.
+Stage times are read from the build folder's key files (written when a stage starts) and databases (written when it ends).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Setup at SS
+     - Hold
+     - Other figures
+   * - synthesis, floorplan, pins, grid and scan
+     - 4.2
+     -
+     -
+     - 124,720 cells
+   * - global placement; repair and detailed placement
+     - 10.3 and 4.2
+     - +12.3 ps (estimated wires, ideal clocks)
+     - +11.2 ps
+     - 34,639 um2 (58%), SLVT 1,598 of 143,097 cells (1.1%)
+   * - clock trees with hold repair
+     - 26.4
+     - +2.0 ps (estimated wires)
+     - +4.6 ps
+     - 10,972 hold buffers over 4,819 endpoints, 36,017 um2 (60%); core_clk mean register latency 465.8 ps (SS), 266.3 ps (FF)
+   * - global routing with repair
+     - 46.3
+     - -23.0 ps (estimated wires; -49.1 ps total)
+     - -11.2 ps
+     - no overflow, 1,832,021 um; the hold repair after the second full route started from -39.8 ps at 729 endpoints, inserted 20 buffers and stopped at -11.2 ps (``RSZ-0064``) on the scan input of ``u_regs.u_file.qbase[23]``
+
+What the router's memory follows
+--------------------------------
+
+Each trial read a database of this build, routed it once with ``global_route -congestion_iterations 30`` (the flow's layer settings from ``flow/common.tcl``), then ran the router's pin access and its first pass (``detailed_route -single_step_dr``, then ``drt::step_dr SIZE 0 3 8 0 8 0.95 1 true``, the routing stage's first pass with the window size SIZE in gcells), preloaded with jemalloc as the routing stage is, and was stopped part of the way through that pass.
+The trial scripts lay outside the tree; each is the two commands above after ``read_db`` and ``source flow/common.tcl``.
+A script read the router's resident size from ``/proc`` every 10 seconds; the last reading before each stop is left out, because the resident size jumped by 12 to 29 GiB in the seconds of a stop.
+Memory figures here are in GiB: resident sizes, and the router's own figures (its progress lines and ``DRT-0267``, in MiB) divided by 1,024.
+The router's gcells are 0.57 um square (498 by 384 on the die), so a 7-gcell window is 3.99 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Window (gcells)
+     - Threads
+     - Router's figure at 10% and 20% of the pass
+     - Largest resident size in the first quarter of the pass
+     - Time to 20%
+   * - placement (``place.odb``)
+     - 7
+     - 6
+     - 7.7 and 14.2 GiB
+     - 18.0 GiB (to 55% of the pass)
+     - 3.0 min
+   * - placement
+     - 7
+     - 14
+     - 8.4 and 14.8 GiB
+     - 18.1 GiB (to 65% of the pass)
+     - 1.3 min
+   * - clock trees (``cts.odb``)
+     - 7
+     - 6
+     - 13.8 and 27.6 GiB
+     - 32.0 GiB
+     - 4.4 min
+   * - clock trees, the double-spacing rule taken off its 167 nets
+     - 7
+     - 6
+     - 13.8 and 27.6 GiB
+     - 32.5 GiB
+     - 3.8 min
+   * - clock trees
+     - 14
+     - 6
+     - 9.0 and 15.5 GiB
+     - 17.6 GiB
+     - 4.7 min
+
+In every trial the resident size grew through each quarter of the pass and fell to 5 to 9 GiB at its end: the router routes the die in four interleaved batches of workers and frees a batch's workers only when the whole batch is done.
+The thread count does not change it (18.0 and 18.1 GiB at 6 and 14 threads), nor does the clock trunk's double-spacing rule.
+The clock-tree database takes about twice the memory of the placement in each worker, and the window size about halves it again: at 14 gcells the first quarter took 17.6 GiB against 32.0 GiB at 7, at the same speed, and left fewer violations at 30% of the pass (7,574 against 11,537).
+The figures agree with a worker's memory following its window and a fixed margin around it, which is a larger share of a small window; the router's code was not read.
+
+The change
+----------
+
+The routing stage's two passes over every net, and the incremental pass of its antenna rounds, now take windows of 14 gcells (``flow/detail_route.tcl``), the second pass with its windows' edges half a window from the first's; the passes at the markers keep 7-gcell windows.
+The ECO stage's incremental pass, which builds a worker for every window of the die too, takes 14-gcell windows as well (``flow/eco_route.tcl``).
+The routing and ECO stages stop at once where memory and swap come to less than 44 GiB (``ROUTE_MEMORY_GB`` in ``flow/Makefile.flow``), against 56 before; this machine has 47.2 GiB (``MemTotal``) and passes, and the check was seen to stop a stage with ``ROUTE_MEMORY_GB=48``.
+
+The routing stage on this build
+-------------------------------
+
+``make route`` ran the new schedule on this build's global routes from 07:51 to 09:05 (74 min), alone on the machine (14 threads, jemalloc, no swap), with the resident size read every 10 seconds.
+The pass boundaries below are placed by the passes' own times (``FLW-0047``), counted back from the router's report file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Window (gcells)
+     - Minutes
+     - Violations after them
+     - Largest resident size
+   * - pin access and track assignment
+     -
+     - 3.8
+     -
+     - 4.4 GiB
+   * - 0 (every net)
+     - 14
+     - 16.9
+     - 42,513
+     - 26.0 GiB
+   * - 1 (every net)
+     - 14
+     - 19.3
+     - 9,722
+     - 26.0 GiB
+   * - 2 (at the markers)
+     - 7
+     - 13.2
+     - 1,394
+     - 35.0 GiB
+   * - 3 to 11
+     - 7
+     - 0.6 to 3.5 each, 10.2 in all
+     - 332, 138, 74, 44, 43, 43, 42, 35 and 35
+     - 13.7 GiB
+   * - 12
+     - 7
+     - 5.8
+     - 9
+     - 38.5 GiB
+   * - 13 to 39
+     - 7
+     - 0.0 to 1.7 each, 4.2 in all
+     - 6 after passes 13 and 14, then 1 from pass 15 on
+     - 16.3 GiB
+
+The router's own peak was 40,384 MiB (39.4 GiB, ``DRT-0267``), which the 10-second readings missed by 0.9 GiB.
+Its largest demands are a pass at the markers with 7-gcell windows (passes 2 and 12), not the passes over every net: in pass 12 the resident size rose from 9 to 38.5 GiB in three minutes while 35 violations were left, and that pass took 5.8 minutes against under a minute for its neighbours, so in that pass the router built and held workers over most of the die; why it did so there was not looked into.
+The two passes over every net took 36.2 min together, against 42.9 to 99.7 min for the same two passes with 7-gcell windows in the earlier routes of this flow on 14 threads (``runs/read_turns.rst``, ``runs/flow_time.rst``), which ran on machines with a swap file.
+
+The route ended after 40 passes with one violation, an M4 short of 11 by 24 nm at (135.445, 148.368) um between net ``u_xbar.command_wdata[754]`` and the obstruction of the bank 4 SRAM (``u_xbar.g_bank[4].u_bank.u_ram``), and skipped antenna repair, as it does with a violation left; its antenna check found no violation.
+The ECO stage's first round routes the nets of the routing stage's markers again with those that its repair changes.

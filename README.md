@@ -95,15 +95,10 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 
 `build/` is the output folder; every stage is redone when the content of its inputs changes.
 
-Detailed routing (`make route`) runs 14 threads on jemalloc and peaked at 47.8 GB (`runs/flow_time.rst`), so run it with nothing large beside it.
+Detailed routing (`make route`) runs 14 threads on jemalloc, and peaked at 39.4 GiB on a machine with 47.2 GiB and no swap (`runs/route_memory.rst`), so run it with nothing large beside it.
+The routing and ECO stages stop at once where memory and swap come to less than 44 GiB (`ROUTE_MEMORY_GB`).
 It runs the project's schedule of router passes in one OpenROAD session from the global routes; a route cut off by a stopped machine starts again from the global routes, because a resumed session stopped with DRT-1231 (`runs/band_clock_tree.rst`).
 `ROUTE_PASSES` bounds the router's passes (default 40): `make signoff ROUTE_PASSES=2` gives a routed database with violations left, as in the first full pass.
-On a machine with 48 GB, give the system a swap file first (the stage stops at once while memory and swap come to less than 56 GB):
-
-```
-fallocate -l 40G /var/cache/xtr-swap && chmod 600 /var/cache/xtr-swap
-mkswap /var/cache/xtr-swap && swapon /var/cache/xtr-swap
-```
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the project's checks (`checks.rst`) and the review table.
 Run records are in `runs/`.
