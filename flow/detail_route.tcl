@@ -16,21 +16,23 @@ set_thread_count 14
 # A third pass over every net took 19.7 min to go from 9,224 to 7,591 violations on the route of
 # the flow of commit 5f3f58e, where the first pass at the markers after it took 10.3 min to reach
 # 971, so the markers are repaired from the third pass on.
-# The passes over every net, and the antenna rounds' incremental pass, take windows of 14 gcells
-# (7.98 um): the router keeps every worker of a quarter of the die in memory until that quarter
-# is done, and each worker's share grows with its window and the margin around it. On the same
-# clock-tree database the first pass held at most 32 GB in its first quarter with 7-gcell windows
-# and 17 GB with 14-gcell windows, at the same speed (runs/route_memory.rst); with 7-gcell windows
-# the routing stage peaked at 45 to 48 GB, more than a 48 GB machine without swap can give it.
-# The second pass sets its windows' edges half a window from the first pass's.
+# Every pass takes windows of 14 gcells (7.98 um): the router keeps every worker of a quarter of
+# the die in memory until that quarter is done, and each worker's share grows with its window and
+# the margin around it. On the same clock-tree database a first pass held at most 32.0 GiB in its
+# first quarter with 7-gcell windows and 17.6 GiB with 14-gcell windows, at the same speed; a pass
+# at the markers that works on most of the die takes about as much as a first pass, and with
+# 7-gcell windows such passes took 35.0 to 39.4 GiB here and more than the 47.2 GiB of a machine
+# without swap in the ECO stage (runs/route_memory.rst). The second pass sets its windows' edges
+# half a window from the first pass's, and the passes at the markers step their windows by two
+# gcells.
 set schedule {{14 0 3 8 0 8 0.95 1 true} {14 -7 3 8 8 8 0.95 1 true}}
 foreach scale {1 2 4 8 16} {
-  foreach offset {0 -1 -2 -3 -4 -5 -6} {
-    lappend schedule [list 7 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] 0 0.95 0 false]
+  foreach offset {0 -2 -4 -6 -8 -10 -12} {
+    lappend schedule [list 14 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] 0 0.95 0 false]
   }
 }
-foreach offset {0 -2 -4 -6} {
-  lappend schedule [list 7 $offset 8 128 512 0 0.9 2 false]
+foreach offset {0 -4 -8 -12} {
+  lappend schedule [list 14 $offset 8 128 512 0 0.9 2 false]
 }
 set reentry {14 0 3 8 8 8 0.95 3 true}
 set passes [expr {min($::env(ROUTE_PASSES), [llength $schedule])}]

@@ -30,17 +30,19 @@ set_thread_count 14
 # Route the changed nets, one router step at a time: an incremental pass over the changed nets and
 # the markers around them, then the routing stage's repair passes at the markers (its schedule from
 # the fourth pass on), until no violation is left. The router's own schedule would rip up every net
-# of the die in its second and third passes, 20 minutes each on this design. The incremental pass
-# still builds a worker for every window of the die, so it takes the routing stage's 14-gcell
-# windows, which hold about half the memory of 7-gcell ones (flow/detail_route.tcl).
+# of the die in its second and third passes, 20 minutes each on this design. Its passes take the
+# routing stage's 14-gcell windows: the incremental pass still builds a worker for every window of
+# the die, and with 7-gcell windows the first pass at the markers, after an incremental pass that
+# left 819 violations, grew past the 47.2 GiB of a machine without swap and was killed
+# (runs/route_memory.rst).
 set eco_schedule {{14 0 3 8 8 8 0.95 3 true}}
 foreach scale {1 2 4 8 16} {
-  foreach offset {0 -1 -2 -3 -4 -5 -6} {
-    lappend eco_schedule [list 7 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] 0 0.95 0 false]
+  foreach offset {0 -2 -4 -6 -8 -10 -12} {
+    lappend eco_schedule [list 14 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] 0 0.95 0 false]
   }
 }
-foreach offset {0 -2 -4 -6} {
-  lappend eco_schedule [list 7 $offset 8 128 512 0 0.9 2 false]
+foreach offset {0 -4 -8 -12} {
+  lappend eco_schedule [list 14 $offset 8 128 512 0 0.9 2 false]
 }
 
 # A pin without an access point (DRT-1231) ends the attempt: the nets on such pins are added to

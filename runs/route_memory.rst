@@ -95,17 +95,17 @@ The thread count does not change it (18.0 and 18.1 GiB at 6 and 14 threads), nor
 The clock-tree database takes about twice the memory of the placement in each worker, and the window size about halves it again: at 14 gcells the first quarter took 17.6 GiB against 32.0 GiB at 7, at the same speed, and left fewer violations at 30% of the pass (7,574 against 11,537).
 The figures agree with a worker's memory following its window and a fixed margin around it, which is a larger share of a small window; the router's code was not read.
 
-The change
-----------
+The first change (commit 2c28029)
+---------------------------------
 
-The routing stage's two passes over every net, and the incremental pass of its antenna rounds, now take windows of 14 gcells (``flow/detail_route.tcl``), the second pass with its windows' edges half a window from the first's; the passes at the markers keep 7-gcell windows.
-The ECO stage's incremental pass, which builds a worker for every window of the die too, takes 14-gcell windows as well (``flow/eco_route.tcl``).
-The routing and ECO stages stop at once where memory and swap come to less than 44 GiB (``ROUTE_MEMORY_GB`` in ``flow/Makefile.flow``), against 56 before; this machine has 47.2 GiB (``MemTotal``) and passes, and the check was seen to stop a stage with ``ROUTE_MEMORY_GB=48``.
+The routing stage's two passes over every net, and the incremental pass of its antenna rounds, took windows of 14 gcells (``flow/detail_route.tcl``), the second pass with its windows' edges half a window from the first's; the passes at the markers kept 7-gcell windows.
+The ECO stage's incremental pass, which builds a worker for every window of the die too, took 14-gcell windows as well (``flow/eco_route.tcl``), and its passes at the markers 7-gcell ones.
+The routing and ECO stages stop at once where memory and swap come to less than 44 GiB (``ROUTE_MEMORY_GB`` in ``flow/Makefile.flow``), against 56 before for the routing stage alone; this machine has 47.2 GiB (``MemTotal``) and passes, and the check was seen to stop a stage with ``ROUTE_MEMORY_GB=48``.
 
-The routing stage on this build
--------------------------------
+The routing stage of the first change
+-------------------------------------
 
-``make route`` ran the new schedule on this build's global routes from 07:51 to 09:05 (74 min), alone on the machine (14 threads, jemalloc, no swap), with the resident size read every 10 seconds.
+``make route`` ran that schedule on this build's global routes from 07:51 to 09:05 (74 min), alone on the machine (14 threads, jemalloc, no swap), with the resident size read every 10 seconds.
 The pass boundaries below are placed by the passes' own times (``FLW-0047``), counted back from the router's report file.
 
 .. list-table::
@@ -158,3 +158,20 @@ The two passes over every net took 36.2 min together, against 42.9 to 99.7 min f
 
 The route ended after 40 passes with one violation, an M4 short of 11 by 24 nm at (135.445, 148.368) um between net ``u_xbar.command_wdata[754]`` and the obstruction of the bank 4 SRAM (``u_xbar.g_bank[4].u_bank.u_ram``), and skipped antenna repair, as it does with a violation left; its antenna check found no violation.
 The ECO stage's first round routes the nets of the routing stage's markers again with those that its repair changes.
+
+The ECO stage of the first change
+---------------------------------
+
+``make eco`` then ran on that route from 09:05, alone on the machine, with the resident size of each OpenROAD session read every 10 seconds.
+
+* The repair session (``flow/eco.tcl``, glibc's allocator, both corners) took 9.1 min and at most 8.6 GiB. On the route's extraction it started from -52.1 ps of setup and -5.5 ps of hold (``FLW-0040``); its setup repair reached +0.3 ps by 72 resizes and 5 pin swaps, and its hold repair +5.0 ps with 96 buffers, both on that extraction with estimates for the changed wires. It left 172 new or resized cells to legalize and 359 nets to route again.
+* The first routing attempt stopped with ``DRT-1231`` on the scan input of ``u_host.u_ingress.ingress_storage[404]`` (at most 25.6 GiB), and the stage started a second attempt with that pin's net routed again too.
+* In the second attempt the incremental pass (14-gcell windows) left 819 violations in 7.0 min, at most 26.4 GiB. The first pass at the markers (7-gcell windows) then grew from about 13 to 45.7 GiB in under three minutes (the router's figure was 42,050 MB at 20% of the pass), and the kernel stopped the session for want of memory (``Out of memory: Killed process ... openroad.bin``, 48,970,048 kB resident). ``make eco`` failed.
+
+So a pass at the markers with 7-gcell windows can take more than a machine of 47.2 GiB without swap has, whenever it works on most of the die: after an incremental pass here, and after the second full pass in the routing stage (pass 2, 35.0 GiB), while pass 12, with 35 violations left, took 39.4 GiB.
+
+The second change
+-----------------
+
+Every pass of the routing stage and of the ECO stage now takes 14-gcell windows (``flow/detail_route.tcl``, ``flow/eco_route.tcl``): the passes at the markers step their windows' edges by two gcells, seven offsets for each cost step as before, and the last four by four gcells.
+The route of the first change is kept outside the build folder; the routing stage ran again from the same global routes at 09:37.

@@ -108,3 +108,8 @@ read_turns_3,placement,0.00139,0,0.01122,,,34667,"global placement 24 min, repai
 read_turns_3,clock tree,-0.00735,-0.00735,0.00025,,,36055,"55 min (CI running beside it until about 17:05); 11,027 hold buffers over 4,937 endpoints"
 read_turns_3,global route,-0.04844,-0.11046,0.00622,0,,,"90 min, 1,829,409 um; hold repair after the second full route from -43.3 ps: 1,048 endpoints, 612 buffers"
 read_turns_3,detailed route,,,,,1,,"167 min: 57,059, 9,322 and 1,067 violations after passes 0 to 2 (41.3, 58.4 and 25.4 min), 35 after passes 9 and 10, 1 after 40 passes (M3 Metal Spacing, net _009685_ and VSS); 1,923,266 vias; 45.1 GB at most"
+route_memory,synthesis,,,,,,17434,"fourth implementation of commit dc69716 (flow of commit eeccb1d to global routing, routing windows of commit 2c28029), empty build folder, 47.2 GiB and no swap: 124720 cells"
+route_memory,placement,0.01227,0,0.01121,,,34639,"global placement 10.3 min, repair and detailed placement 4.2 min; SLVT 1598 of 143097 cells (1.1%)"
+route_memory,clock tree,0.00199,0,0.00455,,,36017,"26.4 min beside router trials; 10,972 hold buffers over 4,819 endpoints"
+route_memory,global route,-0.02301,-0.04912,-0.01117,0,,,"46.3 min beside router trials, 1,832,021 um; hold repair after the second full route from -39.8 ps at 729 endpoints, 20 buffers, stopped at -11.2 ps (RSZ-0064)"
+route_memory,detailed route,,,,,1,,"74 min, 14 threads, no swap: 42,513, 9,722 and 1,394 violations after passes 0 to 2 (16.9, 19.3 and 13.2 min), 1 from pass 15 on (M4 short, net u_xbar.command_wdata[754] and the bank 4 SRAM); router's peak 40,384 MiB"
