@@ -175,3 +175,31 @@ The second change
 
 Every pass of the routing stage and of the ECO stage now takes 14-gcell windows (``flow/detail_route.tcl``, ``flow/eco_route.tcl``): the passes at the markers step their windows' edges by two gcells, seven offsets for each cost step as before, and the last four by four gcells.
 The route of the first change is kept outside the build folder; the routing stage ran again from the same global routes at 09:37.
+
+The routing stage of the second change
+--------------------------------------
+
+``make route`` ran the schedule of the second change on the same global routes from 09:37, alone on the machine, with the resident size read every 10 seconds; it was still running when this record was written at 11:05, and ``make eco`` was to follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Minutes
+     - Violations after them
+   * - pin access and track assignment
+     - 3.5
+     -
+   * - 0 and 1 (every net)
+     - 17.6 and 21.1
+     - 42,513 and 9,722, as with the first change
+   * - 2 to 6 (at the markers)
+     - 12.2, 7.3, 4.3, 3.1 and 2.3
+     - 2,515, 1,068, 554, 389 and 324
+   * - 7 to 12
+     - 2.2, 2.2, 2.9, 3.4, 2.5 and 1.7
+     - 206, 161, 123, 112, 99 and 56
+
+The resident size stayed at or under 26.1 GiB in all of these passes, against 35.0 and 39.4 GiB for the 7-gcell passes at the markers of the first change.
+The passes at the markers converge more slowly with 14-gcell windows: 56 violations after pass 12 against 9 with 7-gcell ones, and 1.7 to 12.2 min a pass against 0.6 to 13.2.
+Whether the route ends without violation, and how long the ECO stage takes on it, is not known from this run.

@@ -12,13 +12,13 @@ The picture is the routed layout of the database signed off at commit 2270ac2, t
 
 **The block is not signed off at the present RTL.**
 Commits 8cf89a6 to dc69716 mend four faults of the RTL that was signed off at commit 2270ac2 (review rows DR-27 to DR-30): the host read requester serves channels in turns that read a response ring as one stream, a core reset clears the register port's acknowledge at once and the port does not repeat an access whose acknowledge the master has seen, and the host ingress carries each beat's oversize flag with its ready (`runs/read_turns.rst`).
-A third implementation of the RTL of commit dc69716, from an empty build folder on a new machine (the second one's build folder was lost with its machine), by the flow of commit be31036 with the ECO stage of commit 0bfd16d, was routed in detailed routing with one violation left after 40 passes (an M3 spacing marker), after global routing at -48.4 ps setup and +6.2 ps hold without overflow. The ECO, final, GDS and views stages and the whole sign-off run have not run on it (`runs/read_turns.rst`).
-The last SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record) was on the final database of the RTL before these mends, at commit 2270ac2 (`runs/design_faults.rst`). The committed views in `views/`, `doc/integration.rst` and the layout rows of the table below come from that database.
+A fourth implementation of the RTL of commit dc69716, from an empty build folder on a machine with 47.2 GiB and no swap, reached global routing at -23.0 ps setup and -11.2 ps hold on estimated wires without overflow; the present routing stage, with every pass on 14-gcell windows, was routing it from 09:37 and had reached 56 violations after 13 of its 40 passes by 11:04, at most 26.1 GiB, when this was written (with 7-gcell windows on its passes at the markers, at commit 2c28029, it had routed the same global routes in 74 min with one violation left and a peak of 39.4 GiB). The ECO stage has not run at the present flow; at commit 2c28029 its routing was killed for want of memory in a pass at the markers with 7-gcell windows, which is why every pass now takes 14-gcell windows. The final, GDS and views stages and the whole sign-off run have not run on it (`runs/route_memory.rst`).
+The last SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record) was on the final database of the RTL before these mends, at commit 2270ac2 (`runs/design_faults.rst`). The committed views in `views/`, `doc/integration.rst`, the figures of `runs/signoff.csv` (which the sign-off's record check compares a run with) and the layout rows of the table below come from that database.
 Release 1.0 has not been made (see Release below).
 
 ## Targets and results
 
-Each row names the run that gave its figure. The placement, clock-tree and global-route rows are of the third implementation of the RTL of commit dc69716, with all four mends, by the flow of commit be31036; the rows after them are of the database of commit 2270ac2, before the mends, until an implementation of the mended RTL has been signed off.
+Each row names the run that gave its figure. The placement, clock-tree and global-route rows are of the fourth implementation of the RTL of commit dc69716, with all four mends, by the flow of commit eeccb1d (`runs/route_memory.rst`); the rows after them are of the database of commit 2270ac2, before the mends, until an implementation of the mended RTL has been signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,9 +32,9 @@ Each row names the run that gave its figure. The placement, clock-tree and globa
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30, 18 of 20 | `signoff run --only mutants` in CI on commit 415b25c (RTL of commit dc69716); survivors in `runs/mutants.rst` |
 | Cells, planned size about 125,000 at N = 4 (synthesis at most 1.5 times the limits' 96,000) | derived per unit in the specification | 124,720 | flow synthesis of commit dc69716 |
 | Die | at most 62,300 um2, aspect 1.25 to 1.35 | 62,272.9 um2 (284.04 by 219.24 um), aspect 1.30 | `make floorplan`, frozen outline |
-| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +1.4 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.2 ps | `make place`, third implementation of commit dc69716 (flow of commit be31036), `runs/read_turns.rst` |
-| Tree-stage setup and hold, SS and FF | met | **-7.4 ps setup**, +0.3 ps hold (estimated wires) | `make cts`, third implementation, `runs/read_turns.rst` |
-| Global-route setup and hold, SS and FF | met | **-48.4 ps setup**, +6.2 ps hold, no overflow (estimated wires) | `make global-route`, third implementation, `runs/read_turns.rst` |
+| Placed setup slack at SS, 1.176 ns | no worse than -59 ps (5% of the period) | +12.3 ps after repair and detailed placement (estimated wires, ideal clocks), hold +11.2 ps | `make place`, fourth implementation of commit dc69716, `runs/route_memory.rst` |
+| Tree-stage setup and hold, SS and FF | met | +2.0 ps setup, +4.6 ps hold (estimated wires) | `make cts`, fourth implementation, `runs/route_memory.rst` |
+| Global-route setup and hold, SS and FF | met | **-23.0 ps setup**, **-11.2 ps hold** (a scan input, where the hold repair stopped with RSZ-0064), no overflow (estimated wires) | `make global-route`, fourth implementation, `runs/route_memory.rst` |
 | SLVT share of cells | at most 32% | 1.3% (2,186 of 167,972) | `make checks` beside the whole `signoff run` of commit 2270ac2, `runs/design_faults.rst` |
 | Routed setup and hold at SS, TT and FF, both modes | met | setup +7.4 ps (`func`, SS, a bank 9 write-data request), hold +5.0 ps (both modes, SS) and +6.0 ps at FF | whole `signoff run` of commit 2270ac2, `runs/design_faults.rst` |
 | Routing, DRC and LVS | no violation | none in routing (no open, short or LEF rule broken), 1,546,353 um of wire, none from the DRC deck on the 128 of 638 windows drawn, and no LVS short or open | whole `signoff run` of commit 2270ac2, `runs/design_faults.rst` |
@@ -51,12 +51,12 @@ On the final database of the RTL with the mends of DR-23 to DR-26, the whole `si
 
 Open, with the main figures:
 
-* Flow time. One `make signoff` from an empty build folder takes longer than one six-hour release run. The signed-off build of the mended RTL took 32 min to placement, 38 for the clock trees, 84 for global routing and 79 for detailed routing (commit 5c06a8e), then 111 min for the ECO stage (commit 619cbae, three router attempts), 23 for the wire fix, final and GDS, 22 for the views and 126 for the whole sign-off run (`runs/design_faults.rst`), about 8.6 hours in two sessions. The implementation of commit dc69716 took 24 min to placement, 29 for the clock trees, 121 for global routing (72 of them in one hold repair) and 82 for detailed routing (`runs/read_turns.rst`). The second implementation of that RTL took 36 min to placement, 41 for the clock trees, 72 for global routing (one hold repair, after its second full route) and 125 for detailed routing; the third, on a new machine, 43 min to placement, 55 for the clock trees, 90 for global routing and 167 for detailed routing (one violation left after 40 passes). The stage profiles in `runs/flow_time.rst` show where the time goes: two full global routes of about 10 min each, the global-routing stage's hold repair, and the router's first passes (the ECO's first two passes took 23.4 and 24.7 min).
+* Flow time. `make signoff` has not yet run from an empty build folder to its end in one session. On the build of `runs/route_memory.rst` (15 cores, 47.2 GiB, no swap) the stages took 4 min to the scan netlist, 15 to placement, 26 for the clock trees and 46 for global routing, with router trials beside the last two; the routing stage took 74 min with 7-gcell windows on its passes at the markers (commit 2c28029), and with 14-gcell windows on every pass its passes at the markers take 2 to 12 min each where they took under a minute to 13 min, so it takes longer. The ECO, final, GDS and views stages have not run at the present flow; at commit 2270ac2 the ECO stage took 111 min, the wire fix, final and GDS 23, the views 22 and the whole sign-off run 126 (`runs/design_faults.rst`). The stage profiles in `runs/flow_time.rst` show where the time goes.
 * In the database of commit 2270ac2, hold is met by +5.0 ps at SS and +6.0 ps at FF at worst (scan-in paths of the channel BFM registers and a bank write-data input). Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss on those endpoints.
 * The supply straps now stand on the M5 track grid (`flow/pdn.tcl`, pitch 5.376 um). The wire fix (`flow/wire_fix.py`), which moved a signal via stack off a strap's edge in the database of commit 390ed9f and found nothing to move in that of commit 2270ac2, is no longer a stage of the flow. It stays in the tree, and at commit ecee464 and earlier `make wire-fix` runs it between the ECO and final stages.
-* `DRT-1231` (a pin without access point) stops router sessions after the routing stage, in each case seen on the SE pin of a scan flop (three on the build before the mends, four in the run of `runs/flow_time.rst`, and `g_chan[0].u_chan.u_decode.e_b[57]` and `g_chan[0].u_chan.u_regfile.data[3][34]` in the signed-off build). A second router call in the same session broke other nets' wires and crashed, so the ECO stage (`flow/eco.sh`) starts each new attempt in a session of its own from the database saved before routing, with the named nets routed again (about 13 min an attempt). A site of padding around new cells did not prevent it. The cause in the router is not traced.
+* `DRT-1231` (a pin without access point) stops router sessions after the routing stage, in each case seen on the SE pin of a scan flop (three on the build before the mends, four in the run of `runs/flow_time.rst`, `g_chan[0].u_chan.u_decode.e_b[57]` and `g_chan[0].u_chan.u_regfile.data[3][34]` in the signed-off build, and `u_host.u_ingress.ingress_storage[404]` in the ECO stage of `runs/route_memory.rst`). A second router call in the same session broke other nets' wires and crashed, so the ECO stage (`flow/eco.sh`) starts each new attempt in a session of its own from the database saved before routing, with the named nets routed again (about 13 min an attempt). A site of padding around new cells did not prevent it. The cause in the router is not traced.
 
-* The implementation of the mended RTL is not finished (`runs/read_turns.rst`). The third implementation of commit dc69716 was routed with one M3 spacing violation left after 40 passes, which the ECO stage's first round routes again with the nets that its repair changes; the ECO stage (`make eco`), the final, GDS and views stages and the whole sign-off run are still to run on it. Its global-routing stage left -48.4 ps of setup on estimated wires, on a bank write-data path across the die, against -12.3 ps in the second implementation of the same RTL and flow; in the second implementation the ECO stage's threshold-voltage swap took the routed database from -58.6 ps to +6.2 ps of setup on extracted wires, and in the first the ECO stage took it from -82.4 ps to -2.4 ps, so whether this one closes is not known. The ECO stage now routes in a session of its own on jemalloc (commit 065fd26); it has not yet run on a routed database, and its control is tested only with a stand-in for openroad (`make test-eco`).
+* The implementation of the mended RTL is not finished (`runs/route_memory.rst`): the present routing stage, with every pass on 14-gcell windows, was routing it from 09:37 and had reached 56 violations after 13 of its 40 passes by 11:04, at most 26.1 GiB, when this was written (with 7-gcell windows on its passes at the markers, at commit 2c28029, it had routed the same global routes in 74 min with one violation left and a peak of 39.4 GiB). The ECO stage has not run at the present flow; at commit 2c28029 its routing was killed for want of memory in a pass at the markers with 7-gcell windows, which is why every pass now takes 14-gcell windows. The final, GDS and views stages and the whole sign-off run are still to run. Its global routing left -23.0 ps of setup and -11.2 ps of hold on estimated wires, and the ECO stage's repair on the route of the first window change reached +0.3 ps of setup and +5.0 ps of hold by its own figures before that stage's routing failed, so whether the routed database closes is not known. The ECO stage's control is tested with a stand-in for openroad (`make test-eco`).
 * A turn sends every record that its channel had published when another channel began to wait, up to one ring (1,024 words), so a channel can wait that long for its first record while another channel's backlog leaves. The stall that a full response ring raises is tested only in the sustained workload, where every channel publishes while egress runs; one channel publishing faster than egress is not tested.
 * Bench case D (a run of 8- or 10-word records after 4-word ones from every channel) passes on the read requester before the mend as well, so it does not show that fault by itself; cases A and B do.
 * The chip-level bench's register master drops `reg_req` at the first falling `cfg_clk` edge after `reg_ack`; a master that holds `reg_req` longer across a core reset is tested only in the register unit test `core_held`.
@@ -67,7 +67,7 @@ The RTL of commit 169f85d is frozen (specification, section "RTL freeze"). A lat
 ## Release
 
 Release 1.0 has not been made.
-It needs one `make signoff` from a clean checkout with an empty build folder, compared with this README, and `signoff run signoff/xtr.toml --release` on that run, and the flow takes about 8.6 hours against the six hours of a release run.
+It needs one `make signoff` from a clean checkout with an empty build folder, compared with this README, and `signoff run signoff/xtr.toml --release` on that run, and `make signoff` has not yet run from an empty build folder to its end (see Flow time).
 Until then the hand-off views in `views/` come from the best routed database named at the top, and `doc/integration.rst` gives their figures.
 
 ## Using the repository
@@ -95,7 +95,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/xtr.toml` counts as signed off.
 
 `build/` is the output folder; every stage is redone when the content of its inputs changes.
 
-Detailed routing (`make route`) runs 14 threads on jemalloc, and peaked at 39.4 GiB on a machine with 47.2 GiB and no swap (`runs/route_memory.rst`), so run it with nothing large beside it.
+Detailed routing (`make route`) runs 14 threads on jemalloc with 14-gcell router windows on every pass; on a machine with 47.2 GiB and no swap it held at most 26.1 GiB through its first 13 passes, where with 7-gcell windows on its passes at the markers it peaked at 39.4 GiB and the ECO stage's routing was killed for want of memory (`runs/route_memory.rst`). Run it with nothing large beside it.
 The routing and ECO stages stop at once where memory and swap come to less than 44 GiB (`ROUTE_MEMORY_GB`).
 It runs the project's schedule of router passes in one OpenROAD session from the global routes; a route cut off by a stopped machine starts again from the global routes, because a resumed session stopped with DRT-1231 (`runs/band_clock_tree.rst`).
 `ROUTE_PASSES` bounds the router's passes (default 40): `make signoff ROUTE_PASSES=2` gives a routed database with violations left, as in the first full pass.
