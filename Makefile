@@ -41,11 +41,13 @@ early: global-place
 # Everything to GDS and the hand-off views, then the whole sign-off, the final database's floorplan
 # and scan targets and the project's own checks. Each runs even if one before it fails, and any
 # failure fails the target. The checks are made through a copy of MAKE, because make -n runs every
-# line that names MAKE itself.
+# line that names MAKE itself. SIGNOFF_ARGS passes options to the sign-off run, such as --record to
+# write its figures to runs/signoff.csv.
 CHECKS_MAKE := $(MAKE)
+SIGNOFF_ARGS ?=
 signoff: gds views
 	@status=0; \
-	signoff run signoff/xtr.toml || status=1; \
+	signoff run signoff/xtr.toml $(SIGNOFF_ARGS) || status=1; \
 	$(OPENROAD) -python -exit flow/check_floorplan.py $(FLOW_BUILD)/final.odb || status=1; \
 	$(CHECKS_MAKE) checks || status=1; \
 	exit $$status
