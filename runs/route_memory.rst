@@ -179,7 +179,8 @@ The route of the first change is kept outside the build folder; the routing stag
 The routing stage of the second change
 --------------------------------------
 
-``make route`` ran the schedule of the second change on the same global routes from 09:37, alone on the machine, with the resident size read every 10 seconds; it was still running when this record was written at 11:05, and ``make eco`` was to follow it.
+``make route`` ran the schedule of the second change on the same global routes from 09:37, alone on the machine; that run was ended by the end of its session after pass 13 (48 violations), with the same counts as the run below in every pass it finished.
+It ran again from the same global routes at 12:03 the next day (the build folder kept; the stage keys unchanged), alone on the machine, with the resident size of each OpenROAD session read every 10 seconds, and ended at 13:19 (76 min).
 
 .. list-table::
    :header-rows: 1
@@ -188,18 +189,34 @@ The routing stage of the second change
      - Minutes
      - Violations after them
    * - pin access and track assignment
-     - 3.5
+     - 3.1
      -
    * - 0 and 1 (every net)
-     - 17.6 and 21.1
+     - 15.4 and 16.0
      - 42,513 and 9,722, as with the first change
    * - 2 to 6 (at the markers)
-     - 12.2, 7.3, 4.3, 3.1 and 2.3
+     - 9.0, 5.0, 3.3, 2.5 and 2.0
      - 2,515, 1,068, 554, 389 and 324
-   * - 7 to 12
-     - 2.2, 2.2, 2.9, 3.4, 2.5 and 1.7
-     - 206, 161, 123, 112, 99 and 56
+   * - 7 to 14
+     - 1.8, 1.6, 2.0, 2.5, 1.6, 1.4, 0.7 and 0.6
+     - 206, 161, 123, 112, 99, 56, 48 and 48
+   * - 15 to 17
+     - 5.9, 0.0 and 0.3
+     - 1, 1 and 0
 
-The resident size stayed at or under 26.1 GiB in all of these passes, against 35.0 and 39.4 GiB for the 7-gcell passes at the markers of the first change.
-The passes at the markers converge more slowly with 14-gcell windows: 56 violations after pass 12 against 9 with 7-gcell ones, and 1.7 to 12.2 min a pass against 0.6 to 13.2.
-Whether the route ends without violation, and how long the ECO stage takes on it, is not known from this run.
+The route ended without violation after 18 of its 40 passes (``FLW-0033``), with 1,467,617 um of wire and 1,847,139 vias, and its antenna check found no violation, so no antenna round ran.
+The resident size was at most 26.0 GiB (the router's own peak 27,034 MiB, 26.4 GiB, ``DRT-0267``), in the passes over every net, against 35.0 and 39.4 GiB for the 7-gcell passes at the markers of the first change.
+The passes at the markers converged more slowly than with 7-gcell windows (56 violations after pass 12 against 9), but the route ended clean in 76 min, where the first change's ended after 40 passes in 74 min with one violation.
+The minutes of the passes of the run from 09:37 were up to 3.2 min longer each (pass 2 12.2 min); the machine was the same, and the cause of that spread was not looked into.
+
+The ECO stage of the second change
+----------------------------------
+
+``make eco`` followed at 13:19, alone on the machine, with the resident size read every 10 seconds; it ended at 13:56 (36.5 min) after one round.
+
+* The repair session took 7.4 min and at most 8.4 GiB. On the route's extraction it started from -50.6 ps of setup and -5.3 ps of hold (``FLW-0040``). Its threshold-voltage swap took 353 cells one step faster for setup, one for slew and 432 one step slower for hold (6 taken back), to +4.4 ps setup and -2.7 ps hold; one clock pin at 70.0 ps of slew got a buffer of its own, repair_design buffered 16 nets over their slew limit (24 buffers), and the hold repair inserted 3 buffers at the 2 endpoints left. It left 28 new or resized cells to legalize and 48 nets to route again.
+* The first routing attempt stopped again with ``DRT-1231`` on the scan input of ``u_host.u_ingress.ingress_storage[404]`` (5.0 min, at most 24.8 GiB), and the stage started a second attempt with that pin's net routed again too.
+* In the second attempt (18.4 min, at most 25.1 GiB) the incremental pass left 457 violations in 6.7 min, and the passes at the markers, with 14-gcell windows, left 140, 3 and 0 in 7.1, 1.1 and 0.0 min.
+* Its own timing of the result (``flow/eco_report.tcl``, the result's extraction) read +4.4 ps of setup and +5.0 ps of hold (``FLW-0043``), with no routing violation, so the stage ended after its first round.
+
+At no time in the routing and ECO stages did a session hold more than 26.4 GiB, 17.6 GiB under the stages' memory check of 44 GiB and 20.8 GiB under the machine's 47.2 GiB.

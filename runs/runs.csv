@@ -113,3 +113,5 @@ route_memory,placement,0.01227,0,0.01121,,,34639,"global placement 10.3 min, rep
 route_memory,clock tree,0.00199,0,0.00455,,,36017,"26.4 min beside router trials; 10,972 hold buffers over 4,819 endpoints"
 route_memory,global route,-0.02301,-0.04912,-0.01117,0,,,"46.3 min beside router trials, 1,832,021 um; hold repair after the second full route from -39.8 ps at 729 endpoints, 20 buffers, stopped at -11.2 ps (RSZ-0064)"
 route_memory,detailed route,,,,,1,,"74 min, 14 threads, no swap: 42,513, 9,722 and 1,394 violations after passes 0 to 2 (16.9, 19.3 and 13.2 min), 1 from pass 15 on (M4 short, net u_xbar.command_wdata[754] and the bank 4 SRAM); router's peak 40,384 MiB"
+route_memory,detailed route,,,,,0,,"second change (flow of commit 832d6e8), 14-gcell windows on every pass, from the same global routes: 76 min, 14 threads, no swap, 0 violations after 18 passes (42,513 and 9,722 after passes 0 and 1), 1,467,617 um, 1,847,139 vias; at most 26.0 GiB resident, router's peak 27,034 MiB"
+route_memory,eco,0.0044,0,0.0050,,0,,"second change: one round, 36.5 min, at most 25.1 GiB; from -50.6 ps setup and -5.3 ps hold on the route's extraction; 353 cells faster and 432 slower by threshold voltage, 28 buffers (1 at a clock pin, 24 for slew, 3 for hold), 48 nets routed again (second attempt after DRT-1231 at u_host.u_ingress.ingress_storage[404]/SE), 0 violations; slack by the stage's own extraction"
