@@ -4,17 +4,21 @@ Sheffield-XTR integration notes
 The chip carries four instances of ``xtr``, one per host link, each taken as a hard block with the views below.
 This document is for you if you place and connect those instances, and it gives what the chip must provide at each edge.
 
-The views and every layout figure below come from the final database of the mended RTL: the route of the ECO stage of commit 619cbae, and the wire-fix, final and GDS stages run from the same tree (``runs/design_faults.rst``).
-The ECO stage reads the constraints after the parasitics, buffers the nets over their slew limit, repairs setup, adds hold buffers and routes the changed nets again.
-The wire-fix stage (``flow/wire_fix.py``) found no shape on M4 to M7 closer to a supply strap than the LEF's spacing in this database, so it moved nothing.
-The final stage then swaps threshold voltages to a setup margin of 4 ps at SS and a hold margin of 6 ps at FF, and fills the block.
-It moved 214 cells to SLVT for setup and 204 cells one threshold voltage slower for hold, and ended at +7.4 ps setup and +5.0 ps hold in its own extracted timing.
-The whole sign-off run of commit 2270ac2 gave SIGNOFF PASS on this database: setup +7.4 ps at SS, hold +5.0 ps at SS, +6.5 ps at TT and +6.0 ps at FF in both modes, clock pins at most 35.3 ps at TT, no slew miss, and no routing, DRC or LVS violation (the DRC deck ran on 128 of the die's 638 windows).
-The least hold margin lies on the scan path from ``g_chan[1].u_chan.u_bfm.sample_delay[18]`` to the scan input of ``g_chan[1].u_chan.u_bfm.drive[33]`` at SS, and at FF every endpoint keeps at least the 6 ps that the swap works to.
+The views and every layout figure below come from the final database of the fourth implementation of the RTL of commit dc69716, built from an empty build folder and routed by the flow of commit 832d6e8 (``runs/route_memory.rst``).
+Its final and GDS stages ran in ``make signoff`` at commit 9e22a30.
+The ECO stage reads the constraints after the parasitics and swaps threshold voltages first, which took 353 cells to SLVT for setup, one for slew and 432 one threshold voltage slower for hold (6 of them taken back).
+It then buffered one register clock pin and 16 nets over their slew limit, added 3 hold buffers (28 buffers in all) and routed the changed nets again, and ended at +4.4 ps setup and +5.0 ps hold by its own extraction.
+The final stage swaps threshold voltages to a setup margin of 4 ps at SS and a hold margin of 6 ps at FF, and fills the block.
+In the final stage of commit 9e22a30 the swap moved no cell for setup and 51 cells one threshold voltage slower for hold, and ended at +4.5 ps setup and +6.0 ps hold in its own extracted timing.
+The whole sign-off run of commit bccf0a0 (``make signoff SIGNOFF_ARGS=--record``) gave SIGNOFF PASS on this database, with 29 checks passed and the frozen, antenna, levels, faults and record checks not applicable.
+It found +4.5 ps setup at SS, on the request path from ``u_xbar.command_write_slot[38]`` into bank 5, and a hold margin of +8.5 ps at SS, +7.1 ps at TT and +6.0 ps at FF in both modes.
+The clock slew was at most 41.9 ps at TT, no pin went over its slew limit (the worst was 317.0 ps at SS), and the routing, DRC and LVS checks found no violation, with the DRC deck run on 128 of the die's 638 windows.
+The least hold margin at SS and TT lies on the scan path from ``g_chan[2].u_chan.u_bfm.sample_delay[21]`` to the scan input of ``g_chan[2].u_chan.u_bfm.drive[14]``.
+At FF every endpoint keeps at least the 6 ps that the swap works to, and the least margin is at the D input of ``g_chan[3].u_chan.u_record.limit_after``, from ``g_chan[3].u_chan.u_record.word_last``.
 
-The views were built from this database by ``make views`` (the views run of commit 619cbae) and committed at commit 2270ac2.
-The power and IR-drop figures, the read latencies and the port-register spread are from the whole sign-off run of commit 2270ac2.
-The bank slacks and the check of the Liberty models are from ``make checks``, run beside it on the same database with the parasitics of that run.
+The views were built from this database by ``make signoff`` (the views run of commit 9e22a30), and the Liberty models were committed from them at commit bccf0a0.
+The power and IR-drop figures, the read latencies and the port-register spread are from the whole sign-off run of commit bccf0a0.
+The bank slacks and the check of the Liberty models are from ``make checks``, run beside that sign-off run on the same database with the parasitics of that run.
 If the database changes, the views must be built again from the new one.
 
 Hand-off views
@@ -54,7 +58,7 @@ After a new final database, run ``make views-update``, which copies the new abst
 
 The netlists leave out the taps and fill cells, which have no signal pins.
 The kit has one set of extraction rules, so the three parasitics files hold the same extraction, as sign-off's do.
-The views run of commit 619cbae took 22 minutes, one OpenROAD session at a time.
+The views run of commit 9e22a30 took about 15 minutes, one OpenROAD session at a time.
 Its memory was not measured.
 
 Outline and pins
@@ -65,7 +69,7 @@ The core sits 2.16 um inside the outline on every side.
 The abstract allows mirroring about either axis (``SYMMETRY X Y``) and no rotation, because the pins of each edge are on a layer of that edge's direction.
 Every pin is 0.024 um wide and reaches 0.4 um into the block from the outline.
 
-.. list-table:: Pins by edge, from the views run of commit 619cbae
+.. list-table:: Pins by edge, from the views run of commit 9e22a30
    :header-rows: 1
 
    * - Edge
@@ -89,7 +93,7 @@ Every pin is 0.024 um wide and reaches 0.4 um into the block from the outline.
      - none
      -
 
-The abstract and the north pin order of the views run of commit 619cbae are byte for byte the same as those committed before it, so the outline, the pins and the supply straps have not changed.
+The abstract and the north pin order of the views run of commit 9e22a30 are byte for byte the same as those committed before it, so the outline, the pins and the supply straps have not changed.
 
 ``xtr_north_pins.txt`` lists the north edge bit by bit, west to east, with each pin's x position, layer, owning channel and the clock that times it.
 The abstract obstructs M1 to M7 and the cuts V1 to V7 over the whole outline, apart from a keep-out of one minimum spacing around each pin on its own layer.
@@ -123,11 +127,11 @@ The positions are the lower edges of the straps from the block's origin.
 Place each instance so that its straps fall on the chip's own M8 and M9 straps, or join them by your own straps with vias of 0.114 um cut pitch between M8 and M9, which the rule deck needs.
 
 The specification allows 2% static drop per rail, and the drops of the chip grid and the block add.
-With every M9 strap of the block held at the ideal supply, the block itself dropped 1.43% on VSS and 1.43% on VDD (10.0 mV each at TT, 0.7 V, both at the microcode SRAM of channel 3), in the whole sign-off run of commit 2270ac2.
+With every M9 strap of the block held at the ideal supply, the block itself dropped 1.43% on VSS and 1.43% on VDD (10.0 mV each at TT, 0.7 V, both at the microcode SRAM of channel 3), in the whole sign-off run of commit bccf0a0.
 That leaves the chip grid 0.57% (4.0 mV) on each rail, from the bumps down to the block's M9 straps.
 Both drops rest on assumed SRAM powers of 1.5 mW per bank macro and 0.6 mW per microcode macro, so they are estimates.
 
-At the sustained workload (``test=workload``, ``func`` mode, TT) the block took 120.7 mW in the same run: 75.2 mW in the SRAMs (26.4 mW of it the assumed macro powers), 21.3 mW in the registers and 24.2 mW in the clock network and the other logic, with 2.8 mW of leakage among them.
+At the sustained workload (``test=workload``, ``func`` mode, TT) the block took 118.4 mW in the same run: 75.1 mW in the SRAMs (26.4 mW of it the assumed macro powers), 20.1 mW in the registers and 23.2 mW in the clock network and the other logic, with 2.8 mW of leakage among them.
 The SRAM share rests on their typical-only views and the assumed powers, so the total is an estimate, and activity came from a simulation without cell delays, so glitches are left out.
 
 Clocks
@@ -161,7 +165,7 @@ The three clocks are asynchronous to each other, and every path between them lie
 You may stop ``host_clk`` in mid traffic, and ``cfg_clk`` while the register port is idle, and the block goes on when the clock starts again.
 Nothing in the block waits for a set time on another clock, so a stopped clock only holds back the pointers and handshakes that cross from it.
 
-.. list-table:: Insertion delay from the clock pin (ps), views run of commit 619cbae
+.. list-table:: Insertion delay from the clock pin (ps), views run of commit 9e22a30
    :header-rows: 1
 
    * - Clock
@@ -171,54 +175,54 @@ Nothing in the block waits for a set time on another clock, so a stopped clock o
      - Mean of the registers
    * - ``core_clk``
      - SS
-     - 340.3
-     - 551.1
-     - 420.6
+     - 371.5
+     - 564.4
+     - 448.0
    * - ``core_clk``
      - TT
-     - 247.6
-     - 408.4
-     - 308.0
+     - 272.2
+     - 417.8
+     - 327.9
    * - ``core_clk``
      - FF
-     - 193.4
-     - 325.0
-     - 243.3
+     - 213.5
+     - 333.5
+     - 258.5
    * - ``host_clk``
      - SS
-     - 203.8
-     - 305.4
-     - 259.1
+     - 161.7
+     - 254.0
+     - 213.3
    * - ``host_clk``
      - TT
-     - 157.7
-     - 246.4
-     - 197.9
+     - 123.8
+     - 199.8
+     - 161.6
    * - ``host_clk``
      - FF
-     - 131.2
-     - 212.2
-     - 163.0
+     - 101.4
+     - 168.5
+     - 132.4
    * - ``cfg_clk``
      - SS
-     - 54.3
-     - 61.5
-     - 81.3
+     - 56.5
+     - 65.9
+     - 85.5
    * - ``cfg_clk``
      - TT
-     - 41.5
-     - 47.1
-     - 59.0
+     - 42.7
+     - 51.0
+     - 62.2
    * - ``cfg_clk``
      - FF
-     - 34.1
-     - 38.8
-     - 46.4
+     - 34.8
+     - 42.5
+     - 49.0
 
 The earliest and latest figures are the rising insertion delays of the Liberty models, taken with an ideal edge at the pin.
-The mean is the one that the port budgets count from, taken as sign-off takes it, with the ``BUFx2_ASAP7_75t_L`` driver of the constraints on the clock pin (7.0 fF on ``core_clk``, 5.9 fF on ``host_clk`` and 5.3 fF on ``cfg_clk`` in the SS model).
+The mean is the one that the port budgets count from, taken as sign-off takes it, with the ``BUFx2_ASAP7_75t_L`` driver of the constraints on the clock pin (7.2 fF on ``core_clk``, 5.6 fF on ``host_clk`` and 5.7 fF on ``cfg_clk`` in the SS model).
 The shift mode has the same figures at SS.
-In the whole sign-off run of commit 2270ac2 the port registers lie at most 32.9 ps (``core_clk``), 67.7 ps (``host_clk``) and 1.9 ps (``cfg_clk``) from their clock's mean at SS, within the limits of sign-off's clocks check (58.8, 125 and 500 ps).
+In the whole sign-off run of commit bccf0a0 the port registers lie at most 23.3 ps (``core_clk``), 33.7 ps (``host_clk``) and 3.3 ps (``cfg_clk``) from their clock's mean at SS, within the limits of sign-off's clocks check (58.8, 125 and 500 ps).
 
 Port budgets
 ------------
@@ -266,7 +270,7 @@ The files are in ps and fF, and they name ``BUFx2_ASAP7_75t_L``, so read the kit
 Port timing
 -----------
 
-The worst slack against the budgets in ``func``, from the flat timing of the routed block with its parasitics, the constraints and 5% OCV, in the views run of commit 619cbae:
+The worst slack against the budgets in ``func``, from the flat timing of the routed block with its parasitics, the constraints and 5% OCV, in the views run of commit 9e22a30:
 
 .. list-table:: Worst slack (ps)
    :header-rows: 1
@@ -279,44 +283,44 @@ The worst slack against the budgets in ``func``, from the flat timing of the rou
      - Output hold
    * - North (``emu_*``)
      - SS
-     - 101.9 (``emu_sample[122]``)
-     - 71.3
-     - 207.8 (``emu_drive[104]``)
-     - 76.0
+     - 85.9 (``emu_sample[110]``)
+     - 69.7
+     - 195.0 (``emu_drive[171]``)
+     - 85.7
    * - North (``emu_*``)
      - FF
-     - 243.9
-     - 22.3 (``emu_sample[117]``)
-     - 295.6
-     - 29.1 (``emu_drive[13]``)
+     - 238.2
+     - 18.6 (``emu_sample[17]``)
+     - 288.4
+     - 38.7 (``emu_drive[84]``)
    * - South (``ingress_*``, ``egress_*``)
      - SS
-     - 692.3 (``egress_ready``)
-     - 26.7 (``ingress_chan[1]``)
-     - 1,269.4
-     - 109.4
+     - 709.7 (``ingress_chan[2]``)
+     - 25.2 (``ingress_data[112]``)
+     - 1,297.4
+     - 87.8
    * - South (``ingress_*``, ``egress_*``)
      - FF
-     - 1,011.9
-     - 8.3 (``ingress_data[85]``)
-     - 1,392.9
-     - 55.0
+     - 1,122.4
+     - 7.9 (``ingress_data[112]``)
+     - 1,434.0
+     - 38.1
    * - West (``reg_*``)
      - SS
-     - 4,823.4
-     - 29.2
-     - 4,808.3
-     - 99.2
+     - 4,829.2
+     - 28.1
+     - 4,797.4
+     - 98.8
    * - West (``reg_*``)
      - FF
-     - 4,884.7
-     - 9.2 (``reg_wdata[25]``)
-     - 4,886.5
-     - 48.2
+     - 4,890.5
+     - 8.6 (``reg_addr[10]``)
+     - 4,879.8
+     - 48.0
 
 Every port meets its budget in ``func`` at both corners.
-The smallest margins are in the hold of the inputs at FF, with 8.3 ps on the south edge, 9.2 ps on the west edge and 22.3 ps on the north edge.
-The resets are bounded by 1,176 ps from the port to their synchronizers and met that with 1,099.2 ps to spare at SS (``core_rst_n``), in the same run.
+The smallest margins are in the hold of the inputs at FF, with 7.9 ps on the south edge, 8.6 ps on the west edge and 18.6 ps on the north edge.
+The resets are bounded by 1,176 ps from the port to their synchronizers and met that with 937.7 ps to spare at SS (``core_rst_n``), in the same run.
 
 Resets
 ------
@@ -351,12 +355,12 @@ The Liberty models have no arcs on the resets, and ``xtr_func.sdc`` gives each o
 Scan and the shift mode
 -----------------------
 
-The block has 32 scan chains with 25,508 scan flops in all, each chain within one clock domain, so shift needs no lockup latches.
+The block has 32 scan chains with 24,385 scan flops in all, each chain within one clock domain, so shift needs no lockup latches.
 In ``func`` you must hold ``scan_en`` and ``scan_mode`` low, and the models and constraints of that mode hold ``scan_in`` at 0.
 For shift, hold ``scan_en`` and ``scan_mode`` high and run all three clocks at 100 MHz.
 ``scan_mode`` holds the reset synchronizers released and the clock gates open.
 
-.. list-table:: Chains of the final database, final stage of commit 619cbae (``scan_chains.txt`` of the flow)
+.. list-table:: Chains of the final database, final stage of commit 9e22a30 (``scan_chains.txt`` of the flow)
    :header-rows: 1
 
    * - Chains
@@ -365,15 +369,15 @@ For shift, hold ``scan_en`` and ``scan_mode`` high and run all three clocks at 1
      - Inverting
    * - 0 to 27
      - ``core_clk``
-     - 842 (chains 0 and 14) or 843
-     - all but chains 0 and 14
+     - 803 (chains 0, 3, 6, 9, 12, 15, 18, 21 and 24) or 804
+     - chains 0, 3, 6, 9, 12, 15, 18, 21 and 24
    * - 28 to 30
      - ``host_clk``
-     - 606
-     - no
+     - 608 (chain 28) or 609
+     - chains 29 and 30
    * - 31
      - ``cfg_clk``
-     - 88
+     - 56
      - no
 
 Every scan flop has only an inverting output, so a chain of odd length inverts its data.
@@ -408,7 +412,7 @@ Each model is written by ``write_timing_model`` in a session of its own, with on
 
 ``write_timing_model`` takes clock-to-output from the output driver alone, with the load lumped at the driver and without the wire from the driver to the pin.
 On ports with a long wire the result is too early.
-In the views run of commit 619cbae, at SS and at the 4 fF of the constraints, the tool wrote a rising clock-to-output of 376.3 ps on ``ingress_ready[3]`` where the flat timing gives 418.8 ps, with a 135.8 ps transition at the pin against 28.5 ps.
+In the views run of commit 9e22a30, at SS and at the 4 fF of the constraints, the tool wrote a rising clock-to-output of 330.6 ps on ``ingress_ready[3]`` where the flat timing gives 384.7 ps, with a 188.6 ps transition at the pin against 28.5 ps.
 ``flow/views/liberty.py`` therefore moves each clock-to-output and transition table onto the flat figures of its pin at no load and at the 4 fF of the constraints, and scales the load term between them, so the tables are exact at those two loads and follow the driver's shape elsewhere.
 The models were written without the input drivers and loads of the constraints, since ``write_timing_model`` counts the driver of the clock pin into every arc and the output load on top of its own table's.
 In ``shift`` the enables of the four channel clock gates are set unknown while the model is written, because OpenSTA passes no clock through an ICG whose enable is held at 1.
@@ -417,15 +421,15 @@ With ideal clocks, OpenSTA places the ideal edge at the block's registers and mo
 
 ``make checks-liberty`` holds each model to the flat timing of the routed block at its corner and mode: every setup, hold, clock-to-output and output transition figure, the last two at each pin's load, must agree within 2 ps or 2%, whichever is larger.
 It then makes two copies of the ``func`` SS model, one with the setup of ``emu_step`` moved by 20 ps and one with the rise transition of ``egress_last`` moved by 20 ps, and passes only if the check fails on each.
-In the ``make checks`` run beside the whole sign-off run of commit 2270ac2, on the same database with the parasitics of that run, the models of commit 2270ac2 passed in every mode and corner, with 882 setup, 882 hold, 924 clock-to-output and 924 transition figures in ``func`` and 946, 946, 924 and 924 in ``shift``, all within 0.01 ps.
-The altered copies failed on the setup of ``emu_step`` (model -188.8 ps against -208.8 ps flat) and on the rise transition of ``egress_last`` (model 52.0 ps against 32.0 ps flat).
+In the ``make checks`` run beside the whole sign-off run of commit bccf0a0, on the same database with the parasitics of that run, the models of commit bccf0a0 passed in every mode and corner, with 882 setup, 882 hold, 924 clock-to-output and 924 transition figures in ``func`` and 946, 946, 924 and 924 in ``shift``, all within 0.01 ps.
+The altered copies failed on the setup of ``emu_step`` (model -198.7 ps against -218.7 ps flat) and on the rise transition of ``egress_last`` (model 50.5 ps against 30.5 ps flat).
 The setup and hold figures come from the same timer and parasitics as the models, and the clock-to-output and transition tables were fitted to the flat figures at 0 and 4 fF, so the check shows that each model belongs to its database, mode and corner and holds what the timer gave, not that the timer is right.
 
 Latency and bank slack
 ----------------------
 
 The bench's latency run (``test=latency`` in ``make function`` and in sign-off's ``bench`` check) reads the latency registers after one uncontended read of every bank by every requester and prints the table below.
-The figures are from the bench run of the whole sign-off run of commit 2270ac2, on the RTL, which gave 6 as both the least and the greatest latency.
+The figures are from the bench run of the whole sign-off run of commit bccf0a0, on the RTL, which gave 6 as both the least and the greatest latency.
 
 .. list-table:: Read latency in core cycles, requester by bank
    :header-rows: 1
@@ -440,7 +444,7 @@ The figures are from the bench run of the whole sign-off run of commit 2270ac2, 
      - 6 for every bank
 
 ``make checks-bank-slack`` gives the worst setup slack at SS of the request paths into each bank and of the return paths out of it, from the extracted parasitics.
-The figures are from the ``make checks`` run beside the whole sign-off run of commit 2270ac2, on the same database with the SS parasitics of that run, and they are estimates because of the SRAM views.
+The figures are from the ``make checks`` run beside the whole sign-off run of commit bccf0a0, on the same database with the SS parasitics of that run, and they are estimates because of the SRAM views.
 
 .. list-table:: Worst setup slack per bank at SS (ps)
    :header-rows: 1
@@ -449,53 +453,53 @@ The figures are from the ``make checks`` run beside the whole sign-off run of co
      - Request
      - Return
    * - 0
-     - 23.4
-     - 113.0
+     - 25.9
+     - 238.8
    * - 1
-     - 24.3
-     - 116.2
+     - 25.9
+     - 252.5
    * - 2
-     - 17.6
-     - 323.3
+     - 27.6
+     - 309.4
    * - 3
-     - 48.8
-     - 277.1
+     - 34.8
+     - 304.8
    * - 4
-     - 74.2
-     - 341.7
+     - 91.6
+     - 326.9
    * - 5
-     - 67.2
-     - 360.2
+     - 4.5
+     - 332.0
    * - 6
-     - 38.5
-     - 163.3
+     - 5.6
+     - 107.6
    * - 7
-     - 26.7
-     - 98.9
+     - 14.7
+     - 125.5
    * - 8
-     - 14.9
-     - 234.7
+     - 80.6
+     - 259.4
    * - 9
-     - 7.4
-     - 179.8
+     - 122.0
+     - 264.7
    * - 10
-     - 35.2
-     - 263.5
+     - 71.7
+     - 306.5
    * - 11
-     - 33.2
-     - 293.0
+     - 106.0
+     - 327.2
    * - 12
-     - 34.9
-     - 321.7
+     - 142.0
+     - 290.9
    * - 13
-     - 42.0
-     - 334.4
+     - 37.5
+     - 258.8
    * - 14
-     - 22.8
-     - 137.7
+     - 28.2
+     - 209.5
    * - 15
-     - 10.8
-     - 110.7
+     - 11.6
+     - 147.1
 
 Every bank meets setup at SS on both paths, so the six-cycle latency holds in the layout.
-The request path into bank 9 has the least margin (7.4 ps), followed by banks 15, 8 and 2, and the return path out of bank 7 has the least (98.9 ps), followed by banks 15, 0 and 1.
+The request path into bank 5 has the least margin (4.5 ps), followed by banks 6, 15 and 7, and the return path out of bank 6 has the least (107.6 ps), followed by banks 7, 15 and 14.

@@ -220,3 +220,60 @@ The ECO stage of the second change
 * Its own timing of the result (``flow/eco_report.tcl``, the result's extraction) read +4.4 ps of setup and +5.0 ps of hold (``FLW-0043``), with no routing violation, so the stage ended after its first round.
 
 At no time in the routing and ECO stages did a session hold more than 26.4 GiB, 17.6 GiB under the stages' memory check of 44 GiB and 20.8 GiB under the machine's 47.2 GiB.
+
+Final stage, views and sign-off
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` started at 13:59 on the same build folder, at commit 9e22a30, and ran the final stage (13:59 to 14:07), the GDS (0.3 min) and the views (14:08 to 14:22).
+The final stage read +4.4 ps of setup and +5.0 ps of hold on the routed database, and its threshold-voltage swap took 51 cells one step slower for hold, to +4.5 ps and +6.0 ps (``FLW-0065``); 24,385 scan flops stand in 32 chains.
+The first sign-off run failed its ``rebuilt`` check at once, because the Liberty models in ``views/`` were still those of commit 2270ac2, and it was stopped.
+``make views-update`` copied the new models into ``views/`` (commit bccf0a0; the abstract and the north pin order came out unchanged), and ``make signoff SIGNOFF_ARGS=--record`` ran again from 14:36, going straight to the sign-off run, which ended at 16:01 (85 min):
+
+::
+
+    PASS  slack        48 of 48 items passed, 1846 s
+    PASS  ir           2 of 2 items passed, 4261 s
+    PASS  lvs          7 of 7 items passed, 4374 s
+    PASS  drc          3 of 3 items passed, 4619 s
+    PASS  routing      5 of 5 items passed, 5132 s
+    SIGNOFF PASS xtr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The floorplan check on ``final.odb`` (3,102 items passed) and ``make checks`` (every check passed) then ran in the same command, which ended at 16:30 with exit status 0.
+The same checks had run beside the sign-off run once its parasitics were written, into a folder of their own, and passed every check.
+
+.. list-table:: Whole sign-off runs of the RTL before the mends of DR-27 to DR-30 and of the mended RTL
+   :header-rows: 1
+
+   * - Figure
+     - Commit 2270ac2
+     - Commit bccf0a0
+   * - Setup at SS (ps)
+     - +7.4 (bank 9 write data)
+     - +4.5 (bank 5 write data)
+   * - Hold at SS, TT and FF (ps)
+     - +5.0, +6.5 and +6.0
+     - +8.5, +7.1 and +6.0
+   * - Clock pins at TT, worst slew at SS (ps)
+     - 35.3, 303.9
+     - 41.9, 317.0
+   * - Wire, vias
+     - 1,546,353 um
+     - 1,467,482 um, 1,847,868
+   * - Static IR drop, worst rail
+     - 1.43%
+     - 1.43%
+   * - Power at the sustained workload
+     - 120.7 mW
+     - 118.4 mW
+   * - SLVT share (``make checks``)
+     - 1.3%
+     - 1.4% (2,214 of 159,022)
+   * - Bank request slack at SS, worst (``make checks``)
+     - +7.4 ps (bank 9)
+     - +4.5 ps (bank 5)
+
+The worst setup path runs from ``u_xbar.command_write_slot[38]`` to ``u_xbar.g_bank[5].u_bank.u_ram/wd_in[34]``, the class of path that was worst at global routing.
+The least hold margin is on the scan input of ``g_chan[2].u_chan.u_bfm.drive[14]`` at SS and TT and on ``g_chan[3].u_chan.u_record.limit_after`` at FF.
+The run wrote ``runs/signoff.csv``.
+The power, IR drop and SRAM paths rest on the SRAMs' typical-only views and assumed powers, so they are estimates, as the run's notes say.
+The verdict is on a database built across two sessions from saved stages: the stages up to global routing in the first, from an empty build folder, and the rest in the second. ``make signoff`` has not run from an empty build folder to its end in one go.

@@ -115,3 +115,5 @@ route_memory,global route,-0.02301,-0.04912,-0.01117,0,,,"46.3 min beside router
 route_memory,detailed route,,,,,1,,"74 min, 14 threads, no swap: 42,513, 9,722 and 1,394 violations after passes 0 to 2 (16.9, 19.3 and 13.2 min), 1 from pass 15 on (M4 short, net u_xbar.command_wdata[754] and the bank 4 SRAM); router's peak 40,384 MiB"
 route_memory,detailed route,,,,,0,,"second change (flow of commit 832d6e8), 14-gcell windows on every pass, from the same global routes: 76 min, 14 threads, no swap, 0 violations after 18 passes (42,513 and 9,722 after passes 0 and 1), 1,467,617 um, 1,847,139 vias; at most 26.0 GiB resident, router's peak 27,034 MiB"
 route_memory,eco,0.0044,0,0.0050,,0,,"second change: one round, 36.5 min, at most 25.1 GiB; from -50.6 ps setup and -5.3 ps hold on the route's extraction; 353 cells faster and 432 slower by threshold voltage, 28 buffers (1 at a clock pin, 24 for slew, 3 for hold), 48 nets routed again (second attempt after DRT-1231 at u_host.u_ingress.ingress_storage[404]/SE), 0 violations; slack by the stage's own extraction"
+route_memory,final,0.0045,0,0.0060,,,,"make signoff at commit 9e22a30: 8 min, 51 cells one step slower for hold; flow's own figures; 24,385 scan flops in 32 chains"
+route_memory,signoff,0.004488,0,0.006029,,0,23402.3,"whole signoff run --record of commit bccf0a0 (make signoff SIGNOFF_ARGS=--record): SIGNOFF PASS, 85 min; hold 8.5 ps at SS, 7.1 at TT, 6.0 at FF; 1,467,482 um, 1,847,868 vias; IR 1.43%; 118.4 mW at TT; clock pins 41.9 ps at TT"
