@@ -48,7 +48,7 @@ Each row names the run that gave its figure. The layout rows are of the fourth i
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model and its generated cases, the crossbar cycle model (`runs/xbar_cycle.rst`), the Murphi models of the queue protocol (`runs/murphi.rst`), the full RTL at N = 4 to 7, the testbench with its throughput goals met, the constraints, the flow stages from synthesis to GDS with scan insertion (32 chains) and clock trees, the crossing list (every one of 3,536 crossings listed by scheme), and the hand-off views (`make views`, `views/`, `doc/integration.rst`).
+Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model and its generated cases, the crossbar cycle model (`runs/xbar_cycle.rst`), the Murphi models of the queue protocol (`runs/murphi.rst`), the full RTL at N = 4 to 7, the testbench with its throughput goals met, the constraints, the flow stages from synthesis to GDS with scan insertion (32 chains) and clock trees, the crossing list (each of the 3,638 crossings of the whole sign-off run of commit bccf0a0 listed by scheme), and the hand-off views (`make views`, `views/`, `doc/integration.rst`).
 On the final database of the RTL of commit dc69716, with the mends of DR-27 to DR-30, the whole `signoff run --record` of commit bccf0a0 (`runs/route_memory.rst`) passed every check of the command, among them routing, DRC, LVS, slack, clocks, electrical, power and IR drop, and the floorplan check and every check of `make checks` passed after it in the same command. The databases before these mends passed the same run at commits 2270ac2 (`runs/design_faults.rst`) and 390ed9f (`runs/wire_fix.rst`).
 
 Open, with the main figures:
@@ -57,8 +57,7 @@ Open, with the main figures:
 * In the signed-off database, hold is met by +8.5 ps at SS (the scan input of `g_chan[2].u_chan.u_bfm.drive[14]`) and +6.0 ps at FF (`g_chan[3].u_chan.u_record.limit_after`) at worst, in both modes. Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss on such endpoints.
 * Setup is met by +4.5 ps at SS, on a write-data request into bank 5 (`u_xbar.command_write_slot[38]` to the SRAM's `wd_in[34]`), and the bank request paths are the least margin of the block (`make checks-bank-slack`: +4.5 to +142.0 ps at SS). They rest on the SRAMs' typical-only timing views, so they are estimates.
 * The supply straps now stand on the M5 track grid (`flow/pdn.tcl`, pitch 5.376 um). The wire fix (`flow/wire_fix.py`), which moved a signal via stack off a strap's edge in the database of commit 390ed9f and found nothing to move in that of commit 2270ac2, is no longer a stage of the flow. It stays in the tree, and at commit ecee464 and earlier `make wire-fix` runs it between the ECO and final stages.
-* `DRT-1231` (a pin without access point) stops router sessions after the routing stage, in each case seen on the SE pin of a scan flop (three on the build before the mends, four in the run of `runs/flow_time.rst`, `g_chan[0].u_chan.u_decode.e_b[57]` and `g_chan[0].u_chan.u_regfile.data[3][34]` in the signed-off build, and `u_host.u_ingress.ingress_storage[404]` in both runs of the ECO stage in `runs/route_memory.rst`). A second router call in the same session broke other nets' wires and crashed, so the ECO stage (`flow/eco.sh`) starts each new attempt in a session of its own from the database saved before routing, with the named nets routed again (about 13 min an attempt). A site of padding around new cells did not prevent it. The cause in the router is not traced.
-
+* `DRT-1231` (a pin without access point) stops router sessions after the routing stage, in each case seen on the SE pin of a scan flop (three on the build before the mends, four in the run of `runs/flow_time.rst`, `g_chan[0].u_chan.u_decode.e_b[57]` and `g_chan[0].u_chan.u_regfile.data[3][34]` in the build signed off at commit 2270ac2, and `u_host.u_ingress.ingress_storage[404]` in both runs of the ECO stage in `runs/route_memory.rst`). A second router call in the same session broke other nets' wires and crashed, so the ECO stage (`flow/eco.sh`) starts each new attempt in a session of its own from the database saved before routing, with the named nets routed again (5 to 13 min an attempt). A site of padding around new cells did not prevent it. The cause in the router is not traced.
 * The routing stage's passes at the markers converge more slowly with 14-gcell windows than with 7-gcell ones (56 violations after pass 12 against 9), and the route of the signed-off database needed 18 of its 40 passes. Whether every later route ends clean within 40 passes is not known; a route that ends with violations skips antenna repair and leaves them to the ECO stage. The ECO stage's control is tested with a stand-in for openroad (`make test-eco`).
 * A turn sends every record that its channel had published when another channel began to wait, up to one ring (1,024 words), so a channel can wait that long for its first record while another channel's backlog leaves. The stall that a full response ring raises is tested only in the sustained workload, where every channel publishes while egress runs; one channel publishing faster than egress is not tested.
 * Bench case D (a run of 8- or 10-word records after 4-word ones from every channel) passes on the read requester before the mend as well, so it does not show that fault by itself; cases A and B do.
