@@ -97,6 +97,10 @@ splitnets
 opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+# insbuf adds its buffers in an order that changes from run to run. Name each after the net that it
+# drives and sort the design, so that every run writes the same netlist.
+autoname {c:$auto$insbuf*}
+sort
 check -assert -mapped
 tee -q -o $build/synth_stat.txt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
