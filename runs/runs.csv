@@ -117,3 +117,7 @@ route_memory,detailed route,,,,,0,,"second change (flow of commit 832d6e8), 14-g
 route_memory,eco,0.0044,0,0.0050,,0,,"second change: one round, 36.5 min, at most 25.1 GiB; from -50.6 ps setup and -5.3 ps hold on the route's extraction; 353 cells faster and 432 slower by threshold voltage, 28 buffers (1 at a clock pin, 24 for slew, 3 for hold), 48 nets routed again (second attempt after DRT-1231 at u_host.u_ingress.ingress_storage[404]/SE), 0 violations; slack by the stage's own extraction"
 route_memory,final,0.0045,0,0.0060,,,,"make signoff at commit 9e22a30: 8 min, 51 cells one step slower for hold; flow's own figures; 24,385 scan flops in 32 chains"
 route_memory,signoff,0.004488,0,0.006029,,0,23402.3,"whole signoff run --record of commit bccf0a0 (make signoff SIGNOFF_ARGS=--record): SIGNOFF PASS, 85 min; hold 8.5 ps at SS, 7.1 at TT, 6.0 at FF; 1,467,482 um, 1,847,868 vias; IR 1.43%; 118.4 mW at TT; clock pins 41.9 ps at TT"
+one_run,placement,0.00469,0,0.01123,,,34655,"make signoff from an empty build folder at commit 0ddfbae, machine at 2.00 GHz: global placement 27.3 min, chains, repair and detailed placement 9.8 min; SLVT 1518 of 143262 cells; same figures as the side-by-side runs on the earlier machine"
+one_run,clock tree,0.00117,0,0.00069,,,36052,"53.2 min (22.3 on the earlier machine); 10,468 hold buffers; same figures as on the earlier machine"
+one_run,global route,-0.01415,-0.02518,0.00102,0,,,"92.9 min, 1,821,389 um; hold repair after the second full route 699 buffers at 1,178 endpoints"
+one_run,detailed route,,,,,,,"not finished: pin access 7.4 min, pass 0 34.1 min with 42,654 violations, at most 26.3 GiB; ended with the session at about 13.7 h projected for the whole make signoff"

@@ -8,13 +8,15 @@ The first synthesis set `NUM_CHANNELS` to 4 (20 SRAMs).
 
 ![Routed layout of xtr at N = 4: M1 to M3 blue, M4 and M5 green, M6 and M7 orange, the supply grid grey, SRAMs as dark blocks, the clock trunk red](runs/xtr_route.png)
 
-The picture is the routed layout of the database signed off at commit bccf0a0, drawn by `flow/layout_picture.py` (`make route-picture`).
+The picture is the routed layout of the database that passed the whole sign-off run at commit bccf0a0, drawn by `flow/layout_picture.py` (`make route-picture`).
 
-**The block is signed off at the present RTL.**
+**The present RTL is not yet signed off as the requirements define it.**
+Its layout passed the whole sign-off run (SIGNOFF PASS, commit bccf0a0), but its stages up to global routing ran in one session and the rest in the next, on one build folder, and one `make signoff` from a clean checkout has not yet run to its end.
 Commits 8cf89a6 to dc69716 mend four faults of the RTL that was signed off at commit 2270ac2 (review rows DR-27 to DR-30): the host read requester serves channels in turns that read a response ring as one stream, a core reset clears the register port's acknowledge at once and the port does not repeat an access whose acknowledge the master has seen, and the host ingress carries each beat's oversize flag with its ready (`runs/read_turns.rst`).
 A fourth implementation of the RTL of commit dc69716, from an empty build folder on a machine with 47.2 GiB and no swap, was routed without violation by the routing stage with 14-gcell windows on every pass (76 min, at most 26.4 GiB) and closed by one round of the ECO stage (`runs/route_memory.rst`).
 On its final database, `make signoff SIGNOFF_ARGS=--record` at commit bccf0a0 ran the whole `signoff run signoff/xtr.toml --record` to SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults, record), and the floorplan check and `make checks` after it.
-The stages up to global routing ran in one session and the rest in the next, on the same build folder, so `make signoff` has not yet run from an empty build folder to its end in one go.
+Synthesis now writes the same netlist in every run (commit 0ddfbae), and a `make signoff` from an empty build folder at that commit repeated every placement and clock-tree figure on another machine, but that machine took 2.2 to 2.6 times as long per stage, so the run could not end within a session (`runs/one_run.rst`).
+The synthesis change orders the netlist's buffers afresh, so a run at that commit or later builds a database that can differ from the one that passed sign-off, and its `rebuilt` check then fails until the views of its own database are committed.
 The committed views in `views/`, `doc/integration.rst`, the figures of `runs/signoff.csv` (which the sign-off's record check compares a run with) and the layout rows of the table below come from that database.
 Release 1.0 has not been made (see Release below).
 
@@ -53,7 +55,7 @@ On the final database of the RTL of commit dc69716, with the mends of DR-27 to D
 
 Open, with the main figures:
 
-* Flow time. `make signoff` has not yet run from an empty build folder to its end in one go. On the build of `runs/route_memory.rst` (15 cores, 47.2 GiB, no swap) the stages took 4 min to the scan netlist, 15 to placement, 26 for the clock trees and 46 for global routing, with router trials beside the last two, in one session; in the next, from the same build folder, detailed routing took 76 min, the ECO stage 36.5, the final and GDS stages 8.5, the views 14.5, the whole sign-off run 85 and the floorplan check and `make checks` after it 28, about 5.7 hours in all. The stage profiles in `runs/flow_time.rst` show where the time goes.
+* Flow time. `make signoff` has not yet run from an empty build folder to its end in one go. On the build of `runs/route_memory.rst` (15 cores, 47.2 GiB, no swap) the stages took 4 min to the scan netlist, 15 to placement, 26 for the clock trees and 46 for global routing, with router trials beside the last two, in one session; in the next, from the same build folder, detailed routing took 76 min, the ECO stage 36.5, the final and GDS stages 8.5, the views 14.5, the whole sign-off run 85 and the floorplan check and `make checks` after it 28, about 5.7 hours in all. The stage profiles in `runs/flow_time.rst` show where the time goes. On the machine of `runs/one_run.rst` (15 cores at 2.00 GHz, 47.2 GiB, no swap) the same stages took 2.2 to 2.6 times as long (global placement 27.3 min, the clock trees 53.2, global routing 92.9, the first pass of detailed routing 34.1), which puts the whole run at about 13.7 hours, beyond a session's eight.
 * In the signed-off database, hold is met by +8.5 ps at SS (the scan input of `g_chan[2].u_chan.u_bfm.drive[14]`) and +6.0 ps at FF (`g_chan[3].u_chan.u_record.limit_after`) at worst, in both modes. Flat timing of a chip has been seen to read a block's hold 4 to 6 ps worse than the block alone, so the chip's flat timing can show a hold miss on such endpoints.
 * Setup is met by +4.5 ps at SS, on a write-data request into bank 5 (`u_xbar.command_write_slot[38]` to the SRAM's `wd_in[34]`), and the bank request paths are the least margin of the block (`make checks-bank-slack`: +4.5 to +142.0 ps at SS). They rest on the SRAMs' typical-only timing views, so they are estimates.
 * The supply straps now stand on the M5 track grid (`flow/pdn.tcl`, pitch 5.376 um). The wire fix (`flow/wire_fix.py`), which moved a signal via stack off a strap's edge in the database of commit 390ed9f and found nothing to move in that of commit 2270ac2, is no longer a stage of the flow. It stays in the tree, and at commit ecee464 and earlier `make wire-fix` runs it between the ECO and final stages.
