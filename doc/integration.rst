@@ -401,7 +401,7 @@ Each model is written by ``write_timing_model`` in a session of its own, with on
      - The models leave out
    * - setup and hold of every data input against its clock pin, for rising and falling data, as single values
      - the input slew: the constraints were taken with an ideal edge at the pin
-   * - clock-to-output of every output, and its transition, against load from 1.44 to 92.16 fF
+   * - clock-to-output of every output, and its transition, against load from 1.44 to 92.16 fF (5.76 to 368.64 fF on ``scan_out[27]``)
      - a separate minimum clock-to-output: each output has one table, the latest path, so use the FF model for hold
    * - the minimum and maximum insertion delay of each clock
      - OCV derates and clock uncertainty, which your own constraints apply
